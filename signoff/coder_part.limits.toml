@@ -1,0 +1,25 @@
+kind = "block"
+kit = "asap7"
+cells = 44000                      # twice the estimate of 22,000
+
+[limits]
+ir_drop_pct = 0.5                  # the partition's share of the 3% rail budget
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.010, 0.033]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.033]
+
+[power]
+macro_mw = { fakeram_256x64 = 2.5, fakeregfile_64x64 = 2.0, fakeram7_256x32 = 1.5 }
