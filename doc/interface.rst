@@ -284,7 +284,8 @@ byte-buffer limits, then the input stops (``coef_ready`` low). No data is lost
 and no output byte depends on backpressure.
 
 Output buffer errors. The output buffer keeps each 32-bit half of a word with 7
-SEC-DED check bits. A single-bit error is corrected on the way out and counted
+SEC-DED check bits, data in bits 31:0 and check bits in 38:32 of the stored
+half-word. Bytes 3:0 of a beat are the low half and bytes 7:4 the high half. A single-bit error is corrected on the way out and counted
 in ``SEC_CORRECTED``. A double-bit error is counted in ``DED_DETECTED`` and the
 word leaves uncorrected. Packet boundaries and ``cs_tkeep`` never come from the
 buffer, so an error never changes framing.
