@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+"""Runs the rate unit tests under Verilator and exits non-zero on any mismatch."""
+
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+import blocks
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
+HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def build(work, name, top, sources):
+    """Compiles one testbench, once per call."""
+    folder = os.path.join(work, name)
+    os.makedirs(folder, exist_ok=True)
+    command = ['verilator', '--binary', '--timing', '-j', '4', '--threads', '1',
+               '-Wno-fatal', '-Wno-lint', '-Wno-style',
+               '--top-module', top, '--Mdir', os.path.join(folder, 'obj'), '-o', top]
+    command += [os.path.join(ROOT, s) for s in sources]
+    result = subprocess.run(command, cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        raise SystemExit(f'{name}: build failed')
+    return os.path.join(folder, 'obj', top)
+
+
+def simulate(binary, plusargs):
+    result = subprocess.run([binary] + plusargs, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    passed = result.returncode == 0 and any(line.startswith('PASS') for line in output.splitlines())
+    return passed, output
+
+
+def write_hex(path, values, digits):
+    with open(path, 'w') as handle:
+        for value in values:
+            handle.write(f'{value:0{digits}x}\n')
+
+
+def column_lines(rng, cases, gaps):
+    """One stimulus line per cycle: valid, first, last, height-1, width-1, data."""
+    lines = []
+    for width, height, block in cases:
+        for c, word in enumerate(blocks.columns(block)):
+            while rng.random() < gaps:
+                lines.append(0)
+            line = 1 << 76
+            line |= (c == 0) << 75
+            line |= (c == 255) << 74
+            line |= (height - 1) << 69
+            line |= (width - 1) << 64
+            line |= word
+            lines.append(line)
+        for _ in range(rng.choice([1, 1, 2, 5, 40])):
+            lines.append(0)
+    return lines
+
+
+def test_counts(work, seed):
+    rng = random.Random(seed)
+    cases = blocks.suite(rng, 120)
+    lines = column_lines(rng, cases, 0.0) + column_lines(rng, cases[:40], 0.15)
+    expected = []
+    for width, height, block in cases + cases[:40]:
+        ref, sig, nbr, sgn = blocks.counts(block, width, height)
+        packed = 0
+        for p in range(15):
+            packed |= sig[p] << (11 * p)
+        for p in range(14):
+            packed |= nbr[p] << (165 + 11 * p)
+            packed |= sgn[p] << (319 + 11 * p)
+        expected.append(packed)
+    folder = os.path.join(work, 'counts')
+    binary = build(work, 'counts', 'estimator_count_tb',
+                   ['rtl/matane_pkg.sv', 'rtl/estimator_count.sv', 'tests/unit/rate/estimator_count_tb.sv'])
+    write_hex(os.path.join(folder, 'stimulus.hex'), lines, 20)
+    write_hex(os.path.join(folder, 'expected.hex'), expected, 120)
+    return simulate(binary, [f'+lines={len(lines)}', f'+blocks={len(expected)}',
+                             f'+stimulus={folder}/stimulus.hex', f'+expected={folder}/expected.hex'])
+
+
+TESTS = {
+    'counts': test_counts,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--work', default=os.path.join(ROOT, 'build', 'unit', 'rate'))
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('tests', nargs='*', default=list(TESTS))
+    args = parser.parse_args()
+    failed = []
+    for name in args.tests:
+        passed, output = TESTS[name](os.path.abspath(args.work), args.seed)
+        lines = output.strip().splitlines()
+        print(f'{name}: {"pass" if passed else "FAIL"}')
+        if not passed:
+            print('\n'.join(lines[-20:]))
+            failed.append(name)
+    if failed:
+        print(f'failed: {" ".join(failed)}')
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
