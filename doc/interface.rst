@@ -274,7 +274,7 @@ Packet order is free. Blocks leave in the order their coders finish, which is
 not the input order. The header's frame count and tag identify every packet.
 
 Frame count. The lane counts blocks with ``frame_start`` set since the last core
-reset. A block's frame count is that count including the block itself, so the
+reset. A block that is dropped because it was cut short does not count. A block's frame count is that count including the block itself, so the
 first frame after reset is frame 1, and blocks that arrive before the first
 frame start after a reset carry frame count 0. The count wraps at 65,535.
 
@@ -287,7 +287,9 @@ Output buffer errors. The output buffer keeps each 32-bit half of a word with 7
 SEC-DED check bits, data in bits 31:0 and check bits in 38:32 of the stored
 half-word. Bytes 3:0 of a beat are the low half and bytes 7:4 the high half. A single-bit error is corrected on the way out and counted
 in ``SEC_CORRECTED``. A double-bit error is counted in ``DED_DETECTED`` and the
-word leaves uncorrected. Packet boundaries and ``cs_tkeep`` never come from the
+word leaves uncorrected. Both counters count stored half-words, so one beat can
+add two. Three or more flips whose syndrome matches no single bit are counted as
+a double error. Packet boundaries and ``cs_tkeep`` never come from the
 buffer, so an error never changes framing.
 
 Register port

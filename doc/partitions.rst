@@ -120,6 +120,12 @@ Read address map, per coder:
      - pass lengths, entry ``2i`` in bits 15:0 and ``2i+1`` in bits 31:16 of
        word ``0x101+i``
 
+A load is open from ``ld_first`` to ``ld_last``, and only ``ld_last`` commits it.
+An ``ld_first`` for a coder whose load is open abandons that load and starts the
+new block in the same half, with the estimator's counts cleared. An abandoned
+load gives no ``rel_``, ``est_`` or ``dn_`` event, and the top returns its credit
+itself.
+
 A coder raises ``dn_valid`` once per block. The top keeps the finished coders
 in a FIFO and packs them in that order. The block stays readable until
 ``fr_valid`` names its coder, which frees its byte-buffer space and pass-length
