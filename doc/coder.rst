@@ -220,6 +220,12 @@ retained passes and terminating would give. Entries before the last give the
 size of each pass, but a prefix of the segment that long is not a terminated
 codeword of the passes before it, because the codeword is terminated only once.
 
+Note that entries are not always increasing. A pass whose termination ends on
+a dropped 0xFF can give one byte less than the pass before, because ``L`` never
+falls and the terminated length is ``L + 1`` or ``L + 2``. An entry is never
+more than one byte below the entry before it. In the model's test blocks this
+happens at about one pass end in a thousand.
+
 ``SEG_MAX`` is 1,016 bytes: the 1,024-byte ring, less 4 bytes for the byte
 queue's burst and 4 for word alignment, so the limit always acts before the
 ring's stall can. The rate partition returns ``n``, the passes to retain, and
@@ -245,5 +251,76 @@ Reference model
 ---------------
 
 ``model/mq.py`` holds the MQ encoder, ``model/bpc.py`` the passes, and
-``model/coder.py`` the block coder with the segment limit. The model's own tests
-decode its segments with an independent decoder back to the retained bit-planes.
+``model/coder.py`` the block coder with the segment limit
+(``code_block(samples, width, height, band, max_passes)``). The model's own
+tests (``tests/model``) decode its segments with an independent Tier-1 decoder
+back to the retained bit-planes. They cover whole, edge (32x24, 32x14, 32x3,
+7x32), all-zero, lone-sample, patch and dense blocks, every truncation point,
+and the segment limit. The MQ encoder also reproduces the arithmetic coder test
+sequence of ITU-T Recommendation T.88, Annex H.2, which uses the same coder.
+
+Cycle model
+-----------
+
+``model/cycles.py`` counts the cycles of one coder for a block. In each
+retained pass a state word with decisions costs one cycle per decision, and a
+word without any costs nothing, because the word flags and the priority
+encoder jump over it. Each pass adds ``PASS_OVERHEAD`` (3) cycles and each
+block ``BLOCK_OVERHEAD`` (16). Both are estimates until the RTL gives its own.
+A coder has ``512 * 4 * C`` cycles a block for ``C`` coders a partition.
+
+The lane rate comes from a small simulation. Blocks load at one column per
+cycle, round robin into coders with a free half of their ping-pong buffer, and
+a half is freed when its block has been coded. It is the rate at which a lane
+fed without gaps takes samples, so 2.0 is the specification's throughput.
+
+The cases are:
+
+- dense: 16 Laplacian blocks over the four bands, each truncated at the pass
+  nearest 3.5 decisions a sample
+- patch: a 4x4 patch at (12, 12) with magnitudes 1,024 to 2,047 and every other
+  sample zero, 31 passes
+- lone sample: -1,500 at (17, 9), 31 passes
+- mixed: 64 blocks (half dense, and an eighth each of edge, patch, lone-sample
+  and all-zero blocks) truncated at one pass rank so that the workload averages
+  3.5 decisions a sample
+
+.. list-table:: Cycles a block and margin against the budget
+   :header-rows: 1
+
+   * - case
+     - decisions a sample
+     - cycles, mean (max)
+     - every word visited
+     - margin C=1, 2, 3
+     - samples a cycle C=1, 2, 3
+   * - dense
+     - 3.48
+     - 3,611 (3,794)
+     - 3,780
+     - -76%, 12%, 41%
+     - 1.13, 2.25, 3.37
+   * - patch
+     - 3.33
+     - 3,516
+     - 4,716
+     - -72%, 14%, 43%
+     - 1.16, 2.32, 3.46
+   * - lone sample
+     - 2.85
+     - 3,023
+     - 4,283
+     - -48%, 26%, 51%
+     - 1.35, 2.70, 3.95
+   * - mixed
+     - 3.50
+     - 3,648 (8,920)
+     - 4,166
+     - -78%, 11%, 41%
+     - 1.08, 2.16, 3.16
+
+One coder a partition never reaches 2 samples a cycle. Two coders sustain
+every case, with the least margin (11%) on the mixed workload. Without word
+skipping the patch block would cost 4,716 cycles, over the 4,096 that two
+coders give. That figure is 3,407 decisions, 1,200 visits of empty words and
+109 cycles of overhead.
