@@ -265,8 +265,10 @@ Cycle model
 ``model/cycles.py`` counts the cycles of one coder for a block. In each
 retained pass a state word with decisions costs one cycle per decision, and a
 word without any costs nothing, because the word flags and the priority
-encoder jump over it. Each pass adds ``PASS_OVERHEAD`` (3) cycles and each
-block ``BLOCK_OVERHEAD`` (16). Both are estimates until the RTL gives its own.
+encoder jump over it. Each pass adds ``PASS_OVERHEAD`` (4) cycles for the
+pass-end token and the scan restart, and each block ``BLOCK_OVERHEAD`` (24) for
+the start after the load, the termination and the done event. Both are first
+estimates from the RTL design and will be corrected from RTL measurement.
 A coder has ``512 * 4 * C`` cycles a block for ``C`` coders a partition.
 
 The lane rate comes from a small simulation. Blocks load at one column per
@@ -296,31 +298,31 @@ The cases are:
      - samples a cycle C=1, 2, 3
    * - dense
      - 3.48
-     - 3,611 (3,794)
-     - 3,780
-     - -76%, 12%, 41%
-     - 1.13, 2.25, 3.37
+     - 3,629 (3,810)
+     - 3,798
+     - -77%, 11%, 41%
+     - 1.13, 2.24, 3.35
    * - patch
      - 3.33
-     - 3,516
-     - 4,716
-     - -72%, 14%, 43%
-     - 1.16, 2.32, 3.46
+     - 3,555
+     - 4,755
+     - -74%, 13%, 42%
+     - 1.15, 2.29, 3.42
    * - lone sample
      - 2.85
-     - 3,023
-     - 4,283
-     - -48%, 26%, 51%
-     - 1.35, 2.70, 3.95
+     - 3,062
+     - 4,322
+     - -50%, 25%, 50%
+     - 1.34, 2.66, 3.95
    * - mixed
      - 3.50
-     - 3,648 (8,920)
-     - 4,166
-     - -78%, 11%, 41%
-     - 1.08, 2.16, 3.16
+     - 3,672 (8,954)
+     - 4,190
+     - -79%, 10%, 40%
+     - 1.08, 2.16, 3.18
 
 One coder a partition never reaches 2 samples a cycle. Two coders sustain
-every case, with the least margin (11%) on the mixed workload. Without word
-skipping the patch block would cost 4,716 cycles, over the 4,096 that two
+every case, with the least margin (10%) on the mixed workload. Without word
+skipping the patch block would cost 4,755 cycles, over the 4,096 that two
 coders give. That figure is 3,407 decisions, 1,200 visits of empty words and
-109 cycles of overhead.
+148 cycles of overhead.

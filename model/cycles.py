@@ -7,8 +7,8 @@ if __package__ in (None, ""):
 
 from model.coder import SAMPLES_PER_BLOCK, code_all_passes, code_block  # noqa: E402
 
-PASS_OVERHEAD = 3
-BLOCK_OVERHEAD = 16
+PASS_OVERHEAD = 4
+BLOCK_OVERHEAD = 24
 LOAD_CYCLES = 256               # one stripe column per cycle
 INPUT_CYCLES_PER_BLOCK = 512    # at 2 samples per cycle
 PARTITIONS = 4
