@@ -1,0 +1,90 @@
+# CLOCKS
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift and test mode are off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the reset synchronisers are not bypassed.
+set_case_analysis 0 [get_ports test_mode]
+# The scan inputs are held low in functional operation.
+set_case_analysis 0 [get_ports scan_in*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only. At the slow corner their delays are derated by the cells' own SS to TT
+# ratio, and at the fast corner by 30% early. A session without a role holds both corners and takes both.
+set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
+switch -- $role {
+    slow    { set sram_derate {0.90 1.45} }
+    fast    { set sram_derate {0.70 1.10} }
+    typical { set sram_derate {0.90 1.10} }
+    default { set sram_derate {0.70 1.45} }
+}
+set srams [get_lib_cells */fakeram7_2048x39]
+# The partitions' SRAMs are present only when the lane is timed flat.
+foreach name {fakeram_256x64 fakeregfile_64x64 fakeram7_256x32} {
+    set srams [concat $srams [get_lib_cells -quiet */$name]]
+}
+set_timing_derate -early [lindex $sram_derate 0] -cell_delay $srams
+set_timing_derate -late [lindex $sram_derate 1] -cell_delay $srams
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# Coefficient port, west edge
+set coef_inputs [get_ports {coef_data* coef_tag* coef_first coef_valid}]
+set_input_delay {*}$core -max 720 $coef_inputs
+set_input_delay {*}$core -min 0 $coef_inputs
+set_output_delay {*}$core -max 720 [get_ports coef_ready]
+set_output_delay {*}$core -min 0 [get_ports coef_ready]
+
+# Codestream port, east edge
+set stream_outputs [get_ports {cs_tdata* cs_tkeep* cs_tlast cs_tvalid}]
+set_input_delay {*}$core -max 500 [get_ports cs_tready]
+set_input_delay {*}$core -min 0 [get_ports cs_tready]
+set_output_delay {*}$core -max 500 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+
+# Register port, north edge
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$register_port -max 4000 $register_inputs
+set_input_delay {*}$register_port -min 0 $register_inputs
+set_output_delay {*}$register_port -max 4000 $register_outputs
+set_output_delay {*}$register_port -min 0 $register_outputs
+
+# Scan outputs
+# In functional operation the scan outputs only follow the chains' last flops, and they keep the budget
+# of the functional outputs on the same clock. The last chain is the register block's, on reg_clk, and
+# every other chain is on clk.
+set register_chain [expr {[llength [get_ports scan_out*]] - 1}]
+set core_chains {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+    lappend core_chains "scan_out\[$chain\]"
+}
+set_output_delay {*}$core -max 500 [get_ports $core_chains]
+set_output_delay {*}$core -min 0 [get_ports $core_chains]
+set_output_delay {*}$register_port -max 4000 [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$register_port -min 0 [get_ports "scan_out\[$register_chain\]"]
+
+# RESETS
+# Both resets are asynchronous at the pins and reach only their synchronisers. The pin to first stage
+# path is bounded to one clk period, and its hold check is dropped because no clock launches it.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

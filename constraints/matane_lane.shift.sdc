@@ -1,0 +1,69 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode hands the resets to the tester, past the synchronisers.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only. At the slow corner their delays are derated by the cells' own SS to TT
+# ratio, and at the fast corner by 30% early. A session without a role holds both corners and takes both.
+set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
+switch -- $role {
+    slow    { set sram_derate {0.90 1.45} }
+    fast    { set sram_derate {0.70 1.10} }
+    typical { set sram_derate {0.90 1.10} }
+    default { set sram_derate {0.70 1.45} }
+}
+set srams [get_lib_cells */fakeram7_2048x39]
+# The partitions' SRAMs are present only when the lane is timed flat.
+foreach name {fakeram_256x64 fakeregfile_64x64 fakeram7_256x32} {
+    set srams [concat $srams [get_lib_cells -quiet */$name]]
+}
+set_timing_derate -early [lindex $sram_derate 0] -cell_delay $srams
+set_timing_derate -late [lindex $sram_derate 1] -cell_delay $srams
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register_port [at_mean_arrival reg_clk]
+
+# The last scan chain is the register block's, on reg_clk. Every other chain is on clk.
+set register_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_chain_inputs {}
+set core_chain_outputs {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+    lappend core_chain_inputs "scan_in\[$chain\]"
+    lappend core_chain_outputs "scan_out\[$chain\]"
+}
+
+set core_inputs [get_ports [concat {rst_n coef_data* coef_tag* coef_first coef_valid cs_tready} $core_chain_inputs]]
+set core_outputs [get_ports [concat {coef_ready cs_tdata* cs_tkeep* cs_tlast cs_tvalid} $core_chain_outputs]]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set register_inputs [get_ports [list reg_rst_n reg_req reg_write reg_addr* reg_wdata* "scan_in\[$register_chain\]"]]
+set register_outputs [get_ports [list reg_ack reg_rdata* "scan_out\[$register_chain\]"]]
+set_input_delay {*}$register_port -max 4000 $register_inputs
+set_input_delay {*}$register_port -min 0 $register_inputs
+set_output_delay {*}$register_port -max 4000 $register_outputs
+set_output_delay {*}$register_port -min 0 $register_outputs

@@ -1,0 +1,51 @@
+# CLOCKS
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# MODE
+# Scan shift and test mode are off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+# The scan inputs are held low in functional operation.
+set_case_analysis 0 [get_ports scan_in*]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only. At the slow corner their delays are derated by the cells' own SS to TT
+# ratio, and at the fast corner by 30% early. A session without a role holds both corners and takes both.
+set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : ""}]
+switch -- $role {
+    slow    { set sram_derate {0.90 1.45} }
+    fast    { set sram_derate {0.70 1.10} }
+    typical { set sram_derate {0.90 1.10} }
+    default { set sram_derate {0.70 1.45} }
+}
+set srams [get_lib_cells */fakeram_256x64]
+set_timing_derate -early [lindex $sram_derate 0] -cell_delay $srams
+set_timing_derate -late [lindex $sram_derate 1] -cell_delay $srams
+
+# PORT BUDGETS
+# Every port is a flop at the pin. The launching side keeps 300 ps and the capturing side 350 ps of the
+# period, and the input minimum leaves the capture flop 60 ps of the inter-partition hold margin.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+set inputs [get_ports {rst_n est_* act_* cfg_*}]
+set outputs [get_ports {tp_* scan_out*}]
+set_input_delay {*}$core -max 728 $inputs
+set_input_delay {*}$core -min -60 $inputs
+set_output_delay {*}$core -max 778 $outputs
+set_output_delay {*}$core -min -20 $outputs

@@ -1,0 +1,62 @@
+# CI
+# Every step runs whatever the others gave, and a step whose inputs are not there yet fails.
+CI_LEVELS := coder_part rate_part matane_lane
+CI_OUT := build/ci
+CI_UNITS := $(patsubst tests/unit/%/run.py,ci-unit-%,$(sort $(wildcard tests/unit/*/run.py)))
+CI_STEPS := ci-designs \
+            $(addprefix ci-bench-,$(CI_LEVELS)) \
+            ci-model \
+            $(or $(CI_UNITS),ci-unit) \
+            ci-place \
+            ci-floorplan \
+            $(addprefix ci-early-,$(CI_LEVELS))
+
+.PHONY: ci ci-designs ci-model ci-unit ci-floorplan
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); \
+	    echo "PASS $$step ($$((SECONDS - start)) s)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$step ($$((SECONDS - start)) s), from $(CI_OUT)/$$step.log:"; \
+	    tail -n 12 $(CI_OUT)/$$step.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# DESIGN DESCRIPTIONS
+ci-designs:
+	$(PYTHON) scripts/gen_designs.py --check
+
+# SIGN-OFF ON THE SOURCES
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_ci_$*
+
+# MODEL AND UNIT TESTS
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+
+ci-unit-%:
+	$(PYTHON) tests/unit/$*/run.py
+
+ci-unit:
+	@echo "no unit test under tests/unit (each has its own run.py)"; exit 1
+
+# FLOORPLAN CHECK
+ci-floorplan:
+	$(PYTHON) scripts/check_floorplan.py coder_part build/coder_part/5_2_global_place.odb
+
+# EARLY SIGN-OFF
+# The coder partition is judged on the database that ci-place left, the other levels on their netlists.
+ci-early-coder_part:
+	signoff run signoff/coder_part.toml --early build/coder_part/5_2_global_place.odb --out build/signoff_ci_early_coder_part
+
+ci-early-%:
+	$(MAKE) --no-print-directory LEVEL=$* synth
+	signoff run signoff/$*.toml --early build/$*/1_synth.v --out build/signoff_ci_early_$*

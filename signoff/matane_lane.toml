@@ -1,0 +1,77 @@
+include = "signoff/matane_lane.limits.toml"
+design = "designs/matane_lane.json"
+
+[files]
+synth = "build/matane_lane/1_synth.v"
+odb = "build/matane_lane/6_final.odb"
+gds = "build/matane_lane/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/matane_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/matane_lane.shift.sdc"]
+
+# PORT BUDGETS
+# In functional operation the scan outputs only follow the chains' last flops. They keep the budget of
+# the functional outputs of their clock, 500 ps on clk as at the codestream port and 4 ns on reg_clk.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# MACROS
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Hardened partitions
+[[macro]]
+name = "coder_part"
+lef = "build/coder_part/coder_part.lef"
+gds = "build/coder_part/6_final.gds"
+lib = { slow = "build/coder_part/coder_part_slow.lib", typical = "build/coder_part/coder_part_typical.lib", fast = "build/coder_part/coder_part_fast.lib" }
+
+[[macro]]
+name = "rate_part"
+lef = "build/rate_part/rate_part.lef"
+gds = "build/rate_part/6_final.gds"
+lib = { slow = "build/rate_part/rate_part_slow.lib", typical = "build/rate_part/rate_part_typical.lib", fast = "build/rate_part/rate_part_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronised in its own domain by two flops"
+
+# In scan test the tester drives both resets in step with the 10 ns clocks, and test_mode takes them
+# past the synchronisers.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan test drives the resets synchronously, past the synchronisers"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; scan_en and test_mode are low in functional operation"
+
+# POWER
+[power]
+workload = "test=workload"

@@ -1,0 +1,52 @@
+include = "signoff/rate_part.limits.toml"
+design = "designs/rate_part.json"
+
+[files]
+synth = "build/rate_part/1_synth.v"
+odb = "build/rate_part/6_final.odb"
+gds = "build/rate_part/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rate_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rate_part.shift.sdc"]
+
+# PORT BUDGETS
+# The same budgets as the coder partitions, since every path between partitions is flop, wire, flop
+# across the top. Of the 1111 ps period, the launching partition keeps 300 ps and the capturing one
+# 350 ps, and the minimums split the 80 ps of inter-partition hold margin 60 to 20.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [-0.060, 0.728]
+output_ns = [-0.020, 0.778]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [-0.060, 4.0]
+output_ns = [-0.020, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; scan_en and test_mode are low in functional operation"
+
+# POWER
+[power]
+workload = "test=workload"
