@@ -360,16 +360,19 @@ review R14).
 Spend curve
 ~~~~~~~~~~~
 
-While frame ``F`` runs, the rate partition sums its predicted spend ``Pc``: for
-every block, the lengths of the passes with ``bin > T_ref``, at most 7,680 per
-block. ``T_ref`` is ``T_hit`` as it stands at the frame start, before the
-frame's own scan (``START_THRESHOLD`` when there is none), so the curve does not
-echo the corrections made in ``F``. With ``Q = max(1, BLOCKS_PER_FRAME >> 6)``,
-after block count ``k*Q`` (``k`` from 1 to 64) it writes ``Pc`` as entry ``k``
-into the upper half of word ``k-1`` of the accumulating macro, setting the
-word's valid bit (low half 0) if it was clear. ``m`` is the number of entries
-written. At the frame's end ``P64`` is entry 64 if ``m = 64``, else ``Pc`` at
-the end, and entries past ``m`` read as ``P64``. ``P(0)`` is 0.
+While frame ``F`` runs, the rate partition sums its predicted spend ``Pc``:
+for every block, the lengths of the passes whose bin lies above the block's
+reference threshold, at most 7,680 per block. The reference is the threshold
+in use for blocks 0 and 1 and ``T_pred`` from block 2 on, that is, the
+threshold before correction. The curve therefore does not echo the corrections
+made in ``F``, which would hand an uneven frame's first-frame spend on to every
+later frame. With ``Q = (BLOCKS_PER_FRAME + 63) >> 6``, so that 64 checkpoints
+cover the frame, after block count ``k*Q`` (``k`` from 1 to 64) the rate
+partition writes ``Pc`` as entry ``k`` into the upper half of word ``k-1`` of
+the accumulating macro, setting the word's valid bit (low half 0) if it was
+clear. ``m`` is the number of entries written. At the frame's end ``P64`` is
+entry 64 if ``m = 64``, else ``Pc`` at the end, and entries past ``m`` read as
+``P64``. ``P(0)`` is 0.
 
 Target
 ~~~~~~
@@ -383,8 +386,8 @@ At the start of frame ``F+1`` the curve of ``F`` is used when the scan hit and
 and after block ``n`` (counted from 0) the target ``X`` grows by ``d_k`` with
 ``k = n / Q``, or by 0 once ``k >= 64``. Otherwise the frame uses a straight
 line: ``X`` grows by ``B / BLOCKS_PER_FRAME`` after each of the first
-``BLOCKS_PER_FRAME`` blocks. ``R`` is a restoring division of at most 30
-quotient bits once a frame, and each ``d_k`` a serial product computed one
+``BLOCKS_PER_FRAME`` blocks. ``R`` is below ``2^30`` and is a restoring
+division of 31 quotient bits once a frame, and each ``d_k`` a serial product computed one
 interval ahead. ``X`` restarts at 0 at every frame start.
 
 Threshold update
@@ -414,9 +417,10 @@ arrive. For a block with ``frame_start`` it first closes the previous frame:
 #. The previous frame's ``Pc``, ``m`` and ``P64`` are kept with its macro, and
    its ``E`` with its frame count.
 #. ``FRAME_CAP``, ``BLOCKS_PER_FRAME`` and ``START_THRESHOLD`` are latched from
-   the ``cfg_`` ports. ``T_ref`` is taken.
-#. If this is the third or a later frame start since the core reset, it waits
-   for every return of the frame two back, then updates ``K``.
+   the ``cfg_`` ports.
+#. From the second frame start since the core reset on, it waits for every
+   return of the frame two back (frame 0 holds the blocks that came before the
+   first frame start). From the third on, it then updates ``K``.
 #. ``B`` is computed.
 #. The macros swap roles and the previous frame's macro is scanned, giving
    ``T_pred`` and the curve or the straight line.
@@ -462,14 +466,15 @@ Overspend
 ~~~~~~~~~
 
 ``LIM`` keeps every frame's estimated spend within ``B``. Once the budget is
-spent, the frame's remaining blocks keep no passes.
+nearly spent, the frame's remaining blocks keep only the passes that still
+fit, usually none.
 
 Frame length
 ~~~~~~~~~~~~
 
 The ``frame_start`` flags decide where frames begin. ``BLOCKS_PER_FRAME`` only
-spaces the checkpoints and the straight line. A longer frame records no entry
-past 64 and its target stops growing. A shorter frame ends with ``m < 64`` and
+spaces the checkpoints and the straight line. A frame longer than ``64*Q``
+blocks records no entry past 64, and its target stops growing there. A shorter frame ends with ``m < 64`` and
 its curve is flat from ``m`` on.
 
 Settings
@@ -535,24 +540,30 @@ bits for the frame state. Nothing in the slope path divides.
 Model tests
 -----------
 
+The model's tests in ``tests/model/test_rate.py`` cover these cases:
+
 .. list-table::
    :header-rows: 1
 
    * - case
      - test
    * - steep last pass, fixed-time search (R13)
-     - ``test_rate.py::test_steep_last_pass``
-   * - uneven content, sky first (R14)
-     - ``test_rate.py::test_sky_first``
+     - ``test_steep_last_pass``, ``test_clamp_never_changes_search``
+   * - content spread unevenly, sky first (R14)
+     - ``test_sky_first``, ``test_sky_first_straight_line_falls``
    * - first frame after reset (R15)
-     - ``test_rate.py::test_first_frame``
-   * - back-to-back frames, two valid vectors (R16)
-     - ``test_rate.py::test_back_to_back``
-   * - estimates biased low (R4)
-     - ``test_rate.py::test_biased_estimates``
+     - ``test_first_frame``
+   * - back-to-back and very short frames (R16)
+     - ``test_back_to_back``
+   * - estimates biased low, actual lengths from the coder model (R4)
+     - ``test_biased_estimates``
    * - normal, black, normal
-     - ``test_rate.py::test_black_frame``
+     - ``test_black_frame``
    * - core reset in mid-frame
-     - ``test_rate.py::test_reset_mid_frame``
+     - ``test_reset_mid_frame``
    * - frame flags against ``BLOCKS_PER_FRAME``
-     - ``test_rate.py::test_frame_flags_win``
+     - ``test_frame_flags_win``
+   * - estimated spend within the budget
+     - ``test_spend_never_passes_budget``
+   * - returns of the frame two back still outstanding
+     - ``test_wait_for_frame_two_back``
