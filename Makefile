@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+LEVEL ?= coder_part
+LEVELS := coder_part rate_part matane_lane
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS := 4
+CLOCK_PERIOD_PS := 1111
+PICTURE_RESOLUTION ?= 0.3
+
+include flow/kit.mk
+include flow/$(LEVEL).mk
+
+B := build/$(LEVEL)
+LOGS := $(B)/logs
+
+# SOURCES
+# The file list comes from the level's design description once it exists, and from a local stub before that.
+DESIGN_JSON := designs/$(LEVEL).json
+RTL_FILES := $(shell $(PYTHON) flow/sources.py $(LEVEL))
+SDC := $(firstword $(wildcard constraints/$(LEVEL).func.sdc) $(B)/local.sdc)
+MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_lef,$(m)))
+MACRO_LIBS := $(foreach m,$(MACROS),$(call macro_lib,$(m)))
+BLOCK_LEFS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b).lef)
+BLOCK_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b).lib)
+
+export LEVEL TOP FLOW_HOME PLATFORM_DIR CLOCK_PERIOD_PS THREADS SDC
+export SLOW_LIBS FLOP_LIB DONT_USE TIE_HIGH TIE_LOW MIN_BUFFER ABC_SCRIPT EXTRA_MAP RC_SCRIPT TAP_CELL
+export TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS BLACK_BOXES BLOCK_LEFS BLOCK_LIBS RTL_FILES
+export UTILIZATION ASPECT AREA_GROWTH CORE_HEIGHT MACRO_CHANNEL MACRO_HALO PIN_CORNER_SPAN MIN_LAYER MAX_LAYER
+export PDN_STRAP_PITCH PDN_STRAP_OFFSET SCAN_CHAINS SCAN_DOMAINS PLACE_DENSITY
+export BUILD_DIR := $(B)
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+OPENROAD_PY := openroad -python -no_splash -exit -threads $(THREADS)
+LEVEL_SETTINGS := flow/kit.mk flow/$(LEVEL).mk
+
+# CONTENT STAMPS
+# A stage reruns only when the md5 of its inputs changes: the stamp is rewritten, and its date moves, only then.
+define stamp
+@mkdir -p $(B)/reports $(LOGS)
+@{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+.PHONY: FORCE synth floorplan tapcell pdn place global_place ci-place place-checks check early clean-level picture
+FORCE:
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+tapcell: $(B)/3_tapcell.odb
+pdn: $(B)/4_pdn.odb
+global_place: $(B)/5_2_global_place.odb
+place: $(B)/5_place.odb
+
+# SYNTHESIS
+$(B)/1_synth.md5: $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) flow/synth.tcl $(LEVEL_SETTINGS) FORCE
+	$(call stamp,$(TOP) $(BLACK_BOXES) $(DONT_USE) $(CLOCK_PERIOD_PS))
+
+$(B)/1_synth.v: $(B)/1_synth.md5
+	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@grep -A60 "Chip area" $(B)/reports/synth_stat.txt | head -3
+
+# FLOORPLAN
+$(B)/2_floorplan.md5: $(B)/1_synth.v flow/floorplan.py $(LEVEL_SETTINGS) $(BLOCK_LEFS) FORCE
+	$(call stamp,)
+
+$(B)/2_floorplan.odb: $(B)/2_floorplan.md5
+	$(OPENROAD_PY) flow/floorplan.py > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+# TAP CELLS
+$(B)/3_tapcell.md5: $(B)/2_floorplan.odb flow/tapcell.tcl $(LEVEL_SETTINGS) FORCE
+	$(call stamp,)
+
+$(B)/3_tapcell.odb: $(B)/3_tapcell.md5
+	$(OPENROAD) -log $(LOGS)/3_tapcell.log flow/tapcell.tcl > /dev/null
+
+# POWER GRID
+$(B)/4_pdn.md5: $(B)/3_tapcell.odb flow/pdn_$(if $(BLACK_BOXES),top,partition).tcl $(LEVEL_SETTINGS) FORCE
+	$(call stamp,)
+
+$(B)/4_pdn.odb: $(B)/4_pdn.md5
+	$(OPENROAD) -log $(LOGS)/4_pdn.log flow/pdn_$(if $(BLACK_BOXES),top,partition).tcl > /dev/null
+
+# PLACEMENT
+# Scan flops go in before placement; chains are stitched on the initial placement, so that the timing-driven
+# placement sees every shift path.
+$(B)/5_0_scan_swap.md5: $(B)/4_pdn.odb flow/scan.py $(LEVEL_SETTINGS) FORCE
+	$(call stamp,)
+
+$(B)/5_0_scan_swap.odb: $(B)/5_0_scan_swap.md5
+	$(OPENROAD_PY) flow/scan.py swap > $(LOGS)/5_0_scan_swap.log 2>&1 || { tail -20 $(LOGS)/5_0_scan_swap.log; exit 1; }
+
+$(B)/5_1_initial_place.md5: $(B)/5_0_scan_swap.odb flow/initial_place.tcl $(LEVEL_SETTINGS) FORCE
+	$(call stamp,)
+
+$(B)/5_1_initial_place.odb: $(B)/5_1_initial_place.md5
+	$(OPENROAD) -log $(LOGS)/5_1_initial_place.log flow/initial_place.tcl > /dev/null
+
+$(B)/5_1_scan_stitch.md5: $(B)/5_1_initial_place.odb flow/scan.py $(LEVEL_SETTINGS) FORCE
+	$(call stamp,)
+
+$(B)/5_1_scan_stitch.odb: $(B)/5_1_scan_stitch.md5
+	$(OPENROAD_PY) flow/scan.py stitch > $(LOGS)/5_1_scan_stitch.log 2>&1 || { tail -20 $(LOGS)/5_1_scan_stitch.log; exit 1; }
+
+$(B)/5_2_global_place.md5: $(B)/5_1_scan_stitch.odb $(SDC) flow/open.tcl flow/global_place.tcl $(LEVEL_SETTINGS) $(BLOCK_LIBS) FORCE
+	$(call stamp,)
+
+$(B)/5_2_global_place.odb: $(B)/5_2_global_place.md5
+	$(OPENROAD) -log $(LOGS)/5_2_global_place.log flow/global_place.tcl > /dev/null
+
+$(B)/5_place.md5: $(B)/5_2_global_place.odb $(SDC) flow/open.tcl flow/place.tcl $(LEVEL_SETTINGS) $(BLOCK_LIBS) FORCE
+	$(call stamp,)
+
+$(B)/5_place.odb: $(B)/5_place.md5
+	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl > /dev/null
+	@cat $(B)/reports/5_place_timing.txt
+
+# CHECKS
+# CI takes the coder partition through global placement and stops on any flaw in its constraints, macros or supplies.
+ci-place:
+	$(MAKE) --no-print-directory LEVEL=coder_part global_place place-checks
+
+place-checks: $(B)/5_2_global_place.odb
+	$(OPENROAD) -log $(LOGS)/place_checks.log flow/place_checks.tcl > /dev/null || { grep -E "FAIL|ERROR" $(LOGS)/place_checks.log; exit 1; }
+	@! grep -E "WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(LOGS)/place_checks.log || { echo "FAIL constraints that match nothing"; exit 1; }
+
+check:
+	$(PYTHON) scripts/check_floorplan.py $(LEVEL) $(B)/5_place.odb
+
+early: $(B)/5_place.odb
+	signoff run signoff/$(LEVEL).toml --early $(B)/5_place.odb --out build/signoff_early_$(LEVEL)
+
+picture: $(B)/5_place.odb
+	PICTURE_DB=$(B)/5_place.odb PICTURE_PNG=runs/$(LEVEL)_place.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+
+clean-level:
+	rm -rf $(B)/*.odb $(B)/*.md5 $(B)/1_synth.v
+
+-include mk/ci.mk

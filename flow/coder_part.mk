@@ -1,0 +1,25 @@
+TOP := coder_part
+MACROS := fakeram_256x64 fakeregfile_64x64 fakeram7_256x32
+BLACK_BOXES :=
+
+# FLOORPLAN
+UTILIZATION := 54
+ASPECT := 1.0
+# Scan, taps, repair and the clock tree grow the synthesised area by this share before routing.
+AREA_GROWTH := 0.12
+MACRO_CHANNEL := 4.0
+MACRO_HALO := 0.54
+PIN_CORNER_SPAN := 50
+MIN_LAYER := M1
+MAX_LAYER := M5
+
+# POWER GRID
+PDN_STRAP_PITCH := 5.4
+PDN_STRAP_OFFSET := 1.5
+
+# SCAN
+SCAN_CHAINS := 6
+SCAN_DOMAINS := clk
+
+# PLACEMENT
+PLACE_DENSITY := 0.62

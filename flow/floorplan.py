@@ -1,0 +1,336 @@
+import json
+import math
+import os
+import re
+
+import odb
+from openroad import Design, Tech
+
+env = os.environ
+build = env["BUILD_DIR"]
+level = env["LEVEL"]
+
+# LOAD
+tech = Tech()
+tech.readLef(env["TECH_LEF"])
+for lef in env["CELL_LEFS"].split() + env["MACRO_LEFS"].split() + env["BLOCK_LEFS"].split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readVerilog(f"{build}/1_synth.v")
+design.link(env["TOP"])
+block = design.getBlock()
+db_tech = block.getTech()
+dbu = block.getDbUnitsPerMicron()
+site = next(s for lib in design.getDb().getLibs() for s in lib.getSites() if s.getName() == "asap7sc7p5t")
+site_width = site.getWidth() / dbu
+row_height = site.getHeight() / dbu
+
+
+def um(value):
+    return int(round(value * dbu))
+
+
+def snap_up(value, pitch, offset=0.0):
+    return offset + math.ceil((value - offset) / pitch - 1e-9) * pitch
+
+
+def snap_down(value, pitch, offset=0.0):
+    return offset + math.floor((value - offset) / pitch + 1e-9) * pitch
+
+
+def track_size(value):
+    # Outlines of 0.024 plus a multiple of 0.048 um keep M4 and M5 tracks on the parent's grid in every orientation.
+    return snap_up(value, 0.048, 0.024)
+
+
+# AREA
+cell_area = 0.0
+macro_area = 0.0
+scan_growth = 0.0
+masters = {m.getName(): m for lib in design.getDb().getLibs() for m in lib.getMasters()}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    area = master.getWidth() * master.getHeight() / dbu**2
+    if master.isBlock():
+        macro_area += area
+        continue
+    cell_area += area
+    flop = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", master.getName())
+    if flop:
+        twin = masters[f"SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}"]
+        scan_growth += (twin.getWidth() * twin.getHeight() - master.getWidth() * master.getHeight()) / dbu**2
+
+utilization = float(env["UTILIZATION"]) / 100
+growth = float(env["AREA_GROWTH"])
+needed_core = ((cell_area + scan_growth) * (1 + growth) + macro_area) / utilization
+print(f"synthesised cell area {cell_area:.1f} um2, scan swap adds {scan_growth:.1f}, macros {macro_area:.1f}")
+print(f"core area needed at {utilization:.0%} with {growth:.0%} growth: {needed_core:.1f} um2")
+
+channel = float(env["MACRO_CHANNEL"])
+halo = float(env["MACRO_HALO"])
+margin = 2 * row_height
+blocks_by_master = {}
+for inst in sorted(block.getInsts(), key=lambda i: i.getName()):
+    if inst.getMaster().isBlock():
+        blocks_by_master.setdefault(inst.getMaster().getName(), []).append(inst)
+
+
+def size_of(name):
+    master = masters[name]
+    return master.getWidth() / dbu, master.getHeight() / dbu
+
+
+# OUTLINE
+if level == "coder_part":
+    # Macros stand along the north and west edges: two columns of two levels in the west, one row in the north.
+    ram_w, ram_h = size_of("fakeram_256x64")
+    byte_w, byte_h = size_of("fakeram7_256x32")
+    state_w, state_h = size_of("fakeregfile_64x64")
+    west_width = 2 * (ram_w + channel)
+    north_width = 2 * (ram_w + channel) + (byte_w + channel) + (state_w + channel)
+    min_width = west_width + north_width + 8.0
+    min_height = 2 * ram_h + 20.0
+    side = math.sqrt(needed_core / float(env["ASPECT"]))
+    core_width = max(side * float(env["ASPECT"]), min_width)
+    core_height = max(side, min_height)
+elif level == "rate_part":
+    with open("build/coder_part/outline.json") as handle:
+        coder = json.load(handle)
+    # The rate partition spans both coder columns and the channel of at most 12 um between them.
+    core_height = float(env["CORE_HEIGHT"])
+    core_width = 2 * coder["die"][0] + 12.0 - 2 * margin - 0.048
+else:
+    raise SystemExit(f"no floorplan for {level}")
+
+core_width = snap_up(core_width, site_width)
+core_height = snap_up(core_height, row_height)
+die_width = track_size(core_width + 2 * margin)
+die_height = track_size(core_height + 2 * margin)
+core_x0 = snap_down((die_width - core_width) / 2, site_width)
+core_y0 = snap_down((die_height - core_height) / 2, row_height)
+core_x1 = core_x0 + core_width
+core_y1 = core_y0 + core_height
+block.setDieArea(odb.Rect(0, 0, um(die_width), um(die_height)))
+block.setCoreArea(odb.Rect(um(core_x0), um(core_y0), um(core_x1), um(core_y1)))
+print(f"die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
+print(f"planned utilisation {((cell_area + scan_growth) * (1 + growth) + macro_area) / (core_width * core_height):.1%}")
+
+# TRACKS
+track_patterns = {
+    "M1": ([(0.009, 0.036)], [(0.009, 0.036)]),
+    "M2": ([(0.009, 0.036)], [(offset, 0.270) for offset in (0.045, 0.081, 0.117, 0.153, 0.189, 0.225, 0.270)]),
+    "M3": ([(0.009, 0.036)], [(0.009, 0.036)]),
+    "M4": ([(0.009, 0.036)], [(0.012, 0.048)]),
+    "M5": ([(0.012, 0.048)], [(0.012, 0.048)]),
+    "M6": ([(0.012, 0.048)], [(0.016, 0.064)]),
+    "M7": ([(0.016, 0.064)], [(0.016, 0.064)]),
+    "M8": ([(0.116, 0.080)], [(0.116, 0.080)]),
+    "M9": ([(0.116, 0.080)], [(0.116, 0.080)]),
+}
+top_layer = int(env["MAX_LAYER"][1:])
+for number in range(1, max(top_layer, 5) + 1):
+    layer = db_tech.findLayer(f"M{number}")
+    grid = odb.dbTrackGrid_create(block, layer)
+    x_patterns, y_patterns = track_patterns[layer.getName()]
+    for offset, pitch in x_patterns:
+        grid.addGridPatternX(um(offset), int((die_width - offset) / pitch) + 1, um(pitch))
+    for offset, pitch in y_patterns:
+        grid.addGridPatternY(um(offset), int((die_height - offset) / pitch) + 1, um(pitch))
+
+# MACROS
+# Each keep-out is (macro, left, bottom, right, top) in um; the pin side gets the access channel.
+keepouts = []
+m4_grid = (0.012, 0.048)
+
+
+def place_macro(inst, x, y, orient):
+    # The origin is moved up to the M4 grid so that the left-edge pins sit on tracks in either orientation.
+    inst.setOrient(orient)
+    inst.setLocation(um(x), um(y))
+    pin = next(mt for mt in inst.getMaster().getMTerms() if mt.getSigType() == "SIGNAL")
+    box = pin.getMPins()[0].getGeometry()[0]
+    point = odb.Point((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    inst.getTransform().apply(point)
+    pitch = um(m4_grid[1])
+    offset = um(m4_grid[0])
+    delta = -((point.y() - offset) % pitch)
+    if um(y) + delta < um(core_y0):
+        delta += pitch
+    inst.setLocation(um(x), um(y) + delta)
+    inst.setPlacementStatus("FIRM")
+    bbox = inst.getBBox()
+    left, bottom, right, top = bbox.xMin() / dbu, bbox.yMin() / dbu, bbox.xMax() / dbu, bbox.yMax() / dbu
+    pins_right = orient in ("MY", "R180")
+    keepouts.append((inst,
+                     left - (channel if not pins_right else halo),
+                     bottom - halo,
+                     right + (channel if pins_right else halo),
+                     top + halo))
+    print(f"macro {inst.getName()} {inst.getMaster().getName()} {orient} at ({left:.3f}, {bottom:.3f})")
+    return left, bottom, right, top
+
+
+if level == "coder_part":
+    coders = 2
+    ping = blocks_by_master["fakeram_256x64"]
+    state = blocks_by_master["fakeregfile_64x64"]
+    byte = blocks_by_master["fakeram7_256x32"]
+    per_coder = [(ping[2 * k], ping[2 * k + 1], state[k], byte[k]) for k in range(coders)]
+
+    # West columns, coder 1: load buffers on top, the byte buffer and the state two-port below, pins east.
+    first, second, state_inst, byte_inst = per_coder[1]
+    top_y = core_y1 - ram_h
+    _, _, right, _ = place_macro(first, core_x0, top_y, "MY")
+    second_left, low, right, _ = place_macro(second, snap_up(right + channel, site_width), top_y, "MY")
+    west_end = right + channel
+    place_macro(byte_inst, core_x0, low - byte_h - 0.048, "MY")
+    place_macro(state_inst, second_left, low - state_h - 0.048, "MY")
+
+    # North row, coder 0: load buffers from the west, then the state two-port and the byte buffer nearest the pins.
+    first, second, state_inst, byte_inst = per_coder[0]
+    x = snap_up(west_end, site_width)
+    for inst, height in ((first, ram_h), (second, ram_h), (state_inst, state_h), (byte_inst, byte_h)):
+        _, _, right, _ = place_macro(inst, x, core_y1 - height, "MY")
+        x = snap_up(right + channel, site_width)
+
+elif level == "rate_part":
+    # Histogram SRAMs at the two ends, unrotated, with their pins facing the logic between them.
+    ram_w, ram_h = size_of("fakeram_256x64")
+    current, previous = blocks_by_master["fakeram_256x64"]
+    y = core_y0 + (core_height - ram_h) / 2
+    place_macro(current, core_x0, y, "MY")
+    place_macro(previous, core_x1 - ram_w, y, "R0")
+
+# ROWS
+# Rows stop at each keep-out, so the pin channels and halos hold no cells.
+row_count = int(round(core_height / row_height))
+min_row_sites = 12
+for index in range(row_count):
+    y0 = core_y0 + index * row_height
+    y1 = y0 + row_height
+    blocked = sorted((k[1], k[3]) for k in keepouts if k[2] < y1 - 1e-6 and k[4] > y0 + 1e-6)
+    free = []
+    start = core_x0
+    for left, right in blocked:
+        if left > start:
+            free.append((start, left))
+        start = max(start, right)
+    if start < core_x1:
+        free.append((start, core_x1))
+    for segment, (left, right) in enumerate(free):
+        left = snap_up(left, site_width, core_x0)
+        right = snap_down(right, site_width, core_x0)
+        sites = int(round((right - left) / site_width))
+        if sites < min_row_sites:
+            continue
+        orient = "R0" if index % 2 == 0 else "MX"
+        odb.dbRow_create(block, f"ROW_{index}_{segment}", site, um(left), um(y0), orient, "HORIZONTAL",
+                         sites, um(site_width))
+
+# Placement blockages keep the placer out of channels and halos between rows as well.
+for inst, left, bottom, right, top in keepouts:
+    odb.dbBlockage_create(block, um(max(left, core_x0)), um(max(bottom, core_y0)),
+                          um(min(right, core_x1)), um(min(top, core_y1)))
+
+# PINS
+pin_layer_ns = db_tech.findLayer("M5")
+pin_layer_ew = db_tech.findLayer("M4")
+pin_length = 0.192
+
+
+def bit_key(bterm):
+    match = re.match(r"(.*)\[(\d+)\]$", bterm.getName())
+    return (match.group(1), int(match.group(2))) if match else (bterm.getName(), 0)
+
+
+def query(prefixes):
+    # Ports are taken in the order of the prefixes, each bus in bit order.
+    chosen = []
+    for prefix in prefixes:
+        group = [b for b in block.getBTerms() if re.match(prefix, b.getName()) and b not in chosen]
+        chosen += sorted(group, key=bit_key)
+    return chosen
+
+
+def make_pin(bterm, layer, x, y, horizontal):
+    half = layer.getWidth() / dbu / 2
+    if horizontal:
+        box = (x - pin_length / 2, y - half, x + pin_length / 2, y + half)
+    else:
+        box = (x - half, y - pin_length / 2, x + half, y + pin_length / 2)
+    bpin = odb.dbBPin_create(bterm)
+    odb.dbBox_create(bpin, layer, *[um(v) for v in box])
+    bpin.setPlacementStatus("FIRM")
+
+
+def edge_pins(bterms, edge, start, end):
+    # Spread the ports evenly over [start, end] along one edge, each on a track of its layer.
+    if not bterms:
+        return
+    layer = pin_layer_ew if edge in ("east", "west") else pin_layer_ns
+    pitch = 0.048
+    offset = 0.012
+    step = (end - start) / len(bterms)
+    if step < 2 * pitch:
+        raise SystemExit(f"{len(bterms)} pins do not fit {end - start:.1f} um of the {edge} edge")
+    for index, bterm in enumerate(bterms):
+        along = snap_down(start + (index + 0.5) * step, pitch, offset)
+        if edge == "south":
+            make_pin(bterm, layer, along, pin_length / 2, False)
+        elif edge == "north":
+            make_pin(bterm, layer, along, die_height - pin_length / 2, False)
+        elif edge == "east":
+            make_pin(bterm, layer, die_width - pin_length / 2, along, True)
+        else:
+            make_pin(bterm, layer, pin_length / 2, along, True)
+
+
+def centre_clock():
+    # The clock pin is an M5 pin at the centre, between two pairs of M5 supply straps, where the H-tree lands.
+    pitch = float(env["PDN_STRAP_PITCH"])
+    first = core_x0 + float(env["PDN_STRAP_OFFSET"])
+    strap_pair = 0.12 + 0.072 + 0.12
+    k = round((die_width / 2 - first - strap_pair - (pitch - strap_pair) / 2) / pitch)
+    x = snap_down(first + k * pitch + strap_pair + (pitch - strap_pair) / 2, 0.048, 0.012)
+    y = snap_down(die_height / 2, 0.048, 0.012)
+    bterm = block.findBTerm("clk")
+    half = pin_layer_ns.getWidth() / dbu / 2
+    bpin = odb.dbBPin_create(bterm)
+    odb.dbBox_create(bpin, pin_layer_ns, um(x - half), um(y - 0.24), um(x + half), um(y + 0.24))
+    bpin.setPlacementStatus("FIRM")
+    print(f"clk pin at ({x:.3f}, {y:.3f})")
+
+
+centre_clock()
+if level == "coder_part":
+    # Signal pins within the span of the south-east corner: rate and load bus south, packer and test east.
+    span = float(env["PIN_CORNER_SPAN"])
+    south = query([r"tp_", r"est_", r"ld_"])
+    east = query([r"rel_", r"dn_", r"fr_", r"rd_", r"rr_", r"rst_n", r"scan_en", r"test_mode", r"scan_in", r"scan_out"])
+    edge_pins(list(reversed(south)), "south", die_width - span + 1.0, die_width - margin - 1.0)
+    edge_pins(east, "east", margin + 1.0, span - 1.0)
+elif level == "rate_part":
+    # Ports of coder partitions 0 and 1 (nw, ne) face north, those of 2 and 3 (sw, se) south, all at the middle.
+    north, south = [], []
+    for bterm in query([r"est_", r"tp_"]):
+        name, bit = bit_key(bterm)
+        width = len([b for b in block.getBTerms() if bit_key(b)[0] == name]) // 4
+        partition = bit // width
+        (north if partition in (0, 1) else south).append(bterm)
+    others = [b for b in block.getBTerms() if b not in north + south and b.getName() != "clk"]
+    south += sorted(others, key=bit_key)
+    middle = die_width / 2
+    edge_pins(north, "north", middle - 50.0, middle + 50.0)
+    edge_pins(south, "south", middle - 60.0, middle + 60.0)
+
+unplaced = [b.getName() for b in block.getBTerms() if not b.getBPins()]
+if unplaced:
+    raise SystemExit(f"ports without a pin: {unplaced[:10]}")
+
+# OUTLINE RECORD
+with open(f"{build}/outline.json", "w") as handle:
+    json.dump({"die": [die_width, die_height], "core": [core_x0, core_y0, core_x1, core_y1],
+               "cell_area": cell_area, "scan_growth": scan_growth, "macro_area": macro_area,
+               "needed_core": needed_core}, handle, indent=1)
+
+design.writeDb(f"{build}/2_floorplan.odb")

@@ -1,0 +1,24 @@
+TOP := rate_part
+MACROS := fakeram_256x64
+BLACK_BOXES :=
+
+# FLOORPLAN
+UTILIZATION := 52
+# The height holds the unrotated 42 um histogram SRAM and its margins, and the width spans the coder array.
+CORE_HEIGHT := 44.28
+AREA_GROWTH := 0.12
+MACRO_CHANNEL := 4.0
+MACRO_HALO := 0.54
+MIN_LAYER := M1
+MAX_LAYER := M5
+
+# POWER GRID
+PDN_STRAP_PITCH := 5.4
+PDN_STRAP_OFFSET := 1.5
+
+# SCAN
+SCAN_CHAINS := 4
+SCAN_DOMAINS := clk
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
