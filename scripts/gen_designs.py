@@ -122,16 +122,17 @@ def macros_of(units_used, units):
 
 
 # BENCH
-def bench_runs():
-    """Plusargs of every run, one run a line in tb/runs.txt (comments start with #)."""
-    listing = ROOT / "tb" / "runs.txt"
-    if not listing.exists():
+def bench_runs(bench):
+    """One run for each test that the bench's case statement over test_name names."""
+    if BENCH_TOP not in bench:
+        return []
+    text = bench[BENCH_TOP]["text"]
+    block = re.search(r"\bcase\s*\(\s*test_name\s*\)(.*?)\bendcase\b", text, re.S)
+    if not block:
         return []
     runs = []
-    for line in listing.read_text().splitlines():
-        line = line.split("#", 1)[0].strip()
-        if line:
-            runs.append(line)
+    for labels in re.findall(r'^\s*("[^"\n]+"(?:\s*,\s*"[^"\n]+")*)\s*:', block.group(1), re.M):
+        runs += [f"+test={name}" for name in re.findall(r'"([^"]+)"', labels)]
     return runs
 
 
@@ -154,7 +155,7 @@ def design(level, rtl, bench):
         "inc": [],
         "data": bench_data(),
         "seconds": BENCH_SECONDS,
-        "plusargs": bench_runs(),
+        "plusargs": bench_runs(bench),
         "timescale": "1ns/1ps",
     }
     if settings["instance"]:
