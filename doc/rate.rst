@@ -273,8 +273,14 @@ Latency
    * - total, against the specification's 60
      - 43
 
-The serial steps of the frame start and the checkpoints (Budget, Correction)
-run in the 256 cycles or more between blocks, off this path.
+The serial steps of the checkpoints and the scan (Histogram, Correction) run
+in the 256 cycles or more between blocks, off this path. At a frame start,
+block 0 needs ``B`` for its ``LIM``, which is a 12-step product once the
+settings are latched. Block 0 waits for it. This stays within the 60 cycles,
+because the product starts with beat 0 and so overlaps the rest of the stream:
+a one-beat block reaches the coder after at most 3 + 3 + 6 + 1 + 12 + 6 + 3 =
+34 cycles. ``K`` is divided out as soon as the returns of its frame are
+complete, normally a whole frame before it is needed.
 
 Histogram
 ---------
