@@ -341,7 +341,7 @@ the whole configuration to the core (see Configuration transfer).
    * - 0x0C
      - ``START_THRESHOLD``
      - 7:0
-     - see rate specification
+     - 128
      - threshold used until a histogram scan reaches the cap
    * - 0x10
      - ``INJECT``
@@ -369,7 +369,9 @@ the whole configuration to the core (see Configuration transfer).
 
 ``FRAME_CAP``, ``BLOCKS_PER_FRAME``, ``START_THRESHOLD``, ``BAND_WEIGHT`` and
 ``COMP_WEIGHT`` are rate settings. They take effect at the first block with
-``frame_start`` after the transfer has landed. ``EDGE`` takes effect at the
+``frame_start`` whose ``coef_first`` column is accepted after the transfer has
+landed. The top latches them when it accepts that column, and the block and all
+that follow use them. ``EDGE`` takes effect at the
 first block whose ``coef_first`` column is accepted after the transfer has
 landed. ``CTRL`` and ``INJECT`` take effect when the transfer lands.
 
