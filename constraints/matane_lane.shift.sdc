@@ -10,7 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 # Scan shift: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode hands the resets to the tester, past the synchronisers.
+# Test mode as the tester sets it in scan test.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
@@ -67,3 +67,31 @@ set_input_delay {*}$register_port -max 4000 $register_inputs
 set_input_delay {*}$register_port -min 0 $register_inputs
 set_output_delay {*}$register_port -max 4000 $register_outputs
 set_output_delay {*}$register_port -min 0 $register_outputs
+
+# CROSSINGS
+# Configuration and status cross between reg_clk and clk by toggle handshakes: requests, acknowledges
+# and running levels pass two-flop synchronisers, and the words they carry are held still meanwhile.
+set core_first_stages [get_cells *u_core_config.u_sync_*.meta*]
+set register_first_stages [get_cells *u_registers.u_sync_*.meta*]
+set config_words [get_cells *u_registers.snap_*]
+set status_words [get_cells *u_core_config.sts_*]
+
+# Handshake into clk: one clk period from launch, whatever the latencies
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks reg_clk] -to $core_first_stages
+# No hold check between two clocks of no fixed phase
+set_false_path -hold -from [get_clocks reg_clk] -to $core_first_stages
+# Handshake into reg_clk: one clk period from launch, whatever the latencies
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $register_first_stages
+# No hold check between two clocks of no fixed phase
+set_false_path -hold -from [get_clocks clk] -to $register_first_stages
+
+# Configuration words are held from a reg_clk cycle before the request toggles until the acknowledge
+# returns, so the request's bound covers them too.
+set_max_delay 1111 -ignore_clock_latency -from $config_words -to [get_clocks clk]
+# No hold check on words held still across the capture
+set_false_path -hold -from $config_words -to [get_clocks clk]
+# Status words are held from a clk cycle before the request toggles until the acknowledge returns,
+# so the request's bound covers them too.
+set_max_delay 1111 -ignore_clock_latency -from $status_words -to [get_clocks reg_clk]
+# No hold check on words held still across the capture
+set_false_path -hold -from $status_words -to [get_clocks reg_clk]

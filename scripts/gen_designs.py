@@ -2,14 +2,15 @@
 """Writes designs/matane_lane.json, coder_part.json and rate_part.json from rtl/ and tb/.
 
 The file lists follow the module and package references in the sources, in dependency order with
-packages first. A level is described once its top module exists, so that the flow's stand-ins serve
-until then. With --check nothing is written, and the exit status is 1 when a committed file
-differs from what the sources give.
+packages first. Only files that git tracks count, so that a checkout gives what CI gives. A level is
+described once its top module exists, so that the flow's stand-ins serve until then. With --check
+nothing is written, and the exit status is 1 when a committed file differs from what the sources give.
 """
 
 import argparse
 import json
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -62,10 +63,20 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", " ", text)
 
 
+def sources(folder):
+    """The folder's Verilog files that git tracks, or all of them outside a checkout."""
+    found = sorted((ROOT / folder).glob("*.sv")) + sorted((ROOT / folder).glob("*.v"))
+    if not (ROOT / ".git").exists():
+        return found
+    listing = subprocess.run(["git", "-C", str(ROOT), "ls-files", "--", folder], capture_output=True, text=True, check=True)
+    tracked = set(listing.stdout.split())
+    return [path for path in found if path.relative_to(ROOT).as_posix() in tracked]
+
+
 def scan(folder):
     """Units defined in each file of a folder, with the names each file refers to."""
     units = {}
-    for path in sorted((ROOT / folder).glob("*.sv")) + sorted((ROOT / folder).glob("*.v")):
+    for path in sources(folder):
         text = strip_comments(path.read_text())
         name = path.relative_to(ROOT).as_posix()
         for kind, unit in re.findall(r"^\s*(module|package|interface)\s+(?:automatic\s+|static\s+)?(\w+)", text, re.M):

@@ -57,13 +57,36 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronised in its own domain by two flops"
 
-# In scan test the tester drives both resets in step with the 10 ns clocks, and test_mode takes them
-# past the synchronisers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.cfg_req", "u_registers.sts_ack", "u_reset.reg_domain_rst_n"]
+modes = ["func", "shift"]
+reason = "configuration request and status acknowledge toggles, and the register domain's running level, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.cfg_ack", "u_core_config.sts_req", "u_core_config.needs_config", "u_reset.east_rst_n"]
+modes = ["func", "shift"]
+reason = "configuration acknowledge and status request toggles, and the core's need and running levels, into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.snap_*"]
+modes = ["func", "shift"]
+reason = "configuration words held from before the request toggles until the acknowledge returns; the core loads them through a clock gate enabled by the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_config.sts_*"]
+modes = ["func", "shift"]
+reason = "status words held from before the request toggles until the acknowledge returns; the register domain loads them through a clock gate enabled by the synchronised request"
+
+# In scan shift the tester drives both resets in step with their clocks.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
-reason = "scan test drives the resets synchronously, past the synchronisers"
+reason = "in scan shift the resets are timed inputs on their own clocks, and the synchronisers shift like any other flop"
 
 # SCAN
 [[inserted]]
