@@ -5,21 +5,15 @@ Matane-T1 is one of the two Tier-1 encoder lanes of a cinema camera chip. It
 codes quantized wavelet coefficients in 32x32 code-blocks with the bit-plane
 coder and MQ coder of "Parallel Heterogeneous Computing: A Case Study On
 Accelerating JPEG2000 Coder" (sections 2.4.3 and 2.5.2), truncates each block at
-a point chosen by post-compression rate control, and sends the coded segments to
-the frame DMA. It runs at 900 MHz in ASAP7 and sustains 2 samples per cycle.
+a point chosen by post-compression rate control, and sends one packet per block
+to the frame DMA. It runs at 900 MHz in ASAP7, sustains 2 samples per cycle, and
+holds about 116,000 cells and 36 SRAMs.
 
-This page is the specification of the lane as a whole: the sizes and margins
-behind it, its data flow, clocking, floorplan and power. The pages it refers to
-hold the detail:
-
-- ``interface.rst``: ports, tag, packet format, registers and resets
-- ``partitions.rst``: the partition ports
-- ``coder.rst`` and ``coder_design.rst``: coding rules and the coder's design
-- ``rate.rst`` and ``rate_design.rst``: rate control and its design
-- ``top_design.rst``: the top's units
-- ``verification.rst``: the test plan
-- ``design_review.rst``: the review findings and what covers them
-- ``integration.rst``: notes for chip integration
+We build it in two levels: four identical coder partitions, one rate partition
+in the middle, and the top around them. The lane is signed off flat. This page
+is the specification of the lane as a whole, with its floorplan and clocking.
+What is seen at the ports and registers is in Matane-T1 interface, and the
+partition ports are in Partition interfaces.
 
 Rates and budgets
 -----------------
@@ -30,19 +24,46 @@ Each lane takes half of DCI 4K at 120 frames per second in 4:4:4, that is
 
 A block is 1,024 samples, so the lane accepts one block every 512 cycles. With
 ``C`` coders in each of the four coder partitions, every coder has
-``512 x 4C`` cycles per block: 4,096 at two coders. At 3.5 MQ decisions per
+``512 x 4C`` cycles per block, 4,096 at two coders. At 3.5 MQ decisions per
 sample a block holds 3,584 decisions, so 512 cycles (12.5%) remain for pass and
 block overheads. Words without work cost nothing, because the coder jumps over
-them (design review R1).
+them.
+
+The cycle model (``model/cycles.py``, results in Tier-1 coder, section Cycle
+model) gives two coders a margin of 10% on the mixed workload and 13% on the
+sparse patch block. One coder never reaches 2 samples per cycle.
 
 The truncation point must reach the coder within 60 cycles of the block's last
-column. The budget is 3 cycles of input flops and FIFO, 3 for the load bus, 6 in
-the estimator, 22 for 43 passes at two per cycle, 6 for slope and comparison
-and 3 to return the point: 43 cycles. Blocks arrive at least 256 cycles apart,
-so requests to the rate partition never queue.
+column. Blocks arrive at least 256 cycles apart, so requests to the rate
+partition never queue.
 
-Levels
-------
+.. list-table:: Truncation latency budget
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input flops and FIFO
+     - 3
+   * - load bus to the coder
+     - 3
+   * - estimator, last column to first estimate
+     - 6
+   * - 43 passes, two per cycle
+     - 22
+   * - slope and running comparison
+     - 6
+   * - return to the coder
+     - 3
+   * - total, against 60
+     - 43
+
+The coder does not wait for the point. It starts from the top plane as soon as
+the load ends, and a full block's first pass has at least 256 decisions, so the
+latency is hidden. Only a small edge block can finish its first pass sooner and
+wait.
+
+Levels and sizes
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -50,35 +71,140 @@ Levels
    * - level
      - module
      - instances
+     - cells (estimate)
      - SRAMs
    * - top
      - ``matane_lane``
      - 1
+     - 9,000 of its own
      - 2 x ``fakeram7_2048x39``
    * - coder partition
      - ``coder_part``
      - ``u_coder_nw``, ``u_coder_ne``, ``u_coder_sw``, ``u_coder_se``
-     - per coder: 2 x ``fakeram_256x64``, 1 x ``fakeregfile_64x64``,
+     - 22,000 each
+     - per coder 2 x ``fakeram_256x64``, 1 x ``fakeregfile_64x64``,
        1 x ``fakeram7_256x32``
    * - rate partition
      - ``rate_part``
      - ``u_rate``
+     - 19,000
      - 2 x ``fakeram_256x64``
 
-The coder count per partition (``CODERS_PER_PARTITION``) is chosen after the
-first synthesis, among the counts that the cycle model shows to sustain 2
-samples per cycle, as the one that brings ``coder_part`` nearest 22,000 cells
-(design review R2). The counts and the choice are in the run records.
+The coder count per partition (``CODERS_PER_PARTITION`` in ``matane_pkg``) is
+planned at 2. After the first synthesis it is set, among the counts that the
+cycle model shows to sustain 2 samples per cycle, to the one that brings
+``coder_part`` nearest 22,000 cells. One coder is never a candidate. The planned
+sizes are then corrected to what synthesis gives. No level has been synthesised
+from its full RTL yet, so every cell count on this page is an estimate.
+
+Data flow and units
+-------------------
+
+Coefficients enter at the west edge, are dispatched to a coder in one of the
+four quadrants, are estimated and rate-controlled at the centre, and leave
+coded at the east edge.
+
+- Top. The input stage registers every ``coef_`` input beside its pin. The
+  dispatcher keeps an 8-entry column FIFO and hands each block to a coder with a
+  free load buffer, round robin, over one load bus that reaches the four
+  partitions through two register stages. The packer reads finished blocks out
+  of the coders' byte buffers, writes header, pass lengths and segment into the
+  output buffer with SEC-DED, and drives ``cs_`` from a skid buffer beside the
+  east pins. The register block runs on ``reg_clk``. See Top design.
+- Coder partition. Each coder loads its block into one half of a ping-pong
+  buffer while its estimator counts the block's bit-plane statistics and sends
+  pass estimates to the rate partition. The bit-plane coder then scans the
+  retained passes, keeping pass state in the 64x64 two-port, and its MQ coder
+  takes one decision per cycle into the byte buffer. Coding rules are in Tier-1
+  coder and the design in Coder design.
+- Rate partition. One slope pipeline takes the estimates of all eight coders,
+  two passes per cycle, and returns the truncation point. The threshold comes
+  from the previous frame's slope histogram and is corrected block by block.
+  Rules are in Rate control and the design in Rate partition design.
+
+Every rate decision depends only on the estimates, the actual lengths and the
+order of blocks, never on cycle timing. The reference model therefore
+reproduces every output byte from the input alone.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - level
+     - count
+     - use
+     - word
+     - power for IR (estimate)
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - coder
+     - 2 per coder
+     - ping-pong load buffer
+     - one stripe column, 4 x 16 bits
+     - 2.5 mW
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - coder
+     - 1 per coder
+     - pass state, read and written every cycle
+     - 4 columns x 4 samples x 4 bits
+     - 2 mW
+   * - ``fakeram7_256x32``
+     - 8.36 x 42
+     - coder
+     - 1 per coder
+     - byte buffer, a 1,024-byte ring
+     - 4 bytes
+     - 1.5 mW
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - rate
+     - 2
+     - slope histogram, this frame and the last
+     - one bin
+     - 2.5 mW
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - top
+     - 2
+     - output buffer, low and high halves of a 64-bit word
+     - 32 data and 7 check bits
+     - 5 mW
+
+That is 32 SRAMs in the coder partitions, 2 in the rate partition and 2 at the
+top. Each macro type sits behind a wrapper of its own, as do clock gates and
+synchronisers. The two-port has a model of our own with the pins of its LEF, and
+both its clocks are ``clk``.
+
+The SRAM Liberty files are typical only. The constraints derate their delays
+45% late at the slow corner (the kit's SS to TT ratio for its cells is 1.40 to
+1.51) and 30% early at the fast corner. Every timing figure that rests on them
+is an estimate, and so is every IR figure, because the SRAM powers above are
+estimates too.
 
 Clocking
 --------
 
-``clk`` enters at the centre of the south edge. The top's H-tree runs on M7
-(vertical) and M6 (horizontal) to one M5 clock pin at the centre of each
-partition. The five taps must arrive within 15 ps of each other at both
-corners. Tree buffers stand only in channels and top-level areas, symmetric
-about the rate partition, and the rate tap is fed by a branch matched in stages
-and wire to the coder branches.
+``clk`` enters at the centre of the south edge on M7. The top's H-tree runs on
+M7 (vertical) and M6 (horizontal) to one clock pin at the centre of each
+partition, an M5 pin midway between two M5 strap pairs. These five pins are the
+taps, and they must arrive within 15 ps of each other at both corners.
+
+Tree buffers stand only in channels and top-level areas. With the first-cut
+floorplan below, a coder branch runs from the array's centre point (the rate
+tap) along the vertical channel to a horizontal channel (about 29 um), along it
+to above the coder's centre (about 68 um), and on M7 across the partition to its
+pin (about 68 um), which is 164 um of wire with its last buffer in the channel.
+The rate tap is fed by a branch matched to it in stages and wire, folded in the
+channels. The lane's pin lies on the die's centre line, about 27 um east of the
+array's, so the trunk first runs west along the south edge to the vertical
+channel, where its first buffer stands.
+The top's own registers hang on local trees from H-tree buffers in the channels
+and the east column, with their insertion matched to the partitions' leaves.
 
 .. list-table:: Insertion and skew budget at the slow corner
    :header-rows: 1
@@ -91,7 +217,7 @@ and wire to the coder branches.
      - 300 ps
    * - total insertion
      - 520 ps, against 595 ps
-   * - skew between taps
+   * - spread between taps
      - 15 ps
    * - skew inside a partition
      - 50 ps
@@ -100,57 +226,478 @@ and wire to the coder branches.
    * - total skew
      - 95 ps, against 100 ps
 
-Both partition types must land in the same tap-to-leaf arrival window, at most
-50 ps wide at each corner (275 to 325 ps at the slow corner), or the lane's
-skew passes 100 ps even when each partition meets its own 50 ps (second review
-S4). The window is checked on each partition before the top is built on it.
+Tap-to-leaf window. Each partition's clock tree must meet its own 50 ps of
+skew, but two partitions whose insertion delays differ still add their offset to
+the lane's skew. Both partition types therefore land their leaves in one shared
+window, at most 50 ps wide at each corner. At the slow corner it is 275 to 325
+ps from the tap, centred on the 300 ps budget. The fast-corner window is set to
+the same width once the first clock tree of the coder partition gives its
+position, and the rate partition is built to it. Each partition is checked
+against the window before the top is built on it.
 
 SRAM clock pins are balanced with the registers and count in every skew figure.
-Their inputs need 50 ps of hold, fixed with delay cells, whose budget is 4% of
-the partition's cell area (design review R10).
+SRAM inputs need about 50 ps of hold. A coder partition has 664 such inputs
+(74 on each load buffer, 142 on the two-port and 42 on the byte buffer, so 332
+per coder), and they are fixed with delay cells. The platform bars the ``*xp*``
+cells, among them the HB delay cells, so the flow frees them for hold repair
+alone. Their budget is 4% of the partition's cell area. Only if that budget is
+exceeded may the SRAMs be clocked early, by at most 30 ps, and the skew figures
+then show it.
 
-Port timing
------------
+No clock tree has been built yet. The H-tree script, the tap spread, the
+insertion windows and every skew figure are still to come.
 
-Port budgets count from the mean clock arrival at the lane's registers, since
-the neighbours' flops see this lane's insertion delay. The ``coef_`` ports have
-720 ps of input and output delay, which leaves 1,111 - 720 - 33 = 358 ps for
-the path from the pin to its flop, so every ``coef_`` input lands in a flop at
-the pin and ``coef_ready`` leaves from one. The ``cs_`` ports have 500 ps, so
-578 ps remain on that side. The register port runs on ``reg_clk`` at 100 MHz
-with 4 ns budgets.
+Floorplan
+---------
 
-Every partition port is a flop at the pin, so a path between partitions is
-flop, wire, flop. Its budget allows the tap spread, both partitions' leaf skew
-and 5% OCV; the derivation of the partition port budgets is in the constraints.
+The outlines below are a first cut from the estimated sizes. They are recomputed
+after the first synthesis, when the floorplan script takes the netlist's own
+area, and they are fixed at RTL freeze from the first full pass's routed cell
+area and the utilization targets. Utilization is standard cells (with buffers,
+clock cells and taps) plus macros over the core area, as OpenROAD's
+``report_design_area`` gives it.
 
-SRAM views are typical only. The constraints derate them 45% late at the slow
-corner and 30% early at the fast corner (design review R18), and every figure
-that rests on them is an estimate.
+Every partition outline is 0.024 um plus a multiple of 0.048 um in both
+directions. The M4 and M5 tracks start 0.012 um from the origin at a 0.048 um
+pitch, so they also end 0.012 um from the far edge, and the mirrored and rotated
+copies keep every partition pin on the top's tracks. The core sits two rows
+(0.54 um) inside the die, on the 0.054 um site grid.
+
+Coder partition
+~~~~~~~~~~~~~~~
+
+The core area is the cell area with its growth, plus the macros, over the 54%
+target. The scan swap's extra area is counted exactly from the netlist's flops
+(``DFFHQNx1`` at 0.2916 um2 becomes ``SDFHx1`` at 0.3645 um2), and the 10%
+growth covers taps, repair and the clock tree.
+
+.. list-table:: Coder partition core, first cut
+   :header-rows: 1
+
+   * - term
+     - um2
+   * - cells, 22,000 at about 0.15 um2 (estimate)
+     - 3,300
+   * - scan swap, 0.073 um2 a flop, a quarter of the cells taken as flops
+     - 400
+   * - growth, 10%
+     - 370
+   * - macros, eight
+     - 3,979
+   * - total
+     - 8,050
+   * - core at 54%
+     - 14,910, so 122.1 um square
+
+The macros set a floor under this. Their arrangement needs 115.6 um of width
+(the west columns' 41.44 um, the north row's 66.16 um and 8 um of logic) and
+104 um of height (two 42 um rows and 20 um of logic). At the estimate the area
+governs, and the die comes to 123.24 x 123.43 um. A partition of only its
+macros would be 116.71 x 105.34 um.
+
+Macros line the two outer edges, north and west, of the R0 copy
+(``u_coder_nw``). All eight are MY, so their pins (the master's left edge, M4)
+face east toward the pin corner, each with its own 4 um pin channel holding no
+row and a placement blockage, and 0.54 um halos on the other sides. No macro is
+turned R90, because that would put its gates across the legal direction.
+
+- West edge, coder 1. The two load buffers stand side by side at the north-west
+  corner, 2 x (16.72 + 4) = 41.44 um wide with their channels. The byte buffer
+  and the state two-port stand below them, flush left, so that their channels
+  open into the logic.
+- North edge, coder 0. From x = 41.44 um east stand the ping and pong buffers,
+  the state two-port and the byte buffer, each followed by its channel,
+  2 x 20.72 + 2 x 12.36 = 66.16 um. The byte buffer is at the east end, nearest
+  the packer's pins.
+- Logic fills the region toward the south-east corner.
+
+Signal pins lie within 50 um of the south-east corner. The south edge (M5)
+carries ``tp_``, ``est_`` and ``ld_`` (159 pins), nearest the corner first. The
+east edge (M4) carries ``rel_``, ``dn_``, ``fr_``, ``rd_``, ``rr_``, ``rst_n``
+and the test ports (65 pins). Every pin is on a track, and the pins are spread
+evenly. ``clk`` is the M5 pin at the centre.
+
+Rate partition
+~~~~~~~~~~~~~~
+
+The rate partition spans the coder array, so that every gap between partitions
+stays one channel. Its die is two coder dies and the 12 um vertical channel
+wide, about 258.5 um at the first cut. The core is 44.28 um (164 rows) high,
+which holds the unrotated 42 um histogram SRAM with its margins, and the die is
+45.38 um high. The two histogram SRAMs stand at the two ends, the west one MY and
+the east one R0, so that both face the logic between them. Pins lie at the
+middle of the north edge (partitions 0 and 1) and of the south edge
+(partitions 2 and 3, with ``act_``, ``cfg_`` and scan).
+
+The outline is thus fixed by the coder array and the SRAM, not by the
+utilization target. Its core is about 11,400 um2, and the estimated 19,000 cells
+with the two macros fill about 43% of it. The 52% target would need about
+24,000 cells of the same kind, and no logic is added to reach a size. Unless the
+synthesised partition comes out near that, the utilization target is missed and
+listed. A 52% core at this width would be about 37 um high, under the SRAM.
+
+Top
+~~~
+
+.. code-block:: text
+
+                      north: reg_ pins over the east column
+   +-------------+--+-------------+---+--------------+
+   | u_coder_nw  |  | u_coder_ne  |   |              |
+   | R0          |  | MY          |   |   output     |
+   +-------------+  +-------------+   |   buffer     |
+  w|     u_rate R0, spans the array   |   2048x39    |
+  w+-------------+  +-------------+   |   x 2,       |
+   | u_coder_sw  |  | u_coder_se  |   |   packer,    |
+   | MX          |  | R180        |   |   registers  |
+   +-------------+--+-------------+---+--------------+
+           south: clk at the centre, rst_n, scan
+
+The coder partitions sit in the quadrants with the rate partition between the
+two rows. Every gap between partitions is one channel of 12 um. The east column
+holds the two output buffer macros side by side at mid height, pins west, each
+with its 4 um channel, 2 x (4 + 20.33) + 6 = 54.66 um wide.
+
+.. list-table:: Top outline, first cut
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - um
+   * - width
+     - 2 x 123.24 (coders) + 12 (channel) + 54.66 (east column)
+     - 313.1
+   * - height
+     - 2 x 123.43 (coders) + 45.38 (rate) + 2 x 12 (channels)
+     - 316.4
+   * - aspect
+     - height over width, against 1 to 1.2
+     - 1.01
+
+The mirrored copies bring every coder partition's pin corner to the centre of
+the array, beside the rate partition's pins, the dispatcher's load bus and the
+packer's read ports. Top-level logic lives in the channels and the east column.
+The input flops and ``coef_ready`` stand at the west ends of the two horizontal
+channels, within 20 um of the ``coef_`` pins (marked ``w``). The dispatcher FIFO
+and load-bus registers take the west halves of the horizontal channels, and the
+packer, register block and output buffer the east column.
+
+.. list-table:: Lane pins
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - place
+   * - west
+     - ``coef_``
+     - M4
+     - west ends of the two horizontal channels
+   * - east
+     - ``cs_``
+     - M4
+     - beside the output buffer
+   * - north
+     - ``reg_``, ``reg_clk``, ``reg_rst_n``
+     - M5
+     - over the east column
+   * - south
+     - ``clk``
+     - M7
+     - centre of the edge
+   * - south
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - the vertical channel and the east column
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - level
+     - signals
+     - clock
+     - power
+   * - partitions
+     - M1 to M5
+     - M1 to M5, pin on M5
+     - M1 and M2 rails, M5 straps
+   * - top
+     - M1 to M7
+     - H-tree on M6 and M7
+     - M1 rails, M6 and M7 straps, M8 and M9 mesh
+
+The floorplan script has so far run only on port-only stand-ins of the
+partitions, which place macros, pins and rows but measure no area. No run of it
+is recorded yet, and the lane's own floorplan has not been built.
 
 Power
 -----
 
-Partitions have M1 rails and M2 and M5 straps, with their supply pins on M5.
-The top has M1 rails in its own areas, M6 and M7 straps over the partitions
-joining their M5 pins, and an M8 and M9 mesh fed from bumps, each rail with a
-16 um bump pad every 50 um. The chip allows 3% of static drop per rail; we give
-the top 2.5% and each partition 0.5%, and the levels' drops add. The top's
-analysis draws each partition's full power at its M5 pins (second review S3).
+The chip allows 3% of static drop per rail. The levels' drops add, because a
+partition is fed through the top, so we give the top 2.5% and each partition
+0.5%. A partition is fed over its whole area from the straps above it, which is
+why its share can be small.
 
-SRAM power for the drop analysis: 2.5 mW for a 256x64, 2 mW for the 64x64
-two-port, 1.5 mW for a 256x32 and 5 mW for a 2048x39. SRAMs are spread so that
-no strip carries more than about 2 W/mm2 (design review R11).
+.. list-table:: Power grid
+   :header-rows: 1
 
-Resets, scan and crossings
---------------------------
+   * - level
+     - grid
+     - drop
+   * - partitions
+     - M1 and M2 followpin rails (0.018 um, 0.54 um pitch), M5 straps 0.12 um
+       wide with VDD and VSS 0.072 um apart at a 5.4 um pitch. The M5 straps
+       are the supply pins and drop onto the SRAMs' M4 rails.
+     - 0.5%
+   * - top
+     - M1 rails in its own areas, M6 and M7 straps over the partitions joining
+       their M5 pins, and an M8 and M9 mesh. Each rail has a 16 um bump pad
+       every 50 um, modelled as source points spread over the pad.
+     - 2.5%
 
-Resets are synchronised per domain, and every flop uses a synchronous reset,
-since ASAP7 scan flops have none other. Scan uses ``SDFH`` flops, which have
-only ``QN``, so chains invert. Chains stay within one clock domain and hold
-about 1,000 flops at most; every partition's chains reach the lane's scan
-ports. Clock gates are ICG cells with their test enable on ``scan_en``.
+The top's IR analysis draws each partition's full power at its M5 supply pins,
+not only its own cells and SRAMs. The partitions hold 73 mW of estimated SRAM
+power and about 107,000 cells, and the top grid is sized for the total.
+
+SRAMs are spread so that no strip of a level carries more than about 2 W/mm2 of
+SRAM power, a strip being a band of the level's full width, one macro high.
+With the first cut and the estimated SRAM powers we get:
+
+.. list-table:: SRAM power density per strip (estimate)
+   :header-rows: 1
+
+   * - level
+     - strip
+     - SRAM power
+     - density
+   * - coder partition
+     - north band, 122 x 42 um (coder 0's four macros, coder 1's load buffers)
+     - 13.5 mW
+     - 2.6 W/mm2
+   * - coder partition
+     - band below it (coder 1's byte buffer and two-port)
+     - 3.5 mW
+     - 0.7 W/mm2
+   * - coder partition
+     - whole partition, for comparison
+     - 17 mW
+     - 1.1 W/mm2
+   * - rate partition
+     - whole partition, 257 x 44 um
+     - 5 mW
+     - 0.4 W/mm2
+   * - top
+     - east column, 55 x 316 um
+     - 10 mW
+     - 0.6 W/mm2
+
+The coder partition's north band is over the guideline, close to the 13 mW row
+that failed in the design review (R11). The partition's average shows that a
+spread meeting it exists, with at most about 10 mW in any 42 um band, so the
+macro arrangement above must change before the grid is frozen. Until then this
+is an open item. The drop is checked on the trial floorplan with the SRAM powers
+before the grid is frozen. No grid has been analysed yet, and the top's grid script is not written.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the lane's registers, because
+the neighbours' flops see this lane's insertion delay. Minimum input and output
+delays are 0, every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+5 fF. In scan shift every port is timed at 4 ns of the 10 ns clock.
+
+.. list-table:: Lane ports in functional mode
+   :header-rows: 1
+
+   * - port
+     - delay outside
+     - left inside, after 33 ps of uncertainty
+   * - ``coef_`` inputs and ``coef_ready``
+     - 720 ps
+     - 358 ps
+   * - ``cs_`` outputs and ``cs_tready``
+     - 500 ps
+     - 578 ps
+   * - ``reg_`` (``reg_clk``, 10 ns)
+     - 4 ns
+     - 5,967 ps
+
+With 358 ps from pin to flop, every ``coef_`` input lands in a flop beside its
+pin, and ``coef_ready`` leaves from one whose input depends only on the local
+FIFO's occupancy, so that no quadrant state reaches it in the same cycle.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is a flop at the pin, with no logic before an input flop or
+after an output flop, so a path between partitions is flop, wire, flop. Each
+partition times its own part from its own mean clock arrival, with its own leaf
+skew and 5% OCV inside that check. The two partitions' budgets must leave
+between them the top's wire and the clock offset between their mean arrivals.
+
+.. list-table:: Clock offset between two partitions, either sign, both corners
+   :header-rows: 1
+
+   * - term
+     - ps
+   * - spread between taps
+     - 15
+   * - 5% OCV on the H-tree, early against late, on 220 ps from pin to tap
+     - 22
+   * - mean leaf arrival of one partition against another (the tap-to-leaf
+       window)
+     - 50
+   * - total, rounded
+     - 90
+
+Setup at SS closes when the output delay ``O`` of the launching partition and
+the input delay ``I`` of the capturing one satisfy
+``O + I >= 1111 - 33 + wire + 90``.
+
+.. list-table:: Setup split of the 1,111 ps period
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - setup uncertainty
+     - 33
+   * - launching partition: clock to output (about 67 ps for ``SDFHx1`` at SS),
+       leaf deviation, wire to the pin
+     - 300
+   * - capturing partition: pin to flop, hold delay cells, setup (about 40 ps)
+     - 350
+   * - clock offset between partitions
+     - 90
+   * - top wire and repeaters
+     - 250
+   * - margin for the flat run
+     - 88
+
+So ``O = 1111 - 33 - 300 = 778`` ps and ``I = 1111 - 33 - 350 = 728`` ps. Their
+sum of 1,506 ps closes any top wire up to 338 ps.
+
+Hold at FF closes when ``-O_min - I_min >= 90 - 10 = 80`` ps, taking the top
+wire's minimum as zero. The capturing side takes 60 ps, since an input is one
+wire to one flop and delay cells there delay nothing else. The launching side
+takes 20 ps on top of its clock to output (about 31 ps at FF).
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - mode
+     - inputs max
+     - inputs min
+     - outputs max
+     - outputs min
+   * - ``func`` (``clk`` 1,111 ps)
+     - 728 ps
+     - -60 ps
+     - 778 ps
+     - -20 ps
+   * - ``shift`` (``clk`` 10 ns)
+     - 4,000 ps
+     - -60 ps
+     - 4,000 ps
+     - -20 ps
+
+In shift the maximum follows the lane's 4 ns rule and the minimum stays as in
+``func``, because the tap spread and leaf offsets do not depend on the period.
+Hold buffers stay under 10% of cell area, and the SRAM inputs' delay cells under
+4% of it.
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and
+asynchronous at the pins. Each is synchronised in its own domain by two flops,
+and every flop in the lane uses a synchronous reset, since ASAP7 scan flops have
+no asynchronous one. The core reset reaches the partitions through a pipelined
+distribution of top-level flops, so a partition's ``rst_n`` is an ordinary
+synchronous input at a port flop.
+
+A reset of one domain alone is specified in Matane-T1 interface, section
+Resets. In short, a core reset empties the lane, holds ``coef_ready`` and
+``cs_tvalid`` low and abandons an open ``cs_`` packet, while the register domain
+keeps the configuration and sends it again when the core leaves reset. A
+register-domain reset restores the configuration's reset values and sends them.
+Either reset alone leaves the crossing handshake without a false or lost
+transfer, and no port accepts a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+Scan uses ``SDFH`` flops, which have only ``QN``, so every stage inverts and a
+chain inverts once per flop. The flow swaps every ``DFFHQN`` for the ``SDFH`` of
+the same drive and threshold and stitches the chains with an OpenDB script after
+the initial placement, cut by location within each clock domain. Chains stay
+within one clock domain and hold about 1,000 flops at most, and every
+partition's chains reach the lane's own scan ports. Clock gates are ICG cells
+with their test enable on ``scan_en``. In shift, ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 10 ns.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - chains each
+     - domain
+     - lane chains
+   * - coder partition
+     - 6 (``CODER_SCAN_CHAINS``)
+     - ``clk``
+     - 0 to 23, six for each of nw, ne, sw, se
+   * - rate partition
+     - 4 (``RATE_SCAN_CHAINS``)
+     - ``clk``
+     - 24 to 27
+   * - top
+     - 4 (``TOP_CLK_CHAINS``)
+     - ``clk``
+     - 28 to 31
+   * - top
+     - 1 (``TOP_REG_CHAINS``)
+     - ``reg_clk``
+     - 32
+
+The chain counts are first choices. They are set again from the synthesised flop
+counts so that no chain passes about 1,000 flops, and the lane then has
+``SCAN_CHAINS`` ports of each kind.
+
+Crossings
+---------
 
 The only crossings are the configuration and status handshakes between
-``reg_clk`` and ``clk`` and the two reset synchronisers. Their paths are bounded
-to one ``clk`` period.
+``reg_clk`` and ``clk`` and the two reset synchronisers. Requests and
+acknowledges cross through two-flop synchronisers while the words they carry are
+held still. Their paths are bounded by ``set_max_delay`` of one ``clk`` period
+(1,111 ps), and their hold checks are dropped because the clocks have no fixed
+phase. Status is mirrored into the register domain, so no register access ever
+waits for the core.
+
+What has been run
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - source
+     - state
+   * - coder margins, 10% to 25% at two coders
+     - cycle model, ``tests/model/test_cycles.py``
+     - run
+   * - cell counts and outlines
+     - first synthesis of each level
+     - not run; first-cut estimates above
+   * - utilization, SRAM strip density
+     - floorplan and placement of each level
+     - not run on full RTL
+   * - insertion, tap spread, skew, windows
+     - clock tree
+     - not built
+   * - setup, hold, flat timing
+     - routed levels with extracted parasitics
+     - not run
+   * - static IR drop per level
+     - ``signoff`` ir
+     - not run
