@@ -38,14 +38,15 @@ set_timing_derate -early [lindex $sram_derate 0] -cell_delay $srams
 set_timing_derate -late [lindex $sram_derate 1] -cell_delay $srams
 
 # PORT BUDGETS
-# Every port is a flop at the pin. The launching side keeps 300 ps and the capturing side 350 ps of the
-# period, and the input minimum leaves the capture flop 60 ps of the inter-partition hold margin.
+# Every port is a flop at the pin. Of the period, the launching partition keeps 350 ps and the capturing
+# one 300 ps. The launching side also takes 60 ps of the 80 ps hold margin between partitions, because
+# the lane has fewer partition outputs than inputs to pad.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 set inputs [get_ports {rst_n ld_* tp_* rd_* fr_*}]
 set outputs [get_ports {rel_* est_* dn_* rr_* scan_out*}]
-set_input_delay {*}$core -max 728 $inputs
-set_input_delay {*}$core -min -60 $inputs
-set_output_delay {*}$core -max 778 $outputs
-set_output_delay {*}$core -min -20 $outputs
+set_input_delay {*}$core -max 778 $inputs
+set_input_delay {*}$core -min -20 $inputs
+set_output_delay {*}$core -max 728 $outputs
+set_output_delay {*}$core -min -60 $outputs

@@ -43,6 +43,6 @@ set core [at_mean_arrival clk]
 set inputs [get_ports {rst_n ld_* tp_* rd_* fr_* scan_in*}]
 set outputs [get_ports {rel_* est_* dn_* rr_* scan_out*}]
 set_input_delay {*}$core -max 4000 $inputs
-set_input_delay {*}$core -min -60 $inputs
+set_input_delay {*}$core -min -20 $inputs
 set_output_delay {*}$core -max 4000 $outputs
-set_output_delay {*}$core -min -20 $outputs
+set_output_delay {*}$core -min -60 $outputs

@@ -16,20 +16,21 @@ name = "shift"
 sdc = ["constraints/coder_part.shift.sdc"]
 
 # PORT BUDGETS
-# Every port is a flop at the pin. Of the 1111 ps period, the launching partition keeps 300 ps and the
-# capturing one 350 ps, and the clock offset between two partitions (90 ps) and the top's wire are
-# left between them. The minimums split the 80 ps of inter-partition hold margin 60 to 20.
+# Every port is a flop at the pin. Of the 1111 ps period, the launching partition keeps 350 ps and the
+# capturing one 300 ps, and the clock offset between two partitions (90 ps) and the top's wire are
+# left between them. The launching side takes 60 ps of the 80 ps hold margin between partitions and
+# the capturing side 20, because the lane has fewer partition outputs than inputs to pad.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.060, 0.728]
-output_ns = [-0.020, 0.778]
+input_ns = [-0.020, 0.778]
+output_ns = [-0.060, 0.728]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.060, 4.0]
-output_ns = [-0.020, 4.0]
+input_ns = [-0.020, 4.0]
+output_ns = [-0.060, 4.0]
 
 [[timing.port]]
 name = ["*"]

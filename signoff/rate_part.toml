@@ -17,19 +17,19 @@ sdc = ["constraints/rate_part.shift.sdc"]
 
 # PORT BUDGETS
 # The same budgets as the coder partitions, since every path between partitions is flop, wire, flop
-# across the top. Of the 1111 ps period, the launching partition keeps 300 ps and the capturing one
-# 350 ps, and the minimums split the 80 ps of inter-partition hold margin 60 to 20.
+# across the top. Of the 1111 ps period, the launching partition keeps 350 ps and the capturing one
+# 300 ps, and the launching side takes 60 ps of the 80 ps hold margin between partitions.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.060, 0.728]
-output_ns = [-0.020, 0.778]
+input_ns = [-0.020, 0.778]
+output_ns = [-0.060, 0.728]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.060, 4.0]
-output_ns = [-0.020, 4.0]
+input_ns = [-0.020, 4.0]
+output_ns = [-0.060, 4.0]
 
 [[timing.port]]
 name = ["*"]
