@@ -124,7 +124,7 @@ module matane_lane_tb;
 
   function automatic void fail(input string reason);
     errors++;
-    $display("%0t ns %s: %s", $realtime, test_name, reason);
+    $display("%0.1f ns %s: %s", $realtime, test_name, reason);
     if (errors == 1)
       first_error = reason;
     if (errors >= MAX_ERRORS) begin
