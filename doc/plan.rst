@@ -639,29 +639,25 @@ are 1 and both clocks run at 10 ns.
    :header-rows: 1
 
    * - level
-     - chains each
+     - chains
      - domain
-     - lane chains
    * - coder partition
-     - 6 (``CODER_SCAN_CHAINS``)
+     - 6 each (``CODER_SCAN_CHAINS``)
      - ``clk``
-     - 0 to 23, six for each of nw, ne, sw, se
    * - rate partition
      - 4 (``RATE_SCAN_CHAINS``)
      - ``clk``
-     - 24 to 27
    * - top
      - 4 (``TOP_CLK_CHAINS``)
      - ``clk``
-     - 28 to 31
    * - top
      - 1 (``TOP_REG_CHAINS``)
      - ``reg_clk``
-     - 32
 
-The chain counts are first choices. They are set again from the synthesised flop
-counts so that no chain passes about 1,000 flops, and the lane then has
-``SCAN_CHAINS`` ports of each kind.
+That makes 33 chains (``SCAN_CHAINS``), and their order on the lane's ports is
+listed in Matane-T1 integration notes. The counts are first choices. They are
+set again from the synthesised flop counts so that no chain passes about 1,000
+flops.
 
 Crossings
 ---------
