@@ -562,10 +562,11 @@ the input delay ``I`` of the capturing one satisfy
    * - setup uncertainty
      - 33
    * - launching partition: clock to output (about 67 ps for ``SDFHx1`` at SS),
-       leaf deviation, wire to the pin
-     - 300
-   * - capturing partition: pin to flop, hold delay cells, setup (about 40 ps)
+       leaf deviation, hold delay cells, wire to the pin
      - 350
+   * - capturing partition: pin to flop, a few hold delay cells, setup (about
+       40 ps)
+     - 300
    * - clock offset between partitions
      - 90
    * - top wire and repeaters
@@ -573,13 +574,18 @@ the input delay ``I`` of the capturing one satisfy
    * - margin for the flat run
      - 88
 
-So ``O = 1111 - 33 - 300 = 778`` ps and ``I = 1111 - 33 - 350 = 728`` ps. Their
+So ``O = 1111 - 33 - 350 = 728`` ps and ``I = 1111 - 33 - 300 = 778`` ps. Their
 sum of 1,506 ps closes any top wire up to 338 ps.
 
 Hold at FF closes when ``-O_min - I_min >= 90 - 10 = 80`` ps, taking the top
-wire's minimum as zero. The capturing side takes 60 ps, since an input is one
-wire to one flop and delay cells there delay nothing else. The launching side
-takes 20 ps on top of its clock to output (about 31 ps at FF).
+wire's minimum as zero. Either side pays its share with delay cells between a
+port flop and its pin, which delay nothing else, so the share goes to the side
+with fewer ports. The partitions have 420 outputs (97 on each coder partition,
+32 on the rate partition) against 753 inputs (113 on each coder partition, 301
+on the rate partition). The launching side therefore takes 60 ps and the
+capturing side 20 ps. An output flop's clock to output (about 31 ps at FF) gives
+part of its 70 ps (60 ps and the 10 ps hold uncertainty), and delay cells on the
+420 outputs give the rest.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
@@ -590,15 +596,15 @@ takes 20 ps on top of its clock to output (about 31 ps at FF).
      - outputs max
      - outputs min
    * - ``func`` (``clk`` 1,111 ps)
-     - 728 ps
-     - -60 ps
      - 778 ps
      - -20 ps
+     - 728 ps
+     - -60 ps
    * - ``shift`` (``clk`` 10 ns)
      - 4,000 ps
-     - -60 ps
-     - 4,000 ps
      - -20 ps
+     - 4,000 ps
+     - -60 ps
 
 In shift the maximum follows the lane's 4 ns rule and the minimum stays as in
 ``func``, because the tap spread and leaf offsets do not depend on the period.
