@@ -199,7 +199,8 @@ floorplan below, a coder branch runs from the array's centre point (the rate
 tap) along the vertical channel to a horizontal channel (about 29 um), along it
 to above the coder's centre (about 68 um), and on M7 across the partition to its
 pin (about 68 um), which is 164 um of wire with its last buffer in the channel.
-The rate tap is fed by a branch matched to it in stages and wire, folded in the
+The rate tap is fed by a branch matched to the coder branches in stages and
+wire, folded in the
 channels. The lane's pin lies on the die's centre line, about 27 um east of the
 array's, so the trunk first runs west along the south edge to the vertical
 channel, where its first buffer stands.
