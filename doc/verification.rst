@@ -1,0 +1,282 @@
+Verification
+============
+
+The lane is checked at its ports by one self-checking testbench,
+``tb/matane_lane_tb.sv``, written from the interface specification alone. It
+drives columns into ``coef_``, takes packets from ``cs_``, and reads and writes
+registers on the register port. Every packet is compared byte for byte with the
+lane model, ``model/lane.py``, which runs the coder, estimator and rate models
+over the same input in block order. Because every rate decision depends only on
+estimates, actual lengths and block order, the model gives every packet from the
+input alone, whatever the lane's timing.
+
+Lane model
+----------
+
+The lane model takes the columns as the lane accepts them, with register writes
+and resets between them, and returns one packet per block that is accepted
+whole. It follows these rules from the interface specification:
+
+- After a core reset, columns are dropped until one with ``coef_first``. A
+  ``coef_first`` before the open block has 256 columns drops that block and
+  counts it in ``BLOCKS_DROPPED``. A dropped block never counts as a frame start.
+- A block's frame count is the number of frame starts accepted since the last
+  core reset, itself included, so blocks ahead of the first frame start carry 0.
+- ``EDGE`` is read when a block's first column is accepted. Band and component
+  weights are latched at each frame-start block and serve the blocks that follow.
+- The rate model receives each block's estimate beats and, once the block is
+  coded, its actual segment length with the low two bits of its frame count.
+  Register writes reach it as the ``cfg_`` values, which it latches at frame
+  starts. A core reset gives a fresh rate state.
+- Packets follow the format of the interface specification: two header words,
+  the pass-length words and the segment. ``INJECT`` applies to every packet
+  written while ``CTRL.INJECT_ENABLE`` is set. A single flip leaves the data
+  unchanged and counts once in ``SEC_CORRECTED``; two flips leave their data bits
+  flipped and count once in ``DED_DETECTED``.
+
+The interface specification does not say which weights serve blocks that
+arrive after a core reset and before the next frame start. The model takes the
+weights landed at the first such block, and the cases give those blocks a
+level and component whose weights are zero, so the answer cannot change a
+packet.
+
+Cases
+-----
+
+``model/gen_cases.py`` writes every input and every expected output of the
+testbench into ``tests/cases/``. Each file starts with a line that says it is
+generated and by which command. The files are read with ``$readmemh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``blocks.hex``
+     - block contents, 256 stripe columns each, shared by all runs; runs of
+       zero columns are skipped with address lines
+   * - ``NAME.hex``
+     - one run: a few numbers for the bench (counts, the event column, the
+       workload's decisions per sample), the register writes of each phase, the
+       sequence of blocks with their tags, and each expected packet with its
+       frame count, tag, epoch, last ``cs_tkeep`` and error counts
+
+Blocks are grouped in phases. Before a phase the bench writes its registers,
+waits until ``STATUS.1`` clears, then sends its blocks. Where a phase ends, the
+bench waits for all its packets, checks that ``cs_tvalid`` stays low, and reads
+every status register. An epoch is the time between two core resets; expected
+packets carry their epoch, and the bench matches each packet by epoch, frame
+count and tag, since packet order is free.
+
+The generator also checks that each run still shows what it was built for
+(enough decisions per sample, blocks at the segment limit, a frame over the cap
+before the byte ratio acts, and so on) and stops when one does not. After a
+change to a model, the cases are regenerated with::
+
+    python3 model/gen_cases.py
+
+and ``python3 model/gen_cases.py --tune`` prints the workload's decisions per
+sample around its frame cap.
+
+Testbench
+---------
+
+The bench runs in Verilator (``--binary --timing``). ``+test=NAME`` selects the
+run, and ``+period_ns`` sets ``clk``. ``reg_clk`` runs at 10 ns and starts
+3.3 ns off the ``clk`` grid, so the two phases drift. Scan inputs are held at 0.
+The DUT inputs on ``clk`` change on the rising edge from the bench's own
+processes. Register requests change on the falling edge of ``reg_clk``, so the
+port never sees a request in the same delta as its clock.
+
+What every run checks:
+
+- Every packet against the model: beat count, every header and pass-length
+  byte, every segment byte that ``cs_tkeep`` marks, and ``cs_tkeep`` on every
+  beat. A mismatch names the run, the block (frame count, tag and sequence
+  entry) and the field (sync pattern, frame count, tag, zero bit-planes,
+  retained passes, segment length, flags, pass-length entry ``k`` or segment
+  byte ``i``).
+- No packet that the model does not expect, none missing, and no ``cs_tvalid``
+  once every expected packet has left.
+- ``cs_`` holds a beat until it is taken, and ``coef_ready`` and ``cs_tvalid``
+  stay low in a core reset.
+- Each register access is acknowledged one or two cycles after the request is
+  sampled, for exactly one cycle, never without a request and never in a
+  register reset or the cycle it ends. ``reg_rdata`` is zero without
+  ``reg_ack``.
+- Every configuration write reads back.
+- At the end of each phase: ``ID``, ``STATUS``, ``BLOCKS_IN``,
+  ``BLOCKS_DROPPED``, ``PACKETS_OUT``, ``BYTES_OUT``, ``SEC_CORRECTED``,
+  ``DED_DETECTED`` and ``FRAME_COUNT`` against the bench's own count of what it
+  sent and received in this epoch, and ``TRUNC_LATENCY_MAX`` nonzero and at
+  most 60.
+
+Each run prints ``FIGURE truncation_latency_cycles`` from
+``TRUNC_LATENCY_MAX``. It ends with ``BENCH PASS``, or ``BENCH FAIL`` and the
+first reason; a run stops at the eighth error. A watchdog fails the run after
+30,000 cycles without an accepted column or a sent beat while work is due, and
+a second one bounds the run's length.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 50 26
+
+   * - run
+     - blocks
+     - what it does and checks
+     - covers
+   * - ``workload``
+     - 112
+     - Seven frames of 16 blocks sent at full rate (``coef_valid`` high
+       whenever a column is due, ``cs_tready`` high). Laplacian blocks with a
+       few bright rows and columns, band and component weights, and four sparse
+       blocks (two 4x4 patches, two lone samples, top plane 10). The frame cap
+       is set so that the retained passes average 3.51 MQ decisions per sample.
+       Prints ``samples_per_cycle``, measured from the last column of block 18
+       to that of the last block, when every coder has both load halves in
+       use, and ``mq_decisions_per_sample`` from the model. It is the longest
+       run and gives the activity for power.
+     - R1
+   * - ``reset_core``
+     - 26
+     - ``rst_n`` alone, asserted once column 100 of a block in the second frame
+       is accepted, while the sender runs on. A read during the reset must
+       complete and show ``STATUS.0``. ``EDGE`` and a band weight are written
+       during the reset and must reach the core when it leaves. A read in the
+       first ``reg_clk`` cycle after the reset returns the programmed
+       ``FRAME_CAP``. After it: the rest of the cut block is dropped, three
+       blocks arrive ahead of a frame start (frame count 0), one block is cut
+       short by the next ``coef_first`` (``BLOCKS_DROPPED`` 1), then two full
+       frames. Packets of the first epoch are checked when they appear and may
+       be lost; every later packet must be exact.
+     - R5, R8, S6
+   * - ``reset_reg``
+     - 20
+     - The first frame runs with single-bit injection into the first segment
+       word and drains. In the second frame, ``reg_rst_n`` alone is asserted at
+       column 100 of a block. A read of ``CTRL`` raised during the reset and
+       held across its end must be answered after it, with the default. Every
+       configuration register then reads its default. ``EDGE`` returns to 32
+       for the next blocks, the rate settings and weights to their defaults at
+       the next frame start, and ``SEC_CORRECTED`` stops counting once the
+       defaults have landed. Then the register map (unmapped reads, writes to
+       read-only and unmapped addresses, the ignored address bits) and
+       ``CTRL.ENABLE`` low, which must hold ``coef_ready`` low until it returns.
+     - R8
+   * - ``backpressure``
+     - 52
+     - ``cs_tready`` held low until ``coef_ready`` has stayed low for longer
+       than any block of the run takes to code, so every coder is stopped at its
+       byte-buffer limit. Dense blocks of 865 to 1,015 bytes, eight of them
+       ended by the 1,016-byte segment limit (flag set) and two just under it.
+       ``cs_tready`` is then random for 4,000 cycles and high after. Every
+       packet must be exact.
+     - R6, S1
+   * - ``frame_boundary``
+     - 24
+     - Three frames whose last block is at the segment limit and whose first
+       block is a lone sample or a small patch, so a frame's first packet
+       normally leaves before the last packet of the frame before. The bench
+       reports when it does.
+     - R7
+   * - ``ecc``
+     - 18
+     - Six phases of three blocks, each drained before the next: no injection,
+       a single flip in header word 1 (tag bits), a single flip of a check bit
+       in the first segment word, two flips in header word 1 (segment length
+       bits 0 and 9), a data and a check bit in the first segment word, and
+       injection off. Singles must leave corrected, doubles uncorrected, with
+       framing from ``cs_tlast`` and ``cs_tkeep`` intact and ``BYTES_OUT``
+       counting true lengths. ``SEC_CORRECTED``, ``DED_DETECTED`` and
+       ``STATUS.2`` are checked after every phase. ``coef_valid`` has gaps and
+       ``cs_tready`` is random.
+     - R9
+   * - ``partial``
+     - 12
+     - Edge blocks through ``EDGE`` and the tag's ``last_col`` and
+       ``last_row``: 32x24, 32x14, 32x3, 7x32, 7x3, 5x3, 1x1, 13x32, 2x6 and
+       13x14, over all four bands, so every field of ``EDGE`` is used.
+       ``coef_valid`` has gaps and ``cs_tready`` is random.
+     - R3
+   * - ``first_frame``
+     - 24
+     - The first frame after reset (start threshold, straight line), an
+       all-zero frame (empty packets, 15 zero bit-planes), the frame after it,
+       whose scan misses, and one more.
+     - R15, S2
+   * - ``biased``
+     - 40
+     - Five frames of speckled blocks that the estimator puts about 9% under
+       their coded length. The first two frames overrun ``FRAME_CAP`` in real
+       bytes. From the third, when the byte ratio of the frame two back applies,
+       the bench sums the segment bytes of each frame from the packets and
+       fails any frame over the cap.
+     - R4
+   * - ``steep_pass``
+     - 8
+     - Blocks with a sample in plane 14 (43 passes) and several hundred samples
+       that become significant only in plane 0. Without the last pass the
+       search would keep 33 passes or fewer; with it, all 43. The latency figure
+       of this run covers the longest estimate stream.
+     - R13
+   * - ``back_to_back``
+     - 16
+     - Eight frames of two blocks at full input rate, so each frame's scan of
+       the previous histogram overlaps the accumulation of the next.
+     - R16
+
+With the estimator's lengths and slopes, no pass can be steeper than every
+pass before it in a block of 43 passes, because a refinement pass of plane
+``p`` always sits at slope ``16p``. The run therefore takes the case the
+estimator allows, in which the last pass alone carries ten passes of net loss.
+The synthetic case of 42 flat passes and a steep 43rd is covered by
+``tests/model/test_rate.py::test_steep_last_pass``.
+
+Model tests
+-----------
+
+``tests/model/test_lane.py`` runs under pytest with the other model tests:
+
+- The generator run over the case inputs reproduces every committed file in
+  ``tests/cases/``, so a change in any model shows as a failure until the
+  cases are regenerated.
+- Every expected packet of every case parses back into header, pass lengths and
+  segment, and agrees with its descriptor, its sequence entry and its input
+  block (tag, frame count, segment length equal to the last pass-length entry,
+  zero bit-planes and pass count within the block's top plane).
+- The packet layout against a hand-built example, empty packets and segments
+  that end on a word boundary.
+- ``EDGE`` fields by band, tag fields, stripe-column packing both ways.
+- Single and double errors from ``INJECT``.
+- Block alignment after a core reset, a block cut short (dropped, counted and
+  not a frame start), frame count 0 ahead of the first frame start, register
+  defaults after a register reset, and padding that never changes a packet.
+
+Both kinds of test were seen to fail once on a bad input, by hand: a flipped
+segment bit in a committed case and a flipped length bit in an expected header.
+
+Not covered
+-----------
+
+- The frame count's wrap at 65,535 needs 65,535 frame starts, far beyond the
+  bench's time budget. The model wraps it.
+- Scan shift is checked by the scan script, not here.
+- The status snapshot's age is only bounded by waiting (100 ``clk`` and 6
+  ``reg_clk`` cycles) before each read, not measured.
+- Rate settings written while a frame-start block is in flight are not tried,
+  since the bench writes only with the input idle or far from a frame start.
+- After a core reset, blocks ahead of the first frame start use weights that
+  the specification leaves open (see Lane model).
+
+Results
+-------
+
+The bench has been run only against a behavioural stand-in that plays back
+the expected packets, to check the bench's own sequencing; every run passes
+there and fails with a named field when a byte is changed. It has not yet run
+against the RTL. On the model side, the workload retains 3.51 MQ decisions per
+sample, and the cycle model (``model/cycles.py``) gives 2.07 samples per cycle
+over the run's 112 blocks with two coders per partition.
