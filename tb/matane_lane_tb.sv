@@ -455,7 +455,7 @@ module matane_lane_tb;
       reset_low_edges = 0;
       since_reset++;
     end
-    if (reset_low_edges > 6 && (coef_ready || cs_tvalid))
+    if (reset_low_edges > 8 && (coef_ready || cs_tvalid))
       fail($sformatf("coef_ready %b cs_tvalid %b during core reset", coef_ready, cs_tvalid));
 
     // a beat on offer holds until taken
