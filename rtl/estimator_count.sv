@@ -10,7 +10,9 @@ module estimator_count
   input  logic [63:0]                  in_data,
   input  logic [4:0]                   in_width,
   input  logic [4:0]                   in_height,
-  output logic                         count_valid,
+  output logic                         count_end,   // last step, added at the next edge
+  output logic [3:0]                   count_top,   // top plane plus one
+  output logic [MAG_PLANES*3-1:0]      count_step,  // last step of the SIG counts
   output logic [MAG_PLANES*11-1:0]     count_sig,   // top == p
   output logic [(MAG_PLANES-1)*11-1:0] count_nbr,   // top <= p < nbr
   output logic [(MAG_PLANES-1)*11-1:0] count_sign   // top == p < nbr
@@ -61,6 +63,20 @@ module estimator_count
     return total;
   endfunction
 
+  // Counter plus a step of up to five, as a ripple to keep the counters small.
+  function automatic logic [10:0] accumulate(input logic [10:0] total, input logic [2:0] step);
+    logic [10:0] sum;
+    logic        carry;
+    carry = 1'b0;
+    for (int b = 0; b < 11; b++) begin
+      logic addend;
+      addend = (b < 3) ? step[b] : 1'b0;
+      sum[b] = total[b] ^ addend ^ carry;
+      carry = (total[b] & addend) | (total[b] & carry) | (addend & carry);
+    end
+    return sum;
+  endfunction
+
   // BLOCK SIZE AND COLUMN INDEX
   logic [4:0] width_last;
   logic [4:0] height_last;
@@ -104,6 +120,23 @@ module estimator_count
       end
     end
   end
+
+  // TOP PLANE
+  logic [P:0] seen_level;
+  logic [P:0] column_level;
+
+  assign column_level = thermometer(input_code[0]) | thermometer(input_code[1])
+                      | thermometer(input_code[2]) | thermometer(input_code[3]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_level <= '0;
+    end else if (in_valid) begin
+      seen_level <= (in_first ? '0 : seen_level) | column_level;
+    end
+  end
+
+  assign count_top = thermometer_code(seen_level);
 
   // COLUMN WINDOW
   // A block's last column is pushed through by one extra shift, which needs no input.
@@ -251,7 +284,6 @@ module estimator_count
   logic [P-1:0][2:0]   step_sig;
   logic [P-2:0][2:0]   step_nbr;
   logic [P-2:0][2:0]   step_sign;
-  logic                step_valid;
   logic                step_first;
   logic                step_last;
 
@@ -269,25 +301,24 @@ module estimator_count
     end
   end
 
+  // Idle cycles add zero, so the counters need no enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_sig <= '0;
       step_nbr <= '0;
       step_sign <= '0;
-      step_valid <= 1'b0;
       step_first <= 1'b0;
       step_last <= 1'b0;
     end else begin
       for (int p = 0; p < P; p++) begin
-        step_sig[p] <= ones(hit_sig[p]);
+        step_sig[p] <= process ? ones(hit_sig[p]) : 3'd0;
       end
       for (int p = 0; p < P - 1; p++) begin
-        step_nbr[p] <= ones(hit_nbr[p]);
-        step_sign[p] <= ones(hit_sign[p]);
+        step_nbr[p] <= process ? ones(hit_nbr[p]) : 3'd0;
+        step_sign[p] <= process ? ones(hit_sign[p]) : 3'd0;
       end
-      step_valid <= process;
-      step_first <= (center_column == 8'd0);
-      step_last <= (center_column == 8'd255);
+      step_first <= process && (center_column == 8'd0);
+      step_last <= process && (center_column == 8'd255);
     end
   end
 
@@ -301,21 +332,19 @@ module estimator_count
       total_sig <= '0;
       total_nbr <= '0;
       total_sign <= '0;
-      count_valid <= 1'b0;
     end else begin
-      if (step_valid) begin
-        for (int p = 0; p < P; p++) begin
-          total_sig[p] <= (step_first ? 11'd0 : total_sig[p]) + 11'(step_sig[p]);
-        end
-        for (int p = 0; p < P - 1; p++) begin
-          total_nbr[p] <= (step_first ? 11'd0 : total_nbr[p]) + 11'(step_nbr[p]);
-          total_sign[p] <= (step_first ? 11'd0 : total_sign[p]) + 11'(step_sign[p]);
-        end
+      for (int p = 0; p < P; p++) begin
+        total_sig[p] <= accumulate(step_first ? 11'd0 : total_sig[p], step_sig[p]);
       end
-      count_valid <= step_valid & step_last;
+      for (int p = 0; p < P - 1; p++) begin
+        total_nbr[p] <= accumulate(step_first ? 11'd0 : total_nbr[p], step_nbr[p]);
+        total_sign[p] <= accumulate(step_first ? 11'd0 : total_sign[p], step_sign[p]);
+      end
     end
   end
 
+  assign count_end = step_last;
+  assign count_step = step_sig;
   assign count_sig = total_sig;
   assign count_nbr = total_nbr;
   assign count_sign = total_sign;

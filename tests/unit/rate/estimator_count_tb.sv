@@ -13,7 +13,10 @@ module estimator_count_tb;
   logic [63:0] in_data;
   logic [4:0] in_width;
   logic [4:0] in_height;
-  logic count_valid;
+  logic count_end;
+  logic count_valid = 1'b0;
+  logic [3:0] count_top;
+  logic [MAG_PLANES*3-1:0] count_step;
   logic [MAG_PLANES*11-1:0] count_sig;
   logic [(MAG_PLANES-1)*11-1:0] count_nbr;
   logic [(MAG_PLANES-1)*11-1:0] count_sign;
@@ -34,6 +37,7 @@ module estimator_count_tb;
   assign seen = {7'd0, count_sign, count_nbr, count_sig};
 
   always @(posedge clk) begin
+    count_valid <= rst_n && count_end;
     if (rst_n && count_valid) begin
       if (seen !== expected[checked]) begin
         errors++;

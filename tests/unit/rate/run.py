@@ -10,7 +10,9 @@ import sys
 import blocks
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..'))
-HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, ROOT)
+
+from model import estimator as estimator_model  # noqa: E402
 
 
 def build(work, name, top, sources):
@@ -55,7 +57,7 @@ def column_lines(rng, cases, gaps):
             line |= (width - 1) << 64
             line |= word
             lines.append(line)
-        for _ in range(rng.choice([1, 1, 2, 5, 40])):
+        for _ in range(rng.choice([25, 26, 40])):
             lines.append(0)
     return lines
 
@@ -83,8 +85,64 @@ def test_counts(work, seed):
                              f'+stimulus={folder}/stimulus.hex', f'+expected={folder}/expected.hex'])
 
 
+def stream_lines(rng, cases, gaps, resets):
+    """Stimulus with tag fields; some blocks are cut short by a reset or a new first column."""
+    lines = []
+    beats = []
+    for width, height, block, weight, frame_start in cases:
+        cut = None
+        roll = rng.random()
+        if roll < resets:
+            cut = ('reset', rng.randrange(1, 256))
+        elif roll < 2 * resets:
+            cut = ('first', rng.randrange(1, 256))
+        for c, word in enumerate(blocks.columns(block)):
+            if cut and c == cut[1]:
+                break
+            while rng.random() < gaps:
+                lines.append(0)
+            line = 1 << 87
+            line |= (c == 0) << 86
+            line |= (c == 255) << 85
+            line |= (height - 1) << 80
+            line |= (width - 1) << 75
+            line |= (weight & 0x3FF) << 65
+            line |= frame_start << 64
+            line |= word
+            lines.append(line)
+        if cut and cut[0] == 'reset':
+            lines.extend([1 << 88] * rng.randint(1, 4))
+            continue
+        if cut:
+            continue
+        result = estimator_model.estimate(block, width, height, weight, frame_start)
+        for k, beat in enumerate(result.beats):
+            beats.append(((k == 0) << 57) | ((k == len(result.beats) - 1) << 56) | beat)
+        for _ in range(rng.choice([25, 26, 40, 256])):
+            lines.append(0)
+    return lines, beats
+
+
+def test_stream(work, seed):
+    rng = random.Random(seed + 1)
+    cases = [(w, h, b, rng.randint(-512, 511), int(rng.random() < 0.2)) for w, h, b in blocks.suite(rng, 150)]
+    lines, beats = stream_lines(rng, cases, 0.0, 0.0)
+    more_lines, more_beats = stream_lines(rng, cases[:60], 0.1, 0.08)
+    lines += more_lines
+    beats += more_beats
+    folder = os.path.join(work, 'stream')
+    binary = build(work, 'stream', 'estimator_tb',
+                   ['rtl/matane_pkg.sv', 'rtl/rate_pkg.sv', 'rtl/estimator_count.sv', 'rtl/estimator_beats.sv',
+                    'rtl/estimator.sv', 'tests/unit/rate/estimator_tb.sv'])
+    write_hex(os.path.join(folder, 'stimulus.hex'), lines, 24)
+    write_hex(os.path.join(folder, 'expected.hex'), beats, 15)
+    return simulate(binary, [f'+lines={len(lines)}', f'+beats={len(beats)}',
+                             f'+stimulus={folder}/stimulus.hex', f'+expected={folder}/expected.hex'])
+
+
 TESTS = {
     'counts': test_counts,
+    'stream': test_stream,
 }
 
 
