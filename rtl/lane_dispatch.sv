@@ -1,0 +1,347 @@
+// Dispatcher: column FIFO, coder choice from credits, and the load bus.
+module lane_dispatch
+  import matane_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  // COLUMNS FROM THE INPUT STAGE
+  input  logic                           col_push,
+  input  logic [63:0]                    col_data,
+  input  logic                           col_first,
+  input  logic                           col_last,
+  input  logic [23:0]                    col_tag,
+  input  logic [4:0]                     col_width_m1,
+  input  logic [4:0]                     col_height_m1,
+  input  logic [15:0]                    col_frame,
+  input  logic [15:0]                    col_stamp,
+  output logic [3:0]                     fifo_count,
+
+  // CONFIGURATION
+  input  logic                           cfg_capture,
+  input  logic [255:0]                   band_weight,
+  input  logic [31:0]                    comp_weight,
+
+  // RELEASES FROM THE CODER PARTITIONS
+  input  logic [PARTITIONS-1:0]          rel_valid,
+  input  logic [PARTITIONS*CW-1:0]       rel_coder,
+
+  // BLOCKS FREED BY THE PACKER
+  input  logic                           free_valid,
+  input  logic [LANE_CW-1:0]             free_coder,
+
+  // LOAD BUS
+  output logic [PARTITIONS-1:0]          ld_valid,
+  output logic [CW-1:0]                  ld_coder,
+  output logic                           ld_first,
+  output logic                           ld_last,
+  output logic [63:0]                    ld_data,
+  output logic [4:0]                     ld_width,
+  output logic [4:0]                     ld_height,
+  output logic [1:0]                     ld_band,
+  output logic [9:0]                     ld_weight,
+  output logic                           ld_frame_start,
+
+  // WHOLE BLOCKS
+  output logic                           commit_valid,
+  output logic [LANE_CW-1:0]             commit_coder,
+  output logic [23:0]                    commit_tag,
+  output logic [15:0]                    commit_frame,
+  output logic [15:0]                    commit_stamp
+);
+
+  localparam int C = CODERS_PER_PARTITION;
+  localparam int SIDE_BITS = 34;
+  localparam int ENTRY_BITS = 64 + 2 + SIDE_BITS;
+  localparam logic [1:0] CREDITS = 2'd2;
+  localparam logic [1:0] HELD_MAX = 2'd3;    // depth of the tag table per coder
+
+  // COLUMN FIFO
+  // The side field holds the tag and block size on a first column, and the
+  // frame count and acceptance time on a last column.
+  logic [SIDE_BITS-1:0]  push_side;
+  logic [ENTRY_BITS-1:0] head;
+  logic                  head_valid;
+  logic                  pop;
+
+  assign push_side = col_first ? {col_height_m1, col_width_m1, col_tag} : {2'b00, col_frame, col_stamp};
+
+  lane_column_fifo #(
+    .WIDTH (ENTRY_BITS)
+  ) u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (col_push),
+    .push_entry ({push_side, col_last, col_first, col_data}),
+    .pop        (pop),
+    .head       (head),
+    .head_valid (head_valid),
+    .count      (fifo_count)
+  );
+
+  logic [63:0] head_data;
+  logic        head_first;
+  logic        head_last;
+  logic [23:0] head_tag;
+  logic [4:0]  head_width_m1;
+  logic [4:0]  head_height_m1;
+  logic [15:0] head_frame;
+  logic [15:0] head_stamp;
+
+  assign head_data      = head[63:0];
+  assign head_first     = head[64];
+  assign head_last      = head[65];
+  assign head_tag       = head[66 +: 24];
+  assign head_width_m1  = head[90 +: 5];
+  assign head_height_m1 = head[95 +: 5];
+  assign head_stamp     = head[66 +: 16];
+  assign head_frame     = head[82 +: 16];
+
+  // RELEASE INPUT FLOPS
+  logic [PARTITIONS-1:0]    rel_valid_q;
+  logic [PARTITIONS*CW-1:0] rel_coder_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_valid_q <= '0;
+    end else begin
+      rel_valid_q <= rel_valid;
+    end
+    rel_coder_q <= rel_coder;
+  end
+
+  // DISPATCH
+  logic [CODERS-1:0]  [1:0] credit;
+  logic [CODERS-1:0]  [1:0] held;
+  logic                     choice_valid;
+  logic                     choice_stale;
+  logic [LANE_CW-1:0]       choice;
+  logic [LANE_CW-1:0]       last_chosen;
+  logic                     open;
+  logic [LANE_CW-1:0]       open_coder;
+  logic [23:0]              open_tag;
+  logic                     dispatch;
+  logic                     start;
+  logic                     cut;
+  logic [LANE_CW-1:0]       target;
+
+  assign dispatch = head_valid && (!head_first || (choice_valid && !choice_stale));
+  assign start    = dispatch && head_first;
+  assign cut      = start && open;
+  assign pop      = dispatch;
+  assign target   = head_first ? choice : open_coder;
+
+  // A block cut short leaves its coder's load open. That coder abandons it at
+  // its next ld_first, so its half is free again and the credit comes back here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open        <= 1'b0;
+      last_chosen <= LANE_CW'(CODERS - 1);
+    end else if (start) begin
+      open        <= 1'b1;
+      last_chosen <= choice;
+    end else if (dispatch && head_last) begin
+      open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      open_coder <= choice;
+      open_tag   <= head_tag;
+    end
+  end
+
+  // CREDITS AND HELD BLOCKS
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CODERS; c++) begin
+      logic take;
+      logic back;
+      logic released;
+      logic freed;
+      take     = start && choice == LANE_CW'(c);
+      back     = cut && open_coder == LANE_CW'(c);
+      released = rel_valid_q[c / C] && rel_coder_q[(c / C)*CW +: CW] == CW'(c % C);
+      freed    = free_valid && free_coder == LANE_CW'(c);
+      if (!rst_n) begin
+        credit[c] <= CREDITS;
+        held[c]   <= '0;
+      end else begin
+        credit[c] <= credit[c] - {1'b0, take} + {1'b0, back} + {1'b0, released};
+        held[c]   <= held[c] + {1'b0, take} - {1'b0, back} - {1'b0, freed};
+      end
+    end
+  end
+
+  // CODER CHOICE
+  // Round robin from the coder after the last one chosen, which itself is never
+  // a candidate. The choice is registered, so it is stale for one cycle after a
+  // block starts.
+  logic [CODERS-1:0]  eligible;
+  logic [CODERS-1:0]  above;
+  logic [CODERS-1:0]  below;
+  logic               next_valid;
+  logic [LANE_CW-1:0] next_choice;
+
+  always_comb begin
+    for (int c = 0; c < CODERS; c++) begin
+      eligible[c] = credit[c] != 2'd0 && held[c] != HELD_MAX;
+      above[c]    = eligible[c] && LANE_CW'(c) > last_chosen;
+      below[c]    = eligible[c] && LANE_CW'(c) < last_chosen;
+    end
+
+    next_valid  = |above || |below;
+    next_choice = '0;
+    for (int c = CODERS - 1; c >= 0; c--) begin
+      if (below[c])
+        next_choice = LANE_CW'(c);
+    end
+    for (int c = CODERS - 1; c >= 0; c--) begin
+      if (above[c])
+        next_choice = LANE_CW'(c);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_valid <= 1'b0;
+      choice_stale <= 1'b0;
+      choice       <= '0;
+    end else begin
+      choice_valid <= next_valid;
+      choice_stale <= start;
+      choice       <= next_choice;
+    end
+  end
+
+  // ACTIVE WEIGHTS
+  // Weights take effect at a block with frame_start, and that block already
+  // uses them: they load as its first column leaves the FIFO, and stage B
+  // selects from them a cycle later. The first configuration after a core
+  // reset loads them directly.
+  logic         weights_valid;
+  logic         weights_load;
+  logic         weights_clk;
+  logic [255:0] active_band_weight;
+  logic [31:0]  active_comp_weight;
+
+  assign weights_load = (start && head_tag[23]) || (cfg_capture && !weights_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weights_valid <= 1'b0;
+    end else if (weights_load) begin
+      weights_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_gate_weights (
+    .clk         (clk),
+    .enable      (weights_load),
+    .test_enable (scan_en),
+    .gated_clk   (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
+    active_band_weight <= band_weight;
+    active_comp_weight <= comp_weight;
+  end
+
+  // LOAD BUS STAGE A
+  logic                      a_valid;
+  logic [1:0]                a_part;
+  logic [CW-1:0]             a_local;
+  logic                      a_first;
+  logic                      a_last;
+  logic [63:0]               a_data;
+  logic [4:0]                a_width_m1;
+  logic [4:0]                a_height_m1;
+  logic [1:0]                a_band;
+  logic                      a_frame_start;
+  logic [4:0]                a_band_index;      // level and band
+  logic [1:0]                a_component;
+  logic [1:0]                target_part;
+  logic [CW-1:0]             target_local;
+
+  always_comb begin
+    target_part  = '0;
+    target_local = '0;
+    for (int c = 0; c < CODERS; c++) begin
+      if (target == LANE_CW'(c)) begin
+        target_part  = 2'(c / C);
+        target_local = CW'(c % C);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= dispatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_part        <= target_part;
+    a_local       <= target_local;
+    a_first       <= head_first;
+    a_last        <= head_last;
+    a_data        <= head_data;
+    a_width_m1    <= head_width_m1;
+    a_height_m1   <= head_height_m1;
+    a_band        <= head_tag[22:21];
+    a_frame_start <= head_tag[23];
+    a_band_index  <= {head_tag[20:18], head_tag[22:21]};
+    a_component   <= head_tag[17:16];
+  end
+
+  // LOAD BUS STAGE B
+  logic [7:0] band_weight_selected;
+  logic [7:0] comp_weight_selected;
+
+  assign band_weight_selected = active_band_weight[a_band_index*8 +: 8];
+  assign comp_weight_selected = active_comp_weight[a_component*8 +: 8];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (!rst_n) begin
+        ld_valid[p] <= 1'b0;
+      end else begin
+        ld_valid[p] <= a_valid && a_part == 2'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ld_coder       <= a_local;
+    ld_first       <= a_first;
+    ld_last        <= a_last;
+    ld_data        <= a_data;
+    ld_width       <= a_width_m1;
+    ld_height      <= a_height_m1;
+    ld_band        <= a_band;
+    ld_frame_start <= a_frame_start;
+    ld_weight      <= {{2{band_weight_selected[7]}}, band_weight_selected}
+                    + {{2{comp_weight_selected[7]}}, comp_weight_selected};
+  end
+
+  // COMMIT OF A WHOLE BLOCK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= dispatch && head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_coder <= open_coder;
+    commit_tag   <= open_tag;
+    commit_frame <= head_frame;
+    commit_stamp <= head_stamp;
+  end
+
+endmodule
