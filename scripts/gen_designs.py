@@ -84,18 +84,27 @@ def scan(folder):
     return units
 
 
+KEYWORDS = {
+    "always", "assert", "assign", "assume", "automatic", "begin", "case", "casez", "cover", "default",
+    "disable", "else", "end", "for", "foreach", "forever", "function", "if", "initial", "input", "int",
+    "localparam", "logic", "module", "output", "parameter", "priority", "repeat", "return", "task",
+    "typedef", "unique", "wait", "while", "wire",
+}
+
+
 def references(text, known):
-    """Packages and modules that a source text uses, among the known names."""
+    """Packages and modules that a source text uses: those among the known names, and any other
+    instantiated name that is no macro, kit cell or keyword (a module that no source defines yet)."""
     found = set(re.findall(r"\b(\w+)\s*::", text)) & known
-    for identifier in set(re.findall(r"^\s*(\w+)\s*(?:#\s*\(|\w+\s*(?:\[[^\]]*\]\s*)?\()", text, re.M)):
-        if identifier in known:
+    for identifier in set(re.findall(r"^\s*(\w+)(?:\s*#\s*\(|\s+\w+\s*(?:\[[^\]]*\]\s*)?\()", text, re.M)):
+        if identifier in known or not (identifier in KEYWORDS or identifier in SRAMS or KIT_CELL.match(identifier)):
             found.add(identifier)
     return found
 
 
 def cells(text):
     """Instantiated names that are neither keywords nor sources: macros and kit cells."""
-    names = set(re.findall(r"^\s*(\w+)\s*(?:#\s*\([^;]*?\)\s*)?\w+\s*\(", text, re.M))
+    names = set(re.findall(r"^\s*(\w+)\s*(?:#\s*\([^;]*?\)\s*|\s)\w+\s*(?:\[[^\]]*\]\s*)?\(", text, re.M))
     return {name for name in names if name in SRAMS or KIT_CELL.match(name)}
 
 
@@ -156,10 +165,10 @@ def design(level, rtl, bench):
     settings = LEVELS[level]
     files, used, missing = closure(level, rtl)
     if missing:
-        print(f"{level}: no source defines {', '.join(sorted(missing))}", file=sys.stderr)
+        print(f"{level}: no source defines {', '.join(sorted(missing))} yet", file=sys.stderr)
 
     bench_files = closure(BENCH_TOP, bench)[0] if BENCH_TOP in bench else [BENCH_FILE]
-    hardened = [name for name in ("coder_part", "rate_part") if name in used and name != level]
+    hardened = [name for name in ("coder_part", "rate_part") if name in used | missing and name != level]
     entry = {
         "top": BENCH_TOP,
         "files": bench_files,

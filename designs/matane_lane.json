@@ -1,0 +1,99 @@
+{
+  "top": "matane_lane",
+  "files": [
+    "rtl/matane_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/lane_core_config.sv",
+    "rtl/lane_column_fifo.sv",
+    "rtl/lane_dispatch.sv",
+    "rtl/lane_input.sv",
+    "rtl/lane_latency.sv",
+    "rtl/lane_secded_encode.sv",
+    "rtl/lane_secded_decode.sv",
+    "rtl/sram_2048x39.sv",
+    "rtl/lane_output_buffer.sv",
+    "rtl/lane_packer.sv",
+    "rtl/lane_registers.sv",
+    "rtl/sync_reset.sv",
+    "rtl/lane_reset.sv",
+    "rtl/lane_stream_out.sv",
+    "rtl/lane_tag_table.sv",
+    "rtl/matane_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "matane_lane_tb",
+    "files": [
+      "tb/matane_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=backpressure",
+      "+test=frame_boundary",
+      "+test=ecc",
+      "+test=partial",
+      "+test=first_frame",
+      "+test=steep_pass",
+      "+test=back_to_back",
+      "+test=biased"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/lane.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "coder_part",
+    "rate_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/matane_lane.mk",
+    "sdc": [
+      "constraints/matane_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Parallel Heterogeneous Computing: A Case Study On Accelerating JPEG2000 Coder (R. Le, Brown University, 2013)"
+    ]
+  },
+  "generated_by": "scripts/gen_designs.py from rtl/ and tb/; do not edit by hand",
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}
