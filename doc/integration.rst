@@ -137,6 +137,9 @@ its clock, with both clocks running. Either may be asserted alone, at any time.
 - The frame DMA's stream port must be reset with ``rst_n``. A core reset
   abandons an open ``cs_`` packet without ``cs_tlast``, and the DMA would
   otherwise join its first beats to the next packet.
+- ``coef_ready`` and ``cs_tvalid`` fall a few cycles after ``rst_n``, once the
+  reset has passed its synchroniser and the reset distribution. Transfers in
+  those cycles are lost with the rest of the lane's contents.
 - The sender on ``coef_`` need not stop for a core reset. After it, the lane
   drops columns until one with ``coef_first``, and counts a block cut short in
   ``BLOCKS_DROPPED``.
