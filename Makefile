@@ -23,14 +23,15 @@ RTL_FILES := $(shell $(PYTHON) flow/sources.py $(LEVEL))
 SDC := $(firstword $(wildcard constraints/$(LEVEL).func.sdc) $(B)/local.sdc)
 MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_lef,$(m)))
 MACRO_LIBS := $(foreach m,$(MACROS),$(call macro_lib,$(m)))
+BLOCK_MACRO_LIBS := $(foreach m,$(BLOCK_MACROS),$(call macro_lib,$(m)))
 BLOCK_LEFS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b).lef)
 BLOCK_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b).lib)
 
 export LEVEL TOP FLOW_HOME PLATFORM_DIR CLOCK_PERIOD_PS THREADS SDC
 export SLOW_LIBS FLOP_LIB DONT_USE TIE_HIGH TIE_LOW MIN_BUFFER ABC_SCRIPT EXTRA_MAP RC_SCRIPT TAP_CELL
-export TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS BLACK_BOXES BLOCK_LEFS BLOCK_LIBS RTL_FILES
+export TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS BLOCK_MACRO_LIBS BLACK_BOXES BLOCK_LEFS BLOCK_LIBS RTL_FILES
 export UTILIZATION ASPECT AREA_GROWTH CORE_HEIGHT MACRO_CHANNEL MACRO_HALO PIN_CORNER_SPAN MIN_LAYER MAX_LAYER
-export PDN_STRAP_PITCH PDN_STRAP_OFFSET SCAN_CHAINS SCAN_DOMAINS PLACE_DENSITY
+export PDN_STRAP_PITCH PDN_STRAP_OFFSET SCAN_CHAINS SCAN_DOMAINS SCAN_FIRST_CHAIN SCAN_NOT_LAST PLACE_DENSITY CHANNEL
 export BUILD_DIR := $(B)
 export TMPDIR := /tmp
 
@@ -46,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan tapcell pdn place global_place ci-place place-checks check early clean-level picture
+.PHONY: FORCE views synth floorplan tapcell pdn place global_place ci-place place-checks check early clean-level picture
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -57,7 +58,7 @@ global_place: $(B)/5_2_global_place.odb
 place: $(B)/5_place.odb
 
 # SYNTHESIS
-$(B)/1_synth.md5: $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) flow/synth.tcl $(LEVEL_SETTINGS) FORCE
+$(B)/1_synth.md5: $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIBS) $(BLOCK_MACRO_LIBS) flow/synth.tcl $(LEVEL_SETTINGS) FORCE
 	$(call stamp,$(TOP) $(BLACK_BOXES) $(DONT_USE) $(CLOCK_PERIOD_PS))
 
 $(B)/1_synth.v: $(B)/1_synth.md5
@@ -65,7 +66,7 @@ $(B)/1_synth.v: $(B)/1_synth.md5
 	@grep -A60 "Chip area" $(B)/reports/synth_stat.txt | head -3
 
 # FLOORPLAN
-$(B)/2_floorplan.md5: $(B)/1_synth.v flow/floorplan.py $(LEVEL_SETTINGS) $(BLOCK_LEFS) FORCE
+$(B)/2_floorplan.md5: $(B)/1_synth.v flow/floorplan.py $(LEVEL_SETTINGS) $(BLOCK_LEFS) $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,)
 
 $(B)/2_floorplan.odb: $(B)/2_floorplan.md5
@@ -118,6 +119,22 @@ $(B)/5_place.md5: $(B)/5_2_global_place.odb $(SDC) flow/open.tcl flow/place.tcl 
 $(B)/5_place.odb: $(B)/5_place.md5
 	$(OPENROAD) -log $(LOGS)/5_place.log flow/place.tcl > /dev/null
 	@cat $(B)/reports/5_place_timing.txt
+
+# PARTITION VIEWS
+# Abstract and timing model of a placed partition, for the levels above it.
+views: $(B)/$(TOP).lef
+
+$(B)/6_views.md5: $(B)/5_place.odb $(SDC) flow/open.tcl flow/views.tcl $(LEVEL_SETTINGS) FORCE
+	$(call stamp,)
+
+$(B)/$(TOP).lef: $(B)/6_views.md5
+	$(OPENROAD) -log $(LOGS)/6_views.log flow/views.tcl > /dev/null
+
+$(B)/$(TOP).lib: $(B)/$(TOP).lef
+
+# A level's blocks are brought up to date by their own make, which rebuilds only what changed.
+$(BLOCK_LEFS) $(BLOCK_LIBS) $(FLOORPLAN_INPUTS): FORCE
+	$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) $(if $(filter %.json,$@),floorplan,views)
 
 # CHECKS
 # CI takes the coder partition through global placement and stops on any flaw in its constraints, macros or supplies.

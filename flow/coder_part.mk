@@ -5,8 +5,8 @@ BLACK_BOXES :=
 # FLOORPLAN
 UTILIZATION := 54
 ASPECT := 1.0
-# Scan, taps, repair and the clock tree grow the synthesised area by this share before routing.
-AREA_GROWTH := 0.12
+# Taps, repair and the clock tree grow the scan netlist's area by this share before routing.
+AREA_GROWTH := 0.10
 MACRO_CHANNEL := 4.0
 MACRO_HALO := 0.54
 PIN_CORNER_SPAN := 50

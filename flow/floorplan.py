@@ -60,8 +60,9 @@ for inst in block.getInsts():
         twin = masters[f"SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}"]
         scan_growth += (twin.getWidth() * twin.getHeight() - master.getWidth() * master.getHeight()) / dbu**2
 
-utilization = float(env["UTILIZATION"]) / 100
-growth = float(env["AREA_GROWTH"])
+# The top's outline follows its partitions, so it has no utilisation target.
+utilization = float(env.get("UTILIZATION") or 50) / 100
+growth = float(env.get("AREA_GROWTH") or 0.10)
 needed_core = ((cell_area + scan_growth) * (1 + growth) + macro_area) / utilization
 print(f"synthesised cell area {cell_area:.1f} um2, scan swap adds {scan_growth:.1f}, macros {macro_area:.1f}")
 print(f"core area needed at {utilization:.0%} with {growth:.0%} growth: {needed_core:.1f} um2")
@@ -100,12 +101,31 @@ elif level == "rate_part":
     core_height = float(env["CORE_HEIGHT"])
     core_width = 2 * coder["die"][0] + 12.0 - 2 * margin - 0.048
 else:
-    raise SystemExit(f"no floorplan for {level}")
+    # Coder partitions in the quadrants, the rate partition between them, an east column for the output
+    # buffer, packer and registers. Every gap between partitions is one channel.
+    with open("build/coder_part/outline.json") as handle:
+        coder = json.load(handle)
+    with open("build/rate_part/outline.json") as handle:
+        rate = json.load(handle)
+    channel_between = snap_down(float(env["CHANNEL"]), 0.048)
+    coder_w, coder_h = coder["die"]
+    rate_w, rate_h = rate["die"]
+    buffer_w, buffer_h = size_of("fakeram7_2048x39")
+    east_column = 2 * (channel + buffer_w) + 6.0
+    core_width = max(2 * coder_w + channel_between, rate_w) + east_column
+    core_height = 2 * coder_h + rate_h + 2 * channel_between
 
 core_width = snap_up(core_width, site_width)
 core_height = snap_up(core_height, row_height)
-die_width = track_size(core_width + 2 * margin)
-die_height = track_size(core_height + 2 * margin)
+if level == "matane_lane":
+    # Partitions may reach the die edge, but the rows keep two rows clear of it, so edge rails get vias.
+    die_width = core_width
+    die_height = core_height
+    core_width -= 2 * margin
+    core_height -= 2 * margin
+else:
+    die_width = track_size(core_width + 2 * margin)
+    die_height = track_size(core_height + 2 * margin)
 core_x0 = snap_down((die_width - core_width) / 2, site_width)
 core_y0 = snap_down((die_height - core_height) / 2, row_height)
 core_x1 = core_x0 + core_width
@@ -201,6 +221,32 @@ elif level == "rate_part":
     place_macro(current, core_x0, y, "MY")
     place_macro(previous, core_x1 - ram_w, y, "R0")
 
+elif level == "matane_lane":
+    def place_partition(name, x, y, orient):
+        # Partition origins on the 0.048 um grid keep their M4 and M5 pins on the top's tracks.
+        inst = block.findInst(name)
+        inst.setOrient(orient)
+        inst.setLocation(um(snap_down(x, 0.048)), um(snap_down(y, 0.048)))
+        inst.setPlacementStatus("FIRM")
+        box = inst.getBBox()
+        keepouts.append((inst, box.xMin() / dbu - halo, box.yMin() / dbu - halo,
+                         box.xMax() / dbu + halo, box.yMax() / dbu + halo))
+        print(f"partition {name} {orient} at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f})")
+        return box.xMax() / dbu, box.yMax() / dbu
+
+    east_x, _ = place_partition("u_coder_sw", 0, 0, "MX")
+    place_partition("u_coder_se", east_x + channel_between, 0, "R180")
+    _, rate_y = place_partition("u_rate", 0, coder_h + channel_between, "R0")
+    east_x, _ = place_partition("u_coder_nw", 0, rate_y + channel_between, "R0")
+    array_x, _ = place_partition("u_coder_ne", east_x + channel_between, rate_y + channel_between, "MY")
+    array_x = max(array_x, rate_w)
+
+    # Output buffer halves side by side at mid height, pins west, each with its channel.
+    low, high = sorted(blocks_by_master["fakeram7_2048x39"], key=lambda i: "low" not in i.getName())
+    y = (die_height - buffer_h) / 2
+    _, _, right, _ = place_macro(low, snap_up(array_x + channel, site_width), y, "R0")
+    place_macro(high, snap_up(right + channel, site_width), y, "R0")
+
 # ROWS
 # Rows stop at each keep-out, so the pin channels and halos hold no cells.
 row_count = int(round(core_height / row_height))
@@ -263,18 +309,25 @@ def make_pin(bterm, layer, x, y, horizontal):
     bpin.setPlacementStatus("FIRM")
 
 
-def edge_pins(bterms, edge, start, end):
-    # Spread the ports evenly over [start, end] along one edge, each on a track of its layer.
+def edge_pins(bterms, edge, start, end, more=()):
+    # Spread the ports evenly over one or more stretches of an edge, each pin on a track of its layer.
     if not bterms:
         return
     layer = pin_layer_ew if edge in ("east", "west") else pin_layer_ns
     pitch = 0.048
     offset = 0.012
-    step = (end - start) / len(bterms)
+    stretches = [(start, end)] + list(more)
+    length = sum(b - a for a, b in stretches)
+    step = length / len(bterms)
     if step < 2 * pitch:
-        raise SystemExit(f"{len(bterms)} pins do not fit {end - start:.1f} um of the {edge} edge")
+        raise SystemExit(f"{len(bterms)} pins do not fit {length:.1f} um of the {edge} edge")
     for index, bterm in enumerate(bterms):
-        along = snap_down(start + (index + 0.5) * step, pitch, offset)
+        distance = (index + 0.5) * step
+        for a, b in stretches:
+            if distance <= b - a:
+                break
+            distance -= b - a
+        along = snap_down(a + distance, pitch, offset)
         if edge == "south":
             make_pin(bterm, layer, along, pin_length / 2, False)
         elif edge == "north":
@@ -285,23 +338,24 @@ def edge_pins(bterms, edge, start, end):
             make_pin(bterm, layer, pin_length / 2, along, True)
 
 
-def centre_clock():
-    # The clock pin is an M5 pin at the centre, between two pairs of M5 supply straps, where the H-tree lands.
+def clock_pin(layer, y, strap_pair, pitch_grid):
+    # The clock pin goes midway between two pairs of supply straps, where the H-tree lands on it.
     pitch = float(env["PDN_STRAP_PITCH"])
     first = core_x0 + float(env["PDN_STRAP_OFFSET"])
-    strap_pair = 0.12 + 0.072 + 0.12
     k = round((die_width / 2 - first - strap_pair - (pitch - strap_pair) / 2) / pitch)
-    x = snap_down(first + k * pitch + strap_pair + (pitch - strap_pair) / 2, 0.048, 0.012)
-    y = snap_down(die_height / 2, 0.048, 0.012)
+    x = snap_down(first + k * pitch + strap_pair + (pitch - strap_pair) / 2, *pitch_grid)
     bterm = block.findBTerm("clk")
-    half = pin_layer_ns.getWidth() / dbu / 2
+    half = layer.getWidth() / dbu / 2
     bpin = odb.dbBPin_create(bterm)
-    odb.dbBox_create(bpin, pin_layer_ns, um(x - half), um(y - 0.24), um(x + half), um(y + 0.24))
+    odb.dbBox_create(bpin, layer, um(x - half), um(y - 0.24), um(x + half), um(y + 0.24))
     bpin.setPlacementStatus("FIRM")
-    print(f"clk pin at ({x:.3f}, {y:.3f})")
+    print(f"clk pin on {layer.getName()} at ({x:.3f}, {y:.3f})")
 
 
-centre_clock()
+if level == "matane_lane":
+    clock_pin(db_tech.findLayer("M7"), 0.24, 0.544 + 0.096 + 0.544, (0.064, 0.016))
+else:
+    clock_pin(pin_layer_ns, snap_down(die_height / 2, 0.048, 0.012), 0.12 + 0.072 + 0.12, (0.048, 0.012))
 if level == "coder_part":
     # Signal pins within the span of the south-east corner: rate and load bus south, packer and test east.
     span = float(env["PIN_CORNER_SPAN"])
@@ -322,6 +376,19 @@ elif level == "rate_part":
     middle = die_width / 2
     edge_pins(north, "north", middle - 50.0, middle + 50.0)
     edge_pins(south, "south", middle - 60.0, middle + 60.0)
+
+elif level == "matane_lane":
+    # Coefficients enter at the west ends of the two horizontal channels, the stream leaves east beside the
+    # output buffer, the register port sits north over the east column and the test ports south in the
+    # vertical channel.
+    low_box = low.getBBox()
+    coder_top = coder_h
+    edge_pins(query([r"coef_"]), "west", coder_top + 0.5, coder_top + channel_between - 0.5,
+              [(rate_y + 0.5, rate_y + channel_between - 0.5)])
+    edge_pins(query([r"cs_"]), "east", low_box.yMin() / dbu + 40, low_box.yMax() / dbu - 40)
+    edge_pins(query([r"reg_"]), "north", array_x + 2.0, die_width - 2.0)
+    test = query([r"rst_n", r"scan_en", r"test_mode", r"scan_in", r"scan_out"])
+    edge_pins(test, "south", east_x + 0.5, east_x + channel_between - 0.5, [(array_x + 2.0, die_width - 2.0)])
 
 unplaced = [b.getName() for b in block.getBTerms() if not b.getBPins()]
 if unplaced:

@@ -6,7 +6,7 @@ BLACK_BOXES :=
 UTILIZATION := 52
 # The height holds the unrotated 42 um histogram SRAM and its margins, and the width spans the coder array.
 CORE_HEIGHT := 44.28
-AREA_GROWTH := 0.12
+AREA_GROWTH := 0.10
 MACRO_CHANNEL := 4.0
 MACRO_HALO := 0.54
 MIN_LAYER := M1
@@ -22,3 +22,6 @@ SCAN_DOMAINS := clk
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+
+# The outline follows the coder partition's width.
+FLOORPLAN_INPUTS := build/coder_part/outline.json

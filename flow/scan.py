@@ -116,7 +116,7 @@ for inst in block.getInsts():
             raise SystemExit(f"{inst.getName()} is clocked from {domain}, outside the scan domains")
         flops[domain].append(inst)
 
-chain = 0
+chain = int(env.get("SCAN_FIRST_CHAIN") or 0)
 report = []
 for domain, count in zip(domains, chains_per_domain):
     members = flops[domain]

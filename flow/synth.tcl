@@ -9,6 +9,11 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
   lappend lib_args -liberty $lib
 }
+
+# The SRAMs inside black-box partitions must still be known to the reader.
+foreach lib $::env(BLOCK_MACRO_LIBS) {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
 set dont_use_args {}
 foreach pattern $::env(DONT_USE) {
   lappend dont_use_args -dont_use $pattern
@@ -16,6 +21,7 @@ foreach pattern $::env(DONT_USE) {
 
 # READ
 set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
+# Partitions are black boxes here; the SRAMs inside them are not known at this level.
 foreach module $::env(BLACK_BOXES) {
   lappend slang_args --blackboxed-module $module
 }

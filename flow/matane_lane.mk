@@ -1,0 +1,26 @@
+TOP := matane_lane
+MACROS := fakeram7_2048x39
+BLACK_BOXES := coder_part rate_part
+BLOCK_MACROS := fakeram_256x64 fakeregfile_64x64 fakeram7_256x32
+
+# FLOORPLAN
+CHANNEL := 12.0
+MACRO_CHANNEL := 4.0
+MACRO_HALO := 0.54
+MIN_LAYER := M1
+MAX_LAYER := M7
+FLOORPLAN_INPUTS := build/coder_part/outline.json build/rate_part/outline.json
+
+# POWER GRID
+PDN_STRAP_PITCH := 10.8
+PDN_STRAP_OFFSET := 2.7
+
+# SCAN
+# The top's own chains follow the partitions' on the lane's scan ports.
+SCAN_CHAINS := 4 1
+SCAN_DOMAINS := clk reg_clk
+SCAN_FIRST_CHAIN := 28
+SCAN_NOT_LAST := \.meta\$$
+
+# PLACEMENT
+PLACE_DENSITY := 0.60

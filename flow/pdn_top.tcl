@@ -1,0 +1,48 @@
+set_thread_count $::env(THREADS)
+read_db $::env(BUILD_DIR)/3_tapcell.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Cell rails and M5 straps in the top's own areas, M6 and M7 straps over everything, and the M8 and M9
+# mesh that the bumps feed. The M5 straps stop at the partitions, whose own M5 is theirs. The cut
+# pitches keep the stacked vias to the deck's spacing.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 \
+  -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their M5 strap pins are joined from the M6 straps that cross them.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {coder_part rate_part} \
+  -orient {R0 MX MY R180} -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# OUTPUT BUFFER
+# M5 straps over the SRAMs reach their M4 rails and the M6 straps above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 \
+  -orient {R0 MX MY R180} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(BUILD_DIR)/4_pdn.odb

@@ -1,0 +1,256 @@
+import os
+import re
+import sys
+
+try:
+    import odb
+    from openroad import Design, Tech
+except ImportError:
+    # The OpenDB bindings live inside OpenROAD's own interpreter.
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", *sys.argv])
+
+if len(sys.argv) != 3:
+    raise SystemExit("usage: check_floorplan.py LEVEL DATABASE")
+level, database = sys.argv[1], sys.argv[2]
+if not os.path.exists(database):
+    raise SystemExit(f"FAIL {database} does not exist")
+
+# TARGETS
+# Utilisation is cells, taps and macros over the core, as the plan counts it.
+package = open("rtl/matane_pkg.sv").read()
+
+
+def package_value(name):
+    return int(re.search(rf"localparam int {name} = (\d+);", package).group(1))
+
+
+targets = {
+    "coder_part": {"utilization": 54, "max_layer": "M5", "chains": package_value("CODER_SCAN_CHAINS")},
+    "rate_part": {"utilization": 52, "max_layer": "M5", "chains": package_value("RATE_SCAN_CHAINS")},
+    "matane_lane": {"utilization": None, "max_layer": "M7",
+                    "chains": package_value("TOP_CLK_CHAINS") + package_value("TOP_REG_CHAINS")},
+}[level]
+legal_orients = {"R0", "MX", "MY", "R180"}
+max_chain = 1100
+channel = 4.0
+pin_corner_span = 50.0
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+# FLOW SETTINGS
+settings = {}
+for line in open(f"flow/{level}.mk"):
+    match = re.match(r"(\w+)\s*:?=\s*(.*?)\s*$", line)
+    if match:
+        settings[match.group(1)] = match.group(2)
+if targets["utilization"] is not None and float(settings.get("UTILIZATION", 0)) != targets["utilization"]:
+    fail(f"flow utilisation {settings.get('UTILIZATION')}% against the plan's {targets['utilization']}%")
+if settings.get("MAX_LAYER") != targets["max_layer"]:
+    fail(f"flow routes up to {settings.get('MAX_LAYER')}, the plan allows {targets['max_layer']}")
+chains_set = sum(int(n) for n in settings.get("SCAN_CHAINS", "0").split())
+if chains_set != targets["chains"]:
+    fail(f"flow stitches {chains_set} chains, the RTL package has {targets['chains']}")
+if float(settings.get("MACRO_CHANNEL", 0)) < channel and level != "matane_lane":
+    fail(f"pin-access channel {settings.get('MACRO_CHANNEL')} um is under {channel} um")
+
+# DATABASE
+tech = Tech()
+design = Design(tech)
+design.readDb(database)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+die_width, die_height = die.dx() / dbu, die.dy() / dbu
+insts = list(block.getInsts())
+macros = [i for i in insts if i.getMaster().isBlock()]
+cells = [i for i in insts if not i.getMaster().isBlock()]
+# Cells of a global placement are not on rows yet, and only a legal placement is held to the keep-outs.
+row_ys = {row.getOrigin()[1] for row in block.getRows()}
+legal = all(c.getLocation()[1] in row_ys for c in cells)
+routed = any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
+
+# UTILISATION
+cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in cells) / dbu**2
+macro_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in macros) / dbu**2
+core_area = core.dx() * core.dy() / dbu**2
+utilization = 100 * (cell_area + macro_area) / core_area
+print(f"utilisation {utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2 core)")
+if targets["utilization"] is not None:
+    # Before routing, repair, the tree and hold buffers still add up to eight points.
+    low = targets["utilization"] - (1 if routed else 8)
+    high = targets["utilization"] + 1
+    if not low <= utilization <= high:
+        fail(f"utilisation {utilization:.1f}% outside {low} to {high}%")
+
+# MACROS AND KEEP-OUTS
+def overlaps(box, rect):
+    return box.xMin() < rect[2] and rect[0] < box.xMax() and box.yMin() < rect[3] and rect[1] < box.yMax()
+
+
+for macro in macros:
+    orient = macro.getOrient()
+    if orient not in legal_orients:
+        fail(f"{macro.getName()} is turned {orient}, across the legal gate direction")
+    box = macro.getBBox()
+    if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+        fail(f"{macro.getName()} lies outside the core")
+    # The kit's SRAM pins are on the master's left edge, so MY and R180 bring them to the right.
+    pins_right = orient in ("MY", "R180")
+    edge = box.xMax() if pins_right else box.xMin()
+    keepout = (edge if pins_right else edge - int(channel * dbu), box.yMin(),
+               edge + int(channel * dbu) if pins_right else edge, box.yMax())
+    blocking_rows = [r.getName() for r in block.getRows() if overlaps(r.getBBox(), keepout)]
+    if blocking_rows:
+        fail(f"row {blocking_rows[0]} runs through the pin channel of {macro.getName()}")
+    intruders = [c.getName() for c in cells if legal and overlaps(c.getBBox(), keepout)]
+    if intruders:
+        fail(f"{len(intruders)} cells in the pin channel of {macro.getName()}, e.g. {intruders[0]}")
+for index, first in enumerate(macros):
+    for second in macros[index + 1:]:
+        other = second.getBBox()
+        if overlaps(first.getBBox(), (other.xMin(), other.yMin(), other.xMax(), other.yMax())):
+            fail(f"{first.getName()} overlaps {second.getName()}")
+
+# PINS
+max_layer = int(targets["max_layer"][1:])
+
+
+def pin_box(bterm):
+    box = bterm.getBPins()[0].getBoxes()[0]
+    return box, box.getTechLayer().getName()
+
+
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    if not bterm.getBPins():
+        fail(f"port {bterm.getName()} has no pin")
+        continue
+    box, layer = pin_box(bterm)
+    if int(layer[1:]) > max_layer:
+        fail(f"pin {bterm.getName()} on {layer}, above {targets['max_layer']}")
+    x = (box.xMin() + box.xMax()) / 2 / dbu
+    y = (box.yMin() + box.yMax()) / 2 / dbu
+    name = bterm.getName()
+    if name == "clk" and level != "matane_lane":
+        if layer != "M5" or abs(x - die_width / 2) > 3 or abs(y - die_height / 2) > 3:
+            fail(f"clk pin at ({x:.1f}, {y:.1f}) on {layer}, not an M5 pin at the centre")
+        continue
+    south = y < 1.0
+    north = y > die_height - 1.0
+    west = x < 1.0
+    east = x > die_width - 1.0
+    if level == "coder_part":
+        near = (south and x >= die_width - pin_corner_span) or (east and y <= pin_corner_span)
+        if not near:
+            fail(f"pin {name} at ({x:.1f}, {y:.1f}) is not within {pin_corner_span:.0f} um of the south-east corner")
+    elif level == "rate_part":
+        if not (north or south) or abs(x - die_width / 2) > 60:
+            fail(f"pin {name} at ({x:.1f}, {y:.1f}) is not at the middle of the north or south edge")
+    else:
+        side = {"coef_": west, "cs_": east, "reg_": north}
+        for prefix, ok in side.items():
+            if name.startswith(prefix) and not ok:
+                fail(f"pin {name} at ({x:.1f}, {y:.1f}) is off its edge")
+        if re.match(r"(clk|rst_n|scan_|test_mode)", name) and not south:
+            fail(f"pin {name} at ({x:.1f}, {y:.1f}) is not on the south edge")
+        if name == "clk" and abs(x - die_width / 2) > 5:
+            fail(f"clk pin at x {x:.1f} is not at the centre of the south edge")
+
+# INPUT FLOPS
+# At the top, every coef_ input lands in a flop within 20 um of its pin.
+if level == "matane_lane" and legal:
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("coef_") or bterm.getIoType() != "INPUT":
+            continue
+        box, _ = pin_box(bterm)
+        pin = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+        pending, flops_reached = [bterm.getNet()], []
+        while pending:
+            net = pending.pop()
+            for iterm in net.getITerms() if net else []:
+                master = iterm.getInst().getMaster().getName()
+                if not iterm.isInputSignal():
+                    continue
+                if master.startswith("SDFH") and iterm.getMTerm().getName() == "D":
+                    flops_reached.append(iterm.getInst())
+                elif re.match(r"(BUF|HB)", master):
+                    pending.append(next(it for it in iterm.getInst().getITerms() if it.isOutputSignal()).getNet())
+        for flop in flops_reached:
+            fb = flop.getBBox()
+            distance = abs((fb.xMin() + fb.xMax()) / 2 / dbu - pin[0]) + abs((fb.yMin() + fb.yMax()) / 2 / dbu - pin[1])
+            if distance > 20.0:
+                fail(f"input flop {flop.getName()} is {distance:.1f} um from {bterm.getName()}")
+        if not flops_reached:
+            fail(f"{bterm.getName()} reaches no flop directly")
+
+# SCAN CHAINS
+flops = [i for i in cells if i.getMaster().isSequential() or re.match(r"(SDF|DFF)", i.getMaster().getName())]
+plain = [f.getName() for f in flops if not f.getMaster().getName().startswith("SDFH")
+         and re.match(r"DFF", f.getMaster().getName())]
+if plain:
+    fail(f"{len(plain)} flops without scan, e.g. {plain[0]}")
+scan_flops = {f.getName(): f for f in flops if f.getMaster().getName().startswith("SDFH")}
+
+
+def reach(net):
+    # Scan inputs and ports that a net reaches, through the buffers and inverters that repair put on it.
+    scan_inputs, ports, pending = [], [], [net]
+    while pending:
+        current = pending.pop()
+        if current is None:
+            continue
+        ports += [b.getName() for b in current.getBTerms()]
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" and inst.getName() in scan_flops:
+                scan_inputs.append(inst)
+            elif iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+                pending.append(next(it for it in inst.getITerms() if it.isOutputSignal()).getNet())
+    return scan_inputs, ports
+
+
+seen = set()
+chains = 0
+first_chain = int(settings.get("SCAN_FIRST_CHAIN") or 0)
+for bterm in block.getBTerms():
+    match = re.match(r"scan_in(\[(\d+)\])?$", bterm.getName())
+    # At the top, the chains below the first one belong to the partitions.
+    if not match or int(match.group(2) or 0) < first_chain:
+        continue
+    chains += 1
+    out_name = "scan_out" + (match.group(1) or "")
+    net = bterm.getNet()
+    length = 0
+    clocks = set()
+    while True:
+        scan_inputs, ends = reach(net)
+        if len(scan_inputs) != 1:
+            break
+        flop = scan_inputs[0]
+        if flop.getName() in seen:
+            fail(f"chain {bterm.getName()} loops at {flop.getName()}")
+            break
+        seen.add(flop.getName())
+        length += 1
+        net = flop.findITerm("QN").getNet()
+    if out_name not in ends:
+        fail(f"chain from {bterm.getName()} ends after {length} flops, not at {out_name}")
+    if length > max_chain:
+        fail(f"chain from {bterm.getName()} has {length} flops, over {max_chain}")
+    print(f"chain {bterm.getName()}: {length} flops")
+if chains != targets["chains"]:
+    fail(f"{chains} scan inputs, the RTL package has {targets['chains']} chains")
+missing = set(scan_flops) - seen
+if missing:
+    fail(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[0]}")
+
+print(f"{len(failures)} failed" if failures else f"floorplan and scan checks passed for {level}")
+sys.exit(1 if failures else 0)
