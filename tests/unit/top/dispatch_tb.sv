@@ -1,0 +1,365 @@
+// Dispatcher block alignment across a core reset at column 100 and an early coef_first.
+`timescale 1ps/1ps
+module dispatch_tb
+  import matane_pkg::*;
+;
+
+  localparam int CLK_PS = 1111;
+  localparam int BLOCKS = 40;
+  localparam int RESET_BLOCK = 6;            // core reset at its column 100
+  localparam int CUT_BLOCK = 14;             // cut short at column 50
+  localparam int CUT_COLUMN = 50;
+  localparam int SHORT_BLOCK = 20;           // a block of one column
+  localparam int RELEASE_DELAY = 4500;       // long enough to run every coder out of halves
+
+  logic clk = 1'b0;
+  logic rst_pin_n = 1'b0;
+  logic rst_n;
+
+  always #(CLK_PS / 2) clk = !clk;
+
+  // Registered reset, as the top's distribution gives it
+  always_ff @(posedge clk) begin
+    rst_n <= rst_pin_n;
+  end
+
+  // DESIGN UNDER TEST
+  logic [63:0]              coef_data;
+  logic [23:0]              coef_tag;
+  logic                     coef_first;
+  logic                     coef_valid;
+  logic                     coef_ready;
+  logic [3:0]               fifo_count;
+  logic                     col_push;
+  logic [63:0]              col_data;
+  logic                     col_first;
+  logic                     col_last;
+  logic [23:0]              col_tag;
+  logic [4:0]               col_width_m1;
+  logic [4:0]               col_height_m1;
+  logic [15:0]              col_frame;
+  logic [15:0]              col_stamp;
+  logic [15:0]              cycle;
+  logic [31:0]              blocks_in;
+  logic [31:0]              blocks_dropped;
+  logic [15:0]              frame_count_last;
+  logic                     cfg_capture;
+  logic [255:0]             band_weight;
+  logic [31:0]              comp_weight;
+  logic [159:0]             edge_size;
+  logic [PARTITIONS-1:0]    rel_valid;
+  logic [PARTITIONS*CW-1:0] rel_coder;
+  logic                     free_valid;
+  logic [LANE_CW-1:0]       free_coder;
+  logic [PARTITIONS-1:0]    ld_valid;
+  logic [CW-1:0]            ld_coder;
+  logic                     ld_first;
+  logic                     ld_last;
+  logic [63:0]              ld_data;
+  logic [4:0]               ld_width;
+  logic [4:0]               ld_height;
+  logic [1:0]               ld_band;
+  logic [9:0]               ld_weight;
+  logic                     ld_frame_start;
+  logic                     commit_valid;
+  logic [LANE_CW-1:0]       commit_coder;
+  logic [23:0]              commit_tag;
+  logic [15:0]              commit_frame;
+  logic [15:0]              commit_stamp;
+
+  lane_input u_input (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .coef_data        (coef_data),
+    .coef_tag         (coef_tag),
+    .coef_first       (coef_first),
+    .coef_valid       (coef_valid),
+    .coef_ready       (coef_ready),
+    .ctrl_enable      (1'b1),
+    .cfg_landed       (1'b1),
+    .edge_size        (edge_size),
+    .fifo_count       (fifo_count),
+    .col_push         (col_push),
+    .col_data         (col_data),
+    .col_first        (col_first),
+    .col_last         (col_last),
+    .col_tag          (col_tag),
+    .col_width_m1     (col_width_m1),
+    .col_height_m1    (col_height_m1),
+    .col_frame        (col_frame),
+    .col_stamp        (col_stamp),
+    .cycle            (cycle),
+    .blocks_in        (blocks_in),
+    .blocks_dropped   (blocks_dropped),
+    .frame_count_last (frame_count_last)
+  );
+
+  lane_dispatch u_dispatch (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .col_push       (col_push),
+    .col_data       (col_data),
+    .col_first      (col_first),
+    .col_last       (col_last),
+    .col_tag        (col_tag),
+    .col_width_m1   (col_width_m1),
+    .col_height_m1  (col_height_m1),
+    .col_frame      (col_frame),
+    .col_stamp      (col_stamp),
+    .fifo_count     (fifo_count),
+    .cfg_capture    (cfg_capture),
+    .band_weight    (band_weight),
+    .comp_weight    (comp_weight),
+    .rel_valid      (rel_valid),
+    .rel_coder      (rel_coder),
+    .free_valid     (free_valid),
+    .free_coder     (free_coder),
+    .ld_valid       (ld_valid),
+    .ld_coder       (ld_coder),
+    .ld_first       (ld_first),
+    .ld_last        (ld_last),
+    .ld_data        (ld_data),
+    .ld_width       (ld_width),
+    .ld_height      (ld_height),
+    .ld_band        (ld_band),
+    .ld_weight      (ld_weight),
+    .ld_frame_start (ld_frame_start),
+    .commit_valid   (commit_valid),
+    .commit_coder   (commit_coder),
+    .commit_tag     (commit_tag),
+    .commit_frame   (commit_frame),
+    .commit_stamp   (commit_stamp)
+  );
+
+  // CONFIGURATION
+  // Band weight of level l and band b is 4*l + b - 20, component weight 3*c - 4.
+  // Edge blocks of level l are 3 + l wide (low pass) and 7 + l high (high pass).
+  initial begin
+    for (int l = 0; l < 8; l++) begin
+      for (int b = 0; b < 4; b++)
+        band_weight[l*32 + b*8 +: 8] = 8'(4*l + b - 20);
+      edge_size[l*20 +: 20] = {5'(7 + l), 5'd0, 5'd0, 5'(3 + l)};
+    end
+    for (int c = 0; c < 4; c++)
+      comp_weight[c*8 +: 8] = 8'(3*c - 4);
+  end
+
+  function automatic logic [23:0] tag_of(input int block);
+    logic [2:0] level;
+    level = 3'(block % 8);
+    return {block % 5 == 0, 2'(block % 4), level, 2'(block % 3), block % 7 == 3, 1'b0, 7'(block), 7'(block / 3)};
+  endfunction
+
+  // SENDER
+  // Runs on whatever the lane does: a reset moves it on to the next column,
+  // never back to a block start.
+  int block = 0;
+  int column = 0;
+  int sent_first [BLOCKS];
+
+  assign coef_first = column == 0;
+  assign coef_tag   = tag_of(block);
+  assign coef_data  = {16'hB10C, 16'(block), 16'hC01, 16'(column)};
+
+  always_ff @(posedge clk) begin
+    if (coef_valid && coef_ready) begin
+      if ((block == CUT_BLOCK && column == CUT_COLUMN - 1) || (block == SHORT_BLOCK && column == 0)) begin
+        block  <= block + 1;
+        column <= 0;
+      end else if (column == 255) begin
+        block  <= block + 1;
+        column <= 0;
+      end else begin
+        column <= column + 1;
+      end
+    end
+  end
+
+  int stall_draw;
+  always_ff @(posedge clk) begin
+    stall_draw <= $urandom_range(0, 9);
+  end
+  assign coef_valid = block < BLOCKS && stall_draw != 0;
+
+  // CODERS
+  // Each coder loads into one of two halves and releases a half a while after
+  // the block's last column; the packer frees it later.
+  int   loading_block [CODERS];
+  int   loading_column [CODERS];
+  int   halves_used [CODERS];
+  int   held [CODERS];
+  int   release_at [CODERS][$];
+  int   free_at [$];
+  int   free_id [$];
+  int   previous_coder = -1;
+  int   errors = 0;
+  int   whole_seen = 0;
+  int   frames_seen = 0;
+  logic block_done [BLOCKS];
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors < 20)
+      $display("FAIL at %0t: %s", $time, message);
+  endtask
+
+  always_ff @(posedge clk) begin
+    rel_valid  <= '0;
+    free_valid <= 1'b0;
+
+    if (!rst_n) begin
+      for (int c = 0; c < CODERS; c++) begin
+        loading_block[c]  = -1;
+        loading_column[c] = 0;
+        halves_used[c]    = 0;
+        held[c]           = 0;
+        release_at[c].delete();
+      end
+      free_at.delete();
+      free_id.delete();
+      previous_coder = -1;
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (ld_valid[p]) begin
+          int c;
+          int b;
+          int col;
+          c   = p * CODERS_PER_PARTITION + int'(ld_coder);
+          b   = int'(ld_data[47:32]);
+          col = int'(ld_data[15:0]);
+          if (ld_first) begin
+            if (c == previous_coder)
+              fail($sformatf("coder %0d got two blocks in a row", c));
+            previous_coder = c;
+            if (loading_block[c] < 0) begin
+              halves_used[c]++;
+              held[c]++;
+            end
+            if (halves_used[c] > 2)
+              fail($sformatf("coder %0d loaded into a third half", c));
+            if (held[c] > 3)
+              fail($sformatf("coder %0d holds more than three blocks", c));
+            loading_block[c]  = b;
+            loading_column[c] = 0;
+            if (col != 0)
+              fail($sformatf("ld_first on column %0d of block %0d", col, b));
+            if (ld_width != (tag_of(b)[15] && b % 2 == 0 ? 5'(2 + b % 8) : 5'd31))
+              fail($sformatf("block %0d width %0d", b, ld_width));
+            if (ld_height != 5'd31)
+              fail($sformatf("block %0d height %0d", b, ld_height));
+            if (ld_band != 2'(b % 4) || ld_frame_start != (b % 5 == 0))
+              fail($sformatf("block %0d band or frame start", b));
+            if (ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 3*(b % 3) - 4))
+              fail($sformatf("block %0d weight %0d", b, $signed(ld_weight)));
+          end
+          if (loading_block[c] != b || loading_column[c] != col)
+            fail($sformatf("coder %0d got block %0d column %0d, expected block %0d column %0d",
+                           c, b, col, loading_block[c], loading_column[c]));
+          loading_column[c]++;
+          if (ld_last != (col == 255))
+            fail($sformatf("ld_last on column %0d", col));
+          if (ld_last) begin
+            loading_block[c] = -1;
+            whole_seen++;
+            block_done[b] = 1'b1;
+            release_at[c].push_back(int'(cycle) + RELEASE_DELAY + 37 * (c % 5));
+          end
+        end
+      end
+
+      // Releases and frees, at most one per partition and one free in a cycle
+      for (int c = 0; c < CODERS; c++) begin
+        if (release_at[c].size() != 0 && 16'(release_at[c][0]) == cycle && !rel_valid[c / CODERS_PER_PARTITION]) begin
+          void'(release_at[c].pop_front());
+          halves_used[c]--;
+          rel_valid[c / CODERS_PER_PARTITION] <= 1'b1;
+          rel_coder[(c / CODERS_PER_PARTITION)*CW +: CW] <= CW'(c % CODERS_PER_PARTITION);
+          free_at.push_back(int'(cycle) + 50);
+          free_id.push_back(c);
+        end else if (release_at[c].size() != 0 && 16'(release_at[c][0]) == cycle) begin
+          release_at[c][0] = release_at[c][0] + 1;
+        end
+      end
+      if (free_at.size() != 0 && 16'(free_at[0]) == cycle) begin
+        void'(free_at.pop_front());
+        free_valid <= 1'b1;
+        free_coder <= LANE_CW'(free_id[0]);
+        held[free_id.pop_front()]--;
+      end
+    end
+  end
+
+  // Whole blocks reach the tag table with their tag and frame count
+  int expected_frame = 0;
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      int b;
+      b = int'(commit_tag[13:7]);
+      if (commit_tag != tag_of(b))
+        fail($sformatf("commit tag %06h", commit_tag));
+      if (b == RESET_BLOCK || b == CUT_BLOCK || b == SHORT_BLOCK)
+        fail($sformatf("block %0d committed", b));
+      if (commit_tag[23])
+        expected_frame++;
+      if (int'(commit_frame) != expected_frame)
+        fail($sformatf("block %0d frame %0d, expected %0d", b, commit_frame, expected_frame));
+    end
+  end
+
+  // STIMULUS
+  initial begin
+    cfg_capture = 1'b0;
+    repeat (5) @(posedge clk);
+    rst_pin_n <= 1'b1;
+    @(posedge clk);
+    cfg_capture <= 1'b1;
+    @(posedge clk);
+    cfg_capture <= 1'b0;
+
+    // Core reset at column 100 of one block, the sender running on
+    wait (block == RESET_BLOCK && column == 100);
+    @(negedge clk);
+    rst_pin_n = 1'b0;
+    expected_frame = 0;
+    repeat (6) @(posedge clk);
+    rst_pin_n <= 1'b1;
+    @(posedge clk);
+    cfg_capture <= 1'b1;
+    @(posedge clk);
+    cfg_capture <= 1'b0;
+
+    wait (block == BLOCKS);
+    repeat (RELEASE_DELAY + 600) @(posedge clk);
+
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (b != RESET_BLOCK && b != CUT_BLOCK && b != SHORT_BLOCK && !block_done[b])
+        fail($sformatf("block %0d never loaded whole", b));
+    end
+    if (blocks_in != 32'(BLOCKS - RESET_BLOCK - 3))
+      fail($sformatf("BLOCKS_IN %0d", blocks_in));
+    if (blocks_dropped != 32'd2)
+      fail($sformatf("BLOCKS_DROPPED %0d", blocks_dropped));
+
+    // Every credit and tag-table slot has come back, cut blocks' too
+    for (int c = 0; c < CODERS; c++) begin
+      if (u_dispatch.credit[c] != 2'd2 || u_dispatch.held[c] != 2'd0)
+        fail($sformatf("coder %0d ends with %0d credits and %0d held blocks", c, u_dispatch.credit[c],
+                       u_dispatch.held[c]));
+    end
+
+    $display("dispatch: %0d whole blocks loaded, %0d failures", whole_seen, errors);
+    if (errors != 0)
+      $fatal(1, "TEST FAIL");
+    $display("TEST PASS");
+    $finish;
+  end
+
+  initial begin
+    for (int b = 0; b < BLOCKS; b++)
+      block_done[b] = 1'b0;
+    #100_000_000;
+    $fatal(1, "TEST FAIL: watchdog");
+  end
+
+endmodule
