@@ -1,0 +1,171 @@
+// Bit-plane coder of one block: word selection, fetch, engine and state write-back.
+module bpc_coder
+  import coder_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        go,
+  input  logic        start,          // a new block
+  input  logic [4:0]  width_last,
+  input  logic [4:0]  height_last,
+  input  logic [1:0]  band,
+
+  input  logic        pass_start,
+  input  logic [1:0]  pass_kind,
+  input  logic [3:0]  plane,
+  input  logic        mark_allowed,
+  output logic        pass_done,      // the pass-end mark has gone to the MQ coder
+  output logic        quiet,          // nothing of the pass is left in flight
+
+  // state two-port
+  output logic        state_rd_en,
+  output logic [5:0]  state_rd_addr,
+  input  logic [63:0] state_rd_data,
+  output logic        state_wr_en,
+  output logic [5:0]  state_wr_addr,
+  output logic [63:0] state_wr_data,
+  output logic [63:0] state_wr_mask,
+
+  // magnitude buffer
+  output logic        data_rd_en,
+  output logic [7:0]  data_rd_addr,
+  input  logic [63:0] data_rd_data,
+
+  // decisions
+  output logic        token_valid,
+  output logic        token_mark,
+  output logic [4:0]  token_context,
+  output logic        token_decision
+);
+
+  logic [63:0] exists;
+  logic [63:0] work;
+  logic [63:0] coded_live;
+  logic [63:0] live;
+  logic [63:0] pending;
+  logic        write_empty;
+
+  logic        load_valid;
+  slot_t       load_slot;
+  logic [3:0]  load_have;
+  logic        load_ready;
+  logic        column_valid;
+  logic [5:0]  column_word;
+  logic [1:0]  column_index;
+  column_t     column_data;
+  logic        fetch_idle;
+
+  logic        retire_valid;
+  logic [5:0]  retire_word;
+  state_word_t retire_state;
+  logic [15:0] retire_exists;
+  logic        retire_row0;
+  logic        retire_row3;
+  logic        retire_ready;
+  logic        engine_busy;
+
+  bpc_flags u_flags (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (start),
+    .width_last     (width_last),
+    .height_last    (height_last),
+    .pass_kind      (pass_kind),
+    .parity         (plane[0]),
+    .pass_start     (pass_start),
+    .retire_valid   (retire_valid),
+    .retire_word    (retire_word),
+    .retire_state   (retire_state),
+    .retire_exists  (retire_exists),
+    .exists         (exists),
+    .work           (work),
+    .coded_live     (coded_live)
+  );
+
+  bpc_fetch u_fetch (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (start),
+    .pass_start     (pass_start),
+    .pass_kind      (pass_kind),
+    .plane          (plane),
+    .width_last     (width_last),
+    .height_last    (height_last),
+    .exists         (exists),
+    .work           (work),
+    .coded_live     (coded_live),
+    .state_live     (live),
+    .pending        (pending),
+    .retire_valid   (retire_valid),
+    .retire_word    (retire_word),
+    .state_rd_en    (state_rd_en),
+    .state_rd_addr  (state_rd_addr),
+    .state_rd_data  (state_rd_data),
+    .data_rd_en     (data_rd_en),
+    .data_rd_addr   (data_rd_addr),
+    .data_rd_data   (data_rd_data),
+    .load_valid     (load_valid),
+    .load_slot      (load_slot),
+    .load_have      (load_have),
+    .load_ready     (load_ready),
+    .column_valid   (column_valid),
+    .column_word    (column_word),
+    .column_index   (column_index),
+    .column_data    (column_data),
+    .idle           (fetch_idle)
+  );
+
+  bpc_engine u_engine (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .go             (go),
+    .start          (start),
+    .band           (band),
+    .pass_kind      (pass_kind),
+    .load_valid     (load_valid),
+    .load_slot      (load_slot),
+    .load_have      (load_have),
+    .load_ready     (load_ready),
+    .column_valid   (column_valid),
+    .column_word    (column_word),
+    .column_index   (column_index),
+    .column_data    (column_data),
+    .mark_request   (fetch_idle && mark_allowed),
+    .mark_sent      (pass_done),
+    .token_valid    (token_valid),
+    .token_mark     (token_mark),
+    .token_context  (token_context),
+    .token_decision (token_decision),
+    .retire_valid   (retire_valid),
+    .retire_word    (retire_word),
+    .retire_state   (retire_state),
+    .retire_exists  (retire_exists),
+    .retire_row0    (retire_row0),
+    .retire_row3    (retire_row3),
+    .retire_ready   (retire_ready),
+    .busy           (engine_busy)
+  );
+
+  bpc_write u_write (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (start),
+    .pass_kind      (pass_kind),
+    .retire_valid   (retire_valid),
+    .retire_word    (retire_word),
+    .retire_state   (retire_state),
+    .retire_row0    (retire_row0),
+    .retire_row3    (retire_row3),
+    .retire_ready   (retire_ready),
+    .wr_en          (state_wr_en),
+    .wr_addr        (state_wr_addr),
+    .wr_data        (state_wr_data),
+    .wr_mask        (state_wr_mask),
+    .live           (live),
+    .pending        (pending),
+    .empty          (write_empty)
+  );
+
+  assign quiet = fetch_idle && !engine_busy && write_empty;
+
+endmodule

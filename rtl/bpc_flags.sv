@@ -1,0 +1,97 @@
+// Per-word work flags of the bit-plane coder, kept as words leave the engine.
+module bpc_flags
+  import coder_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,          // a new block
+  input  logic [4:0]  width_last,     // block width less one
+  input  logic [4:0]  height_last,
+  input  logic [1:0]  pass_kind,
+  input  logic        parity,         // plane number, bit 0
+  input  logic        pass_start,     // a pass begins
+
+  input  logic        retire_valid,
+  input  logic [5:0]  retire_word,
+  input  state_word_t retire_state,
+  input  logic [15:0] retire_exists,
+
+  output logic [63:0] exists,         // words inside the block
+  output logic [63:0] work,           // words that can hold work in this pass
+  output logic [63:0] coded_live      // words whose coded bits belong to this plane
+);
+
+  logic [63:0] has_sig;
+  logic [63:0] all_sig;
+  logic [63:0] refine_left;           // significant before this plane, from the significance pass
+  logic [63:0] cleanup_left;          // insignificant and not coded, from the significance pass
+  logic [63:0] live_even;
+  logic [63:0] live_odd;
+
+  // WORDS OF THE BLOCK
+  always_comb begin
+    for (int w = 0; w < 64; w++) begin
+      exists[w] = (5'(4 * (w % 8)) <= width_last) && (5'(4 * (w / 8)) <= height_last);
+    end
+  end
+
+  // UPDATES AS WORDS LEAVE
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      has_sig <= '0;
+      all_sig <= '0;
+      refine_left <= '0;
+      cleanup_left <= '0;
+      live_even <= '0;
+      live_odd <= '0;
+    end else begin
+      if (pass_start && pass_kind == SIGNIFICANCE) begin
+        if (parity) begin
+          live_odd <= '0;
+        end else begin
+          live_even <= '0;
+        end
+      end
+      if (retire_valid) begin
+        has_sig[retire_word] <= |retire_state.sig;
+        all_sig[retire_word] <= &(retire_state.sig | ~retire_exists);
+        if (pass_kind == SIGNIFICANCE) begin
+          refine_left[retire_word] <= |(retire_state.sig & ~retire_state.coded);
+          cleanup_left[retire_word] <= |(retire_exists & ~retire_state.sig & ~retire_state.coded);
+          if (parity) begin
+            live_odd[retire_word] <= 1'b1;
+          end else begin
+            live_even[retire_word] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign coded_live = parity ? live_odd : live_even;
+
+  // FLAGS
+  logic [63:0] near_sig;
+
+  always_comb begin
+    for (int w = 0; w < 64; w++) begin
+      near_sig[w] = 1'b0;
+      for (int ds = -1; ds <= 1; ds++) begin
+        for (int dg = -1; dg <= 1; dg++) begin
+          if (w / 8 + ds >= 0 && w / 8 + ds < 8 && w % 8 + dg >= 0 && w % 8 + dg < 8) begin
+            near_sig[w] = near_sig[w] | has_sig[w + 8 * ds + dg];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    case (pass_kind)
+      SIGNIFICANCE: work = exists & ~all_sig & near_sig;
+      REFINEMENT: work = (coded_live & refine_left) | (~coded_live & has_sig);
+      default: work = (coded_live & cleanup_left) | (~coded_live & exists & ~all_sig);
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+// Types and constants shared by the units of one coder.
+package coder_pkg;
+
+  // The 1,024-byte ring less 4 bytes of byte-queue burst and 4 of word alignment.
+  localparam int SEG_MAX = 1016;
+
+  // PASS KINDS
+  localparam logic [1:0] SIGNIFICANCE = 2'd0;
+  localparam logic [1:0] REFINEMENT = 2'd1;
+  localparam logic [1:0] CLEANUP = 2'd2;
+
+  // STATE WORD
+  // One two-port word holds four columns of a stripe, sample i = 4 * column + row.
+  // The top 16 bits keep copies of the rows next to the stripe above and below,
+  // so a word carries its whole vertical neighbourhood.
+  typedef struct packed {
+    logic [3:0]  below_sign;   // row 0 of the stripe below
+    logic [3:0]  below_sig;
+    logic [3:0]  above_sign;   // row 3 of the stripe above
+    logic [3:0]  above_sig;
+    logic [15:0] coded;        // coded in the significance pass of this plane
+    logic [15:0] sign;
+    logic [15:0] sig;
+  } state_word_t;
+
+  // a column next to a word: its four samples and the diagonal corners
+  typedef struct packed {
+    logic       below;         // significance of row 4
+    logic       above;         // significance of row -1
+    logic [3:0] sign;
+    logic [3:0] sig;
+  } side_t;
+
+  // bit-plane view of one stripe column
+  typedef struct packed {
+    logic [3:0] refined;       // magnitude reaches two planes above the current one
+    logic [3:0] sign;
+    logic [3:0] bits;          // magnitude bit of the current plane
+  } column_t;
+
+  // a word ready for the engine
+  typedef struct packed {
+    logic [5:0]       word;
+    logic [15:0]      exists;
+    logic             full;    // the stripe has four rows
+    state_word_t      state;
+    side_t            left;
+    logic             linked;  // left column is the word before, still in the engine
+    side_t            right;
+    column_t [3:0]    data;
+  } slot_t;
+
+endpackage
