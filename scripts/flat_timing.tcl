@@ -109,21 +109,48 @@ puts "FIGURE setup_tns_${corner}_ps [format %.1f [sta::total_negative_slack -max
 puts "FIGURE hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min]]"
 puts "FIGURE hold_tns_${corner}_ps [format %.1f [sta::total_negative_slack -min]]"
 
-# INTER-PARTITION HOLD
-# Registers are grouped by the partition copy that holds them, and every other register is the top's.
+# REGISTER GROUPS
+# Registers and SRAMs are grouped by the partition copy that holds them, and every other one is the top's.
+proc group_of {pin} {
+    set first [lindex [split [get_full_name $pin] /] 0]
+    return [expr {[dict exists $::partitions $first] ? $first : "top"}]
+}
 set groups [concat [dict keys $partitions] top]
 foreach group $groups {
     set launch($group) {}
     set capture($group) {}
 }
 foreach pin [all_registers -clock_pins] {
-    set group [lindex [split [get_full_name $pin] /] 0]
-    lappend launch([expr {[dict exists $partitions $group] ? $group : "top"}]) $pin
+    lappend launch([group_of $pin]) $pin
 }
 foreach pin [all_registers -data_pins] {
-    set group [lindex [split [get_full_name $pin] /] 0]
-    lappend capture([expr {[dict exists $partitions $group] ? $group : "top"}]) $pin
+    lappend capture([group_of $pin]) $pin
 }
+
+# CLOCK ARRIVALS
+# Late arrivals for clock_targets.py: the clock port, each partition's tap (the first cells its clk pin
+# drives) and every register and SRAM clock pin.
+set out [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/checks/flat"}]
+file mkdir $out
+set arrivals [open $out/${corner}_clock.txt w]
+puts $arrivals "port clk [get_property [sta::find_pin clk] arrival_max_rise]"
+foreach {instance level} $partitions {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+        fail "$instance/clk drives nothing"
+    }
+    set tap [tcl::mathfunc::min {*}[lmap pin $loads {get_property $pin arrival_max_rise}]]
+    puts $arrivals "tap $instance $tap"
+}
+foreach group $groups {
+    foreach pin $launch($group) {
+        set clocks [join [lmap clock [get_property $pin clocks] {get_full_name $clock}] ,]
+        puts $arrivals "leaf $group [expr {$clocks eq "" ? "-" : $clocks}] [get_property $pin arrival_max_rise] [get_full_name $pin]"
+    }
+}
+close $arrivals
+
+# INTER-PARTITION HOLD
 foreach group $groups {
     if {[llength $launch($group)] == 0} {
         fail "$group has no registers"
