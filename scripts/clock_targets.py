@@ -45,9 +45,6 @@ parser.add_argument("--reports", default="build/checks/flat", help="folder of SS
 parser.add_argument("--run", action="store_true", help="run scripts/flat_timing.py first, with its defaults")
 arguments = parser.parse_args()
 if arguments.run:
-    # Old arrivals must not stand in for a session that stopped.
-    for corner in CORNERS:
-        (Path(arguments.reports) / f"{corner}_clock.txt").unlink(missing_ok=True)
     subprocess.run([sys.executable, "scripts/flat_timing.py"])
 
 misses = []

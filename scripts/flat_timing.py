@@ -17,6 +17,10 @@ parser.add_argument("--sdc", help="the lane's func SDC, if not constraints/matan
 arguments = parser.parse_args()
 OUT.mkdir(parents=True, exist_ok=True)
 
+# The clock arrivals of an earlier session must not outlive one that stops.
+for corner in CORNERS:
+    (OUT / f"{corner}_clock.txt").unlink(missing_ok=True)
+
 figures = {}
 misses = []
 for corner in CORNERS:

@@ -1,0 +1,33 @@
+# OWN CHECKS
+# What signoff does not judge, run on every level's signed-off layout. Each check fails on a miss or on a
+# missing input. own-checks runs them all, each whatever the others gave, and fails if any failed.
+.PHONY: own-checks check-flat-timing check-clocks check-cells check-ir check-xprop check-scan
+
+# The clock targets are judged on the arrivals that the flat timing session has just written.
+own-checks:
+	@failed=0; \
+	$(PYTHON) scripts/flat_timing.py || failed=1; \
+	$(PYTHON) scripts/clock_targets.py || failed=1; \
+	$(OPENROAD_PY) scripts/cell_targets.py || failed=1; \
+	$(PYTHON) scripts/ir_sum.py || failed=1; \
+	$(PYTHON) scripts/xprop_sim.py || failed=1; \
+	$(PYTHON) scripts/scan_shift_sim.py || failed=1; \
+	exit $$failed
+
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py
+
+check-clocks:
+	$(PYTHON) scripts/clock_targets.py --run
+
+check-cells:
+	$(OPENROAD_PY) scripts/cell_targets.py
+
+check-ir:
+	$(PYTHON) scripts/ir_sum.py
+
+check-xprop:
+	$(PYTHON) scripts/xprop_sim.py
+
+check-scan:
+	$(PYTHON) scripts/scan_shift_sim.py
