@@ -13,6 +13,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..', '..')
 sys.path.insert(0, ROOT)
 
 from model import estimator as estimator_model  # noqa: E402
+import rate_cases  # noqa: E402
 
 
 def build(work, name, top, sources):
@@ -140,9 +141,37 @@ def test_stream(work, seed):
                              f'+stimulus={folder}/stimulus.hex', f'+expected={folder}/expected.hex'])
 
 
+RATE_SOURCES = ['rtl/matane_pkg.sv', 'rtl/rate_pkg.sv', 'rtl/rate_divider.sv', 'rtl/rate_multiplier.sv',
+                'rtl/rate_search.sv', 'rtl/rate_histogram.sv', 'rtl/rate_control.sv', 'rtl/rate_part.sv']
+
+
+def test_rate(work, seed):
+    """Every scenario of rate_cases, each its own run of one testbench."""
+    binary = build(work, 'rate', 'rate_part_tb', RATE_SOURCES + ['rtl/sram_256x64.sv', 'tests/unit/rate/fakeram_256x64.v',
+                                                                'tests/unit/rate/rate_part_tb.sv'])
+    outputs = []
+    passed = True
+    for offset, (name, make) in enumerate(rate_cases.SCENARIOS.items()):
+        scenario = make(random.Random(seed * 100 + offset))
+        lines = scenario.lines()
+        folder = os.path.join(work, 'rate', name)
+        os.makedirs(folder, exist_ok=True)
+        write_hex(os.path.join(folder, 'stimulus.hex'), lines, 32)
+        write_hex(os.path.join(folder, 'expected.hex'), scenario.points, 3)
+        ok, output = simulate(binary, [f'+lines={len(lines)}', f'+points={len(scenario.points)}',
+                                       f'+stimulus={folder}/stimulus.hex', f'+expected={folder}/expected.hex'])
+        summary = [line for line in output.splitlines() if line.startswith(('PASS', 'FAIL', 'latency'))]
+        outputs.append(f'  {name}: {"pass" if ok else "FAIL"} ' + '; '.join(summary))
+        if not ok:
+            outputs.extend(output.strip().splitlines()[:12])
+        passed = passed and ok
+    return passed, 'PASS\n' + '\n'.join(outputs) if passed else '\n'.join(outputs)
+
+
 TESTS = {
     'counts': test_counts,
     'stream': test_stream,
+    'rate': test_rate,
 }
 
 
@@ -157,8 +186,9 @@ def main():
         passed, output = TESTS[name](os.path.abspath(args.work), args.seed)
         lines = output.strip().splitlines()
         print(f'{name}: {"pass" if passed else "FAIL"}')
+        if name == 'rate' or not passed:
+            print('\n'.join(lines[-30:]))
         if not passed:
-            print('\n'.join(lines[-20:]))
             failed.append(name)
     if failed:
         print(f'failed: {" ".join(failed)}')

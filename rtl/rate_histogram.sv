@@ -1,0 +1,386 @@
+// Slope histograms of this frame and the last in two SRAMs, with their valid vectors.
+module rate_histogram (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // ADDITIONS AND CHECKPOINTS
+  input  logic [1:0]  add_valid,
+  input  logic [7:0]  add_bin [2],
+  input  logic [12:0] add_length [2],
+  input  logic        entry_valid,
+  input  logic [5:0]  entry_word,
+  input  logic [29:0] entry_value,
+  output logic        idle,
+
+  // ROLES
+  input  logic        swap,
+  output logic        accumulating,
+
+  // SCAN OF THE LAST FRAME
+  input  logic        scan_start,
+  input  logic [29:0] scan_budget,
+  output logic        scan_done,
+  output logic        scan_hit,
+  output logic [7:0]  scan_bin,
+
+  // CURVE ENTRIES OF THE LAST FRAME
+  input  logic        curve_request,
+  input  logic [5:0]  curve_word,
+  output logic        curve_ready,
+  output logic [29:0] curve_value
+);
+
+  localparam int QUEUE = 32;
+
+  // ADDITION QUEUE
+  // A block brings up to 43 additions, two a cycle, and they leave at one per two cycles.
+  logic [7:0]  queue_bin [QUEUE];
+  logic [12:0] queue_length [QUEUE];
+  logic [4:0]  queue_head;
+  logic [4:0]  queue_tail;
+  logic [5:0]  queue_count;
+  logic        queue_pop;
+  logic [4:0]  second_tail;
+
+  assign second_tail = queue_tail + 5'(add_valid[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_bin <= '{default: '0};
+      queue_length <= '{default: '0};
+      queue_tail <= '0;
+      queue_head <= '0;
+      queue_count <= '0;
+    end else begin
+      if (add_valid[0]) begin
+        queue_bin[queue_tail] <= add_bin[0];
+        queue_length[queue_tail] <= add_length[0];
+      end
+      if (add_valid[1]) begin
+        queue_bin[second_tail] <= add_bin[1];
+        queue_length[second_tail] <= add_length[1];
+      end
+      queue_tail <= queue_tail + 5'(add_valid[0]) + 5'(add_valid[1]);
+      queue_head <= queue_head + 5'(queue_pop);
+      queue_count <= queue_count + 6'(add_valid[0]) + 6'(add_valid[1]) - 6'(queue_pop);
+    end
+  end
+
+  // CHECKPOINT REQUEST
+  logic        entry_pending;
+  logic [5:0]  entry_pending_word;
+  logic [29:0] entry_pending_value;
+  logic        entry_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_pending <= 1'b0;
+      entry_pending_word <= '0;
+      entry_pending_value <= '0;
+    end else if (entry_valid) begin
+      entry_pending <= 1'b1;
+      entry_pending_word <= entry_word;
+      entry_pending_value <= entry_value;
+    end else if (entry_pop) begin
+      entry_pending <= 1'b0;
+    end
+  end
+
+  // MACRO PORTS
+  // Every SRAM input comes straight from a flop, and every output is registered before use.
+  logic        memory_ce [2];
+  logic        memory_we [2];
+  logic [7:0]  memory_addr [2];
+  logic [63:0] memory_wdata [2];
+  logic [63:0] memory_rdata [2];
+  logic [63:0] read_word [2];
+
+  logic        acc_ce;
+  logic        acc_we;
+  logic [7:0]  acc_addr;
+  logic [63:0] acc_wdata;
+  logic        last_ce;
+  logic [7:0]  last_addr;
+
+  sram_256x64 u_histogram_0 (
+    .clk   (clk),
+    .ce    (memory_ce[0]),
+    .we    (memory_we[0]),
+    .addr  (memory_addr[0]),
+    .wdata (memory_wdata[0]),
+    .rdata (memory_rdata[0])
+  );
+
+  sram_256x64 u_histogram_1 (
+    .clk   (clk),
+    .ce    (memory_ce[1]),
+    .we    (memory_we[1]),
+    .addr  (memory_addr[1]),
+    .wdata (memory_wdata[1]),
+    .rdata (memory_rdata[1])
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_ce <= '{default: 1'b0};
+      memory_we <= '{default: 1'b0};
+      memory_addr <= '{default: '0};
+      memory_wdata <= '{default: '0};
+      read_word <= '{default: '0};
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (accumulating == 1'(m)) begin
+          memory_ce[m] <= acc_ce;
+          memory_we[m] <= acc_we;
+          memory_addr[m] <= acc_addr;
+          memory_wdata[m] <= acc_wdata;
+        end else begin
+          memory_ce[m] <= last_ce;
+          memory_we[m] <= 1'b0;
+          memory_addr[m] <= last_addr;
+          memory_wdata[m] <= '0;
+        end
+        read_word[m] <= memory_rdata[m];
+      end
+    end
+  end
+
+  // ROLES AND VALID VECTORS
+  // A cleared vector stands for a cleared macro, so a frame start costs no SRAM writes.
+  logic [255:0] valid [2];
+  logic         set_valid;
+  logic [7:0]   set_bin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulating <= 1'b0;
+      valid <= '{default: '0};
+    end else begin
+      if (swap) begin
+        accumulating <= !accumulating;
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (swap && accumulating != 1'(m)) begin
+          valid[m] <= '0;
+        end else if (set_valid && !swap && accumulating == 1'(m)) begin
+          valid[m][set_bin] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // READ-MODIFY-WRITE
+  // Reads and writes alternate. Data comes back three cycles after a read is issued and the
+  // write follows, so a read issued two cycles after another can miss that one's write. Its
+  // sum then takes the word just written instead of the SRAM word.
+  logic        write_turn;
+  logic        issue;
+  logic        issue_entry;
+  logic        issued_before;        // a read was issued in the cycle before last
+  logic        stage_read [3];
+  logic        stage_entry [3];
+  logic        stage_behind [3];     // issued two cycles after another read
+  logic [7:0]  stage_bin [3];
+  logic [29:0] stage_value [3];      // length of an addition or value of a checkpoint
+  logic [63:0] written_word;
+  logic [7:0]  written_bin;
+  logic [63:0] old_word;
+  logic        old_valid;
+  logic [31:0] low_sum;
+  logic [63:0] new_word;
+
+  assign issue_entry = entry_pending;
+  assign issue = !write_turn && !stage_read[2] && (entry_pending || queue_count != '0);
+  assign entry_pop = issue && issue_entry;
+  assign queue_pop = issue && !issue_entry;
+
+  assign old_valid = valid[accumulating][stage_bin[2]];
+  assign old_word = (stage_behind[2] && written_bin == stage_bin[2]) ? written_word
+                  : old_valid ? read_word[accumulating] : 64'd0;
+  assign low_sum = old_word[31:0] + 32'(stage_value[2]);
+  assign new_word = stage_entry[2] ? {2'b00, stage_value[2], old_word[31:0]} : {old_word[63:32], low_sum};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_turn <= 1'b0;
+      issued_before <= 1'b0;
+      stage_read <= '{default: 1'b0};
+      stage_entry <= '{default: 1'b0};
+      stage_behind <= '{default: 1'b0};
+      stage_bin <= '{default: '0};
+      stage_value <= '{default: '0};
+      written_word <= '0;
+      written_bin <= '0;
+    end else begin
+      write_turn <= issue;
+      issued_before <= write_turn;
+      stage_read[0] <= issue;
+      stage_entry[0] <= issue_entry;
+      stage_behind[0] <= issued_before;
+      stage_bin[0] <= issue_entry ? {2'b00, entry_pending_word} : queue_bin[queue_head];
+      stage_value[0] <= issue_entry ? entry_pending_value : 30'(queue_length[queue_head]);
+      for (int s = 1; s < 3; s++) begin
+        stage_read[s] <= stage_read[s-1];
+        stage_entry[s] <= stage_entry[s-1];
+        stage_behind[s] <= stage_behind[s-1];
+        stage_bin[s] <= stage_bin[s-1];
+        stage_value[s] <= stage_value[s-1];
+      end
+      if (stage_read[2]) begin
+        written_word <= new_word;
+        written_bin <= stage_bin[2];
+      end
+    end
+  end
+
+  assign set_valid = stage_read[2];
+  assign set_bin = stage_bin[2];
+
+  always_comb begin
+    if (stage_read[2]) begin
+      acc_ce = 1'b1;
+      acc_we = 1'b1;
+      acc_addr = stage_bin[2];
+      acc_wdata = new_word;
+    end else begin
+      acc_ce = issue;
+      acc_we = 1'b0;
+      acc_addr = issue_entry ? {2'b00, entry_pending_word} : queue_bin[queue_head];
+      acc_wdata = '0;
+    end
+  end
+
+  assign idle = (queue_count == '0) && !entry_pending && !stage_read[0] && !stage_read[1] && !stage_read[2];
+
+  // SCAN AND CURVE READS
+  // Bins are read from 255 down and summed until the sum passes the budget. Bins whose
+  // valid bit is clear read as zero, so the scan skips them, and a short frame's scan then
+  // ends well before the next frame can start. A read's data is in read_word three cycles
+  // after the read is issued.
+  logic        scan_active;
+  logic        scanning;
+  logic [8:0]  scan_position;        // highest bin not yet passed, plus one
+  logic        scan_found;
+  logic [7:0]  scan_next;
+  logic        scan_read [3];
+  logic [7:0]  scan_read_bin [3];
+  logic [33:0] scan_total;
+  logic [33:0] scan_sum;
+  logic        curve_read [3];
+
+  // Highest valid bin below scan_position: first in the current group of 16, else in the
+  // highest lower group that has one.
+  always_comb begin
+    logic [255:0] bits;
+    logic [15:0]  group_any;
+    logic [3:0]   group;
+    logic [15:0]  current_bits;
+    logic [15:0]  lower;
+    logic [3:0]   lower_group;
+    logic         lower_found;
+    logic [15:0]  lower_bits;
+    logic [3:0]   low_index;
+    logic [3:0]   current_index;
+    logic         current_found;
+    bits = valid[!accumulating];
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |bits[16*g +: 16];
+    end
+    group = scan_position[7:4];
+    current_bits = '0;
+    for (int i = 0; i < 16; i++) begin
+      current_bits[i] = bits[{group, 4'(i)}] && (5'(i) < {1'b0, scan_position[3:0]}) && !scan_position[8];
+    end
+    current_found = |current_bits;
+    current_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (current_bits[i]) current_index = 4'(i);
+    end
+    lower = '0;
+    for (int g = 0; g < 16; g++) begin
+      lower[g] = group_any[g] && (scan_position[8] || 4'(g) < group);
+    end
+    lower_found = |lower;
+    lower_group = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (lower[g]) lower_group = 4'(g);
+    end
+    lower_bits = bits[16*lower_group +: 16];
+    low_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (lower_bits[i]) low_index = 4'(i);
+    end
+    scan_found = current_found || lower_found;
+    scan_next = current_found ? {group, current_index} : {lower_group, low_index};
+  end
+
+  assign last_ce = (scanning && scan_found) || curve_request;
+  assign last_addr = scanning ? scan_next : {2'b00, curve_word};
+  assign scan_sum = scan_total + 34'(read_word[!accumulating][31:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_active <= 1'b0;
+      scanning <= 1'b0;
+      scan_position <= '0;
+      scan_read <= '{default: 1'b0};
+      scan_read_bin <= '{default: '0};
+      scan_total <= '0;
+      scan_done <= 1'b0;
+      scan_hit <= 1'b0;
+      scan_bin <= '0;
+      curve_read <= '{default: 1'b0};
+      curve_ready <= 1'b0;
+      curve_value <= '0;
+    end else begin
+      scan_done <= 1'b0;
+      if (scan_start) begin
+        scanning <= 1'b1;
+        scan_position <= 9'd256;
+        scan_total <= '0;
+      end else if (scanning) begin
+        scanning <= scan_found && scan_next != 8'd0;
+        scan_position <= {1'b0, scan_next};
+      end
+      scan_read[0] <= scanning && scan_found;
+      scan_read_bin[0] <= scan_next;
+      for (int s = 1; s < 3; s++) begin
+        scan_read[s] <= scan_read[s-1];
+        scan_read_bin[s] <= scan_read_bin[s-1];
+      end
+      if (scan_read[2]) begin
+        scan_total <= scan_sum;
+        if (scan_sum > 34'(scan_budget)) begin
+          scanning <= 1'b0;
+          scan_read <= '{default: 1'b0};
+          scan_done <= 1'b1;
+          scan_hit <= 1'b1;
+          scan_bin <= scan_read_bin[2];
+        end
+      end
+      if (scan_active && !scanning && !scan_read[0] && !scan_read[1] && !scan_read[2]) begin
+        scan_done <= 1'b1;
+        scan_hit <= 1'b0;
+        scan_bin <= '0;
+      end
+      if (scan_start) begin
+        scan_active <= 1'b1;
+        scan_read <= '{default: 1'b0};
+      end else if (scan_done || (scan_read[2] && scan_sum > 34'(scan_budget))) begin
+        scan_active <= 1'b0;
+      end
+      if (scan_active && !scanning && !scan_read[0] && !scan_read[1] && !scan_read[2]) begin
+        scan_active <= 1'b0;
+      end
+
+      curve_read[0] <= curve_request && !scanning;
+      curve_read[1] <= curve_read[0];
+      curve_read[2] <= curve_read[1];
+      curve_ready <= curve_read[2];
+      if (curve_read[2]) begin
+        curve_value <= read_word[!accumulating][61:32];
+      end
+    end
+  end
+
+endmodule
