@@ -32,17 +32,18 @@ module lane_output_buffer (
   output logic        ded_seen
 );
 
-  localparam int DESC_DEPTH = 8;
+  localparam int DESC_DEPTH = 16;
   localparam int WORDS = 2048;
   localparam logic [1:0] STREAM_SLOTS = 2'd2;   // skid buffer entries
 
   // DESCRIPTOR FIFO
   // Packet length and last-beat bytes live here and never in the SRAM, so an
-  // error in a stored word cannot move a packet boundary.
+  // error in a stored word cannot move a packet boundary. Sixteen of the
+  // longest packets (140 words) fill the 2048 words.
   logic [18:0] desc_entries [DESC_DEPTH];
-  logic [2:0]  desc_write;
-  logic [2:0]  desc_read;
-  logic [3:0]  desc_count;
+  logic [3:0]  desc_write;
+  logic [3:0]  desc_read;
+  logic [4:0]  desc_count;
   logic        desc_pop;
   logic [7:0]  head_words;
   logic [10:0] head_bytes;
@@ -60,11 +61,11 @@ module lane_output_buffer (
       desc_room  <= 1'b1;
     end else begin
       if (desc_push)
-        desc_write <= desc_write + 3'd1;
+        desc_write <= desc_write + 4'd1;
       if (desc_pop)
-        desc_read <= desc_read + 3'd1;
-      desc_count <= desc_count + {3'd0, desc_push} - {3'd0, desc_pop};
-      desc_room  <= desc_count + {3'd0, desc_push} - {3'd0, desc_pop} < 4'(DESC_DEPTH);
+        desc_read <= desc_read + 4'd1;
+      desc_count <= desc_count + {4'd0, desc_push} - {4'd0, desc_pop};
+      desc_room  <= desc_count + {4'd0, desc_push} - {4'd0, desc_pop} < 5'(DESC_DEPTH);
     end
   end
 
