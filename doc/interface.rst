@@ -278,6 +278,12 @@ reset. A block that is dropped because it was cut short does not count. A block'
 first frame after reset is frame 1, and blocks that arrive before the first
 frame start after a reset carry frame count 0. The count wraps at 65,535.
 
+Frame hold. A block with ``frame_start`` is dispatched only once every block of
+the frame two back has been packed into the output buffer, since rate control
+scales the new frame's budget by that frame's actual bytes. With frames of a
+few blocks, or with ``cs_tready`` held low, the input FIFO then fills and
+``coef_ready`` falls.
+
 Backpressure. ``cs_tvalid`` stays high until the beat is taken. When
 ``cs_tready`` is held low the output buffer fills, then the coders stop at their
 byte-buffer limits, then the input stops (``coef_ready`` low). No data is lost

@@ -352,9 +352,17 @@ which leaves a guard band of 1/32 of the cap. The division is a restoring
 division of at most 12 quotient bits, and the product a 12-step shift and add,
 both once a frame (design review R4).
 
-If a block of frame ``F`` has not returned when frame ``F+2`` starts, the rate
-partition holds the frame-start block until it has. This costs latency only.
-With full-size frames it never happens, because a whole frame lies between.
+The top's dispatcher does the waiting. It counts, for each frame count modulo
+4, the blocks it has dispatched whole and whose return it has not yet sent, and
+it holds a block with ``frame_start`` at the head of its FIFO while the frame two
+back still has blocks out. The input FIFO then fills and ``coef_ready`` falls.
+The estimate stream has no backpressure and the rate partition has no room to
+queue streams, so it must never be the one to wait. When the frame-start beat of
+``F+2`` arrives, ``F``'s returns arrived at least 256 cycles before, which also
+leaves time to compute ``K`` from the last return, so that ``B`` is one
+pipelined product at the frame start. A missing return at that point is a
+design error, checked by an assertion. With full-size frames the hold never
+happens, because a whole frame lies between.
 
 Correction
 ----------
@@ -424,9 +432,9 @@ arrive. For a block with ``frame_start`` it first closes the previous frame:
    its ``E`` with its frame count.
 #. ``FRAME_CAP``, ``BLOCKS_PER_FRAME`` and ``START_THRESHOLD`` are latched from
    the ``cfg_`` ports.
-#. From the second frame start since the core reset on, it waits for every
-   return of the frame two back (frame 0 holds the blocks that came before the
-   first frame start). From the third on, it then updates ``K``.
+#. From the third frame start since the core reset on, it updates ``K`` from
+   the returns of the frame two back, which are all in (frame 0 holds the
+   blocks that came before the first frame start).
 #. ``B`` is computed.
 #. The macros swap roles and the previous frame's macro is scanned, giving
    ``T_pred`` and the curve or the straight line.
