@@ -256,7 +256,10 @@ after the first synthesis, when the floorplan script takes the netlist's own
 area, and they are fixed at RTL freeze from the first full pass's routed cell
 area and the utilization targets. Utilization is standard cells (with buffers,
 clock cells and taps) plus macros over the core area, as OpenROAD's
-``report_design_area`` gives it.
+``report_design_area`` gives it. The signed-off coder partition must land at 54%
+and the rate partition at 52%, each within one point, and a miss is listed. At
+most 35% of the lane's cells are SLVT, counted with the coder partition four
+times, and hold buffers stay under 10% of the cell area.
 
 Every partition outline is 0.024 um plus a multiple of 0.048 um in both
 directions. The M4 and M5 tracks start 0.012 um from the origin at a 0.048 um
@@ -609,8 +612,8 @@ part of its 70 ps (60 ps and the 10 ps hold uncertainty), and delay cells on the
 
 In shift the maximum follows the lane's 4 ns rule and the minimum stays as in
 ``func``, because the tap spread and leaf offsets do not depend on the period.
-Hold buffers stay under 10% of cell area, and the SRAM inputs' delay cells under
-4% of it.
+The SRAM inputs' delay cells stay under 4% of the cell area, within the 10% for
+all hold buffers.
 
 Resets
 ------
