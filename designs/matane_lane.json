@@ -2,6 +2,7 @@
   "top": "matane_lane",
   "files": [
     "rtl/matane_pkg.sv",
+    "rtl/rate_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/lane_core_config.sv",
@@ -19,6 +20,13 @@
     "rtl/lane_reset.sv",
     "rtl/lane_stream_out.sv",
     "rtl/lane_tag_table.sv",
+    "rtl/rate_divider.sv",
+    "rtl/rate_multiplier.sv",
+    "rtl/rate_control.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/rate_histogram.sv",
+    "rtl/rate_search.sv",
+    "rtl/rate_part.sv",
     "rtl/matane_lane.sv"
   ],
   "inc": [],
@@ -68,6 +76,7 @@
   "model": "model/lane.py",
   "macros": [
     "fakeram7_2048x39",
+    "fakeram_256x64",
     "coder_part",
     "rate_part"
   ],

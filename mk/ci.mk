@@ -2,7 +2,7 @@
 # Every step runs whatever the others gave, and a step whose inputs are not there yet fails.
 CI_LEVELS := coder_part rate_part matane_lane
 CI_OUT := build/ci
-CI_UNITS := $(patsubst tests/unit/%/run.py,ci-unit-%,$(sort $(wildcard tests/unit/*/run.py)))
+CI_UNITS := $(patsubst tests/unit/%/,ci-unit-%,$(filter-out %/__pycache__/,$(sort $(wildcard tests/unit/*/))))
 CI_STEPS := ci-designs \
             $(addprefix ci-bench-,$(CI_LEVELS)) \
             ci-model \
@@ -42,11 +42,14 @@ ci-bench-%:
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
+# Each folder under tests/unit has its own run.py or run.sh, which exits non-zero on a failure.
 ci-unit-%:
-	$(PYTHON) tests/unit/$*/run.py
+	@if [ -f tests/unit/$*/run.py ]; then set -x; $(PYTHON) tests/unit/$*/run.py; \
+	elif [ -f tests/unit/$*/run.sh ]; then set -x; bash tests/unit/$*/run.sh; \
+	else echo "tests/unit/$* has no run.py or run.sh"; exit 1; fi
 
 ci-unit:
-	@echo "no unit test under tests/unit (each has its own run.py)"; exit 1
+	@echo "no unit test under tests/unit"; exit 1
 
 # FLOORPLAN CHECK
 ci-floorplan:

@@ -86,7 +86,7 @@ def scan(folder):
 
 KEYWORDS = {
     "always", "assert", "assign", "assume", "automatic", "begin", "case", "casez", "cover", "default",
-    "disable", "else", "end", "for", "foreach", "forever", "function", "if", "initial", "input", "int",
+    "disable", "else", "end", "endcase", "endfunction", "endgenerate", "endmodule", "endtask", "for", "foreach", "forever", "function", "if", "initial", "input", "int",
     "localparam", "logic", "module", "output", "parameter", "priority", "repeat", "return", "task",
     "typedef", "unique", "wait", "while", "wire",
 }
@@ -96,7 +96,7 @@ def references(text, known):
     """Packages and modules that a source text uses: those among the known names, and any other
     instantiated name that is no macro, kit cell or keyword (a module that no source defines yet)."""
     found = set(re.findall(r"\b(\w+)\s*::", text)) & known
-    for identifier in set(re.findall(r"^\s*(\w+)(?:\s*#\s*\(|\s+\w+\s*(?:\[[^\]]*\]\s*)?\()", text, re.M)):
+    for identifier in set(re.findall(r"^[ \t]*(\w+)(?:\s*#\s*\(|[ \t]+\w+\s*(?:\[[^\]]*\]\s*)?\()", text, re.M)):
         if identifier in known or not (identifier in KEYWORDS or identifier in SRAMS or KIT_CELL.match(identifier)):
             found.add(identifier)
     return found
@@ -104,7 +104,7 @@ def references(text, known):
 
 def cells(text):
     """Instantiated names that are neither keywords nor sources: macros and kit cells."""
-    names = set(re.findall(r"^\s*(\w+)\s*(?:#\s*\([^;]*?\)\s*|\s)\w+\s*(?:\[[^\]]*\]\s*)?\(", text, re.M))
+    names = set(re.findall(r"^[ \t]*(\w+)(?:\s*#\s*\([^;]*?\)\s*|[ \t]+)\w+\s*(?:\[[^\]]*\]\s*)?\(", text, re.M))
     return {name for name in names if name in SRAMS or KIT_CELL.match(name)}
 
 
