@@ -105,8 +105,9 @@ def ports(netlist, module):
     return found, body.group(1)
 
 
-def scan_flops(body):
-    return len(re.findall(r"^\s*SDFH\w+\s", body, re.M))
+def flop_count(body):
+    # Plain flops count too, since a flop that was never swapped is a flop off every chain.
+    return len(re.findall(r"^\s*(?:DFF|SDF)\w+_ASAP7_75t_\w+\s", body, re.M))
 
 
 # CHAIN LISTS
@@ -195,13 +196,13 @@ def shift(level, netlists, chains, models):
     if sorted(chains) != list(range(width)):
         fail(f"{level}: chains {sorted(chains)} do not cover the {width} scan ports")
 
-    # Every scan flop of the level must sit on one of its chains.
-    flops = scan_flops(body)
+    # Every flop of the level must sit on one of its chains.
+    flops = flop_count(body)
     if level == "matane_lane":
-        flops += sum(LANE_PARTITIONS.count(name) * scan_flops(ports(netlists[name], name)[1])
+        flops += sum(LANE_PARTITIONS.count(name) * flop_count(ports(netlists[name], name)[1])
                                        for name in set(LANE_PARTITIONS))
     if flops != sum(chains.values()):
-        fail(f"{level}: {flops} scan flops, but the chains hold {sum(chains.values())}")
+        fail(f"{level}: {flops} flops, but the chains hold {sum(chains.values())}")
 
     cycles = max(chains.values()) + PATTERN_BITS
     generator = random.Random(level)
