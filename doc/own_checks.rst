@@ -33,8 +33,7 @@ the others gave, and fails if any failed. Each also has its own target.
      - SLVT share of cells, hold-buffer share of cell area, utilization of
        each partition
      - at most 35%, under 10%, 54% (coder) and 52% (rate) within one point
-     - Matane-T1 plan, sections Floorplan and Port timing; the SLVT limit is
-       the specification's and is not yet written in the plan
+     - Matane-T1 plan, section Floorplan
    * - ``ir_sum.py`` (``check-ir``)
      - static drop per rail, top plus the worst partition
      - at most 3%
