@@ -79,12 +79,20 @@ command = ["iverilog", "-g2012", "-o", str(image), "-s", "xprop_tb"] + files + m
 compiled = subprocess.run(command, capture_output=True, text=True, env={**os.environ, "TMPDIR": "/tmp"})
 (OUT / "compile.log").write_text(compiled.stdout + compiled.stderr)
 if compiled.returncode != 0:
-    problems = [line for line in (compiled.stdout + compiled.stderr).splitlines()
-                if re.search(r"\b(error|sorry)\b", line, re.I)]
-    print(f"FIGURE xprop_compile_errors {len(problems)}")
-    for line in problems[:20]:
-        print(f"  {line}")
-    fail(f"Icarus does not compile the lane ({len(problems)} errors, {OUT / 'compile.log'})")
+    # Each place Icarus stops at is shown with its message and source line, which name the construct. Its
+    # "sorry" notes are only shown when no error explains the stop, since most of them are warnings.
+    places = {"error": {}, "sorry": {}}
+    for line in (compiled.stdout + compiled.stderr).splitlines():
+        match = re.match(r"^([^:\s]+):(\d+): (error|sorry|syntax error):?\s*(.*)$", line)
+        if match:
+            kind = "sorry" if match.group(3) == "sorry" else "error"
+            places[kind].setdefault(match.group(1, 2), match.group(4) or match.group(3))
+    places = places["error"] or places["sorry"]
+    print(f"FIGURE xprop_compile_errors {len(places)}")
+    for (name, number), message in list(places.items())[:30]:
+        source = Path(name).read_text().splitlines()[int(number) - 1].strip() if Path(name).is_file() else ""
+        print(f"  {name}:{number}: {message} | {source}")
+    fail(f"Icarus does not compile the lane ({len(places)} places, {OUT / 'compile.log'})")
 
 # SIMULATE
 try:
