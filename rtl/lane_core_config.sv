@@ -22,7 +22,6 @@ module lane_core_config (
 
   // CONFIGURATION AS LANDED
   output logic         cfg_landed,
-  output logic         cfg_capture,
   output logic         ctrl_enable,
   output logic         inject_enable,
   output logic [15:0]  inject,
@@ -85,6 +84,7 @@ module lane_core_config (
   );
 
   // CONFIGURATION CAPTURE
+  logic cfg_capture;
   logic config_clk;
 
   assign cfg_capture = reg_up && cfg_req_sync != cfg_ack;

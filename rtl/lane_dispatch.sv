@@ -18,10 +18,16 @@ module lane_dispatch
   input  logic [15:0]                    col_stamp,
   output logic [3:0]                     fifo_count,
 
-  // CONFIGURATION
-  input  logic                           cfg_capture,
-  input  logic [255:0]                   band_weight,
-  input  logic [31:0]                    comp_weight,
+  // RATE SETTINGS FROM THE INPUT STAGE
+  input  logic                           rate_valid,
+  input  logic [23:0]                    rate_frame_cap,
+  input  logic [13:0]                    rate_blocks_per_frame,
+  input  logic [7:0]                     rate_start_threshold,
+  input  logic [255:0]                   rate_band_weight,
+  input  logic [31:0]                    rate_comp_weight,
+  output logic [23:0]                    cfg_frame_cap,
+  output logic [13:0]                    cfg_blocks_per_frame,
+  output logic [7:0]                     cfg_start_threshold,
 
   // RELEASES FROM THE CODER PARTITIONS
   input  logic [PARTITIONS-1:0]          rel_valid,
@@ -216,37 +222,39 @@ module lane_dispatch
     end
   end
 
-  // ACTIVE WEIGHTS
-  // Weights take effect at a block with frame_start, and that block already
-  // uses them: they load as its first column leaves the FIFO, and stage B
-  // selects from them a cycle later. The first configuration after a core
-  // reset loads them directly.
-  logic         weights_valid;
-  logic         weights_load;
-  logic         weights_clk;
+  // ACTIVE RATE SETTINGS
+  // A frame-start block and all that follow use the settings latched when its
+  // first column was accepted. They load here as that column leaves the FIFO,
+  // and stage B selects the weight from them a cycle later.
+  logic         active_valid;
+  logic         active_load;
+  logic         active_clk;
   logic [255:0] active_band_weight;
   logic [31:0]  active_comp_weight;
 
-  assign weights_load = (start && head_tag[23]) || (cfg_capture && !weights_valid);
+  assign active_load = (start && head_tag[23]) || (rate_valid && !active_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      weights_valid <= 1'b0;
-    end else if (weights_load) begin
-      weights_valid <= 1'b1;
+      active_valid <= 1'b0;
+    end else if (active_load) begin
+      active_valid <= 1'b1;
     end
   end
 
-  clock_gate u_gate_weights (
+  clock_gate u_gate_active (
     .clk         (clk),
-    .enable      (weights_load),
+    .enable      (active_load),
     .test_enable (scan_en),
-    .gated_clk   (weights_clk)
+    .gated_clk   (active_clk)
   );
 
-  always_ff @(posedge weights_clk) begin
-    active_band_weight <= band_weight;
-    active_comp_weight <= comp_weight;
+  always_ff @(posedge active_clk) begin
+    cfg_frame_cap        <= rate_frame_cap;
+    cfg_blocks_per_frame <= rate_blocks_per_frame;
+    cfg_start_threshold  <= rate_start_threshold;
+    active_band_weight   <= rate_band_weight;
+    active_comp_weight   <= rate_comp_weight;
   end
 
   // LOAD BUS STAGE A

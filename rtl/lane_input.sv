@@ -2,6 +2,7 @@
 module lane_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // WEST PINS
   input  logic [63:0]  coef_data,
@@ -14,6 +15,19 @@ module lane_input (
   input  logic         ctrl_enable,
   input  logic         cfg_landed,
   input  logic [159:0] edge_size,
+  input  logic [23:0]  frame_cap,
+  input  logic [13:0]  blocks_per_frame,
+  input  logic [7:0]   start_threshold,
+  input  logic [255:0] band_weight,
+  input  logic [31:0]  comp_weight,
+
+  // RATE SETTINGS AS OF THE LAST FRAME START ACCEPTED
+  output logic         rate_valid,
+  output logic [23:0]  rate_frame_cap,
+  output logic [13:0]  rate_blocks_per_frame,
+  output logic [7:0]   rate_start_threshold,
+  output logic [255:0] rate_band_weight,
+  output logic [31:0]  rate_comp_weight,
 
   // COLUMN FIFO
   input  logic [3:0]   fifo_count,
@@ -106,6 +120,38 @@ module lane_input (
       frame_count      <= col_frame;
       frame_count_last <= col_frame;
     end
+  end
+
+  // RATE SETTINGS
+  // Latched as a frame-start block's first column is accepted, and once the
+  // first configuration after a core reset has landed. The dispatcher takes
+  // them over when that column leaves the FIFO.
+  logic rate_load;
+  logic rate_clk;
+
+  assign rate_load = (block_start && in_tag[23]) || (cfg_landed && !rate_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_valid <= 1'b0;
+    end else if (rate_load) begin
+      rate_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_gate_rate (
+    .clk         (clk),
+    .enable      (rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk) begin
+    rate_frame_cap        <= frame_cap;
+    rate_blocks_per_frame <= blocks_per_frame;
+    rate_start_threshold  <= start_threshold;
+    rate_band_weight      <= band_weight;
+    rate_comp_weight      <= comp_weight;
   end
 
   // BLOCK SIZE

@@ -62,12 +62,18 @@ module lane_stream_out (
     end
   end
 
+  // Keep and last are reset, so no control pin is unknown before the first beat
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
+      if (!rst_n) begin
+        entry_keep[i] <= 8'hFF;
+        entry_last[i] <= 1'b0;
+      end else if (in_valid && write_index == 1'(i)) begin
+        entry_keep[i] <= in_keep;
+        entry_last[i] <= in_last;
+      end
       if (in_valid && write_index == 1'(i)) begin
         entry_data[i]  <= in_data;
-        entry_keep[i]  <= in_keep;
-        entry_last[i]  <= in_last;
         entry_bytes[i] <= in_bytes;
       end
     end

@@ -119,7 +119,6 @@ module matane_lane
 
   // CORE CONFIGURATION AND STATUS
   logic         cfg_landed;
-  logic         cfg_capture;
   logic         ctrl_enable;
   logic         inject_enable;
   logic [15:0]  inject;
@@ -158,7 +157,6 @@ module matane_lane
     .sts_req               (sts_req),
     .sts_ack               (sts_ack),
     .cfg_landed            (cfg_landed),
-    .cfg_capture           (cfg_capture),
     .ctrl_enable           (ctrl_enable),
     .inject_enable         (inject_enable),
     .inject                (inject),
@@ -199,33 +197,54 @@ module matane_lane
   logic [4:0]  col_height_m1;
   logic [15:0] col_frame;
   logic [15:0] col_stamp;
-  logic [15:0] cycle;
+  logic [15:0]  cycle;
+  logic         rate_valid;
+  logic [23:0]  rate_frame_cap;
+  logic [13:0]  rate_blocks_per_frame;
+  logic [7:0]   rate_start_threshold;
+  logic [255:0] rate_band_weight;
+  logic [31:0]  rate_comp_weight;
+  logic [23:0]  cfg_frame_cap;
+  logic [13:0]  cfg_blocks_per_frame;
+  logic [7:0]   cfg_start_threshold;
 
   lane_input u_input (
-    .clk              (clk),
-    .rst_n            (west_rst_n),
-    .coef_data        (coef_data),
-    .coef_tag         (coef_tag),
-    .coef_first       (coef_first),
-    .coef_valid       (coef_valid),
-    .coef_ready       (coef_ready),
-    .ctrl_enable      (ctrl_enable),
-    .cfg_landed       (cfg_landed),
-    .edge_size        (edge_size),
-    .fifo_count       (fifo_count),
-    .col_push         (col_push),
-    .col_data         (col_data),
-    .col_first        (col_first),
-    .col_last         (col_last),
-    .col_tag          (col_tag),
-    .col_width_m1     (col_width_m1),
-    .col_height_m1    (col_height_m1),
-    .col_frame        (col_frame),
-    .col_stamp        (col_stamp),
-    .cycle            (cycle),
-    .blocks_in        (blocks_in),
-    .blocks_dropped   (blocks_dropped),
-    .frame_count_last (frame_count_last)
+    .clk                    (clk),
+    .rst_n                  (west_rst_n),
+    .scan_en                (scan_en),
+    .coef_data              (coef_data),
+    .coef_tag               (coef_tag),
+    .coef_first             (coef_first),
+    .coef_valid             (coef_valid),
+    .coef_ready             (coef_ready),
+    .ctrl_enable            (ctrl_enable),
+    .cfg_landed             (cfg_landed),
+    .edge_size              (edge_size),
+    .frame_cap              (frame_cap),
+    .blocks_per_frame       (blocks_per_frame),
+    .start_threshold        (start_threshold),
+    .band_weight            (band_weight),
+    .comp_weight            (comp_weight),
+    .rate_valid             (rate_valid),
+    .rate_frame_cap         (rate_frame_cap),
+    .rate_blocks_per_frame  (rate_blocks_per_frame),
+    .rate_start_threshold   (rate_start_threshold),
+    .rate_band_weight       (rate_band_weight),
+    .rate_comp_weight       (rate_comp_weight),
+    .fifo_count             (fifo_count),
+    .col_push               (col_push),
+    .col_data               (col_data),
+    .col_first              (col_first),
+    .col_last               (col_last),
+    .col_tag                (col_tag),
+    .col_width_m1           (col_width_m1),
+    .col_height_m1          (col_height_m1),
+    .col_frame              (col_frame),
+    .col_stamp              (col_stamp),
+    .cycle                  (cycle),
+    .blocks_in              (blocks_in),
+    .blocks_dropped         (blocks_dropped),
+    .frame_count_last       (frame_count_last)
   );
 
   // DISPATCHER
@@ -250,41 +269,47 @@ module matane_lane
   logic [15:0]              commit_stamp;
 
   lane_dispatch u_dispatch (
-    .clk            (clk),
-    .rst_n          (west_rst_n),
-    .scan_en        (scan_en),
-    .col_push       (col_push),
-    .col_data       (col_data),
-    .col_first      (col_first),
-    .col_last       (col_last),
-    .col_tag        (col_tag),
-    .col_width_m1   (col_width_m1),
-    .col_height_m1  (col_height_m1),
-    .col_frame      (col_frame),
-    .col_stamp      (col_stamp),
-    .fifo_count     (fifo_count),
-    .cfg_capture    (cfg_capture),
-    .band_weight    (band_weight),
-    .comp_weight    (comp_weight),
-    .rel_valid      (rel_valid),
-    .rel_coder      (rel_coder),
-    .free_valid     (free_valid),
-    .free_coder     (free_coder),
-    .ld_valid       (ld_valid),
-    .ld_coder       (ld_coder),
-    .ld_first       (ld_first),
-    .ld_last        (ld_last),
-    .ld_data        (ld_data),
-    .ld_width       (ld_width),
-    .ld_height      (ld_height),
-    .ld_band        (ld_band),
-    .ld_weight      (ld_weight),
-    .ld_frame_start (ld_frame_start),
-    .commit_valid   (commit_valid),
-    .commit_coder   (commit_coder),
-    .commit_tag     (commit_tag),
-    .commit_frame   (commit_frame),
-    .commit_stamp   (commit_stamp)
+    .clk                   (clk),
+    .rst_n                 (west_rst_n),
+    .scan_en               (scan_en),
+    .col_push              (col_push),
+    .col_data              (col_data),
+    .col_first             (col_first),
+    .col_last              (col_last),
+    .col_tag               (col_tag),
+    .col_width_m1          (col_width_m1),
+    .col_height_m1         (col_height_m1),
+    .col_frame             (col_frame),
+    .col_stamp             (col_stamp),
+    .fifo_count            (fifo_count),
+    .rate_valid            (rate_valid),
+    .rate_frame_cap        (rate_frame_cap),
+    .rate_blocks_per_frame (rate_blocks_per_frame),
+    .rate_start_threshold  (rate_start_threshold),
+    .rate_band_weight      (rate_band_weight),
+    .rate_comp_weight      (rate_comp_weight),
+    .cfg_frame_cap         (cfg_frame_cap),
+    .cfg_blocks_per_frame  (cfg_blocks_per_frame),
+    .cfg_start_threshold   (cfg_start_threshold),
+    .rel_valid             (rel_valid),
+    .rel_coder             (rel_coder),
+    .free_valid            (free_valid),
+    .free_coder            (free_coder),
+    .ld_valid              (ld_valid),
+    .ld_coder              (ld_coder),
+    .ld_first              (ld_first),
+    .ld_last               (ld_last),
+    .ld_data               (ld_data),
+    .ld_width              (ld_width),
+    .ld_height             (ld_height),
+    .ld_band               (ld_band),
+    .ld_weight             (ld_weight),
+    .ld_frame_start        (ld_frame_start),
+    .commit_valid          (commit_valid),
+    .commit_coder          (commit_coder),
+    .commit_tag            (commit_tag),
+    .commit_frame          (commit_frame),
+    .commit_stamp          (commit_stamp)
   );
 
   // TAG TABLE AND TRUNCATION LATENCY
@@ -605,9 +630,9 @@ module matane_lane
     .act_valid            (act_valid),
     .act_frame            (act_frame),
     .act_bytes            (act_bytes),
-    .cfg_frame_cap        (frame_cap),
-    .cfg_blocks_per_frame (blocks_per_frame),
-    .cfg_start_threshold  (start_threshold)
+    .cfg_frame_cap        (cfg_frame_cap),
+    .cfg_blocks_per_frame (cfg_blocks_per_frame),
+    .cfg_start_threshold  (cfg_start_threshold)
   );
 
   // TOP SCAN CHAINS

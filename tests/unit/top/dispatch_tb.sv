@@ -43,10 +43,19 @@ module dispatch_tb
   logic [31:0]              blocks_in;
   logic [31:0]              blocks_dropped;
   logic [15:0]              frame_count_last;
-  logic                     cfg_capture;
   logic [255:0]             band_weight;
   logic [31:0]              comp_weight;
+  logic [23:0]              frame_cap;
   logic [159:0]             edge_size;
+  logic                     rate_valid;
+  logic [23:0]              rate_frame_cap;
+  logic [13:0]              rate_blocks_per_frame;
+  logic [7:0]               rate_start_threshold;
+  logic [255:0]             rate_band_weight;
+  logic [31:0]              rate_comp_weight;
+  logic [23:0]              cfg_frame_cap;
+  logic [13:0]              cfg_blocks_per_frame;
+  logic [7:0]               cfg_start_threshold;
   logic [PARTITIONS-1:0]    rel_valid;
   logic [PARTITIONS*CW-1:0] rel_coder;
   logic                     free_valid;
@@ -70,6 +79,7 @@ module dispatch_tb
   lane_input u_input (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .coef_data        (coef_data),
     .coef_tag         (coef_tag),
     .coef_first       (coef_first),
@@ -78,6 +88,17 @@ module dispatch_tb
     .ctrl_enable      (1'b1),
     .cfg_landed       (1'b1),
     .edge_size        (edge_size),
+    .frame_cap        (frame_cap),
+    .blocks_per_frame (14'd100),
+    .start_threshold  (8'd128),
+    .band_weight      (band_weight),
+    .comp_weight      (comp_weight),
+    .rate_valid            (rate_valid),
+    .rate_frame_cap        (rate_frame_cap),
+    .rate_blocks_per_frame (rate_blocks_per_frame),
+    .rate_start_threshold  (rate_start_threshold),
+    .rate_band_weight      (rate_band_weight),
+    .rate_comp_weight      (rate_comp_weight),
     .fifo_count       (fifo_count),
     .col_push         (col_push),
     .col_data         (col_data),
@@ -108,9 +129,15 @@ module dispatch_tb
     .col_frame      (col_frame),
     .col_stamp      (col_stamp),
     .fifo_count     (fifo_count),
-    .cfg_capture    (cfg_capture),
-    .band_weight    (band_weight),
-    .comp_weight    (comp_weight),
+    .rate_valid            (rate_valid),
+    .rate_frame_cap        (rate_frame_cap),
+    .rate_blocks_per_frame (rate_blocks_per_frame),
+    .rate_start_threshold  (rate_start_threshold),
+    .rate_band_weight      (rate_band_weight),
+    .rate_comp_weight      (rate_comp_weight),
+    .cfg_frame_cap         (cfg_frame_cap),
+    .cfg_blocks_per_frame  (cfg_blocks_per_frame),
+    .cfg_start_threshold   (cfg_start_threshold),
     .rel_valid      (rel_valid),
     .rel_coder      (rel_coder),
     .free_valid     (free_valid),
@@ -133,17 +160,31 @@ module dispatch_tb
   );
 
   // CONFIGURATION
-  // Band weight of level l and band b is 4*l + b - 20, component weight 3*c - 4.
-  // Edge blocks of level l are 3 + l wide (low pass) and 7 + l high (high pass).
-  initial begin
+  // Band weight of level l and band b is 4*l + b - 20 + 40*e, component weight
+  // 3*c - 4, frame cap 1000 + e, for configuration e. Edge blocks of level l
+  // are 3 + l wide (low pass) and 7 + l high (high pass). The configuration
+  // passes through a flop, as it does in the lane, because gated flops latch it.
+  // Configuration 1 lands in the cycle after frame-start block 25's first column
+  // is accepted, so block 25 keeps configuration 0 and block 30 takes the new one.
+  localparam int CHANGE_BLOCK = 25;
+  localparam int NEW_FRAME_BLOCK = 30;
+
+  int epoch = 0;
+
+  always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
       for (int b = 0; b < 4; b++)
-        band_weight[l*32 + b*8 +: 8] = 8'(4*l + b - 20);
-      edge_size[l*20 +: 20] = {5'(7 + l), 5'd0, 5'd0, 5'(3 + l)};
+        band_weight[l*32 + b*8 +: 8] <= 8'(4*l + b - 20 + 40*epoch);
+      edge_size[l*20 +: 20] <= {5'(7 + l), 5'd0, 5'd0, 5'(3 + l)};
     end
     for (int c = 0; c < 4; c++)
-      comp_weight[c*8 +: 8] = 8'(3*c - 4);
+      comp_weight[c*8 +: 8] <= 8'(3*c - 4);
+    frame_cap <= 24'(1000 + epoch);
   end
+
+  function automatic int epoch_of(input int b);
+    return b >= NEW_FRAME_BLOCK ? 1 : 0;
+  endfunction
 
   function automatic logic [23:0] tag_of(input int block);
     logic [2:0] level;
@@ -250,8 +291,10 @@ module dispatch_tb
               fail($sformatf("block %0d height %0d", b, ld_height));
             if (ld_band != 2'(b % 4) || ld_frame_start != (b % 5 == 0))
               fail($sformatf("block %0d band or frame start", b));
-            if (ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 3*(b % 3) - 4))
+            if (ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 40*epoch_of(b) + 3*(b % 3) - 4))
               fail($sformatf("block %0d weight %0d", b, $signed(ld_weight)));
+            if (b % 5 == 0 && cfg_frame_cap != 24'(1000 + epoch_of(b)))
+              fail($sformatf("frame-start block %0d with frame cap %0d", b, cfg_frame_cap));
           end
           if (loading_block[c] != b || loading_column[c] != col)
             fail($sformatf("coder %0d got block %0d column %0d, expected block %0d column %0d",
@@ -309,13 +352,8 @@ module dispatch_tb
 
   // STIMULUS
   initial begin
-    cfg_capture = 1'b0;
     repeat (5) @(posedge clk);
     rst_pin_n <= 1'b1;
-    @(posedge clk);
-    cfg_capture <= 1'b1;
-    @(posedge clk);
-    cfg_capture <= 1'b0;
 
     // Core reset at column 100 of one block, the sender running on
     wait (block == RESET_BLOCK && column == 100);
@@ -324,10 +362,10 @@ module dispatch_tb
     expected_frame = 0;
     repeat (6) @(posedge clk);
     rst_pin_n <= 1'b1;
-    @(posedge clk);
-    cfg_capture <= 1'b1;
-    @(posedge clk);
-    cfg_capture <= 1'b0;
+
+    // A configuration change lands just after a frame-start column is accepted
+    wait (u_input.block_start && u_input.in_tag == tag_of(CHANGE_BLOCK));
+    epoch = 1;
 
     wait (block == BLOCKS);
     repeat (RELEASE_DELAY + 600) @(posedge clk);

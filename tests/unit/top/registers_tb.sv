@@ -53,7 +53,6 @@ module registers_tb;
   logic [15:0]  sts_frame_count;
   logic         sts_ded_seen;
   logic         cfg_landed;
-  logic         cfg_capture;
   logic         ctrl_enable;
   logic         inject_enable;
   logic [15:0]  inject;
@@ -131,7 +130,6 @@ module registers_tb;
     .sts_req               (sts_req),
     .sts_ack               (sts_ack),
     .cfg_landed            (cfg_landed),
-    .cfg_capture           (cfg_capture),
     .ctrl_enable           (ctrl_enable),
     .inject_enable         (inject_enable),
     .inject                (inject),
@@ -182,7 +180,7 @@ module registers_tb;
 
   // Every transfer that lands carries a value that the registers held
   always @(posedge clk) begin
-    if (cfg_capture) begin
+    if (u_core_config.cfg_capture) begin
       captures++;
       if (snap_frame_cap !== cap_now && snap_frame_cap !== cap_before)
         fail($sformatf("capture of FRAME_CAP %0d, registers held %0d or %0d", snap_frame_cap, cap_now, cap_before));
