@@ -75,10 +75,20 @@ module rate_control (
   logic [6:0]  checkpoint;           // completed intervals, saturates at 64
   logic [13:0] straight_left;
 
-  // FRAMES IN FLIGHT, BY FRAME COUNT MODULO 4
-  logic [7:0]  outstanding [4];
-  logic [29:0] estimated [4];        // E, bits
-  logic [29:0] actual [4];           // A, bytes
+  // FRAMES IN FLIGHT
+  // Only the running frame and the one before it can have returns out, because a frame
+  // start finds the frame two back complete.
+  logic [7:0]  outstanding_current;
+  logic [7:0]  outstanding_closed;
+  logic [29:0] estimated_current;    // E, bits
+  logic [29:0] estimated_closed;
+  logic [29:0] actual_current;       // A, bytes
+  logic [29:0] actual_closed;
+  logic        return_current;
+  logic        return_closed;
+
+  assign return_current = act_valid && act_frame == frame_low;
+  assign return_closed = act_valid && act_frame == frame_low - 2'd1;
 
   // MACROS
   logic [6:0]  entries [2];          // m
@@ -212,29 +222,20 @@ module rate_control (
   setup_t      setup;
   logic        straight_request;
   logic        straight_done;
-  logic [29:0] straight_step;
   logic        scale_request;
-  logic [38:0] scale_divisor;
   logic        shaped;
   logic        line_ready;
-  logic [30:0] scale;                // R
+  logic [30:0] line_step;            // B / BLOCKS_PER_FRAME, or R for a shaped frame
 
   // K FOR THE FRAME AFTER NEXT
   logic        closed_waiting;
-  logic [1:0]  closed_slot;
   logic        closed_real;
   logic        ratio_request;
-  logic [29:0] ratio_dividend;
-  logic [29:0] ratio_divisor;
   logic        ratio_next_valid;
   logic [11:0] ratio_next;
   logic        closed_complete;
-  logic [29:0] closed_estimated;
-  logic [29:0] closed_actual;
 
-  assign closed_estimated = estimated[closed_slot];
-  assign closed_actual = actual[closed_slot];
-  assign closed_complete = closed_waiting && (outstanding[closed_slot] == '0) && !frame_start;
+  assign closed_complete = closed_waiting && (outstanding_closed == '0) && !frame_start;
 
   // X STEPS WAITING FOR THE LINE
   logic [1:0]  step_count;
@@ -261,13 +262,12 @@ module rate_control (
   logic        curve_needed;
   logic [6:0]  curve_index;
   logic [31:0] curve_step;
-  logic [29:0] curve_low;            // P(k)
-  logic [29:0] curve_high;           // P(k+1)
+  logic [29:0] curve_difference;     // P(k) first, then P(k+1) - P(k)
 
   // CORRECTION
   logic        correct_start;
   logic        correct_stage;
-  logic [31:0] correct_error;
+  logic [6:0]  correct_error;        // error units, saturated at 70
   logic        correct_below;
   logic [7:0]  corrected;
 
@@ -279,7 +279,34 @@ module rate_control (
                    && (!shaped || step_interval[0] >= 7'd64 || (curve_valid && curve_index == step_interval[0]));
   assign step_pop = step_ready && !correct_start && !correct_stage;
   assign step_value = shaped ? ((step_interval[0] >= 7'd64) ? 32'd0 : curve_step)
-                    : (step_straight[0] ? 32'(straight_step) : 32'd0);
+                    : (step_straight[0] ? 32'(line_step) : 32'd0);
+
+  // DIVIDER AND MULTIPLIER OPERANDS
+  // Operands come from registers that hold still while their owner's operation runs.
+  always_comb begin
+    case (divide_owner)
+      OWNER_SCALE: begin
+        divide_remainder = 39'(budget >> 7);
+        divide_low = {budget[6:0], 24'd0};
+        divide_steps = 5'd31;
+        divide_divisor = multiply_product[38:0];
+      end
+      OWNER_RATIO: begin
+        divide_remainder = 39'(estimated_closed >> 5);
+        divide_low = {estimated_closed[4:0], 26'd0};
+        divide_steps = 5'd12;
+        divide_divisor = 39'(actual_closed);
+      end
+      default: begin
+        divide_remainder = '0;
+        divide_low = {budget, 1'b0};
+        divide_steps = 5'd30;
+        divide_divisor = 39'(blocks_per_frame);
+      end
+    endcase
+    multiply_multiplicand = multiply_curve ? line_step : {1'b0, previous_end};
+    multiply_multiplier = multiply_curve ? curve_difference : 30'(interval);
+  end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -305,9 +332,12 @@ module rate_control (
       phase <= '0;
       checkpoint <= '0;
       straight_left <= '0;
-      outstanding <= '{default: '0};
-      estimated <= '{default: '0};
-      actual <= '{default: '0};
+      outstanding_current <= '0;
+      outstanding_closed <= '0;
+      estimated_current <= '0;
+      estimated_closed <= '0;
+      actual_current <= '0;
+      actual_closed <= '0;
       entries <= '{default: '0};
       entry_end <= '{default: '0};
       swap <= 1'b0;
@@ -318,29 +348,18 @@ module rate_control (
       setup <= SETUP_IDLE;
       straight_request <= 1'b0;
       straight_done <= 1'b0;
-      straight_step <= '0;
       scale_request <= 1'b0;
-      scale_divisor <= '0;
       shaped <= 1'b0;
       line_ready <= 1'b0;
-      scale <= '0;
+      line_step <= '0;
       closed_waiting <= 1'b0;
-      closed_slot <= '0;
       closed_real <= 1'b0;
       ratio_request <= 1'b0;
-      ratio_dividend <= '0;
-      ratio_divisor <= '0;
       ratio_next_valid <= 1'b0;
       ratio_next <= RATIO_RESET;
       divide_start <= 1'b0;
-      divide_remainder <= '0;
-      divide_low <= '0;
-      divide_steps <= '0;
-      divide_divisor <= '0;
       divide_owner <= OWNER_NONE;
       multiply_start <= 1'b0;
-      multiply_multiplicand <= '0;
-      multiply_multiplier <= '0;
       multiply_curve <= 1'b0;
       step_count <= '0;
       step_interval <= '{default: '0};
@@ -350,8 +369,7 @@ module rate_control (
       curve_valid <= 1'b0;
       curve_index <= '0;
       curve_step <= '0;
-      curve_low <= '0;
-      curve_high <= '0;
+      curve_difference <= '0;
       curve_request <= 1'b0;
       curve_word <= '0;
       correct_start <= 1'b0;
@@ -399,8 +417,6 @@ module rate_control (
               shaped <= 1'b1;
               multiply_start <= 1'b1;
               multiply_curve <= 1'b0;
-              multiply_multiplicand <= {1'b0, previous_end};
-              multiply_multiplier <= 30'(interval);
               setup <= SETUP_PRODUCT;
             end else begin
               setup <= SETUP_IDLE;
@@ -410,7 +426,6 @@ module rate_control (
         SETUP_PRODUCT: begin
           if (multiply_done) begin
             scale_request <= 1'b1;
-            scale_divisor <= multiply_product[38:0];
             setup <= SETUP_SCALE;
           end
         end
@@ -428,11 +443,11 @@ module rate_control (
         divide_owner <= OWNER_NONE;
         case (divide_owner)
           OWNER_STRAIGHT: begin
-            straight_step <= divide_quotient[29:0];
+            line_step <= divide_quotient;
             straight_done <= 1'b1;
           end
           OWNER_SCALE: begin
-            scale <= divide_quotient;
+            line_step <= divide_quotient;
             setup <= SETUP_IDLE;
           end
           OWNER_RATIO: begin
@@ -447,60 +462,53 @@ module rate_control (
           straight_request <= 1'b0;
           divide_start <= 1'b1;
           divide_owner <= OWNER_STRAIGHT;
-          divide_remainder <= '0;
-          divide_low <= {budget, 1'b0};
-          divide_steps <= 5'd30;
-          divide_divisor <= 39'(blocks_per_frame);
         end else if (scale_request) begin
           scale_request <= 1'b0;
           divide_start <= 1'b1;
           divide_owner <= OWNER_SCALE;
-          divide_remainder <= 39'(budget >> 7);
-          divide_low <= {budget[6:0], 24'd0};
-          divide_steps <= 5'd31;
-          divide_divisor <= scale_divisor;
         end else if (ratio_request) begin
           ratio_request <= 1'b0;
           divide_start <= 1'b1;
           divide_owner <= OWNER_RATIO;
-          divide_remainder <= 39'(ratio_dividend >> 5);
-          divide_low <= {ratio_dividend[4:0], 7'd0, 19'd0};
-          divide_steps <= 5'd12;
-          divide_divisor <= 39'(ratio_divisor);
         end
       end
 
       // K: CLAMPS DIRECTLY, THE MIDDLE RANGE BY DIVISION
       if (closed_complete) begin
         closed_waiting <= 1'b0;
-        if (!closed_real || closed_estimated == '0 || closed_actual == '0) begin
+        if (!closed_real || estimated_closed == '0 || actual_closed == '0) begin
           ratio_next <= ratio;
           ratio_next_valid <= 1'b1;
-        end else if (35'(closed_estimated) >= {closed_actual, 5'd0}) begin
+        end else if (35'(estimated_closed) >= {actual_closed, 5'd0}) begin
           ratio_next <= 12'd4095;
           ratio_next_valid <= 1'b1;
-        end else if (31'(closed_estimated) < {closed_actual, 1'b0}) begin
+        end else if (31'(estimated_closed) < {actual_closed, 1'b0}) begin
           ratio_next <= 12'd256;
           ratio_next_valid <= 1'b1;
         end else begin
           ratio_request <= 1'b1;
-          ratio_dividend <= closed_estimated;
-          ratio_divisor <= closed_actual;
         end
       end
 
       // RETURNS
-      if (act_valid) begin
-        outstanding[act_frame] <= outstanding[act_frame] - 8'd1;
-        actual[act_frame] <= actual[act_frame] + 30'(act_bytes);
+      if (return_closed) begin
+        outstanding_closed <= outstanding_closed - 8'd1;
+        actual_closed <= actual_closed + 30'(act_bytes);
+      end
+      if (return_current) begin
+        actual_current <= actual_current + 30'(act_bytes);
+      end
+      if (done && !return_current) begin
+        outstanding_current <= outstanding_current + 8'd1;
+      end else if (return_current && !done) begin
+        outstanding_current <= outstanding_current - 8'd1;
       end
 
       // BLOCK DONE
       if (done) begin
-        outstanding[frame_low] <= outstanding[frame_low] + 8'd1 - 8'(act_valid && act_frame == frame_low);
         if (framed) begin
           spent <= spent + 30'(done_length);
-          estimated[frame_low] <= estimated[frame_low] + 30'(done_length);
+          estimated_current <= estimated_current + 30'(done_length);
           predicted <= predicted + 30'(done_predicted);
           if (phase + 9'd1 == interval) begin
             phase <= '0;
@@ -558,7 +566,7 @@ module rate_control (
         end
         CURVE_LOW: begin
           if (curve_index == 7'd0 || curve_index > previous_entries || curve_ready) begin
-            curve_low <= (curve_index == 7'd0) ? 30'd0 : (curve_index > previous_entries) ? previous_end : curve_value;
+            curve_difference <= (curve_index == 7'd0) ? 30'd0 : (curve_index > previous_entries) ? previous_end : curve_value;
             curve_state <= CURVE_HIGH;
             if (curve_index + 7'd1 <= previous_entries) begin
               curve_request <= 1'b1;
@@ -568,15 +576,13 @@ module rate_control (
         end
         CURVE_HIGH: begin
           if (curve_index + 7'd1 > previous_entries || curve_ready) begin
-            curve_high <= (curve_index + 7'd1 > previous_entries) ? previous_end : curve_value;
+            curve_difference <= ((curve_index + 7'd1 > previous_entries) ? previous_end : curve_value) - curve_difference;
             curve_state <= CURVE_MULTIPLY;
           end
         end
         CURVE_MULTIPLY: begin
           multiply_start <= 1'b1;
           multiply_curve <= 1'b1;
-          multiply_multiplicand <= scale;
-          multiply_multiplier <= curve_high - curve_low;
           curve_state <= CURVE_WAIT;
         end
         CURVE_WAIT: begin
@@ -594,13 +600,8 @@ module rate_control (
       // CORRECTION
       correct_stage <= correct_start;
       if (correct_start) begin
-        if ({2'b00, spent} >= target) begin
-          correct_error <= {2'b00, spent} - target;
-          correct_below <= 1'b0;
-        end else begin
-          correct_error <= target - {2'b00, spent};
-          correct_below <= 1'b1;
-        end
+        correct_error <= error_units;
+        correct_below <= ({2'b00, spent} < target);
       end
       if (correct_stage) begin
         current_threshold <= corrected;
@@ -616,16 +617,16 @@ module rate_control (
         blocks_per_frame <= (cfg_blocks_per_frame == '0) ? 14'd1 : cfg_blocks_per_frame;
         interval <= 9'((((cfg_blocks_per_frame == '0) ? 15'd1 : 15'(cfg_blocks_per_frame)) + 15'd63) >> 6);
         start_threshold <= cfg_start_threshold;
-        if (frame_starts != 2'd0) begin
-          outstanding[frame_low - 2'd1] <= '0;
-          estimated[frame_low - 2'd1] <= '0;
-          actual[frame_low - 2'd1] <= '0;
-        end
+        outstanding_closed <= outstanding_current + 8'(done) - 8'(return_current);
+        estimated_closed <= estimated_current;
+        actual_closed <= actual_current + (return_current ? 30'(act_bytes) : 30'd0);
+        outstanding_current <= '0;
+        estimated_current <= '0;
+        actual_current <= '0;
         if (frame_starts >= 2'd2 && ratio_next_valid) begin
           ratio <= ratio_next;
         end
         closed_waiting <= 1'b1;
-        closed_slot <= frame_low;
         closed_real <= framed;
         ratio_next_valid <= 1'b0;
         frame_low <= frame_low + 2'd1;
@@ -660,17 +661,26 @@ module rate_control (
   end
 
   // CORRECTED THRESHOLD
+  // Errors of 70 units or more all give the largest step, so they are kept saturated.
+  logic [6:0] error_units;
+
   always_comb begin
-    logic [31:0] error;
-    logic [8:0]  step;
+    logic [31:0] distance;
+    logic [31:0] shifted;
+    distance = ({2'b00, spent} >= target) ? {2'b00, spent} - target : target - {2'b00, spent};
+    shifted = distance >> unit_shift;
+    error_units = (shifted >= 32'd70) ? 7'd70 : shifted[6:0];
+  end
+
+  always_comb begin
+    logic [8:0] step;
     logic signed [10:0] moved;
-    error = correct_error >> unit_shift;
-    if (error <= 32'd8) begin
-      step = 9'(error);
-    end else if (error >= 32'd70) begin
+    if (correct_error <= 7'd8) begin
+      step = 9'(correct_error);
+    end else if (correct_error >= 7'd70) begin
       step = 9'd255;
     end else begin
-      step = 9'((error << 2) - 32'd24);
+      step = 9'({correct_error, 2'b00} - 9'd24);
     end
     moved = correct_below ? 11'(predicted_threshold) - 11'(step) : 11'(predicted_threshold) + 11'(step);
     if (moved < 0) begin

@@ -4,7 +4,7 @@ module rate_divider (
   input  logic        rst_n,
   input  logic        start,
   input  logic [38:0] remainder_start,   // dividend shifted right by the quotient width, below the divisor
-  input  logic [30:0] dividend_low,      // the remaining dividend bits, most significant first from bit 30
+  input  logic [30:0] dividend_low,      // the other dividend bits, most significant at bit 30
   input  logic [4:0]  steps,             // quotient width, 1 to 31
   input  logic [38:0] divisor,
   output logic        busy,
@@ -12,21 +12,21 @@ module rate_divider (
   output logic [30:0] quotient
 );
 
+  // The dividend and divisor come from registers that hold still until done, so only the
+  // remainder and the quotient are kept here.
   logic [39:0] remainder;
-  logic [30:0] low;
-  logic [38:0] divisor_held;
   logic [4:0]  left;
+  logic [4:0]  index;
   logic [39:0] shifted;
   logic [40:0] difference;
 
-  assign shifted = {remainder[38:0], low[30]};
-  assign difference = {1'b0, shifted} - {2'b00, divisor_held};
+  assign index = 5'd30 - (steps - left);
+  assign shifted = {remainder[38:0], dividend_low[index]};
+  assign difference = {1'b0, shifted} - {2'b00, divisor};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remainder <= '0;
-      low <= '0;
-      divisor_held <= '0;
       left <= '0;
       busy <= 1'b0;
       done <= 1'b0;
@@ -35,14 +35,11 @@ module rate_divider (
       done <= 1'b0;
       if (start) begin
         remainder <= {1'b0, remainder_start};
-        low <= dividend_low;
-        divisor_held <= divisor;
         left <= steps;
         busy <= 1'b1;
         quotient <= '0;
       end else if (busy) begin
         remainder <= difference[40] ? shifted : difference[39:0];
-        low <= {low[29:0], 1'b0};
         quotient <= {quotient[29:0], !difference[40]};
         left <= left - 5'd1;
         busy <= (left != 5'd1);

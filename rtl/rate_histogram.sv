@@ -67,22 +67,30 @@ module rate_histogram (
   end
 
   // CHECKPOINT REQUEST
+  // The request stays until its write, which takes the value from here.
   logic        entry_pending;
+  logic        entry_issued;
   logic [5:0]  entry_pending_word;
   logic [29:0] entry_pending_value;
   logic        entry_pop;
+  logic        entry_written;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_pending <= 1'b0;
+      entry_issued <= 1'b0;
       entry_pending_word <= '0;
       entry_pending_value <= '0;
     end else if (entry_valid) begin
       entry_pending <= 1'b1;
+      entry_issued <= 1'b0;
       entry_pending_word <= entry_word;
       entry_pending_value <= entry_value;
-    end else if (entry_pop) begin
+    end else if (entry_written) begin
       entry_pending <= 1'b0;
+      entry_issued <= 1'b0;
+    end else if (entry_pop) begin
+      entry_issued <= 1'b1;
     end
   end
 
@@ -91,7 +99,7 @@ module rate_histogram (
   logic        memory_ce [2];
   logic        memory_we [2];
   logic [7:0]  memory_addr [2];
-  logic [63:0] memory_wdata [2];
+  logic [63:0] memory_wdata;         // only the accumulating macro writes
   logic [63:0] memory_rdata [2];
   logic [63:0] read_word [2];
 
@@ -107,7 +115,7 @@ module rate_histogram (
     .ce    (memory_ce[0]),
     .we    (memory_we[0]),
     .addr  (memory_addr[0]),
-    .wdata (memory_wdata[0]),
+    .wdata (memory_wdata),
     .rdata (memory_rdata[0])
   );
 
@@ -116,7 +124,7 @@ module rate_histogram (
     .ce    (memory_ce[1]),
     .we    (memory_we[1]),
     .addr  (memory_addr[1]),
-    .wdata (memory_wdata[1]),
+    .wdata (memory_wdata),
     .rdata (memory_rdata[1])
   );
 
@@ -125,20 +133,19 @@ module rate_histogram (
       memory_ce <= '{default: 1'b0};
       memory_we <= '{default: 1'b0};
       memory_addr <= '{default: '0};
-      memory_wdata <= '{default: '0};
+      memory_wdata <= '0;
       read_word <= '{default: '0};
     end else begin
+      memory_wdata <= acc_wdata;
       for (int m = 0; m < 2; m++) begin
         if (accumulating == 1'(m)) begin
           memory_ce[m] <= acc_ce;
           memory_we[m] <= acc_we;
           memory_addr[m] <= acc_addr;
-          memory_wdata[m] <= acc_wdata;
         end else begin
           memory_ce[m] <= last_ce;
           memory_we[m] <= 1'b0;
           memory_addr[m] <= last_addr;
-          memory_wdata[m] <= '0;
         end
         read_word[m] <= memory_rdata[m];
       end
@@ -171,64 +178,50 @@ module rate_histogram (
 
   // READ-MODIFY-WRITE
   // Reads and writes alternate. Data comes back three cycles after a read is issued and the
-  // write follows, so a read issued two cycles after another can miss that one's write. Its
-  // sum then takes the word just written instead of the SRAM word.
+  // write follows, so a read of the bin issued two cycles before would see the old word.
+  // Such a read waits two cycles instead.
   logic        write_turn;
   logic        issue;
   logic        issue_entry;
-  logic        issued_before;        // a read was issued in the cycle before last
+  logic [7:0]  issue_bin;
   logic        stage_read [3];
   logic        stage_entry [3];
-  logic        stage_behind [3];     // issued two cycles after another read
   logic [7:0]  stage_bin [3];
-  logic [29:0] stage_value [3];      // length of an addition or value of a checkpoint
-  logic [63:0] written_word;
-  logic [7:0]  written_bin;
+  logic [12:0] stage_length [3];
   logic [63:0] old_word;
-  logic        old_valid;
   logic [31:0] low_sum;
   logic [63:0] new_word;
 
-  assign issue_entry = entry_pending;
-  assign issue = !write_turn && !stage_read[2] && (entry_pending || queue_count != '0);
+  assign issue_entry = entry_pending && !entry_issued;
+  assign issue_bin = issue_entry ? {2'b00, entry_pending_word} : queue_bin[queue_head];
+  assign issue = !write_turn && !stage_read[2] && (issue_entry || queue_count != '0)
+              && !(stage_read[1] && stage_bin[1] == issue_bin);
   assign entry_pop = issue && issue_entry;
   assign queue_pop = issue && !issue_entry;
+  assign entry_written = stage_read[2] && stage_entry[2];
 
-  assign old_valid = valid[accumulating][stage_bin[2]];
-  assign old_word = (stage_behind[2] && written_bin == stage_bin[2]) ? written_word
-                  : old_valid ? read_word[accumulating] : 64'd0;
-  assign low_sum = old_word[31:0] + 32'(stage_value[2]);
-  assign new_word = stage_entry[2] ? {2'b00, stage_value[2], old_word[31:0]} : {old_word[63:32], low_sum};
+  assign old_word = valid[accumulating][stage_bin[2]] ? read_word[accumulating] : 64'd0;
+  assign low_sum = old_word[31:0] + 32'(stage_length[2]);
+  assign new_word = stage_entry[2] ? {2'b00, entry_pending_value, old_word[31:0]} : {old_word[63:32], low_sum};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_turn <= 1'b0;
-      issued_before <= 1'b0;
       stage_read <= '{default: 1'b0};
       stage_entry <= '{default: 1'b0};
-      stage_behind <= '{default: 1'b0};
       stage_bin <= '{default: '0};
-      stage_value <= '{default: '0};
-      written_word <= '0;
-      written_bin <= '0;
+      stage_length <= '{default: '0};
     end else begin
       write_turn <= issue;
-      issued_before <= write_turn;
       stage_read[0] <= issue;
       stage_entry[0] <= issue_entry;
-      stage_behind[0] <= issued_before;
-      stage_bin[0] <= issue_entry ? {2'b00, entry_pending_word} : queue_bin[queue_head];
-      stage_value[0] <= issue_entry ? entry_pending_value : 30'(queue_length[queue_head]);
+      stage_bin[0] <= issue_bin;
+      stage_length[0] <= queue_length[queue_head];
       for (int s = 1; s < 3; s++) begin
         stage_read[s] <= stage_read[s-1];
         stage_entry[s] <= stage_entry[s-1];
-        stage_behind[s] <= stage_behind[s-1];
         stage_bin[s] <= stage_bin[s-1];
-        stage_value[s] <= stage_value[s-1];
-      end
-      if (stage_read[2]) begin
-        written_word <= new_word;
-        written_bin <= stage_bin[2];
+        stage_length[s] <= stage_length[s-1];
       end
     end
   end
@@ -245,7 +238,7 @@ module rate_histogram (
     end else begin
       acc_ce = issue;
       acc_we = 1'b0;
-      acc_addr = issue_entry ? {2'b00, entry_pending_word} : queue_bin[queue_head];
+      acc_addr = issue_bin;
       acc_wdata = '0;
     end
   end
