@@ -33,9 +33,11 @@ module lane_dispatch
   input  logic [PARTITIONS-1:0]          rel_valid,
   input  logic [PARTITIONS*CW-1:0]       rel_coder,
 
-  // BLOCKS FREED BY THE PACKER
+  // BLOCKS FREED BY THE PACKER, AND THEIR RETURNS
   input  logic                           free_valid,
   input  logic [LANE_CW-1:0]             free_coder,
+  input  logic                           act_valid,
+  input  logic [1:0]                     act_frame,
 
   // LOAD BUS
   output logic [PARTITIONS-1:0]          ld_valid,
@@ -133,11 +135,46 @@ module lane_dispatch
   logic                     cut;
   logic [LANE_CW-1:0]       target;
 
-  assign dispatch = head_valid && (!head_first || (choice_valid && !choice_stale));
+  assign dispatch = head_valid && (!head_first || (choice_valid && !choice_stale && !frame_hold));
   assign start    = dispatch && head_first;
   assign cut      = start && open;
   assign pop      = dispatch;
   assign target   = head_first ? choice : open_coder;
+
+  // FRAME HOLD
+  // Blocks dispatched whole and not yet returned, by frame count modulo 4. A
+  // frame-start block waits at the head while the frame two back has any out,
+  // because rate control needs that frame's actual bytes at the frame start.
+  logic [3:0] [4:0] frame_out;
+  logic [1:0]       last_frame;              // frame count of the last whole block
+  logic             act_valid_q;
+  logic [1:0]       act_frame_q;
+  logic             frame_hold;
+
+  assign frame_hold = head_first && head_tag[23] && frame_out[last_frame - 2'd1] != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      act_valid_q <= 1'b0;
+      last_frame  <= '0;
+    end else begin
+      act_valid_q <= act_valid;
+      if (dispatch && head_last)
+        last_frame <= head_frame[1:0];
+    end
+    act_frame_q <= act_frame;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 4; f++) begin
+      if (!rst_n) begin
+        frame_out[f] <= '0;
+      end else begin
+        frame_out[f] <= frame_out[f] + {4'd0, dispatch && head_last && head_frame[1:0] == 2'(f)}
+                                     - {4'd0, act_valid_q && act_frame_q == 2'(f)};
+      end
+    end
+  end
 
   // A block cut short leaves its coder's load open. That coder abandons it at
   // its next ld_first, so its half is free again and the credit comes back here.

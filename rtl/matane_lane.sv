@@ -262,6 +262,8 @@ module matane_lane
   logic [PARTITIONS*CW-1:0] rel_coder;
   logic                     free_valid;
   logic [LANE_CW-1:0]       free_coder;
+  logic                     act_valid;
+  logic [1:0]               act_frame;
   logic                     commit_valid;
   logic [LANE_CW-1:0]       commit_coder;
   logic [23:0]              commit_tag;
@@ -295,6 +297,8 @@ module matane_lane
     .rel_coder             (rel_coder),
     .free_valid            (free_valid),
     .free_coder            (free_coder),
+    .act_valid             (act_valid),
+    .act_frame             (act_frame),
     .ld_valid              (ld_valid),
     .ld_coder              (ld_coder),
     .ld_first              (ld_first),
@@ -357,8 +361,6 @@ module matane_lane
   logic [PARTITIONS*32-1:0] rr_data;
   logic [PARTITIONS-1:0]    fr_valid;
   logic [CW-1:0]            fr_coder;
-  logic                     act_valid;
-  logic [1:0]               act_frame;
   logic [10:0]              act_bytes;
   logic                     wr_valid;
   logic [63:0]              wr_data;

@@ -60,6 +60,8 @@ module dispatch_tb
   logic [PARTITIONS*CW-1:0] rel_coder;
   logic                     free_valid;
   logic [LANE_CW-1:0]       free_coder;
+  logic                     act_valid;
+  logic [1:0]               act_frame;
   logic [PARTITIONS-1:0]    ld_valid;
   logic [CW-1:0]            ld_coder;
   logic                     ld_first;
@@ -142,6 +144,8 @@ module dispatch_tb
     .rel_coder      (rel_coder),
     .free_valid     (free_valid),
     .free_coder     (free_coder),
+    .act_valid      (act_valid),
+    .act_frame      (act_frame),
     .ld_valid       (ld_valid),
     .ld_coder       (ld_coder),
     .ld_first       (ld_first),
@@ -234,6 +238,10 @@ module dispatch_tb
   int   free_at [$];
   int   free_id [$];
   int   previous_coder = -1;
+  int   coder_frames [CODERS][$];           // frame counts of each coder's whole blocks, oldest first
+  int   out_by_frame [4];
+  int   tb_last_frame = 0;
+  int   holds_seen = 0;
   int   errors = 0;
   int   whole_seen = 0;
   int   frames_seen = 0;
@@ -248,6 +256,7 @@ module dispatch_tb
   always_ff @(posedge clk) begin
     rel_valid  <= '0;
     free_valid <= 1'b0;
+    act_valid  <= 1'b0;
 
     if (!rst_n) begin
       for (int c = 0; c < CODERS; c++) begin
@@ -256,7 +265,11 @@ module dispatch_tb
         halves_used[c]    = 0;
         held[c]           = 0;
         release_at[c].delete();
+        coder_frames[c].delete();
       end
+      for (int f = 0; f < 4; f++)
+        out_by_frame[f] = 0;
+      tb_last_frame = 0;
       free_at.delete();
       free_id.delete();
       previous_coder = -1;
@@ -270,6 +283,9 @@ module dispatch_tb
           b   = int'(ld_data[47:32]);
           col = int'(ld_data[15:0]);
           if (ld_first) begin
+            if (ld_frame_start && out_by_frame[(tb_last_frame + 3) % 4] != 0)
+              fail($sformatf("frame-start block %0d dispatched with %0d blocks of the frame two back out", b,
+                             out_by_frame[(tb_last_frame + 3) % 4]));
             if (c == previous_coder)
               fail($sformatf("coder %0d got two blocks in a row", c));
             previous_coder = c;
@@ -328,6 +344,10 @@ module dispatch_tb
         void'(free_at.pop_front());
         free_valid <= 1'b1;
         free_coder <= LANE_CW'(free_id[0]);
+        act_valid  <= 1'b1;
+        act_frame  <= 2'(coder_frames[free_id[0]][0]);
+        out_by_frame[coder_frames[free_id[0]][0] % 4]--;
+        void'(coder_frames[free_id[0]].pop_front());
         held[free_id.pop_front()]--;
       end
     end
@@ -347,7 +367,16 @@ module dispatch_tb
         expected_frame++;
       if (int'(commit_frame) != expected_frame)
         fail($sformatf("block %0d frame %0d, expected %0d", b, commit_frame, expected_frame));
+      coder_frames[commit_coder].push_back(int'(commit_frame));
+      out_by_frame[commit_frame % 4]++;
+      tb_last_frame = int'(commit_frame);
     end
+  end
+
+  // Frame holds seen at the head of the FIFO
+  always_ff @(posedge clk) begin
+    if (rst_n && u_dispatch.frame_hold && u_dispatch.choice_valid && !u_dispatch.choice_stale)
+      holds_seen++;
   end
 
   // STIMULUS
@@ -386,7 +415,11 @@ module dispatch_tb
                        u_dispatch.held[c]));
     end
 
-    $display("dispatch: %0d whole blocks loaded, %0d failures", whole_seen, errors);
+    if (holds_seen == 0)
+      fail("no frame-start block was ever held");
+
+    $display("dispatch: %0d whole blocks loaded, %0d cycles of frame hold, %0d failures", whole_seen, holds_seen,
+             errors);
     if (errors != 0)
       $fatal(1, "TEST FAIL");
     $display("TEST PASS");
