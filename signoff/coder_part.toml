@@ -48,6 +48,10 @@ model = ["macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 
+# In the lane's bench, which tests this partition where it stands
+[[macro]]
+name = "fakeram7_2048x39"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

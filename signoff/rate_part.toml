@@ -40,6 +40,17 @@ load_ff = 5.0
 [[macro]]
 name = "fakeram_256x64"
 
+# In the lane's bench, which tests this partition where it stands
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
