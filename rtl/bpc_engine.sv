@@ -7,7 +7,6 @@ module bpc_engine
   input  logic        go,
   input  logic        start,          // a new block
   input  logic [1:0]  band,
-  input  logic [1:0]  pass_kind,
 
   // next word from the fetch unit, and magnitude columns as they arrive
   input  logic        load_valid,
@@ -15,12 +14,24 @@ module bpc_engine
   input  logic [3:0]  load_have,
   output logic        load_ready,
   input  logic        column_valid,
-  input  logic [5:0]  column_word,
+  input  logic [3:0]  column_order,
   input  logic [1:0]  column_index,
   input  column_t     column_data,
+  input  logic        side_valid,
+  input  logic [3:0]  side_order,
+  input  side_t       side_data,
+  output logic        demand_valid,
+  output logic [3:0]  demand_order,
+  output logic [5:0]  demand_word,
+  output logic [1:0]  demand_column,
+  output logic [3:0]  demand_plane,
+  input  logic        demand_taken,
 
-  // pass end
-  input  logic        mark_request,
+  // pass ends, each after the word of a order number
+  input  logic        mark_push,
+  input  logic [3:0]  mark_order,
+  output logic        mark_room,
+  input  logic        mark_allowed,
   output logic        mark_sent,
 
   // decisions to the MQ coder
@@ -32,8 +43,11 @@ module bpc_engine
   // word leaves the engine
   output logic        retire_valid,
   output logic [5:0]  retire_word,
+  output logic [3:0]  retire_order,
   output state_word_t retire_state,
   output logic [15:0] retire_exists,
+  output logic [1:0]  retire_kind,
+  output logic        retire_parity,
   output logic        retire_row0,    // a sample of row 0 became significant
   output logic        retire_row3,    // a sample of row 3 became significant
   input  logic        retire_ready,
@@ -213,6 +227,15 @@ module bpc_engine
     return index;
   endfunction
 
+  function automatic side_t column_zero(input slot_t slot);
+    side_t side;
+    side.sig = slot.state.sig[3:0];
+    side.sign = slot.state.sign[3:0];
+    side.above = slot.state.above_sig[0];
+    side.below = slot.state.below_sig[0];
+    return side;
+  endfunction
+
   function automatic side_t column_three(input slot_t slot);
     side_t side;
     side.sig = slot.state.sig[15:12];
@@ -223,7 +246,11 @@ module bpc_engine
   endfunction
 
   // CURRENT AND NEXT WORD
+  // Column 3 waits for the column to its right, which may be the next word.
   side_t       n_left;
+  side_t       c_right;
+  logic        c_right_ready;
+  logic        n_right_ready;
   logic [35:0] c_sig;
   logic [35:0] c_sign;
   logic [35:0] n_sig;
@@ -236,24 +263,40 @@ module bpc_engine
   logic [4:0]  n_first;
 
   assign n_left = n_slot.linked ? (c_valid ? column_three(c_slot) : last_column) : n_slot.left;
-  assign c_sig = sig_grid(c_slot.state, c_slot.left, c_slot.right);
-  assign c_sign = sign_grid(c_slot.state, c_slot.left, c_slot.right);
+  assign c_right = c_slot.right_next ? (n_valid ? column_zero(n_slot) : '0) : c_slot.right;
+  assign c_right_ready = c_slot.right_next ? n_valid : c_slot.right_have;
+  assign n_right_ready = !n_slot.right_next && n_slot.right_have;
+  assign c_sig = sig_grid(c_slot.state, c_slot.left, c_right);
+  assign c_sign = sign_grid(c_slot.state, c_slot.left, c_right);
   assign n_sig = sig_grid(n_slot.state, n_left, n_slot.right);
   assign n_sign = sign_grid(n_slot.state, n_left, n_slot.right);
 
   always_comb begin
-    c_events = events(c_slot, c_sig, pass_kind, pos, c_runs);
-    n_events = events(n_slot, n_sig, pass_kind, 5'd0, n_runs);
+    c_events = events(c_slot, c_sig, c_slot.kind, pos, c_runs);
+    n_events = events(n_slot, n_sig, n_slot.kind, 5'd0, n_runs);
     if (!c_valid) begin
       c_events = '0;
     end
     if (!n_valid) begin
       n_events = '0;
     end
+    if (!c_right_ready) begin
+      c_events[15:12] = '0;
+    end
+    if (!n_right_ready) begin
+      n_events[15:12] = '0;
+    end
   end
 
   assign c_first = first_set(c_events);
   assign n_first = first_set(n_events);
+
+  // PASS-END MARKS
+  logic [3:0] mark_queue [2];
+  logic [1:0] mark_count;
+  logic       mark_head;
+  logic [3:0] retired;               // order number of the word that left last
+  logic       mark_due;
 
   // SELECTION
   logic       normal;
@@ -264,12 +307,48 @@ module bpc_engine
   logic       emit_mark;
 
   assign normal = (step == NORMAL);
-  // An event waits for the magnitudes of its column.
+
+  // An event waits for the magnitudes of its column, and the next pass's
+  // words wait for the mark of the pass before.
   assign code_c = normal && c_valid && !c_first[4] && c_have[c_first[3:2]];
-  assign leave = normal && c_valid && c_first[4] && retire_ready;
-  assign code_n = normal && (leave || !c_valid) && n_valid && !n_first[4] && n_have[n_first[3:2]];
-  assign enter = normal && (leave || !c_valid) && n_valid;
-  assign emit_mark = normal && !c_valid && !n_valid && mark_request;
+  assign leave = normal && c_valid && c_first[4] && c_right_ready && retire_ready;
+  assign mark_due = (mark_count != 2'd0)
+                    && ((leave && mark_queue[mark_head] == c_slot.order)
+                        || (!c_valid && mark_queue[mark_head] == retired));
+  assign code_n = normal && (leave || !c_valid) && !mark_due && n_valid && !n_first[4]
+                  && n_have[n_first[3:2]];
+  assign enter = normal && (leave || !c_valid) && !mark_due && n_valid;
+  assign emit_mark = normal && mark_due && mark_allowed;
+
+  // a column that significance reached during the pass, not read in advance
+  assign demand_valid = normal && c_valid && !c_first[4] && !c_have[c_first[3:2]]
+                        && !c_slot.asked[c_first[3:2]];
+  assign demand_order = c_slot.order;
+  assign demand_word = c_slot.word;
+  assign demand_column = c_first[3:2];
+  assign demand_plane = c_slot.plane;
+  assign mark_room = (mark_count != 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      mark_queue[0] <= '0;
+      mark_queue[1] <= '0;
+      mark_count <= '0;
+      mark_head <= 1'b0;
+      retired <= '0;
+    end else begin
+      if (mark_push) begin
+        mark_queue[mark_head ^ (mark_count != 2'd0)] <= mark_order;
+      end
+      if (go && emit_mark) begin
+        mark_head <= !mark_head;
+      end
+      mark_count <= mark_count + 2'(mark_push) - 2'(go && emit_mark);
+      if (go && leave) begin
+        retired <= c_slot.order;
+      end
+    end
+  end
 
   // sample coded this cycle
   slot_t       w_slot;
@@ -337,7 +416,7 @@ module bpc_engine
         if (w_run) begin
           context_label = 5'd17;
           decision = |run_bits;
-        end else if (pass_kind == REFINEMENT) begin
+        end else if (w_slot.kind == REFINEMENT) begin
           context_label = w_refined ? 5'd16 : (|w_window[7:0]) ? 5'd15 : 5'd14;
           decision = w_bit;
         end else begin
@@ -380,6 +459,10 @@ module bpc_engine
     if (enter && !code_c) begin
       next_slot.left = n_left;
       next_slot.linked = 1'b0;
+    end else if (c_slot.right_next && n_valid) begin
+      next_slot.right = c_right;
+      next_slot.right_next = 1'b0;
+      next_slot.right_have = 1'b1;
     end
     next_pos = enter && !code_c ? 5'd0 : pos;
     next_step = step;
@@ -408,12 +491,12 @@ module bpc_engine
             end
           end else begin
             next_pos = 5'(w_index) + 5'd1;
-            if (pass_kind != REFINEMENT && w_bit) begin
+            if (w_slot.kind != REFINEMENT && w_bit) begin
               becomes = 1'b1;
               next_step = SIGN;
               next_held = sample;
             end
-            if (pass_kind == SIGNIFICANCE) begin
+            if (w_slot.kind == SIGNIFICANCE) begin
               next_slot.state.coded[w_index] = 1'b1;
             end
           end
@@ -453,17 +536,30 @@ module bpc_engine
         c_valid_after = 1'b0;
       end
     end
-    if (column_valid && c_valid_after && c_after.word == column_word) begin
+    if (demand_taken) begin
+      c_after.asked[demand_column] = 1'b1;
+    end
+    if (column_valid && c_valid_after && c_after.order == column_order) begin
       c_after.data[column_index] = column_data;
       c_have_after[column_index] = 1'b1;
+    end
+    if (side_valid && c_valid_after && c_after.order == side_order) begin
+      c_after.right = side_data;
+      c_after.right_have = 1'b1;
     end
     if (load_valid && load_ready) begin
       n_after = load_slot;
       n_have_after = load_have;
       n_valid_after = 1'b1;
-    end else if (column_valid && n_valid_after && n_after.word == column_word) begin
-      n_after.data[column_index] = column_data;
-      n_have_after[column_index] = 1'b1;
+    end else begin
+      if (column_valid && n_valid_after && n_after.order == column_order) begin
+        n_after.data[column_index] = column_data;
+        n_have_after[column_index] = 1'b1;
+      end
+      if (side_valid && n_valid_after && n_after.order == side_order) begin
+        n_after.right = side_data;
+        n_after.right_have = 1'b1;
+      end
     end
   end
 
@@ -521,11 +617,14 @@ module bpc_engine
   // RETIRE
   assign retire_valid = go && leave;
   assign retire_word = c_slot.word;
+  assign retire_order = c_slot.order;
   assign retire_state = c_slot.state;
   assign retire_exists = c_slot.exists;
+  assign retire_kind = c_slot.kind;
+  assign retire_parity = c_slot.plane[0];
   assign retire_row0 = row0_changed;
   assign retire_row3 = row3_changed;
 
-  assign busy = c_valid || n_valid || !normal;
+  assign busy = c_valid || n_valid || !normal || mark_count != 2'd0;
 
 endmodule

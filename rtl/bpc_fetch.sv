@@ -1,15 +1,19 @@
-// Word selection and fetch: state and magnitude reads that prepare the engine's next word.
+// Word selection and fetch: state and magnitude reads that prepare the engine's next words.
 module bpc_fetch
   import coder_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,          // a new block
-  input  logic        pass_start,
-  input  logic [1:0]  pass_kind,
-  input  logic [3:0]  plane,
+  input  logic [3:0]  top_plane,
+  input  logic [5:0]  pass_limit,     // passes that may be coded
   input  logic [4:0]  width_last,
   input  logic [4:0]  height_last,
+
+  // pass being selected, for the flags
+  output logic [1:0]  select_kind,
+  output logic        select_parity,
+  output logic        select_begin,   // a new pass starts
 
   input  logic [63:0] exists,
   input  logic [63:0] work,
@@ -19,6 +23,12 @@ module bpc_fetch
 
   input  logic        retire_valid,
   input  logic [5:0]  retire_word,
+  input  logic [3:0]  retire_order,
+
+  // pass ends, by the order number of the last word before them
+  output logic        mark_push,
+  output logic [3:0]  mark_order,
+  input  logic        mark_room,
 
   // state two-port read
   output logic        state_rd_en,
@@ -36,38 +46,60 @@ module bpc_fetch
   output logic [3:0]  load_have,
   input  logic        load_ready,
   output logic        column_valid,
-  output logic [5:0]  column_word,
+  output logic [3:0]  column_order,
   output logic [1:0]  column_index,
   output column_t     column_data,
+  input  logic        demand_valid,   // a column the engine needs that was not read
+  input  logic [3:0]  demand_order,
+  input  logic [5:0]  demand_word,
+  input  logic [1:0]  demand_column,
+  input  logic [3:0]  demand_plane,
+  output logic        demand_taken,
+  output logic        side_valid,     // a right column arrives after its word
+  output logic [3:0]  side_order,
+  output side_t       side_data,
 
-  output logic        idle            // selection of the pass done and every word handed on
+  output logic        idle            // no word selected and not yet handed on
 );
 
   localparam int SLOTS = 2;
 
-  // SELECTION
-  logic        selecting;
+  // PASS SEQUENCE
+  logic [5:0] pass;                   // pass being selected
+  logic [3:0] plane;
+  logic       selecting;              // words of this pass are still to be selected
+  logic [3:0] order_count;         // order number of the last word selected
+  logic [63:0] current;               // words of this pass in flight
+  logic [63:0] previous;              // words of the pass before in flight
+
+  // CANDIDATES
   logic [6:0]  select_from;
-  logic [63:0] in_flight;
-  logic [1:0]  queued;               // words selected and not yet handed to the engine
   logic        prev_valid;
   logic [5:0]  prev_word;
+  logic [1:0]  queued;                // words selected and not yet handed to the engine
 
-  logic [63:0] stale;
-  logic [63:0] propagate;
+  logic [63:0] across;               // a word of the pass before is in flight next to it
+  logic [63:0] stale;                 // a word above is in flight
+  logic [63:0] spread;                // the word before is in flight
   logic [63:0] candidate;
 
   always_comb begin
     for (int w = 0; w < 64; w++) begin
+      across[w] = 1'b0;
       stale[w] = 1'b0;
-      if (w >= 8) begin
-        stale[w] = in_flight[w - 8];
-        if (w % 8 > 0) stale[w] = stale[w] | in_flight[w - 9];
-        if (w % 8 < 7) stale[w] = stale[w] | in_flight[w - 7];
+      for (int ds = -1; ds <= 1; ds++) begin
+        for (int dg = -1; dg <= 1; dg++) begin
+          if (w / 8 + ds >= 0 && w / 8 + ds < 8 && w % 8 + dg >= 0 && w % 8 + dg < 8) begin
+            across[w] = across[w] | previous[w + 8 * ds + dg];
+            if (ds == -1) begin
+              stale[w] = stale[w] | current[w + 8 * ds + dg];
+            end
+          end
+        end
       end
-      propagate[w] = (pass_kind == SIGNIFICANCE) && (w % 8 > 0) && in_flight[w - (w % 8 > 0 ? 1 : 0)];
+      spread[w] = (w % 8 > 0) ? current[(w > 0) ? w - 1 : 0] : 1'b0;
       candidate[w] = exists[w] && (7'(w) >= select_from)
-                     && (work[w] || (pass_kind == SIGNIFICANCE && (stale[w] || propagate[w])));
+                     && (work[w] || (select_kind == SIGNIFICANCE && (across[w] || stale[w] || spread[w])));
     end
   end
 
@@ -82,270 +114,280 @@ module bpc_fetch
     end
   end
 
-  // Words whose flags or neighbours can still change wait for the words in flight.
+  // A word whose flags or neighbours can still change waits for the words in
+  // flight. Its own state is read in the cycle it is picked, then the columns
+  // on either side when they are not already in the engine.
   logic [5:0] pick_word;
   logic       pick_wait;
   logic       pick_ready;
-  logic       issuing;
+  logic       extra;                  // a side read of the word before is pending
 
   assign pick_word = pick[5:0];
-  assign pick_wait = stale[pick_word] || (propagate[pick_word] && !work[pick_word]);
-  assign pick_ready = selecting && !pick[6] && !pick_wait && (queued < 2'(SLOTS))
-                      && (!issuing || (request_go && request_last));
+  // A refinement pass changes no state, so nothing waits on its words.
+  assign pick_wait = (across[pick_word] && select_kind != CLEANUP)
+                     || (stale[pick_word] && select_kind != REFINEMENT)
+                     || (spread[pick_word] && !work[pick_word]);
+  assign pick_ready = selecting && (pass < pass_limit) && !pick[6] && !pick_wait && (queued < 2'(SLOTS))
+                      && !extra && !pending[pick_word];
 
-  // READ REQUESTS OF A WORD
+  logic pass_over;                    // every word of the pass is selected
+  logic advance;
+
+  assign pass_over = selecting && (pass < pass_limit) && pick[6] && !extra && mark_room;
+  assign advance = !selecting && (pass + 6'd1 < pass_limit) && previous == '0 && !extra;
+
+  // SIDE READS OF A WORD
   logic       issue_left;
-  logic       issue_own;
   logic       issue_right;
   logic [5:0] issue_word;
-  logic       issue_linked;
+  logic [3:0] issue_order;
 
-  logic       want_left;
-  logic       want_right;
+  logic       linked;
+  logic       right_exists;
+  logic       right_next;
 
-  assign want_left = (pick_word[2:0] != 3'd0) && !(prev_valid && prev_word == pick_word - 6'd1);
-  assign want_right = (pick_word[2:0] != 3'd7) && (5'({pick_word[2:0], 2'b00}) + 5'd4 <= width_last);
+  assign linked = prev_valid && prev_word == pick_word - 6'd1 && pick_word[2:0] != 3'd0;
+  assign right_exists = (pick_word[2:0] != 3'd7) && (5'({pick_word[2:0], 2'b00}) + 5'd4 <= width_last);
+  // The next word is certain to follow when it has work, since flags only
+  // change as their own word leaves the engine.
+  assign right_next = right_exists && work[pick_word + 6'd1];
 
   logic [1:0] request;                // 0 left, 1 own, 2 right
   logic [5:0] request_word;
-  logic       request_valid;
-  logic       request_last;
+  logic       request_go;
 
   always_comb begin
-    request_valid = issuing;
-    request_last = 1'b0;
     request = 2'd1;
-    request_word = issue_word;
+    request_word = pick_word;
+    request_go = pick_ready;
     if (issue_left) begin
       request = 2'd0;
       request_word = issue_word - 6'd1;
-    end else if (issue_own) begin
-      request = 2'd1;
-      request_last = !issue_right;
-    end else begin
+      request_go = !pending[request_word];
+    end else if (issue_right) begin
       request = 2'd2;
       request_word = issue_word + 6'd1;
-      request_last = 1'b1;
+      request_go = !pending[request_word];
     end
   end
 
-  logic request_go;
-
-  assign request_go = request_valid && !pending[request_word];
+  assign extra = issue_left || issue_right;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      selecting <= 1'b0;
+      pass <= '0;
+      plane <= top_plane;
+      select_kind <= CLEANUP;
+      selecting <= 1'b1;
+      order_count <= '0;
+      current <= '0;
+      previous <= '0;
       select_from <= '0;
-      in_flight <= '0;
-      queued <= '0;
       prev_valid <= 1'b0;
       prev_word <= '0;
-      issuing <= 1'b0;
+      queued <= '0;
       issue_left <= 1'b0;
-      issue_own <= 1'b0;
       issue_right <= 1'b0;
       issue_word <= '0;
-      issue_linked <= 1'b0;
+      issue_order <= '0;
     end else begin
-      if (pass_start) begin
+      if (pass_over) begin
+        selecting <= 1'b0;
+      end
+      if (advance) begin
         selecting <= 1'b1;
+        pass <= pass + 6'd1;
         select_from <= '0;
         prev_valid <= 1'b0;
-      end else if (selecting && pick[6] && !issuing) begin
-        selecting <= 1'b0;
+        case (select_kind)
+          SIGNIFICANCE: select_kind <= REFINEMENT;
+          REFINEMENT: select_kind <= CLEANUP;
+          default: begin
+            select_kind <= SIGNIFICANCE;
+            plane <= plane - 4'd1;
+          end
+        endcase
       end
       if (pick_ready) begin
         select_from <= pick + 7'd1;
         prev_valid <= 1'b1;
         prev_word <= pick_word;
-        issuing <= 1'b1;
-        issue_left <= want_left;
-        issue_own <= 1'b1;
-        issue_right <= want_right;
+        order_count <= order_count + 4'd1;
+        issue_left <= (pick_word[2:0] != 3'd0) && !linked;
+        issue_right <= right_exists && !right_next;
         issue_word <= pick_word;
-        issue_linked <= prev_valid && prev_word == pick_word - 6'd1 && pick_word[2:0] != 3'd0;
+        issue_order <= order_count + 4'd1;
       end else if (request_go) begin
         if (issue_left) begin
           issue_left <= 1'b0;
-        end else if (issue_own) begin
-          issue_own <= 1'b0;
-          issuing <= issue_right;
         end else begin
           issue_right <= 1'b0;
-          issuing <= 1'b0;
         end
       end
       for (int w = 0; w < 64; w++) begin
-        if (pick_ready && pick_word == 6'(w)) begin
-          in_flight[w] <= 1'b1;
-        end else if (retire_valid && retire_word == 6'(w)) begin
-          in_flight[w] <= 1'b0;
+        if (retire_valid && retire_word == 6'(w)) begin
+          current[w] <= 1'b0;
+          previous[w] <= 1'b0;
+        end else if (advance) begin
+          previous[w] <= previous[w] | current[w];
+          current[w] <= 1'b0;
+        end else if (pick_ready && pick_word == 6'(w)) begin
+          current[w] <= 1'b1;
         end
       end
       queued <= queued + 2'(pick_ready) - 2'(load_valid && load_ready);
     end
   end
 
+  assign mark_push = pass_over;
+  assign mark_order = order_count;
+  assign select_parity = plane[0];
+
+  // the first cycle of a new pass, with its kind and plane in place
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      select_begin <= 1'b0;
+    end else begin
+      select_begin <= advance;
+    end
+  end
+
   // STATE READ PIPELINE
-  // request flops drive the SRAM, which answers one cycle later, and the
-  // answer is captured before it is used
-  logic [1:0]  s1_request;
-  logic        s1_last;
+  // Request flops drive the SRAM, which answers one cycle later, and the
+  // answer is captured before it is used.
+  typedef struct packed {
+    logic [1:0] request;
+    logic [5:0] word;
+    logic [3:0] order;
+    logic       linked;
+    logic       left_follows;
+    logic       right_follows;
+    logic       right_next;
+    logic [1:0] kind;
+    logic [3:0] plane;
+    logic       live;
+    logic       coded;
+  } tag_t;
+
+  tag_t        s1;
+  tag_t        s2;
+  tag_t        s3;
   logic        s1_valid;
-  logic [5:0]  s1_word;
-  logic        s1_linked;
-  logic [1:0]  s2_request;
-  logic        s2_last;
   logic        s2_valid;
-  logic [5:0]  s2_word;
-  logic        s2_linked;
-  logic        s2_live;
-  logic        s2_coded;
-  logic [1:0]  s3_request;
-  logic        s3_last;
   logic        s3_valid;
-  logic [5:0]  s3_word;
-  logic        s3_linked;
-  logic        s3_live;
-  logic        s3_coded;
   logic [63:0] s3_data;
+  tag_t        request_tag;
+
+  always_comb begin
+    request_tag.request = request;
+    request_tag.word = extra ? issue_word : pick_word;
+    request_tag.order = extra ? issue_order : order_count + 4'd1;
+    request_tag.linked = linked;
+    request_tag.left_follows = (pick_word[2:0] != 3'd0) && !linked;
+    request_tag.right_follows = right_exists && !right_next;
+    request_tag.right_next = right_next;
+    request_tag.kind = select_kind;
+    request_tag.plane = plane;
+    request_tag.live = state_live[request_word];
+    request_tag.coded = coded_live[request_word] && select_kind != SIGNIFICANCE;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       state_rd_en <= 1'b0;
       state_rd_addr <= '0;
       s1_valid <= 1'b0;
-      s1_request <= '0;
-      s1_last <= 1'b0;
-      s1_word <= '0;
-      s1_linked <= 1'b0;
       s2_valid <= 1'b0;
-      s2_request <= '0;
-      s2_last <= 1'b0;
-      s2_word <= '0;
-      s2_linked <= 1'b0;
-      s2_live <= 1'b0;
-      s2_coded <= 1'b0;
       s3_valid <= 1'b0;
-      s3_request <= '0;
-      s3_last <= 1'b0;
-      s3_word <= '0;
-      s3_linked <= 1'b0;
-      s3_live <= 1'b0;
-      s3_coded <= 1'b0;
+      s1 <= '0;
+      s2 <= '0;
+      s3 <= '0;
       s3_data <= '0;
     end else begin
       state_rd_en <= request_go;
       state_rd_addr <= request_word;
       s1_valid <= request_go;
-      s1_request <= request;
-      s1_last <= request_last;
-      s1_word <= issue_word;
-      s1_linked <= issue_linked;
+      s1 <= request_tag;
       s2_valid <= s1_valid;
-      s2_request <= s1_request;
-      s2_last <= s1_last;
-      s2_word <= s1_word;
-      s2_linked <= s1_linked;
-      s2_live <= state_live[state_rd_addr];
-      s2_coded <= coded_live[state_rd_addr] && pass_kind != SIGNIFICANCE;
+      s2 <= s1;
       s3_valid <= s2_valid;
-      s3_request <= s2_request;
-      s3_last <= s2_last;
-      s3_word <= s2_word;
-      s3_linked <= s2_linked;
-      s3_live <= s2_live;
-      s3_coded <= s2_coded;
+      s3 <= s2;
       s3_data <= state_rd_data;
     end
   end
 
-  // assembly
+  // ASSEMBLY OF A WORD
   state_word_t read_word;
   side_t       read_side;
 
   always_comb begin
-    read_word = s3_live ? s3_data : '0;
-    if (!s3_coded) begin
+    read_word = s3.live ? s3_data : '0;
+    if (!s3.coded) begin
       read_word.coded = '0;
     end
-    read_side.sig = (s3_request == 2'd0) ? read_word.sig[15:12] : read_word.sig[3:0];
-    read_side.sign = (s3_request == 2'd0) ? read_word.sign[15:12] : read_word.sign[3:0];
-    read_side.above = (s3_request == 2'd0) ? read_word.above_sig[3] : read_word.above_sig[0];
-    read_side.below = (s3_request == 2'd0) ? read_word.below_sig[3] : read_word.below_sig[0];
+    read_side.sig = (s3.request == 2'd0) ? read_word.sig[15:12] : read_word.sig[3:0];
+    read_side.sign = (s3.request == 2'd0) ? read_word.sign[15:12] : read_word.sign[3:0];
+    read_side.above = (s3.request == 2'd0) ? read_word.above_sig[3] : read_word.above_sig[0];
+    read_side.below = (s3.request == 2'd0) ? read_word.below_sig[3] : read_word.below_sig[0];
   end
 
+  // The word is ready once its own state, and the left column when read, are in.
   slot_t assembly;
+  slot_t packet;
+  logic  packet_valid;
+
+  always_comb begin
+    packet = assembly;
+    packet_valid = 1'b0;
+    if (s3_valid && s3.request == 2'd1) begin
+      packet = '0;
+      packet.order = s3.order;
+      packet.kind = s3.kind;
+      packet.plane = s3.plane;
+      packet.word = s3.word;
+      packet.full = (5'({s3.word[5:3], 2'b11}) <= height_last);
+      packet.state = read_word;
+      packet.linked = s3.linked;
+      packet.right_next = s3.right_next;
+      packet.right_have = !s3.right_follows;
+      packet_valid = !s3.left_follows;
+    end else if (s3_valid && s3.request == 2'd0) begin
+      packet.left = read_side;
+      packet_valid = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       assembly <= '0;
-    end else if (s3_valid) begin
-      if (s3_request == 2'd0) begin
-        assembly <= '0;
-        assembly.left <= read_side;
-      end else if (s3_request == 2'd1) begin
-        if (s3_word[2:0] == 3'd0 || s3_linked) begin
-          assembly <= '0;
-        end
-        assembly.state <= read_word;
-        assembly.right <= '0;
-      end else begin
-        assembly.right <= read_side;
-      end
-      assembly.word <= s3_word;
-      assembly.linked <= s3_linked;
+    end else if (s3_valid && s3.request != 2'd2) begin
+      assembly <= packet;
     end
   end
 
-  logic  packet_valid;
-  slot_t packet;
-
-  always_comb begin
-    packet = assembly;
-    if (s3_request == 2'd0) begin
-      packet.left = read_side;
-    end else if (s3_request == 2'd1) begin
-      if (s3_word[2:0] == 3'd0 || s3_linked) begin
-        packet.left = '0;
-      end
-      packet.state = read_word;
-      packet.right = '0;
-    end else begin
-      packet.right = read_side;
-    end
-    packet.word = s3_word;
-    packet.linked = s3_linked;
-    packet.exists = '0;
-    packet.full = (5'({s3_word[5:3], 2'b11}) <= height_last);
-    packet.data = '0;
-  end
-
-  assign packet_valid = s3_valid && s3_last;
+  assign side_valid = s3_valid && s3.request == 2'd2;
+  assign side_order = s3.order;
+  assign side_data = read_side;
 
   // COLUMNS TO READ
   // Columns that may hold a decision. In the significance pass a column is read
-  // when it has an insignificant sample near a significant one, or follows such
-  // a column, because significance spreads forward through the word.
-  function automatic logic [3:0] needed(input slot_t slot, input logic [1:0] kind, input logic [15:0] present);
+  // when it has an insignificant sample near a significant one; a word before it
+  // that is still in the engine counts as significant at its right edge when that
+  // edge is read for decisions. Significance that spreads further during the
+  // pass makes the engine ask for the column itself.
+  function automatic logic [3:0] needed(input slot_t slot, input logic [15:0] present, input logic left_near);
     logic [3:0]  need;
     logic [5:0]  near;
-    logic        spread;
     for (int col = 0; col < 4; col++) begin
       near[col + 1] = |slot.state.sig[4 * col +: 4] || slot.state.above_sig[col] || slot.state.below_sig[col];
     end
-    near[0] = slot.linked || |slot.left.sig || slot.left.above || slot.left.below;
+    near[0] = slot.linked ? left_near : (|slot.left.sig || slot.left.above || slot.left.below);
     near[5] = 1'b1;
-    spread = 1'b0;
     for (int col = 0; col < 4; col++) begin
       logic open_samples;
       open_samples = |(present[4 * col +: 4] & ~slot.state.sig[4 * col +: 4]);
-      case (kind)
-        SIGNIFICANCE: begin
-          need[col] = open_samples && (near[col] || near[col + 1] || near[col + 2] || spread);
-          spread = need[col];
-        end
+      case (slot.kind)
+        SIGNIFICANCE: need[col] = open_samples && (near[col] || near[col + 1] || near[col + 2]);
         REFINEMENT: need[col] = |(slot.state.sig[4 * col +: 4] & ~slot.state.coded[4 * col +: 4]);
         default: need[col] = |(present[4 * col +: 4] & ~slot.state.sig[4 * col +: 4]
                                 & ~slot.state.coded[4 * col +: 4]);
@@ -366,69 +408,110 @@ module bpc_fetch
     return present;
   endfunction
 
-  // WORDS WAITING FOR THE ENGINE
-  slot_t       slot [SLOTS];
-  logic [3:0]  slot_have [SLOTS];
-  logic        slot_valid [SLOTS];
-  logic        slot_head;
-  logic        slot_tail;
+  logic [3:0] packet_need;
+  logic       edge_near;              // right edge of the word before may be significant
 
-  logic [15:0] packet_present;
-  logic [3:0]  packet_need;
+  assign packet_need = needed(packet, present_samples(packet.word, width_last, height_last), edge_near);
 
-  assign packet_present = present_samples(packet.word, width_last, height_last);
-  assign packet_need = needed(packet, pass_kind, packet_present);
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      edge_near <= 1'b0;
+    end else if (packet_valid) begin
+      edge_near <= packet_need[3] || |packet.state.sig[15:12] || packet.state.above_sig[3]
+                   || packet.state.below_sig[3];
+    end
+  end
 
   // MAGNITUDE REQUESTS
-  // Columns are asked for in word order, from a queue filled as words arrive.
-  localparam int ASKS = 4;
+  // Columns are asked for in word order, from a queue filled as words become
+  // ready; a word that finds the queue empty asks for its first column at once.
+  // A word can leave the engine before the columns read only in case, so asks
+  // of words that have left are dropped.
+  localparam int ASKS = 8;
   logic [5:0] ask_word [ASKS];
+  logic [3:0] ask_order [ASKS];
+  logic [3:0] ask_plane [ASKS];
   logic [3:0] ask_need [ASKS];
-  logic [2:0] ask_count;
-  logic [1:0] ask_head;
+  logic [3:0] ask_count;
+  logic [2:0] ask_head;
+  logic [2:0] ask_tail;
+  logic [3:0] gone;                   // order of the word that left the engine last
+  logic       ask_direct;
+  logic       ask_stale;
   logic       ask_valid;
-  logic [1:0] ask_column;
+  logic [5:0] ask_at_word;
+  logic [3:0] ask_at_order;
+  logic [3:0] ask_at_plane;
   logic [3:0] ask_open;
+  logic [1:0] ask_column;
+  logic [3:0] ask_rest;
   logic       ask_pop;
+  logic       ask_push;
+  logic [3:0] push_need;
+  logic [3:0] age;
 
-  assign ask_open = ask_need[ask_head];
-  assign ask_valid = ask_count != 3'd0;
-  assign ask_column = ask_open[0] ? 2'd0 : ask_open[1] ? 2'd1 : ask_open[2] ? 2'd2 : 2'd3;
-  assign ask_pop = ask_valid && (ask_open & ~(4'd1 << ask_column)) == 4'd0;
+  // A column the engine waits for goes first.
+  assign demand_taken = demand_valid;
+  assign ask_direct = (ask_count == 4'd0) && !demand_valid;
+  assign age = gone - ask_order[ask_head];
+  assign ask_stale = (ask_count != 4'd0) && !age[3];
+  assign ask_open = ask_direct ? (packet_valid ? packet_need : 4'd0) : ask_need[ask_head];
+  assign ask_valid = demand_valid || (!ask_stale && ask_open != 4'd0);
+  assign ask_at_word = demand_valid ? demand_word : ask_direct ? packet.word : ask_word[ask_head];
+  assign ask_at_order = demand_valid ? demand_order : ask_direct ? packet.order : ask_order[ask_head];
+  assign ask_at_plane = demand_valid ? demand_plane : ask_direct ? s3.plane : ask_plane[ask_head];
+  assign ask_column = demand_valid ? demand_column
+                      : ask_open[0] ? 2'd0 : ask_open[1] ? 2'd1 : ask_open[2] ? 2'd2 : 2'd3;
+  assign ask_rest = ask_open & ~(4'd1 << ask_column);
+  assign ask_pop = (ask_count != 4'd0) && (ask_stale || (!demand_valid && ask_rest == 4'd0));
+  assign push_need = ask_direct ? ask_rest : packet_need;
+  assign ask_push = packet_valid && push_need != 4'd0;
+  assign ask_tail = ask_head + 3'(ask_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       for (int k = 0; k < ASKS; k++) begin
         ask_word[k] <= '0;
+        ask_order[k] <= '0;
+        ask_plane[k] <= '0;
         ask_need[k] <= '0;
       end
       ask_count <= '0;
       ask_head <= '0;
+      gone <= '0;
     end else begin
-      if (packet_valid && packet_need != 4'd0) begin
-        ask_word[2'(ask_head + 2'(ask_count))] <= packet.word;
-        ask_need[2'(ask_head + 2'(ask_count))] <= packet_need;
+      if (ask_push) begin
+        ask_word[ask_tail] <= packet.word;
+        ask_order[ask_tail] <= packet.order;
+        ask_plane[ask_tail] <= s3.plane;
+        ask_need[ask_tail] <= push_need;
       end
-      if (ask_valid) begin
-        ask_need[ask_head][ask_column] <= 1'b0;
+      if (ask_count != 4'd0 && !demand_valid) begin
+        ask_need[ask_head] <= ask_rest;
       end
       if (ask_pop) begin
-        ask_head <= ask_head + 2'd1;
+        ask_head <= ask_head + 3'd1;
       end
-      ask_count <= ask_count + 3'(packet_valid && packet_need != 4'd0) - 3'(ask_pop);
+      ask_count <= ask_count + 4'(ask_push) - 4'(ask_pop);
+      if (retire_valid) begin
+        gone <= retire_order;
+      end
     end
   end
 
   // magnitude read pipeline
   logic        d1_valid;
-  logic [5:0]  d1_word;
-  logic [1:0]  d1_column;
   logic        d2_valid;
-  logic [5:0]  d2_word;
-  logic [1:0]  d2_column;
   logic        d3_valid;
-  logic [5:0]  d3_word;
+  logic [3:0]  d1_order;
+  logic [3:0]  d2_order;
+  logic [3:0]  d3_order;
+  logic [1:0]  d1_column;
+  logic [1:0]  d2_column;
   logic [1:0]  d3_column;
+  logic [3:0]  d1_plane;
+  logic [3:0]  d2_plane;
+  logic [3:0]  d3_plane;
   logic [63:0] d3_data;
 
   always_ff @(posedge clk) begin
@@ -436,27 +519,33 @@ module bpc_fetch
       data_rd_en <= 1'b0;
       data_rd_addr <= '0;
       d1_valid <= 1'b0;
-      d1_word <= '0;
-      d1_column <= '0;
       d2_valid <= 1'b0;
-      d2_word <= '0;
-      d2_column <= '0;
       d3_valid <= 1'b0;
-      d3_word <= '0;
+      d1_order <= '0;
+      d2_order <= '0;
+      d3_order <= '0;
+      d1_column <= '0;
+      d2_column <= '0;
       d3_column <= '0;
+      d1_plane <= '0;
+      d2_plane <= '0;
+      d3_plane <= '0;
       d3_data <= '0;
     end else begin
       data_rd_en <= ask_valid;
-      data_rd_addr <= {ask_word[ask_head], ask_column};
+      data_rd_addr <= {ask_at_word, ask_column};
       d1_valid <= ask_valid;
-      d1_word <= ask_word[ask_head];
+      d1_order <= ask_at_order;
       d1_column <= ask_column;
+      d1_plane <= ask_at_plane;
       d2_valid <= d1_valid;
-      d2_word <= d1_word;
+      d2_order <= d1_order;
       d2_column <= d1_column;
+      d2_plane <= d1_plane;
       d3_valid <= d2_valid;
-      d3_word <= d2_word;
+      d3_order <= d2_order;
       d3_column <= d2_column;
+      d3_plane <= d2_plane;
       d3_data <= data_rd_data;
     end
   end
@@ -468,29 +557,39 @@ module bpc_fetch
     for (int row = 0; row < 4; row++) begin
       logic [14:0] magnitude;
       magnitude = d3_data[16 * row +: 15];
-      read_column.bits[row] = magnitude[plane];
+      read_column.bits[row] = magnitude[d3_plane];
       read_column.sign[row] = d3_data[16 * row + 15];
-      read_column.refined[row] = |(magnitude >> (5'(plane) + 5'd2));
+      read_column.refined[row] = |(magnitude >> (5'(d3_plane) + 5'd2));
     end
   end
 
   assign column_valid = d3_valid;
-  assign column_word = d3_word;
+  assign column_order = d3_order;
   assign column_index = d3_column;
   assign column_data = read_column;
 
-  // HAND-OVER TO THE ENGINE
-  // A word goes to the engine once its state is in; the magnitude columns
-  // arriving in the same cycle go with it.
+  // WORDS WAITING FOR THE ENGINE
+  slot_t      slot [SLOTS];
+  logic [3:0] slot_have [SLOTS];
+  logic       slot_valid [SLOTS];
+  logic       slot_head;
+  logic       slot_tail;
+
+  // A word goes to the engine once its state is in, together with the
+  // magnitude columns arriving in the same cycle.
   slot_t      head_slot;
   logic [3:0] head_have;
 
   always_comb begin
     head_slot = slot[slot_head];
     head_have = slot_have[slot_head];
-    if (d3_valid && head_slot.word == d3_word) begin
+    if (d3_valid && head_slot.order == d3_order) begin
       head_slot.data[d3_column] = read_column;
       head_have[d3_column] = 1'b1;
+    end
+    if (side_valid && head_slot.order == side_order) begin
+      head_slot.right = side_data;
+      head_slot.right_have = 1'b1;
     end
     head_slot.exists = present_samples(head_slot.word, width_last, height_last);
   end
@@ -510,14 +609,19 @@ module bpc_fetch
       slot_tail <= 1'b0;
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
-        if (d3_valid && slot_valid[k] && slot[k].word == d3_word) begin
+        if (d3_valid && slot_valid[k] && slot[k].order == d3_order) begin
           slot[k].data[d3_column] <= read_column;
           slot_have[k][d3_column] <= 1'b1;
+        end
+        if (side_valid && slot_valid[k] && slot[k].order == side_order) begin
+          slot[k].right <= side_data;
+          slot[k].right_have <= 1'b1;
         end
       end
       if (packet_valid) begin
         slot[slot_tail] <= packet;
-        slot_have[slot_tail] <= ~packet_need;
+        slot[slot_tail].asked <= packet_need;
+        slot_have[slot_tail] <= '0;
         slot_valid[slot_tail] <= 1'b1;
         slot_tail <= !slot_tail;
       end
@@ -528,7 +632,8 @@ module bpc_fetch
     end
   end
 
-  assign idle = !selecting && !issuing && !s1_valid && !s2_valid && !s3_valid && !slot_valid[0] && !slot_valid[1]
-                && ask_count == 3'd0 && !d1_valid && !d2_valid && !d3_valid && queued == 2'd0;
+  assign idle = !selecting && !extra && !s1_valid && !s2_valid && !s3_valid && !slot_valid[0]
+                && !slot_valid[1] && ask_count == 4'd0 && !d1_valid && !d2_valid && !d3_valid
+                && queued == 2'd0;
 
 endmodule

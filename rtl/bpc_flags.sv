@@ -7,14 +7,16 @@ module bpc_flags
   input  logic        start,          // a new block
   input  logic [4:0]  width_last,     // block width less one
   input  logic [4:0]  height_last,
-  input  logic [1:0]  pass_kind,
-  input  logic        parity,         // plane number, bit 0
+  input  logic [1:0]  pass_kind,      // pass being selected
+  input  logic        parity,         // its plane, bit 0
   input  logic        pass_start,     // a pass begins
 
   input  logic        retire_valid,
   input  logic [5:0]  retire_word,
   input  state_word_t retire_state,
   input  logic [15:0] retire_exists,
+  input  logic [1:0]  retire_kind,
+  input  logic        retire_parity,
 
   output logic [63:0] exists,         // words inside the block
   output logic [63:0] work,           // words that can hold work in this pass
@@ -55,10 +57,10 @@ module bpc_flags
       if (retire_valid) begin
         has_sig[retire_word] <= |retire_state.sig;
         all_sig[retire_word] <= &(retire_state.sig | ~retire_exists);
-        if (pass_kind == SIGNIFICANCE) begin
+        if (retire_kind == SIGNIFICANCE) begin
           refine_left[retire_word] <= |(retire_state.sig & ~retire_state.coded);
           cleanup_left[retire_word] <= |(retire_exists & ~retire_state.sig & ~retire_state.coded);
-          if (parity) begin
+          if (retire_parity) begin
             live_odd[retire_word] <= 1'b1;
           end else begin
             live_even[retire_word] <= 1'b1;

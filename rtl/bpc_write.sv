@@ -5,9 +5,8 @@ module bpc_write
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,          // a new block
-  input  logic [1:0]  pass_kind,
-
   input  logic        retire_valid,
+  input  logic [1:0]  retire_kind,
   input  logic [5:0]  retire_word,
   input  state_word_t retire_state,
   input  logic        retire_row0,
@@ -44,7 +43,7 @@ module bpc_write
   logic       push_up;
   logic [2:0] push_count;
 
-  assign own_write = retire_valid && pass_kind != REFINEMENT;
+  assign own_write = retire_valid && retire_kind != REFINEMENT;
   assign push_down = retire_valid && retire_row3 && retire_word[5:3] != 3'd7;
   assign push_up = retire_valid && retire_row0 && retire_word[5:3] != 3'd0;
   assign push_count = 3'(push_down) + 3'(push_up);

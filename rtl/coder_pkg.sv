@@ -40,6 +40,10 @@ package coder_pkg;
 
   // a word ready for the engine
   typedef struct packed {
+    logic [3:0]       order;  // order of selection, for pass-end marks
+    logic [1:0]       kind;      // pass of the word
+    logic [3:0]       plane;     // plane of the pass
+    logic [3:0]       asked;     // magnitude columns requested
     logic [5:0]       word;
     logic [15:0]      exists;
     logic             full;    // the stripe has four rows
@@ -47,6 +51,8 @@ package coder_pkg;
     side_t            left;
     logic             linked;  // left column is the word before, still in the engine
     side_t            right;
+    logic             right_next;    // right column is the next word, which follows it in the engine
+    logic             right_have;    // right column has arrived, or is not needed
     column_t [3:0]    data;
   } slot_t;
 

@@ -13,9 +13,8 @@ module tb_bpc;
   logic [4:0]  width_last;
   logic [4:0]  height_last;
   logic [1:0]  band;
-  logic        pass_start;
-  logic [1:0]  pass_kind;
-  logic [3:0]  plane;
+  logic [3:0]  top_plane;
+  logic [5:0]  pass_limit;
   logic        mark_allowed;
   logic        pass_done;
   logic        quiet;
@@ -67,6 +66,7 @@ module tb_bpc;
   int          errors = 0;
   int          cycles = 0;
   int          begin_cycle;
+  int          end_cycle;
 
   always @(posedge clk) begin
     cycles++;
@@ -106,10 +106,9 @@ module tb_bpc;
     $readmemh({dir, "/bpc_expect.hex"}, expect_token);
     stall = 1'b0;
     start = 1'b0;
-    pass_start = 1'b0;
-    pass_kind = '0;
-    plane = '0;
-    mark_allowed = 1'b0;
+    top_plane = '0;
+    pass_limit = '0;
+    mark_allowed = 1'b1;
     load = 1'b0;
     load_addr = '0;
     load_data = '0;
@@ -137,27 +136,23 @@ module tb_bpc;
       end
       load = 1'b0;
       index += 256;
+      top_plane = 4'(top);
+      pass_limit = 6'(passes);
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
       begin_cycle = cycles;
       for (int k = 0; k < passes; k++) begin
-        pass_kind = (k == 0) ? 2'd2 : 2'((k - 1) % 3);
-        plane = 4'(top - (k + 2) / 3);
-        pass_start = 1'b1;
-        @(negedge clk);
-        pass_start = 1'b0;
-        mark_allowed = 1'b1;
-        while (!(pass_done)) begin
+        while (!pass_done) begin
           @(negedge clk);
         end
         @(negedge clk);
-        mark_allowed = 1'b0;
-        while (!quiet) begin
-          @(negedge clk);
-        end
       end
-      $display("BLOCK %0d cycles %0d passes %0d", blocks, cycles - begin_cycle, passes);
+      end_cycle = cycles;
+      while (!quiet) begin
+        @(negedge clk);
+      end
+      $display("BLOCK %0d cycles %0d passes %0d", blocks, end_cycle - begin_cycle, passes);
       blocks++;
     end
     repeat (10) @(negedge clk);
