@@ -130,6 +130,11 @@ module lane_dispatch
   logic                     open;
   logic [LANE_CW-1:0]       open_coder;
   logic [23:0]              open_tag;
+  logic                     frame_hold;
+  logic [3:0] [4:0]         frame_out;
+  logic [1:0]               last_frame;      // frame count of the last whole block
+  logic                     act_valid_q;
+  logic [1:0]               act_frame_q;
   logic                     dispatch;
   logic                     start;
   logic                     cut;
@@ -145,12 +150,6 @@ module lane_dispatch
   // Blocks dispatched whole and not yet returned, by frame count modulo 4. A
   // frame-start block waits at the head while the frame two back has any out,
   // because rate control needs that frame's actual bytes at the frame start.
-  logic [3:0] [4:0] frame_out;
-  logic [1:0]       last_frame;              // frame count of the last whole block
-  logic             act_valid_q;
-  logic [1:0]       act_frame_q;
-  logic             frame_hold;
-
   assign frame_hold = head_first && head_tag[23] && frame_out[last_frame - 2'd1] != 5'd0;
 
   always_ff @(posedge clk) begin
