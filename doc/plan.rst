@@ -120,7 +120,7 @@ coded at the east edge.
 - Rate partition. One slope pipeline takes the estimates of all eight coders,
   two passes per cycle, and returns the truncation point. The threshold comes
   from the previous frame's slope histogram and is corrected block by block.
-  Rules are in Rate control and the design in Rate partition design.
+  Rules are in Rate control and the design in Rate control design.
 
 Every rate decision depends only on the estimates, the actual lengths and the
 order of blocks, never on cycle timing. The reference model therefore
