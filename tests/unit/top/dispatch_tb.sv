@@ -221,6 +221,17 @@ module dispatch_tb
     end
   end
 
+  // Cycles from a last column's acceptance to ld_last on the load bus
+  int accept_cycle [BLOCKS];
+  int cycle_count = 0;
+  int load_latency_min = 1000;
+
+  always_ff @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (coef_valid && coef_ready && column == 255)
+      accept_cycle[block] <= cycle_count;
+  end
+
   int stall_draw;
   always_ff @(posedge clk) begin
     stall_draw <= $urandom_range(0, 9);
@@ -319,6 +330,8 @@ module dispatch_tb
           if (ld_last != (col == 255))
             fail($sformatf("ld_last on column %0d", col));
           if (ld_last) begin
+            if (cycle_count - accept_cycle[b] < load_latency_min)
+              load_latency_min = cycle_count - accept_cycle[b];
             loading_block[c] = -1;
             whole_seen++;
             block_done[b] = 1'b1;
@@ -415,11 +428,13 @@ module dispatch_tb
                        u_dispatch.held[c]));
     end
 
+    if (load_latency_min != 4)
+      fail($sformatf("last column reaches ld_last in %0d cycles at best, expected 4", load_latency_min));
     if (holds_seen == 0)
       fail("no frame-start block was ever held");
 
-    $display("dispatch: %0d whole blocks loaded, %0d cycles of frame hold, %0d failures", whole_seen, holds_seen,
-             errors);
+    $display("dispatch: %0d whole blocks loaded, %0d cycles of frame hold, last column to ld_last in %0d cycles, %0d failures",
+             whole_seen, holds_seen, load_latency_min, errors);
     if (errors != 0)
       $fatal(1, "TEST FAIL");
     $display("TEST PASS");

@@ -316,6 +316,7 @@ module registers_tb;
     repeat (20) @(posedge reg_clk);
     access(1'b0, 8'h84, 32'd0, value);
     age = core_cycles - value;
+    $display("registers: BLOCKS_IN read %0d clk cycles old", age);
     if (age > 32'd100)
       fail($sformatf("BLOCKS_IN snapshot %0d clk cycles old", age));
     read_expect(8'h80, 32'h0000_0004);
