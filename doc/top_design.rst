@@ -1,0 +1,389 @@
+Top design
+==========
+
+The top (``matane_lane``) holds everything between the lane's pins and the
+five partitions: the input stage and dispatcher on the west side, the packer,
+output buffer and codestream skid buffer on the east side, the register block
+on ``reg_clk``, and the reset synchronisers and distribution. The behaviour at
+the pins is the one in "Matane-T1 interface", and the partition ports are those
+of "Partition interfaces". This page gives the pipelines, the choices those
+pages leave to the top, and what we ran.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - module
+     - instance
+     - clock
+     - what it does
+   * - ``lane_input``
+     - ``u_input``
+     - clk
+     - pin flops, ``coef_ready``, block alignment, frame count, block size,
+       rate settings latched at frame starts
+   * - ``lane_dispatch`` with ``lane_column_fifo``
+     - ``u_dispatch``
+     - clk
+     - 8-entry column FIFO, coder choice, credits, frame hold, load bus
+   * - ``lane_tag_table``
+     - ``u_tag_table``
+     - clk
+     - tag and frame count of every whole block a coder holds
+   * - ``lane_latency``
+     - ``u_latency``
+     - clk
+     - truncation latency and its largest value
+   * - ``lane_packer``
+     - ``u_packer``
+     - clk
+     - finished-coder queue, partition reads, packet words
+   * - ``lane_output_buffer``
+     - ``u_output_buffer``
+     - clk
+     - two ``sram_2048x39``, SEC-DED, error injection, descriptors, reads
+   * - ``lane_stream_out``
+     - ``u_stream_out``
+     - clk
+     - two-entry skid buffer on the ``cs_`` pins, packet counters
+   * - ``lane_registers``
+     - ``u_registers``
+     - reg_clk
+     - register port, configuration registers, status mirror
+   * - ``lane_core_config``
+     - ``u_core_config``
+     - clk
+     - core side of both crossings, configuration as landed, status snapshot
+   * - ``lane_reset``
+     - ``u_reset``
+     - both
+     - ``sync_reset`` per domain and the registered reset distribution
+
+Input stage
+-----------
+
+Every ``coef_`` input goes straight into a flop, and ``coef_ready`` is a flop
+whose input is the FIFO occupancy compared with 5, ``CTRL.ENABLE``, the landed
+flag and the reset. No partition state reaches it. Three free entries are
+needed because three columns can still arrive that the occupancy does not yet
+show: the one in the pin flops, the one accepted in the current cycle, and the
+one accepted while the new ``coef_ready`` is on the pin.
+
+The stage keeps its own block state, so that everything the interface says
+about alignment is decided where columns are accepted:
+
+- a column with ``coef_first`` opens a block; columns without it are kept only
+  while a block is open, so after a core reset, or after a whole block, columns
+  are dropped until the next ``coef_first``
+- the 256th column closes the block as whole; it counts in ``BLOCKS_IN``, and
+  its frame count is the running count plus one when the block's tag had
+  ``frame_start``
+- a ``coef_first`` while a block is open counts the open block in
+  ``BLOCKS_DROPPED``; the dispatcher sees the same thing at the FIFO head and
+  drops it there
+
+The block size comes from ``EDGE`` of the tag's level as the first column is
+accepted, as width and height less one (a field of 0 gives 31 through the 5-bit
+decrement). The rate settings (``FRAME_CAP``, ``BLOCKS_PER_FRAME``,
+``START_THRESHOLD``, ``BAND_WEIGHT``, ``COMP_WEIGHT``) are latched in the same
+cycle when the tag has ``frame_start``, and once after a core reset when the
+first configuration lands. The dispatcher takes them over when that column
+leaves the FIFO, so a block and those behind it use the settings of the last
+frame start accepted before them. Two frame-start columns can sit in the FIFO
+together only when the first block is shorter than 8 columns, and that block is
+dropped anyway.
+
+Dispatcher
+----------
+
+A FIFO entry is 100 bits: the column, ``first``, ``last`` and a 34-bit side
+field. The side field carries the tag and block size on a first column, and the
+frame count and acceptance time on a last column. Only whole blocks are 256
+columns long, so a last column never shares the FIFO with another.
+
+A first column at the head needs a coder. Each coder has a credit count (2 at
+reset, one per load-buffer half, returned by ``rel_``) and a count of blocks it
+holds for the packer (at most 3, returned by the packer's free). The choice is
+round robin from the coder after the last one chosen, which is itself never a
+candidate, so no coder gets two blocks in a row. It is computed every cycle
+from registered state and registered itself; the cycle after a block starts it
+is stale and the next first column waits one cycle. Columns other than the
+first never wait.
+
+A block cut short by an early ``coef_first`` has already sent some columns to
+its coder. We send and abandon: the dispatcher gives back that coder's credit
+and held count, and the coder discards the open load at its next ``ld_first``
+("Partition interfaces", load commit and abandon rule). Nothing of the block
+reaches the tag table, the rate partition or the output.
+
+Frame hold. The dispatcher counts, for each frame count modulo 4, the blocks it
+has dispatched whole whose ``act_`` return the packer has not yet sent. A
+first column with ``frame_start`` waits at the head while the frame two back
+(the frame of the last whole block, less one) still has blocks out.
+
+The load bus has two register stages after the FIFO head:
+
+- stage A holds the column, target partition and coder, flags, size, band and
+  the weight indices (level and band, component)
+- stage B drives the ``ld_`` ports, with one ``ld_valid`` per partition and the
+  rest shared; it selects the band and component weights from the active rate
+  settings and adds them, sign-extended, into the 10-bit ``ld_weight``
+
+A block's last column reaches ``ld_last`` four cycles after it was accepted on
+``coef_`` and the coder's input flop one cycle later.
+
+On the dispatch of a last column the block's tag (kept from its first column),
+frame count and acceptance time are committed to the tag table and the latency
+unit. The tag table keeps three entries per coder, in block order, because a
+coder can hold one block waiting for the packer, one being coded and one
+loaded. Its entries are written through clock gates.
+
+Truncation latency
+------------------
+
+The acceptance time is the cycle in which the last column sits in the pin
+flops, one after its acceptance. The top samples ``tp_valid`` and ``tp_coder``
+of the rate partition in flops of its own, in the same cycle as the coder
+partition's input flops, and takes the latency as the current cycle less the
+acceptance time plus one. Up to four points a cycle are handled: four
+subtractions, two pairwise maxima and one compare with the held maximum, each a
+register stage. Times are 16 bits wide.
+
+Packer
+------
+
+Finished coders queue in order of their ``dn_`` pulses, several in one cycle
+in partition order. For each one the packer:
+
+#. reads the information word (0x100) and waits for its response; responses
+   are taken by ``rr_valid``, so any fixed read latency works
+#. waits until the output buffer has room for the whole packet (2 header
+   words, one word per four passes, one per eight segment bytes, at most 140)
+   and a descriptor entry is free
+#. writes the two header words, with the tag and frame count from the tag
+   table
+#. reads the pass lengths (0x101 up, one word per two passes) and then the
+   segment (0x000 up, one word per four bytes), one read a cycle
+#. pairs the 32-bit responses into 64-bit words and writes them; each section
+   closes an odd count with a zero high half, pass entries past the pass count
+   and segment bytes past the length are written as zero
+#. once every response is in, pushes the packet's descriptor and sends ``fr_``
+   to the coder and ``act_`` (segment length, frame count modulo 4) to the
+   rate partition
+
+Read requests and frees drive one ``rd_valid`` and ``fr_valid`` per partition
+from flops, with the coder and address shared.
+
+Output buffer
+-------------
+
+The two 2048x39 macros sit side by side, the low half of each 64-bit word in
+one and the high half in the other. Each half is stored with 7 check bits of a
+Hsiao (39,32) code: the columns are the weight-3 patterns of 7 bits in
+ascending order less 0x23, 0x4C and 0x70, which leaves rows of 13 and 14 ones.
+
+- The macro has one port. A write always takes it, and reads take the other
+  cycles. Its inputs come from flops, and its outputs go into flops before the
+  decoder, because its typical-only timing is derated 45% at the slow corner.
+- Error injection flips the named bits (0 to 38, a bit named twice flips once,
+  a number above 38 flips nothing) of header word 1 or of the first segment
+  word of every packet, after the check bits are formed.
+- Packet length and the last beat's byte count come from a 16-entry
+  descriptor FIFO in flops, never from the SRAM. Sixteen of the longest packets
+  fill the 2048 words, so either limit can be the one that holds the packer.
+- The decoder corrects a single error (a check-bit error leaves the data as it
+  is) and counts it; a nonzero even syndrome, or an odd one that matches no
+  column, counts as a double error and the word leaves as stored. Counts are per
+  half-word and are added a cycle after the decode.
+- A read is issued only while the words in flight and in the skid buffer are
+  fewer than two. That gives up to 0.4 words a cycle, about 26 bits, while the
+  default ``FRAME_CAP`` at 120 frames a second is 1.4 bits a cycle.
+
+Codestream pins
+~~~~~~~~~~~~~~~
+
+The skid buffer is two entries written in turn and read in turn. ``cs_tready``
+moves only the valid bits and the read pointer, and the pins see one 2:1 mux
+after the entries. ``PACKETS_OUT`` and ``BYTES_OUT`` count at the beat with
+``cs_tlast``.
+
+Register block and crossings
+----------------------------
+
+The register port samples the request in flops, and the acknowledge and read
+data leave from flops one cycle later. A request stays served until the master
+drops it. The configuration registers and the status mirror sit on
+``reg_clk``; reads never wait for the core.
+
+Both crossings are toggle handshakes with the data held still.
+
+- Configuration. A write sets ``pending``. When ``pending`` is set, or the
+  core reports that it needs a configuration, and the previous acknowledge has
+  returned, the register side loads a 512-bit snapshot of all configuration
+  registers through a clock gate and toggles the request one cycle later. The
+  core captures the snapshot when its synchronised request differs from its
+  acknowledge, and toggles the acknowledge. A write during a transfer leaves
+  ``pending`` set, so one more transfer follows. ``STATUS.1`` is ``pending``,
+  the core's need, or a transfer not yet acknowledged.
+- Status. The core loads a snapshot of its counters whenever the previous one
+  has been acknowledged and toggles its request a cycle later; the register
+  side copies it. A read returns a snapshot at most about 6 ``clk`` and 6
+  ``reg_clk`` cycles old (67 ns), inside the interface's bound.
+
+Resets. The core side of both handshakes is cleared only by the register
+domain's reset (its synchronised reset state), never by ``rst_n``, so a core
+reset alone cannot drop or fake a transfer. The core keeps a ``needs_config``
+flag, set by a core reset or a register-domain reset and cleared by a capture
+outside the core reset; the register side sends whenever it sees the flag, so a
+core reset shorter than a ``reg_clk`` period still gets its configuration.
+``coef_ready`` needs the landed flag, which is the same flag inverted. A
+register reset alone clears the register side and, through the synchronised
+reset state, the core's handshake; the core keeps its configuration until the
+defaults land. A capture during a reset carries a snapshot the registers held,
+so it is never false; the unit test checks every capture against the values
+written.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - ``cfg_req``
+     - reg_clk
+     - clk
+     - ``sync_bit`` (``u_core_config.u_sync_cfg_req``)
+   * - ``reg_domain_rst_n``
+     - reg_clk
+     - clk
+     - ``sync_bit`` (``u_core_config.u_sync_reg_running``)
+   * - ``sts_ack``
+     - reg_clk
+     - clk
+     - ``sync_bit`` (``u_core_config.u_sync_sts_ack``)
+   * - ``snap_*``
+     - reg_clk
+     - clk
+     - held data, captured by a clock gate enabled from ``cfg_req``
+   * - ``cfg_ack``, ``needs_config``, ``east_rst_n``, ``sts_req``
+     - clk
+     - reg_clk
+     - ``sync_bit`` (``u_registers.u_sync_*``)
+   * - ``sts_*``
+     - clk
+     - reg_clk
+     - held data, captured when ``sts_req`` has toggled
+   * - ``rst_n``, ``reg_rst_n``
+     - pins
+     - clk, reg_clk
+     - ``sync_reset`` (``u_reset.u_sync_core``, ``u_reset.u_sync_reg``)
+
+Resets
+------
+
+``sync_reset`` is two flops on the pin with no reset of their own, so reset
+asserts and releases on a clock edge. One more flop per partition, and one each
+for the west and east halves of the top, follows it, so every part of the core
+leaves reset in the same cycle. The register domain has one such flop too.
+Flops that need a reset have a synchronous one; data flops behind valid bits
+have none.
+
+Clock gates and simulation
+--------------------------
+
+Wide registers that load rarely are written through ``clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: the FIFO entries, the
+tag table entries, both snapshots, the configuration as landed, the latched and
+active rate settings and the status mirror, 38 gates in all.
+
+- Verilator 5.046 (``--binary --timing``) simulates the kit's ICG from
+  ``asap7sc7p5t_SEQ_RVT_TT_220101.v``. Its specify blocks are ignored (warning
+  ``SPECIFYIGN``) and its latch primitive works. The unit tests use it.
+- signoff's bench does not read the kit's Verilog. It writes its own cell
+  models from the Liberty (an ``always_latch`` ICG) into its build folder and
+  compiles them with the design, so RTL with the ICG needs no model listed.
+- With either model, a flop on ``clk`` that feeds a gated flop is captured
+  with its old value, as in silicon. A value that a testbench's initial block
+  changes on the same clock edge is seen new by the gated flop. Every lane port
+  therefore lands in a plain flop before anything gated, and unit tests pass
+  their stimulus through a flop where it meets a gated register.
+- The kit's ``fakeram7_2048x39.v`` ORs a write into the old word, so the unit
+  tests use a plain model of their own.
+
+Scan
+----
+
+The partitions' chains sit on the lane's ``scan_in`` and ``scan_out`` in the
+order nw, ne, sw, se (``CODER_SCAN_CHAINS`` each), then the rate partition
+(``RATE_SCAN_CHAINS``), then the top's own: ``TOP_CLK_CHAINS`` on ``clk`` and
+the last bit on ``reg_clk``. The top's own chains are stitched after synthesis,
+so the RTL ties their outputs low and leaves their inputs unread.
+
+Synthesis check
+---------------
+
+We synthesised the top alone with the partitions as black boxes (Yosys
+``read_slang``, RVT SS Liberty, Han-Carlson adders, ABC at 1.111 ns), placed it
+roughly in a 200 um square with OpenROAD (global placement, ``repair_design``,
+``repair_timing`` with 150 ps of margin), and timed it at SS with ideal clocks,
+5% OCV, 33 ps uncertainty, the SRAM derated 45% and the pin delays of the
+interface. Scan flops, clock trees and the real floorplan were not in it, so
+the figures are estimates.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells (without the partitions and SRAMs)
+     - 17,067
+   * - flops
+     - 6,665
+   * - clock gates
+     - 38
+   * - worst setup slack after repair
+     - +92 ps (``BYTES_OUT`` adder)
+   * - worst setup slack before timing repair
+     - -446 ps
+   * - ``coef_ready`` pin path
+     - +160 ps (198 ps used of 358)
+   * - ``cs_tdata[62]`` pin path
+     - +153 ps (425 ps used of 578)
+
+The top is about twice the plan's 9,000 cells. Most of it is storage that the
+interface asks for: 2,204 flops of configuration (registers, held snapshot and
+core copy of 512 bits each, latched and active rate settings of 334 each), 800
+in the column FIFO, 960 in the tag table, and 450 of status on the two sides of
+the crossing.
+
+Unit tests
+----------
+
+``tests/unit/top/run.sh`` builds and runs them with Verilator and exits
+non-zero when one fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+   * - ``secded_tb``
+     - column weights and row balance; 40 words, each with every single and
+       double error of 39 bits
+   * - ``registers_tb``
+     - defaults, read back, writes during a transfer, status age; core reset
+       alone (short, during a write, and long with an access in the first
+       ``reg_clk`` cycle after it), register reset alone during a transfer and
+       idle with a request held across its end, both together; every capture
+       against the values written, no transfer while idle
+   * - ``dispatch_tb``
+     - core reset at column 100 with the sender running on, a block cut at
+       column 50 and one of a single column; every coder load whole and in
+       order, no coder twice in a row, halves and held blocks within bounds,
+       credits all returned, tags and frame counts, sizes and weights, rate
+       settings latched at a frame start's acceptance, frame hold, load latency
+   * - ``packer_tb``
+     - 60 packets through a stopped then random ``cs_tready``, the buffer
+       filled, empty and one-byte segments, 43 passes and 1,016 bytes; double
+       errors in header word 1 (both halves) and in the first segment word,
+       single errors corrected; framing, keep, counters, ``fr_`` and ``act_``
