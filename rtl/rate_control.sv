@@ -267,6 +267,7 @@ module rate_control (
   // CORRECTION
   logic        correct_start;
   logic        correct_stage;
+  logic [6:0]  error_units;
   logic [6:0]  correct_error;        // error units, saturated at 70
   logic        correct_below;
   logic [7:0]  corrected;
@@ -660,10 +661,18 @@ module rate_control (
     end
   end
 
+  // FRAME TWO BACK
+  // The rate partition keeps no estimate streams, so it cannot hold a frame-start block. The
+  // dispatcher holds it instead until the frame two back has returned every block.
+  always_ff @(posedge clk) begin
+    if (rst_n && frame_start && frame_starts != 2'd0) begin
+      assert (outstanding_closed == '0 && (frame_starts == 2'd1 || ratio_next_valid))
+        else $error("frame start before every block of the frame two back has returned");
+    end
+  end
+
   // CORRECTED THRESHOLD
   // Errors of 70 units or more all give the largest step, so they are kept saturated.
-  logic [6:0] error_units;
-
   always_comb begin
     logic [31:0] distance;
     logic [31:0] shifted;

@@ -30,39 +30,77 @@ module rate_histogram (
   output logic [29:0] curve_value
 );
 
-  localparam int QUEUE = 32;
+  localparam int QUEUE = 16;
 
-  // ADDITION QUEUE
-  // A block brings up to 43 additions, two a cycle, and they leave at one per two cycles.
-  logic [7:0]  queue_bin [QUEUE];
-  logic [12:0] queue_length [QUEUE];
-  logic [4:0]  queue_head;
-  logic [4:0]  queue_tail;
-  logic [5:0]  queue_count;
+  // ADDITION QUEUES
+  // A block brings up to 43 additions, two a cycle, and they leave at one per two cycles,
+  // so up to 32 wait. Two queues of 16 with one write port each hold them: a pair goes one
+  // to each, a single addition to the shorter queue, and the longer queue is served first.
+  logic [7:0]  queue_bin [2][QUEUE];
+  logic [12:0] queue_length [2][QUEUE];
+  logic [3:0]  queue_head [2];
+  logic [3:0]  queue_tail [2];
+  logic [4:0]  queue_count [2];
+  logic        queue_push [2];
+  logic [7:0]  queue_push_bin [2];
+  logic [12:0] queue_push_length [2];
   logic        queue_pop;
-  logic [4:0]  second_tail;
+  logic        queue_side;           // queue served next
+  logic        queue_any;
+  logic        single_side;
 
-  assign second_tail = queue_tail + 5'(add_valid[0]);
+  assign single_side = (queue_count[1] < queue_count[0]);
+  assign queue_any = (queue_count[0] != '0) || (queue_count[1] != '0);
+  assign queue_side = (queue_count[1] > queue_count[0]);
+
+  always_comb begin
+    if (add_valid == 2'b11) begin
+      queue_push[0] = 1'b1;
+      queue_push[1] = 1'b1;
+      queue_push_bin[0] = add_bin[0];
+      queue_push_bin[1] = add_bin[1];
+      queue_push_length[0] = add_length[0];
+      queue_push_length[1] = add_length[1];
+    end else begin
+      queue_push[0] = (add_valid != 2'b00) && !single_side;
+      queue_push[1] = (add_valid != 2'b00) && single_side;
+      queue_push_bin[0] = add_valid[0] ? add_bin[0] : add_bin[1];
+      queue_push_bin[1] = queue_push_bin[0];
+      queue_push_length[0] = add_valid[0] ? add_length[0] : add_length[1];
+      queue_push_length[1] = queue_push_length[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_bin <= '{default: '0};
-      queue_length <= '{default: '0};
-      queue_tail <= '0;
-      queue_head <= '0;
-      queue_count <= '0;
+      queue_bin <= '{default: '{default: '0}};
+      queue_length <= '{default: '{default: '0}};
+      queue_tail <= '{default: '0};
+      queue_head <= '{default: '0};
+      queue_count <= '{default: '0};
     end else begin
-      if (add_valid[0]) begin
-        queue_bin[queue_tail] <= add_bin[0];
-        queue_length[queue_tail] <= add_length[0];
+      for (int q = 0; q < 2; q++) begin
+        logic pop;
+        pop = queue_pop && (queue_side == 1'(q));
+        if (queue_push[q]) begin
+          queue_bin[q][queue_tail[q]] <= queue_push_bin[q];
+          queue_length[q][queue_tail[q]] <= queue_push_length[q];
+        end
+        queue_tail[q] <= queue_tail[q] + 4'(queue_push[q]);
+        queue_head[q] <= queue_head[q] + 4'(pop);
+        queue_count[q] <= queue_count[q] + 5'(queue_push[q]) - 5'(pop);
       end
-      if (add_valid[1]) begin
-        queue_bin[second_tail] <= add_bin[1];
-        queue_length[second_tail] <= add_length[1];
+    end
+  end
+
+  // A full queue can take a push in the cycle it is served, since the head is read before
+  // the write lands.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int q = 0; q < 2; q++) begin
+        assert (!(queue_push[q] && queue_count[q] == 5'(QUEUE) && !(queue_pop && queue_side == 1'(q))))
+          else $error("histogram addition queue overflow");
       end
-      queue_tail <= queue_tail + 5'(add_valid[0]) + 5'(add_valid[1]);
-      queue_head <= queue_head + 5'(queue_pop);
-      queue_count <= queue_count + 6'(add_valid[0]) + 6'(add_valid[1]) - 6'(queue_pop);
     end
   end
 
@@ -153,75 +191,89 @@ module rate_histogram (
   end
 
   // ROLES AND VALID VECTORS
-  // A cleared vector stands for a cleared macro, so a frame start costs no SRAM writes.
-  logic [255:0] valid [2];
+  // A cleared vector stands for a cleared macro, so a frame start costs no SRAM writes. Each
+  // vector is kept by role and moves with its macro at the swap.
+  logic [255:0] valid_accumulating;
+  logic [255:0] valid_last;
   logic         set_valid;
   logic [7:0]   set_bin;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accumulating <= 1'b0;
-      valid <= '{default: '0};
-    end else begin
-      if (swap) begin
-        accumulating <= !accumulating;
-      end
-      for (int m = 0; m < 2; m++) begin
-        if (swap && accumulating != 1'(m)) begin
-          valid[m] <= '0;
-        end else if (set_valid && !swap && accumulating == 1'(m)) begin
-          valid[m][set_bin] <= 1'b1;
-        end
-      end
+      valid_accumulating <= '0;
+      valid_last <= '0;
+    end else if (swap) begin
+      accumulating <= !accumulating;
+      valid_accumulating <= '0;
+      valid_last <= valid_accumulating;
+    end else if (set_valid) begin
+      valid_accumulating[set_bin] <= 1'b1;
     end
   end
 
   // READ-MODIFY-WRITE
   // Reads and writes alternate. Data comes back three cycles after a read is issued and the
-  // write follows, so a read of the bin issued two cycles before would see the old word.
-  // Such a read waits two cycles instead.
+  // write follows, so a read issued two cycles after another can miss that one's write. Its
+  // sum then takes the word just written instead of the SRAM word, which keeps the rate at
+  // one addition per two cycles even when a block puts every pass in one bin.
   logic        write_turn;
   logic        issue;
   logic        issue_entry;
+  logic        issued_before;        // a read was issued in the cycle before last
   logic [7:0]  issue_bin;
   logic        stage_read [3];
   logic        stage_entry [3];
+  logic        stage_behind [3];     // issued two cycles after another read
   logic [7:0]  stage_bin [3];
   logic [12:0] stage_length [3];
+  logic [63:0] written_word;
+  logic [7:0]  written_bin;
   logic [63:0] old_word;
   logic [31:0] low_sum;
   logic [63:0] new_word;
 
   assign issue_entry = entry_pending && !entry_issued;
-  assign issue_bin = issue_entry ? {2'b00, entry_pending_word} : queue_bin[queue_head];
-  assign issue = !write_turn && !stage_read[2] && (issue_entry || queue_count != '0)
-              && !(stage_read[1] && stage_bin[1] == issue_bin);
+  assign issue_bin = issue_entry ? {2'b00, entry_pending_word} : queue_bin[queue_side][queue_head[queue_side]];
+  assign issue = !write_turn && !stage_read[2] && (issue_entry || queue_any);
   assign entry_pop = issue && issue_entry;
   assign queue_pop = issue && !issue_entry;
   assign entry_written = stage_read[2] && stage_entry[2];
 
-  assign old_word = valid[accumulating][stage_bin[2]] ? read_word[accumulating] : 64'd0;
+  assign old_word = (stage_behind[2] && written_bin == stage_bin[2]) ? written_word
+                  : valid_accumulating[stage_bin[2]] ? read_word[accumulating] : 64'd0;
   assign low_sum = old_word[31:0] + 32'(stage_length[2]);
   assign new_word = stage_entry[2] ? {2'b00, entry_pending_value, old_word[31:0]} : {old_word[63:32], low_sum};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_turn <= 1'b0;
+      issued_before <= 1'b0;
       stage_read <= '{default: 1'b0};
       stage_entry <= '{default: 1'b0};
+      stage_behind <= '{default: 1'b0};
       stage_bin <= '{default: '0};
       stage_length <= '{default: '0};
+      written_word <= '0;
+      written_bin <= '0;
     end else begin
       write_turn <= issue;
+      issued_before <= write_turn;
       stage_read[0] <= issue;
       stage_entry[0] <= issue_entry;
+      stage_behind[0] <= issued_before;
       stage_bin[0] <= issue_bin;
-      stage_length[0] <= queue_length[queue_head];
+      stage_length[0] <= queue_length[queue_side][queue_head[queue_side]];
       for (int s = 1; s < 3; s++) begin
         stage_read[s] <= stage_read[s-1];
         stage_entry[s] <= stage_entry[s-1];
+        stage_behind[s] <= stage_behind[s-1];
         stage_bin[s] <= stage_bin[s-1];
         stage_length[s] <= stage_length[s-1];
+      end
+      if (stage_read[2]) begin
+        written_word <= new_word;
+        written_bin <= stage_bin[2];
       end
     end
   end
@@ -243,7 +295,7 @@ module rate_histogram (
     end
   end
 
-  assign idle = (queue_count == '0) && !entry_pending && !stage_read[0] && !stage_read[1] && !stage_read[2];
+  assign idle = !queue_any && !entry_pending && !stage_read[0] && !stage_read[1] && !stage_read[2];
 
   // SCAN AND CURVE READS
   // Bins are read from 255 down and summed until the sum passes the budget. Bins whose
@@ -275,7 +327,7 @@ module rate_histogram (
     logic [3:0]   low_index;
     logic [3:0]   current_index;
     logic         current_found;
-    bits = valid[!accumulating];
+    bits = valid_last;
     for (int g = 0; g < 16; g++) begin
       group_any[g] = |bits[16*g +: 16];
     end

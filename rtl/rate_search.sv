@@ -149,17 +149,15 @@ module rate_search
   logic signed [40:0] sum_gain [2];      // J after slot 0 and after slot 1
   logic [17:0]        sum_length [2];    // C after slot 0 and after slot 1
   logic [5:0]         sum_count [2];     // pass count n of each slot
-  logic signed [40:0] gain_total;
-  logic [17:0]        length_total;
-  logic [5:0]         count_total;
   logic [17:0]        predicted_total;
   logic signed [40:0] gain_base;
   logic [17:0]        length_base;
   logic [5:0]         count_base;
 
-  assign gain_base = gain_first ? 41'sd0 : gain_total;
-  assign length_base = gain_first ? 18'd0 : length_total;
-  assign count_base = gain_first ? 6'd0 : count_total;
+  // The sums after slot 1 are the running totals of the block.
+  assign gain_base = gain_first ? 41'sd0 : sum_gain[1];
+  assign length_base = gain_first ? 18'd0 : sum_length[1];
+  assign count_base = gain_first ? 6'd0 : sum_count[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,9 +166,6 @@ module rate_search
       sum_gain <= '{default: '0};
       sum_length <= '{default: '0};
       sum_count <= '{default: '0};
-      gain_total <= '0;
-      length_total <= '0;
-      count_total <= '0;
       predicted_total <= '0;
     end else begin
       sum_valid <= gain_valid;
@@ -182,9 +177,6 @@ module rate_search
         sum_length[1] <= length_base + 18'(gain_length[0]) + 18'(gain_length[1]);
         sum_count[0] <= count_base + 6'd1;
         sum_count[1] <= gain_first ? 6'd1 : count_base + 6'd2;
-        gain_total <= gain_base + 41'(gain[0]) + 41'(gain[1]);
-        length_total <= length_base + 18'(gain_length[0]) + 18'(gain_length[1]);
-        count_total <= gain_first ? 6'd1 : count_base + 6'd2;
         predicted_total <= (gain_first ? 18'd0 : predicted_total) + 18'(gain_above);
       end
     end

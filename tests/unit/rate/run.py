@@ -20,7 +20,7 @@ def build(work, name, top, sources):
     """Compiles one testbench, once per call."""
     folder = os.path.join(work, name)
     os.makedirs(folder, exist_ok=True)
-    command = ['verilator', '--binary', '--timing', '-j', '4', '--threads', '1',
+    command = ['verilator', '--binary', '--timing', '--assert', '-j', '4', '--threads', '1',
                '-Wno-fatal', '-Wno-lint', '-Wno-style',
                '--top-module', top, '--Mdir', os.path.join(folder, 'obj'), '-o', top]
     command += [os.path.join(ROOT, s) for s in sources]
