@@ -8,7 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS := 4
 CLOCK_PERIOD_PS := 1111
-PICTURE_RESOLUTION ?= 0.3
+PICTURE_PIXELS ?= 600
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/kit.mk
 include flow/$(LEVEL).mk
@@ -151,8 +152,8 @@ check:
 early: $(B)/5_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(B)/5_place.odb --out build/signoff_early_$(LEVEL)
 
-picture: $(B)/5_place.odb
-	PICTURE_DB=$(B)/5_place.odb PICTURE_PNG=runs/$(LEVEL)_place.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+picture:
+	PYTHON_EXE=$(PYTHON_EXE) PICTURE_PIXELS=$(PICTURE_PIXELS) $(OPENROAD_PY) flow/picture.py dump $(B)/5_place.odb runs/$(LEVEL)_place.png > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
 
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.md5 $(B)/1_synth.v

@@ -247,6 +247,35 @@ elif level == "matane_lane":
     _, _, right, _ = place_macro(low, snap_up(array_x + channel, site_width), y, "R0")
     place_macro(high, snap_up(right + channel, site_width), y, "R0")
 
+# INPUT STAGE
+# The coef_ flops and the coef_ready flop are held within 16 um of the west edge in the two horizontal
+# channels, beside their pins, because the 720 ps input budget leaves them under 360 ps.
+if level == "matane_lane":
+    region = odb.dbRegion_create(block, "input_stage")
+    region.setRegionType("INCLUSIVE")
+    for bottom in (coder_h, rate_y):
+        odb.dbBox_create(region, um(core_x0), um(bottom + halo), um(core_x0 + 16.0),
+                         um(bottom + channel_between - halo))
+    members = set()
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("coef_") or bterm.getNet() is None:
+            continue
+        for iterm in bterm.getNet().getITerms():
+            inst = iterm.getInst()
+            if bterm.getIoType() == "INPUT" and inst.getMaster().getName().startswith("DFF"):
+                members.add(inst)
+            elif bterm.getIoType() == "OUTPUT" and iterm.isOutputSignal():
+                # QN flops reach an output through an inverter, which comes along with its flop.
+                members.add(inst)
+                for source in inst.getITerms():
+                    driver = source.getNet() if source.isInputSignal() else None
+                    for it in driver.getITerms() if driver else []:
+                        if it.isOutputSignal() and it.getInst().getMaster().getName().startswith("DFF"):
+                            members.add(it.getInst())
+    for inst in members:
+        region.addInst(inst)
+    print(f"input stage region holds {len(members)} flops")
+
 # ROWS
 # Rows stop at each keep-out, so the pin channels and halos hold no cells.
 row_count = int(round(core_height / row_height))

@@ -68,7 +68,10 @@ die = block.getDieArea()
 core = block.getCoreArea()
 die_width, die_height = die.dx() / dbu, die.dy() / dbu
 insts = list(block.getInsts())
-macros = [i for i in insts if i.getMaster().isBlock()]
+blocks = [i for i in insts if i.getMaster().isBlock()]
+# SRAMs are the kit's fakeram macros; other blocks are partitions, at the top only.
+macros = [i for i in blocks if i.getMaster().getName().startswith("fake")]
+partitions = [i for i in blocks if i not in macros]
 cells = [i for i in insts if not i.getMaster().isBlock()]
 # Cells of a global placement are not on rows yet, and only a legal placement is held to the keep-outs.
 row_ys = {row.getOrigin()[1] for row in block.getRows()}
@@ -77,7 +80,7 @@ routed = any(net.getWire() is not None for net in block.getNets() if not net.isS
 
 # UTILISATION
 cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in cells) / dbu**2
-macro_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in macros) / dbu**2
+macro_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in blocks) / dbu**2
 core_area = core.dx() * core.dy() / dbu**2
 utilization = 100 * (cell_area + macro_area) / core_area
 print(f"utilisation {utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {core_area:.0f} um2 core)")
@@ -111,11 +114,36 @@ for macro in macros:
     intruders = [c.getName() for c in cells if legal and overlaps(c.getBBox(), keepout)]
     if intruders:
         fail(f"{len(intruders)} cells in the pin channel of {macro.getName()}, e.g. {intruders[0]}")
-for index, first in enumerate(macros):
-    for second in macros[index + 1:]:
+for index, first in enumerate(blocks):
+    for second in blocks[index + 1:]:
         other = second.getBBox()
         if overlaps(first.getBBox(), (other.xMin(), other.yMin(), other.xMax(), other.yMax())):
             fail(f"{first.getName()} overlaps {second.getName()}")
+
+# PARTITIONS
+# At the top: legal orientations, inside the die, every gap between two partitions at most 12 um, and the
+# die's aspect within 1 to 1.2.
+if level == "matane_lane":
+    aspect = max(die_width, die_height) / min(die_width, die_height)
+    print(f"die {die_width:.1f} x {die_height:.1f} um, aspect {aspect:.3f}")
+    if aspect > 1.2:
+        fail(f"die aspect {aspect:.3f} over 1.2")
+    for partition in partitions:
+        box = partition.getBBox()
+        if partition.getOrient() not in legal_orients:
+            fail(f"{partition.getName()} is turned {partition.getOrient()}")
+        if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax():
+            fail(f"{partition.getName()} lies outside the die")
+    for index, first in enumerate(partitions):
+        a = first.getBBox()
+        for second in partitions[index + 1:]:
+            b = second.getBBox()
+            gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax()) / dbu
+            gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax()) / dbu
+            # Partitions that face each other across a channel share a span along it.
+            facing = (gap_x >= 0 > gap_y) or (gap_y >= 0 > gap_x)
+            if facing and max(gap_x, gap_y) > 12.0 + 1e-6:
+                fail(f"{max(gap_x, gap_y):.2f} um between {first.getName()} and {second.getName()}")
 
 # PINS
 max_layer = int(targets["max_layer"][1:])
