@@ -4,6 +4,7 @@ module lane_latency
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [15:0]              cycle,
   input  logic                     commit_valid,
   input  logic [LANE_CW-1:0]       commit_coder,
@@ -20,11 +21,22 @@ module lane_latency
   // after its acceptance on coef_.
   logic [15:0] stamp [CODERS];
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CODERS; c++) begin
-      if (commit_valid && commit_coder == LANE_CW'(c))
-        stamp[c] <= commit_stamp;
+  for (genvar c = 0; c < CODERS; c++) begin : g_stamp
+    logic        stamp_clk;
+    logic [15:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_valid && commit_coder == LANE_CW'(c)),
+      .test_enable (scan_en),
+      .gated_clk   (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+      stored <= commit_stamp;
     end
+
+    assign stamp[c] = stored;
   end
 
   // POINT ARRIVAL

@@ -2,6 +2,7 @@
 module lane_output_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // WRITES FROM THE PACKER
   input  logic        wr_valid,
@@ -48,9 +49,22 @@ module lane_output_buffer (
   logic [7:0]  head_words;
   logic [10:0] head_bytes;
 
-  always_ff @(posedge clk) begin
-    if (desc_push)
-      desc_entries[desc_write] <= {desc_bytes, desc_words};
+  for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_desc
+    logic        entry_clk;
+    logic [18:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (desc_push && desc_write == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {desc_bytes, desc_words};
+    end
+
+    assign desc_entries[i] = entry;
   end
 
   always_ff @(posedge clk) begin

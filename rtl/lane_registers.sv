@@ -116,42 +116,63 @@ module lane_registers (
   assign config_write = write_ctrl | write_frame_cap | write_blocks_per_frame | write_start_threshold
                       | write_inject | write_comp_weight | (|write_band_weight) | (|write_edge);
 
-  always_ff @(posedge reg_clk) begin
-    if (!rst_n) begin
-      ctrl             <= 2'b01;
-      frame_cap        <= FRAME_CAP_RESET;
-      blocks_per_frame <= BLOCKS_PER_FRAME_RESET;
-      start_threshold  <= START_THRESHOLD_RESET;
-      inject           <= '0;
-      comp_weight      <= '0;
-    end else begin
-      if (write_ctrl)
-        ctrl <= wdata_q[1:0];
-      if (write_frame_cap)
-        frame_cap <= wdata_q[23:0];
-      if (write_blocks_per_frame)
-        blocks_per_frame <= wdata_q[13:0];
-      if (write_start_threshold)
-        start_threshold <= wdata_q[7:0];
-      if (write_inject)
-        inject <= {wdata_q[17], wdata_q[16], wdata_q[14], wdata_q[13:8], wdata_q[6], wdata_q[5:0]};
-      if (write_comp_weight)
-        comp_weight <= wdata_q;
-    end
+  // Each register is written through its own clock gate, which also opens
+  // during reset to load the reset value.
+  localparam int REGISTERS = 22;             // CTRL to COMP_WEIGHT, 8 band weights, 8 edge sizes
+
+  logic [REGISTERS-1:0] register_write;
+  logic [REGISTERS-1:0] register_clk;
+
+  assign register_write = {write_edge, write_band_weight, write_comp_weight, write_inject, write_start_threshold,
+                           write_blocks_per_frame, write_frame_cap, write_ctrl};
+
+  for (genvar i = 0; i < REGISTERS; i++) begin : g_register_gate
+    clock_gate u_gate (
+      .clk         (reg_clk),
+      .enable      (register_write[i] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (register_clk[i])
+    );
   end
 
-  always_ff @(posedge reg_clk) begin
-    for (int level = 0; level < 8; level++) begin
-      if (!rst_n) begin
-        band_weight[level*32 +: 32] <= '0;
-        edge_size[level*20 +: 20]   <= '0;
-      end else begin
-        if (write_band_weight[level])
-          band_weight[level*32 +: 32] <= wdata_q;
-        if (write_edge[level])
-          edge_size[level*20 +: 20] <= {wdata_q[28:24], wdata_q[20:16], wdata_q[12:8], wdata_q[4:0]};
-      end
+  always_ff @(posedge register_clk[0]) begin
+    ctrl <= rst_n ? wdata_q[1:0] : 2'b01;
+  end
+
+  always_ff @(posedge register_clk[1]) begin
+    frame_cap <= rst_n ? wdata_q[23:0] : FRAME_CAP_RESET;
+  end
+
+  always_ff @(posedge register_clk[2]) begin
+    blocks_per_frame <= rst_n ? wdata_q[13:0] : BLOCKS_PER_FRAME_RESET;
+  end
+
+  always_ff @(posedge register_clk[3]) begin
+    start_threshold <= rst_n ? wdata_q[7:0] : START_THRESHOLD_RESET;
+  end
+
+  always_ff @(posedge register_clk[4]) begin
+    inject <= rst_n ? {wdata_q[17], wdata_q[16], wdata_q[14], wdata_q[13:8], wdata_q[6], wdata_q[5:0]} : 16'd0;
+  end
+
+  always_ff @(posedge register_clk[5]) begin
+    comp_weight <= rst_n ? wdata_q : 32'd0;
+  end
+
+  for (genvar level = 0; level < 8; level++) begin : g_level
+    logic [31:0] weight;
+    logic [19:0] size;
+
+    always_ff @(posedge register_clk[6 + level]) begin
+      weight <= rst_n ? wdata_q : 32'd0;
     end
+
+    always_ff @(posedge register_clk[14 + level]) begin
+      size <= rst_n ? {wdata_q[28:24], wdata_q[20:16], wdata_q[12:8], wdata_q[4:0]} : 20'd0;
+    end
+
+    assign band_weight[level*32 +: 32] = weight;
+    assign edge_size[level*20 +: 20]   = size;
   end
 
   // CROSSING SYNCHRONISERS

@@ -2,6 +2,7 @@
 module lane_stream_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // WORDS FROM THE OUTPUT BUFFER
   input  logic        in_valid,
@@ -72,11 +73,28 @@ module lane_stream_out (
         entry_keep[i] <= in_keep;
         entry_last[i] <= in_last;
       end
-      if (in_valid && write_index == 1'(i)) begin
-        entry_data[i]  <= in_data;
-        entry_bytes[i] <= in_bytes;
-      end
     end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data;
+    logic [10:0] bytes;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && write_index == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data  <= in_data;
+      bytes <= in_bytes;
+    end
+
+    assign entry_data[i]  = data;
+    assign entry_bytes[i] = bytes;
   end
 
   // COUNTERS

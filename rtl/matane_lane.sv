@@ -342,6 +342,7 @@ module matane_lane
   lane_latency u_latency (
     .clk          (clk),
     .rst_n        (west_rst_n),
+    .scan_en      (scan_en),
     .cycle        (cycle),
     .commit_valid (commit_valid),
     .commit_coder (commit_coder),
@@ -414,6 +415,7 @@ module matane_lane
   lane_output_buffer u_output_buffer (
     .clk               (clk),
     .rst_n             (east_rst_n),
+    .scan_en           (scan_en),
     .wr_valid          (wr_valid),
     .wr_data           (wr_data),
     .wr_header_target  (wr_header_target),
@@ -439,6 +441,7 @@ module matane_lane
   lane_stream_out u_stream_out (
     .clk         (clk),
     .rst_n       (east_rst_n),
+    .scan_en     (scan_en),
     .in_valid    (out_valid),
     .in_data     (out_data),
     .in_keep     (out_keep),

@@ -163,6 +163,26 @@ module dispatch_tb
     .commit_stamp   (commit_stamp)
   );
 
+  // TRUNCATION LATENCY
+  // The rate partition's model returns each whole block's point 30 to 36
+  // cycles after its ld_last, one partition at a time.
+  logic [PARTITIONS-1:0]    tp_valid;
+  logic [PARTITIONS*CW-1:0] tp_coder;
+  logic [15:0]              latency_max;
+
+  lane_latency u_latency (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .cycle        (cycle),
+    .commit_valid (commit_valid),
+    .commit_coder (commit_coder),
+    .commit_stamp (commit_stamp),
+    .tp_valid     (tp_valid),
+    .tp_coder     (tp_coder),
+    .latency_max  (latency_max)
+  );
+
   // CONFIGURATION
   // Band weight of level l and band b is 4*l + b - 20 + 40*e, component weight
   // 3*c - 4, frame cap 1000 + e, for configuration e. Edge blocks of level l
@@ -225,6 +245,30 @@ module dispatch_tb
   int accept_cycle [BLOCKS];
   int cycle_count = 0;
   int load_latency_min = 1000;
+  int point_at [$];
+  int point_coder [$];
+  int point_block [$];
+  int expected_latency_max = 0;
+
+  // A point set here is on tp_valid in the next cycle and in the coder's input
+  // flop the cycle after, which is where the interface stops the count
+  always_ff @(posedge clk) begin
+    tp_valid <= '0;
+    if (!rst_n) begin
+      point_at.delete();
+      point_coder.delete();
+      point_block.delete();
+      expected_latency_max = 0;
+    end else if (point_at.size() != 0 && point_at[0] == cycle_count) begin
+      tp_valid[point_coder[0] / CODERS_PER_PARTITION] <= 1'b1;
+      tp_coder[(point_coder[0] / CODERS_PER_PARTITION)*CW +: CW] <= CW'(point_coder[0] % CODERS_PER_PARTITION);
+      if (cycle_count + 2 - accept_cycle[point_block[0]] > expected_latency_max)
+        expected_latency_max = cycle_count + 2 - accept_cycle[point_block[0]];
+      void'(point_at.pop_front());
+      void'(point_coder.pop_front());
+      void'(point_block.pop_front());
+    end
+  end
 
   always_ff @(posedge clk) begin
     cycle_count <= cycle_count + 1;
@@ -332,6 +376,9 @@ module dispatch_tb
           if (ld_last) begin
             if (cycle_count - accept_cycle[b] < load_latency_min)
               load_latency_min = cycle_count - accept_cycle[b];
+            point_at.push_back(cycle_count + 30 + b % 7);
+            point_coder.push_back(c);
+            point_block.push_back(b);
             loading_block[c] = -1;
             whole_seen++;
             block_done[b] = 1'b1;
@@ -428,6 +475,8 @@ module dispatch_tb
                        u_dispatch.held[c]));
     end
 
+    if (int'(latency_max) != expected_latency_max)
+      fail($sformatf("TRUNC_LATENCY_MAX %0d, expected %0d", latency_max, expected_latency_max));
     if (load_latency_min != 4)
       fail($sformatf("last column reaches ld_last in %0d cycles at best, expected 4", load_latency_min));
     if (holds_seen == 0)
@@ -435,6 +484,7 @@ module dispatch_tb
 
     $display("dispatch: %0d whole blocks loaded, %0d cycles of frame hold, last column to ld_last in %0d cycles, %0d failures",
              whole_seen, holds_seen, load_latency_min, errors);
+    $display("dispatch: largest truncation latency %0d cycles", latency_max);
     if (errors != 0)
       $fatal(1, "TEST FAIL");
     $display("TEST PASS");

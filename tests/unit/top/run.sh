@@ -46,7 +46,7 @@ run_test registers \
 
 run_test dispatch \
   "$rtl/matane_pkg.sv" "$rtl/clock_gate.sv" "$rtl/lane_column_fifo.sv" "$rtl/lane_input.sv" \
-  "$rtl/lane_dispatch.sv" "$here/dispatch_tb.sv" "$cells"
+  "$rtl/lane_dispatch.sv" "$rtl/lane_latency.sv" "$here/dispatch_tb.sv" "$cells"
 
 run_test packer \
   "$rtl/matane_pkg.sv" "$rtl/clock_gate.sv" "$rtl/sram_2048x39.sv" "$rtl/lane_secded_encode.sv" \
