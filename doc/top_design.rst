@@ -98,7 +98,10 @@ Dispatcher
 A FIFO entry is 100 bits: the column, ``first``, ``last`` and a 34-bit side
 field. The side field carries the tag and block size on a first column, and the
 frame count and acceptance time on a last column. Only whole blocks are 256
-columns long, so a last column never shares the FIFO with another.
+columns long, so a last column never shares the FIFO with another. The head has
+a register of its own, loaded from the entries or, when the FIFO is empty,
+straight from the input stage, so the dispatch decision starts from flops and
+an empty FIFO adds no cycle.
 
 A first column at the head needs a coder. Each coder has a credit count (2 at
 reset, one per load-buffer half, returned by ``rel_``) and a count of blocks it
@@ -291,10 +294,13 @@ have none.
 Clock gates and simulation
 --------------------------
 
-Wide registers that load rarely are written through ``clock_gate``, which wraps
-``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: the FIFO entries, the
-tag table entries, both snapshots, the configuration as landed, the latched and
-active rate settings and the status mirror, 38 gates in all.
+Registers that load rarely are written through ``clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``: the configuration
+registers (one gate each, open during reset to load the reset value), both
+snapshots, the configuration as landed, the latched and active rate settings,
+the status mirror, the FIFO entries and head, the tag table entries, the
+latency stamps, the descriptors and the skid buffer's data, 87 gates in all.
+A gate replaces the hold multiplexer of every flop behind it.
 
 - Verilator 5.046 (``--binary --timing``) simulates the kit's ICG from
   ``asap7sc7p5t_SEQ_RVT_TT_220101.v``. Its specify blocks are ignored (warning
@@ -323,7 +329,9 @@ Synthesis check
 ---------------
 
 We synthesised the top alone with the partitions as black boxes (Yosys
-``read_slang``, RVT SS Liberty, Han-Carlson adders, ABC at 1.111 ns), placed it
+``read_slang``, RVT SS Liberty, Han-Carlson adders, ABC at 1.111 ns). With
+Yosys's default ripple adders the 32-bit status counters missed by about 20 ps,
+so the flow needs a parallel-prefix adder map. We then placed it
 roughly in a 200 um square with OpenROAD (global placement, ``repair_design``,
 ``repair_timing`` with 150 ps of margin), and timed it at SS with ideal clocks,
 5% OCV, 33 ps uncertainty, the SRAM derated 45% and the pin delays of the
@@ -336,21 +344,21 @@ the figures are estimates.
    * - figure
      - value
    * - cells (without the partitions and SRAMs)
-     - 17,067
+     - 15,250
    * - flops
-     - 6,665
+     - 6,766
    * - clock gates
-     - 38
+     - 87
    * - worst setup slack after repair
-     - +92 ps (``BYTES_OUT`` adder)
+     - +85 ps (``BYTES_OUT`` adder)
    * - worst setup slack before timing repair
-     - -446 ps
+     - -209 ps (unbuffered fanout)
    * - ``coef_ready`` pin path
-     - +160 ps (198 ps used of 358)
-   * - ``cs_tdata[62]`` pin path
+     - +163 ps (195 ps used of 358)
+   * - ``cs_tdata`` pin path
      - +153 ps (425 ps used of 578)
 
-The top is about twice the plan's 9,000 cells. Most of it is storage that the
+The top is 1.7 times the plan's 9,000 cells. Most of it is storage that the
 interface asks for: 2,204 flops of configuration (registers, held snapshot and
 core copy of 512 bits each, latched and active rate settings of 334 each), 800
 in the column FIFO, 960 in the tag table, and 450 of status on the two sides of
@@ -381,7 +389,9 @@ non-zero when one fails.
        column 50 and one of a single column; every coder load whole and in
        order, no coder twice in a row, halves and held blocks within bounds,
        credits all returned, tags and frame counts, sizes and weights, rate
-       settings latched at a frame start's acceptance, frame hold, load latency
+       settings latched at a frame start's acceptance, frame hold, load latency,
+       ``TRUNC_LATENCY_MAX`` against points returned 30 to 36 cycles after
+       ``ld_last``
    * - ``packer_tb``
      - 60 packets through a stopped then random ``cs_tready``, the buffer
        filled, empty and one-byte segments, 43 passes and 1,016 bytes; double
