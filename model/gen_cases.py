@@ -257,6 +257,8 @@ WORKLOAD_DECISIONS = (3.5, 3.7)
 LIMITED = [(1673711575, 10, 0.3, 8, 3), (2037115399, 10, 0.3, 8, 3), (1916486003, 6, 0.4, 8, 1),
            (179423724, 6, 0.4, 8, 1)]
 NEAR_LIMIT = [(1673711575, 6, 0.4, 8, 1), (179423724, 10, 0.3, 8, 3)]
+DENSE_BLOCKS = 28
+LIGHT_BLOCKS = 18
 
 
 def realistic(rng, pool, count, scales=(1.5, 2.5, 3.5)):
@@ -269,7 +271,7 @@ def workload(pool, rng, frame_cap=WORKLOAD_CAP):
     sparse = {(1, 5): pool.add(patch(rng)), (3, 9): pool.add(patch(rng, 10, 0, 28)),
               (2, 12): pool.add(lone(rng)), (5, 3): pool.add(lone(rng, 10, 31, 0))}
     frames = Frames()
-    for frame in range(7):
+    for frame in range(8):
         for n in range(16):
             if (frame, n) in sparse:
                 tag = frames.tag(n == 0, band=0, level=0, component=0)
@@ -352,15 +354,21 @@ def backpressure(pool, rng):
     near = [pool.add(speckled(random.Random(seed), scale, density, planes))
             for seed, scale, density, planes, _ in NEAR_LIMIT]
     dense = [pool.add(laplacian(rng, rng.choice((16.0, 24.0, 40.0)), edges=4)) for _ in range(6)]
+    light = [pool.add(patch(rng, 3, 4 * k, 4 * k)) for k in range(3)] + [pool.add(lone(rng, 4, 9 * k, 30 - 9 * k))
+                                                                      for k in range(3)]
     frames = Frames()
     special = [(b, band) for b, (_, _, _, _, band) in zip(limited + near, LIMITED + NEAR_LIMIT)]
-    for n in range(52):
-        if n % 5 == 2 and special:
-            block, band = special[(n // 5) % len(special)]
+    # Dense blocks fill the output buffer and the rings. The lighter ones behind
+    # them are enough to stall at a full ring, and code quickly once released.
+    for n in range(DENSE_BLOCKS + LIGHT_BLOCKS):
+        if n >= DENSE_BLOCKS:
+            block, band = light[n % 6], rng.choice((1, 2, 3))
+        elif n % 3 == 1:
+            block, band = special[(n // 3) % len(special)]
         else:
             block, band = dense[n % 6], rng.choice((1, 2, 3))
-        case.entries.append(Entry(frames.tag(n % 26 == 0, band, 0, 0), block))
-    case.config = rate_config(0, 1_300_000, 26, 0)
+        case.entries.append(Entry(frames.tag(n % 23 == 0, band, 0, 0), block))
+    case.config = rate_config(0, 1_300_000, 23, 0)
     return case
 
 
@@ -527,7 +535,8 @@ def check(case, pool):
     elif case.name == "backpressure":
         require(sum(p.limit_flag for p in packets) >= 4, case, "too few blocks meet the segment limit")
         require(max(p.length for p in packets) >= 1000, case, "no segment near 1,024 bytes")
-        require(sum(p.length for p in packets) > 2 * 16384, case, "too few bytes to fill the output buffer and rings")
+        dense = sum(p.length for p in packets[:DENSE_BLOCKS])
+        require(dense > 16384 + 8 * 1024, case, "too few bytes to fill the output buffer and rings")
     elif case.name == "frame_boundary":
         for number, packet in case.packets:
             if packet.frame > 1 and Tag.parse(packet.tag).frame_start:
@@ -590,7 +599,7 @@ def case_words(case, pool):
         3: len(case.config),
         4: case.phases,
         5: round(10000 * decisions_per_sample(case)) if case.packets else 0,
-        10: longest + 43 * 8 + 64,
+        10: longest + 43 * 8 + 64 - 1000,
         12: 200_000 + 4 * len(case.entries) * 4096 // CODERS * 4,
         16: DEFAULTS[START_THRESHOLD],
     }

@@ -930,7 +930,7 @@ module matane_lane_tb;
         return;
       end
     end
-    $display("input stopped after %0d of %0d blocks, %0d packets out", accepted_index, entry_count, packets_in);
+    $display("input stopped at block %0d of %0d, cycle %0d", accepted_index, entry_count, cycle);
     ready_mode = READY_RANDOM;
     stall_expected = 1'b0;
     last_progress = cycle;
