@@ -285,12 +285,47 @@ module lane_dispatch
     .gated_clk   (active_clk)
   );
 
+  logic [23:0]  held_frame_cap;
+  logic [13:0]  held_blocks_per_frame;
+  logic [7:0]   held_start_threshold;
+
   always_ff @(posedge active_clk) begin
-    cfg_frame_cap        <= rate_frame_cap;
-    cfg_blocks_per_frame <= rate_blocks_per_frame;
-    cfg_start_threshold  <= rate_start_threshold;
-    active_band_weight   <= rate_band_weight;
-    active_comp_weight   <= rate_comp_weight;
+    held_frame_cap        <= rate_frame_cap;
+    held_blocks_per_frame <= rate_blocks_per_frame;
+    held_start_threshold  <= rate_start_threshold;
+    active_band_weight    <= rate_band_weight;
+    active_comp_weight    <= rate_comp_weight;
+  end
+
+  // RATE PARTITION SETTINGS
+  // The rate partition latches cfg_ at the frame-start block's first estimate
+  // beat, after the block's last column. They move only when the last column of
+  // a frame-start block leaves, so even one-block frames see their own values.
+  logic         open_frame_start;
+  logic         forward_load;
+  logic         forward_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_frame_start <= 1'b0;
+    end else if (start) begin
+      open_frame_start <= head_tag[23];
+    end
+  end
+
+  assign forward_load = (dispatch && head_last && open_frame_start) || (rate_valid && !active_valid);
+
+  clock_gate u_gate_forward (
+    .clk         (clk),
+    .enable      (forward_load),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    cfg_frame_cap        <= (active_valid) ? held_frame_cap : rate_frame_cap;
+    cfg_blocks_per_frame <= (active_valid) ? held_blocks_per_frame : rate_blocks_per_frame;
+    cfg_start_threshold  <= (active_valid) ? held_start_threshold : rate_start_threshold;
   end
 
   // LOAD BUS STAGE A

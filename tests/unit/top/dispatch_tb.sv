@@ -364,8 +364,6 @@ module dispatch_tb
               fail($sformatf("block %0d band or frame start", b));
             if (ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 40*epoch_of(b) + 3*(b % 3) - 4))
               fail($sformatf("block %0d weight %0d", b, $signed(ld_weight)));
-            if (b % 5 == 0 && cfg_frame_cap != 24'(1000 + epoch_of(b)))
-              fail($sformatf("frame-start block %0d with frame cap %0d", b, cfg_frame_cap));
           end
           if (loading_block[c] != b || loading_column[c] != col)
             fail($sformatf("coder %0d got block %0d column %0d, expected block %0d column %0d",
@@ -374,6 +372,8 @@ module dispatch_tb
           if (ld_last != (col == 255))
             fail($sformatf("ld_last on column %0d", col));
           if (ld_last) begin
+            if (b % 5 == 0 && cfg_frame_cap != 24'(1000 + epoch_of(b)))
+              fail($sformatf("frame-start block %0d with frame cap %0d at its last column", b, cfg_frame_cap));
             if (cycle_count - accept_cycle[b] < load_latency_min)
               load_latency_min = cycle_count - accept_cycle[b];
             point_at.push_back(cycle_count + 30 + b % 7);
