@@ -92,6 +92,12 @@ frame start accepted before them. Two frame-start columns can sit in the FIFO
 together only when the first block is shorter than 8 columns, and that block is
 dropped anyway.
 
+The weights go out on the load bus from that copy. The cap, block count and
+start threshold reach the rate partition's ``cfg_`` ports one step later, when
+the frame-start block's last column leaves. The rate partition latches them at
+that block's first estimate beat, so even with one-block frames it always sees
+the values of its own frame-start block.
+
 Dispatcher
 ----------
 
