@@ -421,7 +421,7 @@ landed. ``CTRL`` and ``INJECT`` take effect when the transfer lands.
 
 Counters are 32 bits wide, wrap, and clear on a core reset. Status is mirrored
 into the register domain. A read returns the last snapshot that has crossed,
-which is at most 64 ``clk`` cycles and 4 ``reg_clk`` cycles old, and all fields
+which is at most 64 ``clk`` cycles plus 4 ``reg_clk`` cycles old, and all fields
 of one read come from one snapshot.
 
 Truncation latency is counted from the cycle in which a block's last column is
