@@ -11,6 +11,20 @@ CLOCK_PERIOD_PS := 1111
 PICTURE_PIXELS ?= 600
 PYTHON_EXE ?= /opt/eda/bin/python3
 
+# LEVEL SETTINGS
+# Cleared first, so that a level made from another one's make does not inherit that level's values.
+BLACK_BOXES :=
+BLOCK_MACROS :=
+UTILIZATION :=
+ASPECT :=
+AREA_GROWTH :=
+CORE_HEIGHT :=
+CHANNEL :=
+PIN_CORNER_SPAN :=
+FLOORPLAN_INPUTS :=
+SCAN_FIRST_CHAIN :=
+SCAN_NOT_LAST :=
+
 include flow/kit.mk
 include flow/$(LEVEL).mk
 

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 set timing $reports/5_place_timing.txt
 report_wns -digits 1 > $timing
 report_tns -digits 1 >> $timing
+report_worst_slack -max -digits 1 >> $timing
 report_checks -path_delay max -group_path_count 10 -fields {fanout slew cap} -digits 1 > $reports/5_place_paths.txt
 report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/5_place_ends.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.txt
