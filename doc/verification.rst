@@ -129,12 +129,12 @@ Runs
      - what it does and checks
      - covers
    * - ``workload``
-     - 112
-     - Seven frames of 16 blocks sent at full rate (``coef_valid`` high
+     - 128
+     - Eight frames of 16 blocks sent at full rate (``coef_valid`` high
        whenever a column is due, ``cs_tready`` high). Laplacian blocks with a
        few bright rows and columns, band and component weights, and four sparse
        blocks (two 4x4 patches, two lone samples, top plane 10). The frame cap
-       is set so that the retained passes average 3.51 MQ decisions per sample.
+       is set so that the retained passes average 3.53 MQ decisions per sample.
        Prints ``samples_per_cycle``, measured from the last column of block 18
        to that of the last block, when every coder has both load halves in
        use, and ``mq_decisions_per_sample`` from the model. It is the longest
@@ -167,13 +167,14 @@ Runs
        ``CTRL.ENABLE`` low, which must hold ``coef_ready`` low until it returns.
      - R8
    * - ``backpressure``
-     - 52
+     - 46
      - ``cs_tready`` held low until ``coef_ready`` has stayed low for longer
        than any block of the run takes to code, so every coder is stopped at its
-       byte-buffer limit. Dense blocks of 865 to 1,015 bytes, eight of them
-       ended by the 1,016-byte segment limit (flag set) and two just under it.
-       ``cs_tready`` is then random for 4,000 cycles and high after. Every
-       packet must be exact.
+       byte-buffer limit. 28 dense blocks of 904 to 1,015 bytes, seven of them
+       ended by the 1,016-byte segment limit (flag set) and others just under
+       it, fill the output buffer and the rings. 18 light blocks behind them
+       stall at the full rings and code quickly once released. ``cs_tready`` is
+       then random for 4,000 cycles and high after. Every packet must be exact.
      - R6, S1
    * - ``frame_boundary``
      - 24
@@ -274,9 +275,83 @@ Not covered
 Results
 -------
 
-The bench has been run only against a behavioural stand-in that plays back
-the expected packets, to check the bench's own sequencing; every run passes
-there and fails with a named field when a byte is changed. It has not yet run
-against the RTL. On the model side, the workload retains 3.51 MQ decisions per
-sample, and the cycle model (``model/cycles.py``) gives 2.07 samples per cycle
-over the run's 112 blocks with two coders per partition.
+The first full RTL of the lane (top, rate partition and coder partitions) was
+built with the bench in Verilator 5.046, with the kit's SRAM models corrected
+to overwrite on a write, and every run passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - packets
+     - cycles
+     - ``TRUNC_LATENCY_MAX``
+     - wall time (s)
+   * - ``workload``
+     - 128
+     - 68,609
+     - 35
+     - 6.3
+   * - ``reset_core``
+     - 15 (14 after the reset)
+     - 12,971
+     - 29
+     - 0.7
+   * - ``reset_reg``
+     - 20
+     - 13,429
+     - 27
+     - 0.7
+   * - ``backpressure``
+     - 46
+     - 57,206
+     - 35
+     - 4.1
+   * - ``frame_boundary``
+     - 24
+     - 33,591
+     - 32
+     - 2.0
+   * - ``ecc``
+     - 18
+     - 24,068
+     - 29
+     - 1.5
+   * - ``partial``
+     - 12
+     - 7,062
+     - 29
+     - 0.3
+   * - ``first_frame``
+     - 24
+     - 18,735
+     - 31
+     - 1.0
+   * - ``steep_pass``
+     - 8
+     - 10,417
+     - 39
+     - 0.9
+   * - ``back_to_back``
+     - 16
+     - 21,954
+     - 31
+     - 1.3
+   * - ``biased``
+     - 40
+     - 23,780
+     - 26
+     - 1.6
+
+All eleven runs took 20.5 s together on a shared machine. The workload gives
+2.142 samples per cycle at 3.529 MQ decisions per sample, and the largest
+truncation latency of any run is 39 cycles (``steep_pass``). In
+``backpressure`` the input stopped at block 40 of 46 with ``cs_tready`` low.
+In ``frame_boundary`` the first packet of frames 2 and 3 left before the last
+packet of the frame before.
+
+Deliberate faults in a copy of the RTL were caught: a segment limit of 1,020
+bytes fails ``backpressure`` (block 7: 136 beats against 121, retained passes
+18 against 17) and hangs ``frame_boundary`` on a full ring, and single errors
+counted as double fail ``ecc`` and ``reset_reg`` on ``SEC_CORRECTED``,
+``DED_DETECTED`` and ``STATUS.2``.
