@@ -184,8 +184,10 @@ Runs
        reports when it does.
      - R7
    * - ``ecc``
-     - 18
-     - Six phases of three blocks, each drained before the next: no injection,
+     - 21
+     - Six phases of three blocks, each drained before the next, with an
+       all-zero block added where ``TARGET`` is 1, since an empty segment has
+       no word to hit. The phases: no injection,
        a single flip in header word 1 (tag bits), a single flip of a check bit
        in the first segment word, two flips in header word 1 (segment length
        bits 0 and 9), a data and a check bit in the first segment word, and
@@ -313,7 +315,7 @@ to overwrite on a write, and every run passed:
      - 32
      - 2.0
    * - ``ecc``
-     - 18
+     - 21
      - 24,068
      - 29
      - 1.5

@@ -395,6 +395,7 @@ def frame_boundary(pool, rng):
 def ecc(pool, rng):
     case = Case("ecc", phases=6)
     contents = realistic(rng, pool, 6, scales=(2.5, 3.5))
+    zero = pool.add(blank())
     frames = Frames()
     settings = [
         (0x1, 0),
@@ -409,6 +410,9 @@ def ecc(pool, rng):
         case.config += [(phase, INJECT, inject), (phase, CTRL, ctrl)]
         for n in range(3):
             case.entries.append(Entry(frames.tag(phase == 0 and n == 0, 1, 0, 0), rng.choice(contents), phase=phase))
+        if inject >> 17 & 1:
+            # an empty segment has no word for TARGET 1 to hit
+            case.entries.append(Entry(frames.tag(False, 1, 0, 0), zero, phase=phase))
     return case
 
 
@@ -545,7 +549,7 @@ def check(case, pool):
                         "frame start block not sparse against a dense last block")
     elif case.name == "ecc":
         for number, packet in case.packets:
-            require(packet.length > 4, case, "a packet without two segment half-words")
+            require(packet.length > 4 or packet.passes == 0, case, "a packet without two segment half-words")
         require(sum(p.corrected for p in packets) == 6 and sum(p.detected for p in packets) == 6, case,
                 "injection counts")
     elif case.name == "partial":
