@@ -202,7 +202,8 @@ read-modify-write engine alternates reads and writes:
 The scan reads the other macro from bin 255 down. A bin with a clear valid bit
 reads as 0 and adds nothing, so the scan skips it: a priority search over the
 valid vector (groups of 16) gives the next valid bin below the last one read,
-and one read is issued per cycle. A frame of ``n`` blocks marks at most
+and one read is issued per cycle. Each sum is compared with ``B`` a cycle after
+it is formed, and the reads still in flight at a hit are dropped. A frame of ``n`` blocks marks at most
 ``43n + 64`` bins, so a scan never runs past the next frame start, even for
 frames of one block at the minimum spacing. A full scan of 256 bins would not
 fit that case. The scan stops at the first bin whose sum exceeds ``B``.
@@ -285,20 +286,36 @@ honoured shows as a wrong point.
 Synthesis
 ---------
 
-Figures from yosys with the flow's settings (LVT, RVT and SLVT at SS, the speed
-script, Kogge-Stone adders) and OpenSTA after a quick placement with
-``repair_design`` at 1.111 ns, 33 ps uncertainty and 5% OCV. SRAM timing rests
-on the macro's typical view and is an estimate.
+We synthesise each unit with the flow's settings (LVT, RVT and SLVT at SS, the
+speed script, Kogge-Stone adders, DFFHQN flops) and time it with OpenSTA after
+a quick placement at 45 to 50% utilization with ``repair_design``, at 1.111 ns
+with 33 ps uncertainty, 5% OCV and ideal clocks. SRAM arcs are derated 45% late
+and rest on the macro's typical view, so those figures are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - cells
-     - worst setup slack
+     - SLVT
+     - register-to-register slack
    * - ``estimator`` (one coder)
-     - 9,700
-     - +86 ps
-   * - ``rate_part`` with 2 SRAMs
-     - see the run record
-     - see the run record
+     - 9,296 (``estimator_count`` 6,231, ``estimator_beats`` 3,714 alone)
+     - 11%
+     - +51 ps
+   * - ``rate_part`` with its 2 SRAMs
+     - 24,626 (``rate_search`` 5,769, ``rate_histogram`` 9,965,
+       ``rate_control`` 8,862 alone)
+     - 12%
+     - -151 ps after ``repair_design``, +0.1 ps after ``repair_timing``
+
+The rate partition is above the plan's 19,000 cells. Most of the excess is
+state the specification asks for: two 256-bit valid vectors, the 32-entry
+addition queue, about 330 port flops for four 56-bit estimate ports, and about
+850 flops of frame state and serial-unit registers. Its worst paths before
+``repair_timing`` start at registers with a load of several hundred pins (the
+macro role and the scan position), which the quick placement buffers in long
+chains. They close after resizing 90 cells, with no margin, so they are the
+first place to look when the partition is placed properly.
+
+Not yet run: the partition flow, scan insertion, hold, and power.

@@ -669,6 +669,10 @@ module rate_control (
       assert (outstanding_closed == '0 && (frame_starts == 2'd1 || ratio_next_valid))
         else $error("frame start before every block of the frame two back has returned");
     end
+    if (rst_n && act_valid) begin
+      assert (return_current || return_closed && outstanding_closed != '0)
+        else $error("return for a frame with no block out");
+    end
   end
 
   // CORRECTED THRESHOLD

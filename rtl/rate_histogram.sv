@@ -197,6 +197,15 @@ module rate_histogram (
   logic [255:0] valid_last;
   logic         set_valid;
   logic [7:0]   set_bin;
+  logic         read_role;           // role a cycle late, for the output muxes; no read returns that soon after a swap
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_role <= 1'b0;
+    end else begin
+      read_role <= accumulating;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,7 +250,7 @@ module rate_histogram (
   assign entry_written = stage_read[2] && stage_entry[2];
 
   assign old_word = (stage_behind[2] && written_bin == stage_bin[2]) ? written_word
-                  : valid_accumulating[stage_bin[2]] ? read_word[accumulating] : 64'd0;
+                  : valid_accumulating[stage_bin[2]] ? read_word[read_role] : 64'd0;
   assign low_sum = old_word[31:0] + 32'(stage_length[2]);
   assign new_word = stage_entry[2] ? {2'b00, entry_pending_value, old_word[31:0]} : {old_word[63:32], low_sum};
 
@@ -361,7 +370,14 @@ module rate_histogram (
 
   assign last_ce = (scanning && scan_found) || curve_request;
   assign last_addr = scanning ? scan_next : {2'b00, curve_word};
-  assign scan_sum = scan_total + 34'(read_word[!accumulating][31:0]);
+  assign scan_sum = scan_total + 34'(read_word[!read_role][31:0]);
+
+  // The sum is compared with the budget a cycle after it is formed.
+  logic        scan_summed;
+  logic [7:0]  scan_summed_bin;
+  logic        scan_over;
+
+  assign scan_over = scan_summed && (scan_total > 34'(scan_budget));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -371,6 +387,8 @@ module rate_histogram (
       scan_read <= '{default: 1'b0};
       scan_read_bin <= '{default: '0};
       scan_total <= '0;
+      scan_summed <= 1'b0;
+      scan_summed_bin <= '0;
       scan_done <= 1'b0;
       scan_hit <= 1'b0;
       scan_bin <= '0;
@@ -382,7 +400,6 @@ module rate_histogram (
       if (scan_start) begin
         scanning <= 1'b1;
         scan_position <= 9'd256;
-        scan_total <= '0;
       end else if (scanning) begin
         scanning <= scan_found && scan_next != 8'd0;
         scan_position <= {1'b0, scan_next};
@@ -393,17 +410,22 @@ module rate_histogram (
         scan_read[s] <= scan_read[s-1];
         scan_read_bin[s] <= scan_read_bin[s-1];
       end
-      if (scan_read[2]) begin
+      scan_summed <= scan_read[2];
+      scan_summed_bin <= scan_read_bin[2];
+      if (scan_start) begin
+        scan_total <= '0;
+      end else if (scan_read[2]) begin
         scan_total <= scan_sum;
-        if (scan_sum > 34'(scan_budget)) begin
-          scanning <= 1'b0;
-          scan_read <= '{default: 1'b0};
-          scan_done <= 1'b1;
-          scan_hit <= 1'b1;
-          scan_bin <= scan_read_bin[2];
-        end
       end
-      if (scan_active && !scanning && !scan_read[0] && !scan_read[1] && !scan_read[2]) begin
+
+      if (scan_over) begin
+        scanning <= 1'b0;
+        scan_read <= '{default: 1'b0};
+        scan_summed <= 1'b0;
+        scan_done <= 1'b1;
+        scan_hit <= 1'b1;
+        scan_bin <= scan_summed_bin;
+      end else if (scan_active && !scanning && !scan_read[0] && !scan_read[1] && !scan_read[2] && !scan_summed) begin
         scan_done <= 1'b1;
         scan_hit <= 1'b0;
         scan_bin <= '0;
@@ -411,10 +433,9 @@ module rate_histogram (
       if (scan_start) begin
         scan_active <= 1'b1;
         scan_read <= '{default: 1'b0};
-      end else if (scan_done || (scan_read[2] && scan_sum > 34'(scan_budget))) begin
-        scan_active <= 1'b0;
-      end
-      if (scan_active && !scanning && !scan_read[0] && !scan_read[1] && !scan_read[2]) begin
+        scan_summed <= 1'b0;
+      end else if (scan_over || scan_active && !scanning && !scan_read[0] && !scan_read[1] && !scan_read[2]
+                   && !scan_summed) begin
         scan_active <= 1'b0;
       end
 
@@ -423,7 +444,7 @@ module rate_histogram (
       curve_read[2] <= curve_read[1];
       curve_ready <= curve_read[2];
       if (curve_read[2]) begin
-        curve_value <= read_word[!accumulating][61:32];
+        curve_value <= read_word[!read_role][61:32];
       end
     end
   end
