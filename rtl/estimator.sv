@@ -29,7 +29,7 @@ module estimator
       weight <= '0;
       frame_start <= 1'b0;
     end else if (in_valid && in_first) begin
-      samples <= 11'((6'(in_width) + 6'd1) * (6'(in_height) + 6'd1));
+      samples <= (11'(in_width) + 11'd1) * (11'(in_height) + 11'd1);
       weight <= in_weight;
       frame_start <= in_frame_start;
     end

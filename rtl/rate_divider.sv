@@ -14,7 +14,7 @@ module rate_divider (
 
   // The dividend and divisor come from registers that hold still until done, so only the
   // remainder and the quotient are kept here.
-  logic [39:0] remainder;
+  logic [38:0] remainder;            // always below the divisor
   logic [4:0]  left;
   logic [4:0]  index;
   logic [39:0] shifted;
@@ -34,12 +34,12 @@ module rate_divider (
     end else begin
       done <= 1'b0;
       if (start) begin
-        remainder <= {1'b0, remainder_start};
+        remainder <= remainder_start;
         left <= steps;
         busy <= 1'b1;
         quotient <= '0;
       end else if (busy) begin
-        remainder <= difference[40] ? shifted : difference[39:0];
+        remainder <= difference[40] ? shifted[38:0] : difference[38:0];
         quotient <= {quotient[29:0], !difference[40]};
         left <= left - 5'd1;
         busy <= (left != 5'd1);

@@ -133,8 +133,7 @@ module rate_part
   logic        finish;
   logic [5:0]  finish_passes;
   logic        done;
-  logic [5:0]  done_passes;
-  logic [17:0] done_length;
+  logic [12:0] done_length;
   logic [12:0] done_predicted;
   logic [1:0]  search_add_valid;
   logic [7:0]  add_bin [2];
@@ -168,7 +167,7 @@ module rate_part
     .limit                (limit),
     .block_framed         (block_framed),
     .done                 (done),
-    .done_length          (done_length[12:0]),
+    .done_length          (done_length),
     .done_predicted       (done_predicted),
     .act_valid            (act_valid_q),
     .act_frame            (act_frame_q),
@@ -206,7 +205,6 @@ module rate_part
     .finish         (finish),
     .finish_passes  (finish_passes),
     .done           (done),
-    .done_passes    (done_passes),
     .done_length    (done_length),
     .done_predicted (done_predicted)
   );

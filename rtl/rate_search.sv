@@ -24,8 +24,7 @@ module rate_search
   output logic                finish,        // last comparison, for the port flops
   output logic [5:0]          finish_passes,
   output logic                done,
-  output logic [5:0]          done_passes,
-  output logic [17:0]         done_length,
+  output logic [12:0]         done_length,   // within LIM, so at most 7680
   output logic [12:0]         done_predicted
 );
 
@@ -223,7 +222,6 @@ module rate_search
       best_count <= '0;
       best_length <= '0;
       done <= 1'b0;
-      done_passes <= '0;
       done_length <= '0;
       done_predicted <= '0;
     end else begin
@@ -235,8 +233,7 @@ module rate_search
       end
       done <= sum_valid && sum_last;
       if (sum_valid && sum_last) begin
-        done_passes <= after_count;
-        done_length <= after_length;
+        done_length <= after_length[12:0];
         done_predicted <= (predicted_total > 18'(SEGMENT_LIMIT)) ? SEGMENT_LIMIT : predicted_total[12:0];
       end
     end
