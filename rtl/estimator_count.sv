@@ -148,7 +148,7 @@ module estimator_count
   logic [7:0]      right_column;
   logic [7:0]      center_column;
   logic            right_real;
-  logic            count_centre;
+  logic            count_center;
 
   assign advance = in_valid | flush;
 
@@ -156,13 +156,13 @@ module estimator_count
     if (!rst_n) begin
       flush <= 1'b0;
       right_real <= 1'b0;
-      count_centre <= 1'b0;
+      count_center <= 1'b0;
     end else begin
       flush <= in_valid & in_last;
       if (advance) begin
         right_real <= in_valid;
       end
-      count_centre <= advance & right_real;
+      count_center <= advance & right_real;
     end
   end
 
@@ -201,7 +201,7 @@ module estimator_count
       line_top <= '0;
       line_partial <= '0;
       line_gone <= '0;
-    end else if (count_centre) begin
+    end else if (count_center) begin
       line_top <= {line_top[30:0], center_code[3]};
       line_partial <= {line_partial[30:0], partial_code};
       line_gone <= line_top[31];
@@ -311,14 +311,14 @@ module estimator_count
       step_last <= 1'b0;
     end else begin
       for (int p = 0; p < P; p++) begin
-        step_sig[p] <= count_centre ? ones(hit_sig[p]) : 3'd0;
+        step_sig[p] <= count_center ? ones(hit_sig[p]) : 3'd0;
       end
       for (int p = 0; p < P - 1; p++) begin
-        step_nbr[p] <= count_centre ? ones(hit_nbr[p]) : 3'd0;
-        step_sign[p] <= count_centre ? ones(hit_sign[p]) : 3'd0;
+        step_nbr[p] <= count_center ? ones(hit_nbr[p]) : 3'd0;
+        step_sign[p] <= count_center ? ones(hit_sign[p]) : 3'd0;
       end
-      step_first <= count_centre && (center_column == 8'd0);
-      step_last <= count_centre && (center_column == 8'd255);
+      step_first <= count_center && (center_column == 8'd0);
+      step_last <= count_center && (center_column == 8'd255);
     end
   end
 
