@@ -275,12 +275,11 @@ Latency
 
 The serial steps of the checkpoints and the scan (Histogram, Correction) run
 in the 256 cycles or more between blocks, off this path. At a frame start,
-block 0 needs ``B`` for its ``LIM``, which is a 12-step product once the
-settings are latched. Block 0 waits for it. This stays within the 60 cycles,
-because the product starts with beat 0 and so overlaps the rest of the stream:
-a one-beat block reaches the coder after at most 3 + 3 + 6 + 1 + 12 + 6 + 3 =
-34 cycles. ``K`` is divided out as soon as the returns of its frame are
-complete, normally a whole frame before it is needed.
+block 0 needs ``B`` for its ``LIM``. ``K`` is divided out as soon as the
+returns of its frame are complete, which the frame hold places at least 256
+cycles before the frame start, so ``B`` is a two-stage product that is ready
+three cycles after the frame-start beat, in time for the first comparison.
+Block 0 therefore takes no longer than any other block.
 
 Histogram
 ---------
@@ -323,8 +322,11 @@ the scan reads the other macro from bin 255 down, adding the valid low halves.
 It hits at the first bin ``b`` at which the sum exceeds the budget ``B`` of the
 new frame, and then ``T_pred = b``: the passes above ``b`` would have spent at
 most ``B``. If the sum of all 256 bins is at most ``B``, the scan misses. The
-scan reads 256 words, so the first two blocks of a frame always use the
-threshold left by the previous frame, and ``T_pred`` applies from block 2.
+scan skips bins whose valid bit is clear, since they read as zero, so a frame
+of ``n`` blocks costs at most ``43n + 64`` reads and the scan of a one-block
+frame ends before the next frame start. The first two blocks of a frame always
+use the threshold left by the previous frame, and ``T_pred`` applies from
+block 2.
 
 The rate partition keeps ``T_hit``, the result of the last scan that hit since
 the core reset. After a miss, ``T_pred = T_hit``, or ``START_THRESHOLD`` when no
