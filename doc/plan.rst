@@ -33,6 +33,9 @@ The cycle model (``model/cycles.py``, results in Tier-1 coder, section Cycle
 model) gives two coders a margin of 10% on the mixed workload and 13% on the
 sparse patch block. One coder never reaches 2 samples per cycle.
 
+The lane testbench's ``workload`` run on the first full RTL gives 2.142 samples
+per cycle at 3.529 MQ decisions per sample (Verification, section Results).
+
 The truncation point must reach the coder within 60 cycles of the block's last
 column. Blocks arrive at least 256 cycles apart, so requests to the rate
 partition never queue.
@@ -57,10 +60,11 @@ partition never queue.
    * - total, against 60
      - 43
 
-The coder does not wait for the point. It starts from the top plane as soon as
-the load ends, and a full block's first pass has at least 256 decisions, so the
-latency is hidden. Only a small edge block can finish its first pass sooner and
-wait.
+The largest latency that any testbench run measures is 39 cycles (run
+``steep_pass``), and 35 in ``workload``. The coder does not wait for the point.
+It starts from the top plane as soon as the load ends, and a full block's first
+pass has at least 256 decisions, so the latency is hidden. Only a small edge
+block can finish its first pass sooner and wait.
 
 Levels and sizes
 ----------------
@@ -71,31 +75,39 @@ Levels and sizes
    * - level
      - module
      - instances
-     - cells (estimate)
      - SRAMs
+     - cells planned
+     - cells synthesised
    * - top
      - ``matane_lane``
      - 1
-     - 9,000 of its own
      - 2 x ``fakeram7_2048x39``
+     - 9,000 of its own
+     - 17,067 (Top design, section Synthesis check)
    * - coder partition
      - ``coder_part``
      - ``u_coder_nw``, ``u_coder_ne``, ``u_coder_sw``, ``u_coder_se``
-     - 22,000 each
      - per coder 2 x ``fakeram_256x64``, 1 x ``fakeregfile_64x64``,
        1 x ``fakeram7_256x32``
+     - 22,000 each
+     - no recorded run yet
    * - rate partition
      - ``rate_part``
      - ``u_rate``
-     - 19,000
      - 2 x ``fakeram_256x64``
+     - 19,000
+     - 33,035 in run ``rate_part_place_1``, 24,626 after the area changes in
+       Rate control design, section Synthesis
 
 The coder count per partition (``CODERS_PER_PARTITION`` in ``matane_pkg``) is
 planned at 2. After the first synthesis it is set, among the counts that the
 cycle model shows to sustain 2 samples per cycle, to the one that brings
 ``coder_part`` nearest 22,000 cells. One coder is never a candidate. The planned
-sizes are then corrected to what synthesis gives. No level has been synthesised
-from its full RTL yet, so every cell count on this page is an estimate.
+sizes are then corrected to what synthesis gives. The top and the rate partition
+are already well over their plans. Most of the excess is storage that the
+interface and the rate specification ask for (the top's configuration copies,
+column FIFO and tag table, the rate partition's valid vectors, addition queue
+and port flops), as their design pages show.
 
 Data flow and units
 -------------------
@@ -334,11 +346,17 @@ middle of the north edge (partitions 0 and 1) and of the south edge
 (partitions 2 and 3, with ``act_``, ``cfg_`` and scan).
 
 The outline is thus fixed by the coder array and the SRAM, not by the
-utilization target. Its core is about 11,400 um2, and the estimated 19,000 cells
-with the two macros fill about 43% of it. The 52% target would need about
-24,000 cells of the same kind, and no logic is added to reach a size. Unless the
-synthesised partition comes out near that, the utilization target is missed and
-listed. A 52% core at this width would be about 37 um high, under the SRAM.
+utilization target. For a coder die ``W`` um wide the rate core is about
+``(2W + 10.9) x 44.28`` um2, so the rate partition's utilization follows the
+coder partition's width. Run ``rate_part_place_1`` placed the first rate RTL
+(4,314 um2 of cells and 1,404 um2 of macros) in the 245.4 x 45.4 um outline that
+the coder partition's macro floor gives, at 52.9%. The same area lands at 52%
+only while the coder die is at most about 119 um wide. At the first cut's 123 um
+it gives about 50%, and every further 10 um of coder width costs about 4
+points. No logic is added to reach a size, so a wider coder partition means that
+the rate partition's target is missed and listed. A 52% core at the first cut's
+width would be about 37 um high, under the SRAM, so the height cannot make up
+for it.
 
 Top
 ~~~
@@ -381,8 +399,9 @@ with its 4 um channel, 2 x (4 + 20.33) + 6 = 54.66 um wide.
 The mirrored copies bring every coder partition's pin corner to the centre of
 the array, beside the rate partition's pins, the dispatcher's load bus and the
 packer's read ports. Top-level logic lives in the channels and the east column.
-The input flops and ``coef_ready`` stand at the west ends of the two horizontal
-channels, within 20 um of the ``coef_`` pins (marked ``w``). The dispatcher FIFO
+The input flops and the flop behind ``coef_ready`` stand in an inclusive region
+16 um deep at the west ends of the two horizontal channels (marked ``w``), so
+they lie within 20 um of the ``coef_`` pins. The dispatcher FIFO
 and load-bus registers take the west halves of the horizontal channels, and the
 packer, register block and output buffer the east column.
 
@@ -430,9 +449,12 @@ packer, register block and output buffer the east column.
      - H-tree on M6 and M7
      - M1 rails, M6 and M7 straps, M8 and M9 mesh
 
-The floorplan script has so far run only on port-only stand-ins of the
-partitions, which place macros, pins and rows but measure no area. No run of it
-is recorded yet, and the lane's own floorplan has not been built.
+The floorplan has been built for the rate partition on its RTL (run
+``rate_part_place_1``) and for the lane on the top's RTL with stand-ins of the
+partitions that hold only their ports, port flops and SRAMs (run
+``matane_lane_place_1``, recorded in Flow bring-up). With the stand-ins the lane
+came to 300.1 x 280.3 um (aspect 1.07), which says nothing yet about its final
+size. The floorplan and scan check passed on the rate partition.
 
 Power
 -----
@@ -454,9 +476,12 @@ why its share can be small.
        are the supply pins and drop onto the SRAMs' M4 rails.
      - 0.5%
    * - top
-     - M1 rails in its own areas, M6 and M7 straps over the partitions joining
-       their M5 pins, and an M8 and M9 mesh. Each rail has a 16 um bump pad
-       every 50 um, modelled as source points spread over the pad.
+     - M1 and M2 rails and M5 straps (as in the partitions) in its own areas,
+       M6 straps 0.288 um wide at a 5.4 um pitch and M7 straps 0.544 um wide at
+       a 10.8 um pitch over everything, joining the partitions' M5 pins, and an
+       M8 and M9 mesh of 1.6 um straps at a 25 um pitch, which holds the supply
+       pins. Each rail has a 16 um bump pad every 50 um, modelled as source
+       points spread over the pad.
      - 2.5%
 
 The top's IR analysis draws each partition's full power at its M5 supply pins,
@@ -500,7 +525,8 @@ that failed in the design review (R11). The partition's average shows that a
 spread meeting it exists, with at most about 10 mW in any 42 um band, so the
 macro arrangement above must change before the grid is frozen. Until then this
 is an open item. The drop is checked on the trial floorplan with the SRAM powers
-before the grid is frozen. No grid has been analysed yet, and the top's grid script is not written.
+before that. The top's grid has been built with VDD and VSS connected (run
+``matane_lane_place_1``), but no drop has been analysed at any level yet.
 
 Port timing
 -----------
@@ -665,9 +691,35 @@ are 1 and both clocks run at 10 ns.
      - ``reg_clk``
 
 That makes 33 chains (``SCAN_CHAINS``), and their order on the lane's ports is
-listed in Matane-T1 integration notes. The counts are first choices. They are
-set again from the synthesised flop counts so that no chain passes about 1,000
-flops.
+listed in Matane-T1 integration notes. The counts are first choices, set again
+from the synthesised flop counts so that no chain passes about 1,000 flops.
+
+.. list-table:: Chain lengths stitched so far
+   :header-rows: 1
+
+   * - level
+     - flops
+     - chains as stitched
+     - run
+     - chains needed
+   * - rate partition
+     - 4,096
+     - 4 of 1,024
+     - ``rate_part_place_1``
+     - 4
+   * - top, ``clk``
+     - 4,767
+     - 4 of 1,191 or 1,192
+     - ``matane_lane_place_1``
+     - 5
+   * - top, ``reg_clk``
+     - 1,341
+     - 1 of 1,341
+     - ``matane_lane_place_1``
+     - 2
+
+The top's chains are over the limit and must rise to five on ``clk`` and two on
+``reg_clk`` before RTL freeze, which makes 35 chains on the lane.
 
 Crossings
 ---------
@@ -687,21 +739,31 @@ What has been run
    :header-rows: 1
 
    * - figure
-     - source
+     - run
      - state
    * - coder margins, 10% to 25% at two coders
      - cycle model, ``tests/model/test_cycles.py``
      - run
-   * - cell counts and outlines
-     - first synthesis of each level
-     - not run; first-cut estimates above
-   * - utilization, SRAM strip density
-     - floorplan and placement of each level
-     - not run on full RTL
+   * - 2.142 samples per cycle, 3.529 decisions per sample, latency at most 39
+       cycles
+     - lane testbench on the first full RTL, eleven runs (Verification)
+     - run, RTL only
+   * - top cells and pin paths
+     - Top design, section Synthesis check (not a flow run)
+     - estimate, no scan or clock tree
+   * - rate partition cells, utilization, chains
+     - ``rate_part_place_1``
+     - placed, setup failing by 268 ps (``rst_n`` fan-out)
+   * - lane floorplan, top grid, top chains
+     - ``matane_lane_place_1``, partitions as stand-ins
+     - placed
+   * - coder partition cells and outline
+     - first synthesis of the full RTL
+     - no recorded run yet
    * - insertion, tap spread, skew, windows
      - clock tree
      - not built
-   * - setup, hold, flat timing
+   * - setup and hold after routing, flat timing
      - routed levels with extracted parasitics
      - not run
    * - static IR drop per level
