@@ -177,11 +177,11 @@ Runs
        then random for 4,000 cycles and high after. Every packet must be exact.
      - R6, S1
    * - ``frame_boundary``
-     - 24
-     - Three frames whose last block is at the segment limit and whose first
-       block is a lone sample or a small patch, so a frame's first packet
-       normally leaves before the last packet of the frame before. The bench
-       reports when it does.
+     - 18
+     - Three frames of six. The last blocks of the first two are at the
+       segment limit and the first blocks of the last two are a lone sample and
+       a small patch, so a frame's first packet normally leaves before the last
+       packet of the frame before. The bench reports when it does.
      - R7
    * - ``ecc``
      - 21
@@ -211,8 +211,8 @@ Runs
        whose scan misses, and one more.
      - R15, S2
    * - ``biased``
-     - 40
-     - Five frames of speckled blocks that the estimator puts about 9% under
+     - 30
+     - Five frames of six speckled blocks that the estimator puts about 9% under
        their coded length. The first two frames overrun ``FRAME_CAP`` in real
        bytes. From the third, when the byte ratio of the frame two back applies,
        the bench sums the segment bytes of each frame from the packets and
@@ -293,59 +293,59 @@ to overwrite on a write, and every run passed:
      - 128
      - 68,609
      - 35
-     - 6.3
+     - 6.0
    * - ``reset_core``
      - 15 (14 after the reset)
      - 12,971
      - 29
-     - 0.7
+     - 0.8
    * - ``reset_reg``
      - 20
      - 13,429
      - 27
-     - 0.7
+     - 0.6
    * - ``backpressure``
      - 46
      - 57,206
      - 35
      - 4.1
    * - ``frame_boundary``
-     - 24
-     - 33,591
+     - 18
+     - 20,677
      - 32
-     - 2.0
+     - 2.4
    * - ``ecc``
      - 21
-     - 24,068
-     - 29
-     - 1.5
+     - 16,918
+     - 27
+     - 1.6
    * - ``partial``
      - 12
      - 7,062
      - 29
-     - 0.3
+     - 0.4
    * - ``first_frame``
      - 24
      - 18,735
      - 31
-     - 1.0
+     - 1.4
    * - ``steep_pass``
      - 8
      - 10,417
      - 39
-     - 0.9
+     - 1.3
    * - ``back_to_back``
      - 16
-     - 21,954
-     - 31
-     - 1.3
+     - 17,539
+     - 29
+     - 1.4
    * - ``biased``
-     - 40
-     - 23,780
+     - 30
+     - 20,623
      - 26
-     - 1.6
+     - 1.9
 
-All eleven runs took 20.5 s together on a shared machine. The workload gives
+All eleven runs took 21.8 s together on the shared machine (load average 4.4). The workload gives
 2.142 samples per cycle at 3.529 MQ decisions per sample, and the largest
 truncation latency of any run is 39 cycles (``steep_pass``). In
 ``backpressure`` the input stopped at block 40 of 46 with ``cs_tready`` low.

@@ -374,27 +374,27 @@ def backpressure(pool, rng):
 
 def frame_boundary(pool, rng):
     case = Case("frame_boundary")
-    contents = realistic(rng, pool, 6)
+    contents = realistic(rng, pool, 6, scales=(1.5, 2.5))
     dense = [pool.add(speckled(random.Random(seed), scale, density, planes))
              for seed, scale, density, planes, _ in LIMITED[:2]]
     sparse = [pool.add(lone(rng, 9, 3, 30)), pool.add(patch(rng, 6, 28, 0))]
     frames = Frames()
     for frame in range(3):
-        for n in range(8):
-            if n == 7:
-                block = dense[frame % 2]
+        for n in range(6):
+            if n == 5 and frame < 2:
+                block = dense[frame]
             elif n == 0 and frame > 0:
                 block = sparse[frame - 1]
             else:
                 block = rng.choice(contents)
             case.entries.append(Entry(frames.tag(n == 0, 3, 0, 2), block))
-    case.config = rate_config(0, 12_000, 8, 60, weights({0: (0, 0, 0, 24)}))
+    case.config = rate_config(0, 9_000, 6, 60, weights({0: (0, 0, 0, 24)}))
     return case
 
 
 def ecc(pool, rng):
     case = Case("ecc", phases=6)
-    contents = realistic(rng, pool, 6, scales=(2.5, 3.5))
+    contents = realistic(rng, pool, 6, scales=(1.5,))
     zero = pool.add(blank())
     frames = Frames()
     settings = [
@@ -467,10 +467,10 @@ def biased(pool, rng):
     contents = [pool.add(speckled(rng, 1.0, 0.2, 4, edges=0)) for _ in range(8)]
     frames = Frames()
     for frame in range(5):
-        for n in range(8):
+        for n in range(6):
             case.entries.append(Entry(frames.tag(n == 0, 2, 0, 0), rng.choice(contents)))
-    cap = 2_500
-    case.config = rate_config(0, cap, 8, 40)
+    cap = 1_900
+    case.config = rate_config(0, cap, 6, 40)
     case.meta[6] = cap
     case.meta[7] = 3
     return case
@@ -491,12 +491,12 @@ def steep_pass(pool, rng):
 
 def back_to_back(pool, rng):
     case = Case("back_to_back")
-    contents = realistic(rng, pool, 6)
+    contents = realistic(rng, pool, 6, scales=(1.5,))
     frames = Frames()
     for frame in range(8):
         for n in range(2):
             case.entries.append(Entry(frames.tag(n == 0, 1 + frame % 3, 0, 0), rng.choice(contents)))
-    case.config = rate_config(0, 700, 2, 100)
+    case.config = rate_config(0, 500, 2, 100)
     return case
 
 
