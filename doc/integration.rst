@@ -38,11 +38,11 @@ the repository's root through ``make LEVEL=NAME TARGET``, with ``NAME`` one of
    * - placed database
      - ``build/NAME/5_place.odb``
      - ``place``
-     - partitions only; the lane has no grid script yet
+     - built for every level, the lane so far on stand-in partitions
    * - partition abstract and timing model
      - ``build/NAME/NAME.lef``, ``build/NAME/NAME.lib``
      - ``views``
-     - being added to the flow, slow corner only, from placement
+     - slow corner only, from placement, for the level above
    * - lane LEF
      - ``build/matane_lane/matane_lane.lef``
      - none
@@ -202,18 +202,20 @@ by location, so their lengths and order come from the stitching report
      - ``reg_clk``
 
 Each chain holds about 1,000 flops at most. The counts per level are first
-choices and may change after the first synthesis. No chain has been stitched on
-the full RTL yet.
+choices. The top's own chains came out at 1,192 and 1,341 flops in their first
+placement, so the top needs at least one more chain on each clock, and the bits
+above 23 will move. The chain list is final at RTL freeze.
 
 Power
 -----
 
-The lane has one supply, ``VDD`` and ``VSS``, taken from bumps onto its M8 and
-M9 mesh. Its IR analysis assumes a 16 um bump pad on each rail every 50 um over
-the whole lane, and the chip's bump array must be at least that dense over it.
-The lane's share of the 3% static drop is 2.5% at the top and 0.5% in each
-partition. No power or drop figure has been run yet, and the top's grid is not
-written.
+The lane has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps
+of its mesh (1.6 um wide at a 25 um pitch, over M8 straps of the same size),
+where the bumps land. Its IR analysis assumes a 16 um bump pad on each rail every
+50 um over the whole lane, and the chip's bump array must be at least that dense
+over it. The lane's share of the 3% static drop is 2.5% at the top and 0.5% in
+each partition. The grid has been built, but no power or drop figure has been
+run yet.
 
 Two lanes side by side
 ----------------------
