@@ -10,6 +10,9 @@ rate partition (`rate_part`) and the top (`matane_lane`), which holds the input 
 the packer with its output buffer and the register block. The plan is in `doc/plan.rst` and the ports
 and registers in `doc/interface.rst`.
 
+![The lane's top level after placement: the four coder partitions in the quadrants, the rate partition
+across the middle, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
+
 The design is not signed off yet.
 
 ## Targets
