@@ -24,9 +24,9 @@ module bpc_coder
   output logic [63:0] state_wr_data,
   output logic [63:0] state_wr_mask,
 
-  // magnitude buffer
-  output logic        data_rd_en,
-  output logic [7:0]  data_rd_addr,
+  // magnitude buffer, read the cycle after the ask
+  output logic        data_ask,
+  output logic [7:0]  data_ask_addr,
   input  logic [63:0] data_rd_data,
 
   // decisions
@@ -126,8 +126,8 @@ module bpc_coder
     .state_rd_en     (state_rd_en),
     .state_rd_addr   (state_rd_addr),
     .state_rd_data   (state_rd_data),
-    .data_rd_en      (data_rd_en),
-    .data_rd_addr    (data_rd_addr),
+    .data_ask        (data_ask),
+    .data_ask_addr   (data_ask_addr),
     .data_rd_data    (data_rd_data),
     .load_valid      (load_valid),
     .load_slot       (load_slot),

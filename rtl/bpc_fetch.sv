@@ -35,9 +35,9 @@ module bpc_fetch
   output logic [5:0]  state_rd_addr,
   input  logic [63:0] state_rd_data,
 
-  // magnitude buffer read
-  output logic        data_rd_en,
-  output logic [7:0]  data_rd_addr,
+  // magnitude buffer read for the next cycle, registered at the SRAM
+  output logic        data_ask,
+  output logic [7:0]  data_ask_addr,
   input  logic [63:0] data_rd_data,
 
   // words and magnitude columns for the engine
@@ -499,6 +499,9 @@ module bpc_fetch
     end
   end
 
+  assign data_ask = ask_valid;
+  assign data_ask_addr = {ask_at_word, ask_column};
+
   // magnitude read pipeline
   logic        d1_valid;
   logic        d2_valid;
@@ -516,8 +519,6 @@ module bpc_fetch
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      data_rd_en <= 1'b0;
-      data_rd_addr <= '0;
       d1_valid <= 1'b0;
       d2_valid <= 1'b0;
       d3_valid <= 1'b0;
@@ -532,8 +533,6 @@ module bpc_fetch
       d3_plane <= '0;
       d3_data <= '0;
     end else begin
-      data_rd_en <= ask_valid;
-      data_rd_addr <= {ask_at_word, ask_column};
       d1_valid <= ask_valid;
       d1_order <= ask_at_order;
       d1_column <= ask_column;

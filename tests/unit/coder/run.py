@@ -10,9 +10,19 @@ HERE = Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "coder_rtl" / "unit"
 
 VERILATOR = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1",
-             "-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-INITIALDLY"]
+             "-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-INITIALDLY", "-Wno-LATCH"]
 
 MQ_FILES = ["rtl/mq_table.sv", "rtl/mq_coder.sv", "rtl/mq_term.sv"]
+BPC_FILES = ["rtl/coder_pkg.sv", "rtl/bpc_flags.sv", "rtl/bpc_fetch.sv", "rtl/bpc_engine.sv",
+             "rtl/bpc_write.sv", "rtl/bpc_coder.sv", "rtl/sram_2p_64x64.sv", "rtl/sram_256x64.sv",
+             "macros/fakeregfile_64x64.v", "tests/unit/coder/models/fakeram_256x64.v"]
+PART_FILES = (["rtl/matane_pkg.sv", "rtl/rate_pkg.sv"] + MQ_FILES + BPC_FILES
+              + ["rtl/coder_load.sv", "rtl/coder_control.sv", "rtl/coder_ring.sv",
+                 "rtl/coder_lengths.sv", "rtl/coder_unit.sv", "rtl/coder_part.sv",
+                 "rtl/estimator_count.sv", "rtl/estimator_beats.sv", "rtl/estimator.sv",
+                 "rtl/clock_gate.sv", "rtl/sram_256x32.sv",
+                 "tests/unit/coder/models/fakeram7_256x32.v",
+                 "tests/unit/coder/models/ICGx1_ASAP7_75t_R.v"])
 
 
 def run(command, **kwargs):
@@ -32,7 +42,8 @@ def build(top, files):
 
 def simulate(binary, plusargs):
     result = run([binary] + plusargs, capture_output=True, text=True)
-    lines = [line for line in result.stdout.splitlines() if not line.startswith("-")]
+    lines = [line for line in result.stdout.splitlines()
+             if not line.startswith("-") and not line.startswith("BLOCK")]
     print("\n".join(lines[-12:]))
     return result.returncode == 0 and any(line.startswith("PASS") for line in lines)
 
@@ -48,7 +59,30 @@ def test_mq():
     return passed
 
 
-TESTS = {"mq": test_mq}
+def test_bpc():
+    data = BUILD / "bpc"
+    if run([sys.executable, HERE / "gen_bpc.py", data]).returncode:
+        return False
+    binary = build("tb_bpc", BPC_FILES)
+    passed = True
+    for go, seed in ((100, 1), (60, 2), (25, 3)):
+        passed &= simulate(binary, [f"+dir={data}", f"+go={go}", f"+seed={seed}"])
+    return passed
+
+
+def test_coder():
+    data = BUILD / "coder"
+    if run([sys.executable, HERE / "gen_coder.py", data]).returncode:
+        return False
+    binary = build("tb_coder", PART_FILES)
+    passed = True
+    for plusargs in (["+seed=1"], ["+gap=20", "+seed=2"], ["+hold=50", "+seed=3"],
+                     ["+gap=40", "+hold=30", "+seed=4"]):
+        passed &= simulate(binary, [f"+dir={data}"] + plusargs)
+    return passed
+
+
+TESTS = {"mq": test_mq, "bpc": test_bpc, "coder": test_coder}
 
 
 def main():

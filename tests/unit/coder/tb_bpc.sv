@@ -25,6 +25,8 @@ module tb_bpc;
   logic [5:0]  state_wr_addr;
   logic [63:0] state_wr_data;
   logic [63:0] state_wr_mask;
+  logic        data_ask;
+  logic [7:0]  data_ask_addr;
   logic        data_rd_en;
   logic [7:0]  data_rd_addr;
   logic [63:0] data_rd_data;
@@ -34,6 +36,11 @@ module tb_bpc;
   logic        token_decision;
 
   bpc_coder dut (.*);
+
+  always @(posedge clk) begin
+    data_rd_en <= data_ask;
+    data_rd_addr <= data_ask_addr;
+  end
 
   sram_2p_64x64 state_ram (
     .clk     (clk),

@@ -1,0 +1,79 @@
+"""Stimulus and expected packets of the coder partition test, from the reference model."""
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from model.coder import SEG_MAX, code_all_passes, code_block  # noqa: E402
+from blocks import test_blocks  # noqa: E402
+from model.cycles import laplacian_block  # noqa: E402
+from gen_bpc import columns  # noqa: E402
+
+
+def near_limit_blocks(rng, wanted=6, tries=200):
+    """Blocks whose pass lengths cross the segment limit, with the point just past it."""
+    found = []
+    for _ in range(tries):
+        if len(found) == wanted:
+            break
+        band = rng.randrange(4)
+        samples = laplacian_block(rng, 2 ** rng.uniform(7, 12))
+        lengths = code_all_passes(samples, 32, 32, band).pass_lengths
+        for k in range(1, len(lengths)):
+            if lengths[k] > SEG_MAX >= lengths[k - 1] >= SEG_MAX - 120:
+                found.append((f"limit{len(found)}", samples, 32, 32, band, k + 1 + rng.randrange(3)))
+                break
+    return found
+
+
+def cases(seed=11):
+    rng = random.Random(seed)
+    result = []
+    for name, samples, width, height, band in test_blocks():
+        full = code_all_passes(samples, width, height, band)
+        point = rng.randint(max(1, full.pass_count - 8), full.pass_count) if full.pass_count else 0
+        result.append((name, samples, width, height, band, point))
+    # every truncation point of one block, and points beyond its passes
+    name, samples, width, height, band = test_blocks()[1]
+    full = code_all_passes(samples, width, height, band)
+    for point in range(0, full.pass_count + 3):
+        result.append((f"{name}_n{point}", samples, width, height, band, point))
+    # segments around the limit
+    result.extend(near_limit_blocks(rng))
+    # full-range noise, cut by the limit whatever the point
+    samples = [[rng.choice((-1, 1)) * rng.randint(0, (1 << 15) - 1) for _ in range(32)] for _ in range(32)]
+    result.append(("noise", samples, 32, 32, 3, 43))
+    return result
+
+
+def main(out_dir):
+    out = Path(out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+    stim = []
+    expect = []
+    blocks = cases()
+    for name, samples, width, height, band, point in blocks:
+        code = code_block(samples, width, height, band, point)
+        stim.append((1 << 63) | ((width - 1) << 16) | ((height - 1) << 8) | (band << 6) | point)
+        stim.extend(columns(samples))
+        info = (code.zero_planes | (code.passes << 4) | (len(code.segment) << 10)
+                | (int(code.limit_flag) << 21))
+        words = [info]
+        lengths = code.pass_lengths + [0]
+        for i in range((code.passes + 1) // 2):
+            words.append(lengths[2 * i] | (lengths[2 * i + 1] << 16))
+        segment = code.segment + bytes(3)
+        for i in range((len(code.segment) + 3) // 4):
+            words.append(int.from_bytes(segment[4 * i:4 * i + 4], "little"))
+        expect.append(len(words))
+        expect.extend(words)
+    stim.append(1 << 62)
+    (out / "coder_stim.hex").write_text("".join(f"{w:016x}\n" for w in stim))
+    (out / "coder_expect.hex").write_text("".join(f"{w:08x}\n" for w in expect))
+    print(f"coder: {len(blocks)} blocks, {len(expect)} expected words")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1])
