@@ -92,7 +92,14 @@ Rate partition
 
 Every port is a flop at the pin. The four estimate ports are merged by an
 AND-OR, because their streams never overlap, and the merged beat is
-registered. From there one slope pipeline serves all coders (``rate_search``),
+registered.
+
+``rst_n`` is registered at the pin like every other input. That flop drives a
+second rank of twelve copies, placed in the units they serve, and each copy is
+the reset of at most about 650 flops. Every flop is therefore reset two cycles
+after the pin falls and released two cycles after it rises. The copies are
+alike, so each has a ``keep`` attribute, without which synthesis merges them
+into one flop. From there one slope pipeline serves all coders (``rate_search``),
 the histogram unit owns the two SRAMs (``rate_histogram``), and the control
 unit keeps the frame state (``rate_control``) with one serial divider and one
 serial multiplier.

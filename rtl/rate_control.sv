@@ -1,7 +1,7 @@
 // Frame sequence, budget, spend curve and threshold of the rate partition.
 module rate_control (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,             // from the pin flop, copied here
 
   // BLOCK START, AT BEAT 0
   input  logic        block_start,
@@ -45,6 +45,19 @@ module rate_control (
 
   localparam logic [12:0] SEGMENT_LIMIT = 13'd7680;
   localparam logic [11:0] RATIO_RESET = 12'd1024;
+
+  // RESET COPIES
+  // One for the budget and limit, one for the sequence.
+  logic reset_budget_n;
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_budget_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   logic        frame_start;
 
@@ -108,7 +121,7 @@ module rate_control (
   assign unspent = (spent >= budget) ? 30'd0 : budget - spent;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_budget_n) begin
       limit <= SEGMENT_LIMIT;
     end else if (!block_framed || unspent > 30'(SEGMENT_LIMIT)) begin
       limit <= SEGMENT_LIMIT;
@@ -125,7 +138,7 @@ module rate_control (
   logic [29:0] budget_high;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_budget_n) begin
       budget_stage <= '{default: 1'b0};
       budget_low <= '0;
       budget_high <= '0;
@@ -311,7 +324,7 @@ module rate_control (
 
   // SEQUENCE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       threshold_set <= 1'b0;
       current_threshold <= '0;
       start_threshold <= '0;
@@ -665,11 +678,11 @@ module rate_control (
   // The rate partition keeps no estimate streams, so it cannot hold a frame-start block. The
   // dispatcher holds it instead until the frame two back has returned every block.
   always_ff @(posedge clk) begin
-    if (rst_n && frame_start && frame_starts != 2'd0) begin
+    if (reset_n && frame_start && frame_starts != 2'd0) begin
       assert (outstanding_closed == '0 && (frame_starts == 2'd1 || ratio_next_valid))
         else $error("frame start before every block of the frame two back has returned");
     end
-    if (rst_n && act_valid) begin
+    if (reset_n && act_valid) begin
       assert (return_current || return_closed && outstanding_closed != '0)
         else $error("return for a frame with no block out");
     end

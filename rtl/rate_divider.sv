@@ -1,7 +1,7 @@
 // Serial restoring division, one quotient bit a cycle.
 module rate_divider (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,             // from the pin flop, copied here
   input  logic        start,
   input  logic [38:0] remainder_start,   // dividend shifted right by the quotient width, below the divisor
   input  logic [30:0] dividend_low,      // the other dividend bits, most significant at bit 30
@@ -11,6 +11,13 @@ module rate_divider (
   output logic        done,
   output logic [30:0] quotient
 );
+
+  // RESET COPY
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // The dividend and divisor come from registers that hold still until done, so only the
   // remainder and the quotient are kept here.
@@ -25,7 +32,7 @@ module rate_divider (
   assign difference = {1'b0, shifted} - {2'b00, divisor};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       remainder <= '0;
       left <= '0;
       busy <= 1'b0;

@@ -1,7 +1,7 @@
 // Slope histograms of this frame and the last in two SRAMs, with their valid vectors.
 module rate_histogram (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,           // from the pin flop, copied here
 
   // ADDITIONS AND CHECKPOINTS
   input  logic [1:0]  add_valid,
@@ -31,6 +31,26 @@ module rate_histogram (
 );
 
   localparam int QUEUE = 16;
+
+  // RESET COPIES
+  // One for each addition queue and each valid vector, and one for the rest.
+  logic       reset_n;
+  logic [1:0] reset_queue_n;
+  logic [1:0] reset_valid_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_reset
+    (* keep *) always_ff @(posedge clk) begin
+      reset_queue_n[k] <= rst_n;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      reset_valid_n[k] <= rst_n;
+    end
+  end
 
   // ADDITION QUEUES
   // A block brings up to 43 additions, two a cycle, and they leave at one per two cycles,
@@ -72,16 +92,18 @@ module rate_histogram (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_bin <= '{default: '{default: '0}};
-      queue_length <= '{default: '{default: '0}};
-      queue_tail <= '{default: '0};
-      queue_head <= '{default: '0};
-      queue_count <= '{default: '0};
-    end else begin
-      for (int q = 0; q < 2; q++) begin
-        logic pop;
-        pop = queue_pop && (queue_side == 1'(q));
+    for (int q = 0; q < 2; q++) begin
+      logic pop;
+      pop = queue_pop && (queue_side == 1'(q));
+      if (!reset_queue_n[q]) begin
+        for (int e = 0; e < QUEUE; e++) begin
+          queue_bin[q][e] <= '0;
+          queue_length[q][e] <= '0;
+        end
+        queue_tail[q] <= '0;
+        queue_head[q] <= '0;
+        queue_count[q] <= '0;
+      end else begin
         if (queue_push[q]) begin
           queue_bin[q][queue_tail[q]] <= queue_push_bin[q];
           queue_length[q][queue_tail[q]] <= queue_push_length[q];
@@ -96,7 +118,7 @@ module rate_histogram (
   // A full queue can take a push in the cycle it is served, since the head is read before
   // the write lands.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_n) begin
       for (int q = 0; q < 2; q++) begin
         assert (!(queue_push[q] && queue_count[q] == 5'(QUEUE) && !(queue_pop && queue_side == 1'(q))))
           else $error("histogram addition queue overflow");
@@ -114,7 +136,7 @@ module rate_histogram (
   logic        entry_written;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entry_pending <= 1'b0;
       entry_issued <= 1'b0;
       entry_pending_word <= '0;
@@ -167,7 +189,7 @@ module rate_histogram (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       memory_ce <= '{default: 1'b0};
       memory_we <= '{default: 1'b0};
       memory_addr <= '{default: '0};
@@ -200,7 +222,7 @@ module rate_histogram (
   logic         read_role;           // role a cycle late, for the output muxes; no read returns that soon after a swap
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_role <= 1'b0;
     end else begin
       read_role <= accumulating;
@@ -208,16 +230,22 @@ module rate_histogram (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_valid_n[0]) begin
       accumulating <= 1'b0;
       valid_accumulating <= '0;
-      valid_last <= '0;
     end else if (swap) begin
       accumulating <= !accumulating;
       valid_accumulating <= '0;
-      valid_last <= valid_accumulating;
     end else if (set_valid) begin
       valid_accumulating[set_bin] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_valid_n[1]) begin
+      valid_last <= '0;
+    end else if (swap) begin
+      valid_last <= valid_accumulating;
     end
   end
 
@@ -255,7 +283,7 @@ module rate_histogram (
   assign new_word = stage_entry[2] ? {2'b00, entry_pending_value, old_word[31:0]} : {old_word[63:32], low_sum};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_turn <= 1'b0;
       issued_before <= 1'b0;
       stage_read <= '{default: 1'b0};
@@ -380,7 +408,7 @@ module rate_histogram (
   assign scan_over = scan_summed && (scan_total > 34'(scan_budget));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       scan_active <= 1'b0;
       scanning <= 1'b0;
       scan_position <= '0;

@@ -1,7 +1,7 @@
 // Serial shift-and-add product, one multiplier bit a cycle from the least significant.
 module rate_multiplier (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,             // from the pin flop, copied here
   input  logic        start,
   input  logic [30:0] multiplicand,      // held still by the caller until done
   input  logic [29:0] multiplier,        // held still by the caller until done
@@ -9,6 +9,13 @@ module rate_multiplier (
   output logic        done,
   output logic [61:0] product
 );
+
+  // RESET COPY
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   logic [31:0] high;
   logic [29:0] low;
@@ -19,7 +26,7 @@ module rate_multiplier (
   assign product = {high, low};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       high <= '0;
       low <= '0;
       step <= '0;

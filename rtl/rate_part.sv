@@ -31,6 +31,21 @@ module rate_part
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // RESET TREE
+  // rst_n lands in a flop at the pin and fans out to a second rank of copies, one or more in
+  // every unit, each driving a few hundred flops. Every flop therefore sees the reset two
+  // cycles after the pin. The copies are alike by design, so synthesis is told to keep them.
+  logic reset_pin_n;
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= reset_pin_n;
+  end
+
   // PORT FLOPS
   logic [3:0]            est_valid_q;
   logic [3:0]            est_first_q;
@@ -45,7 +60,7 @@ module rate_part
   logic [7:0]            cfg_start_threshold_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       est_valid_q <= '0;
       est_first_q <= '0;
       est_last_q <= '0;
@@ -106,7 +121,7 @@ module rate_part
   logic [CW-1:0]       block_coder;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
@@ -156,7 +171,7 @@ module rate_part
 
   rate_control u_control (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_pin_n),
     .block_start          (merge_valid && merge_first),
     .block_frame_start    (merge_data[0]),
     .cfg_frame_cap        (cfg_frame_cap_q),
@@ -191,7 +206,7 @@ module rate_part
   // SLOPE PIPELINE
   rate_search u_search (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_pin_n),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_last      (beat_last),
@@ -213,7 +228,7 @@ module rate_part
   // Blocks ahead of the first frame start leave the histogram alone.
   rate_histogram u_histogram (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_pin_n),
     .add_valid     (search_add_valid & {2{block_framed}}),
     .add_bin       (add_bin),
     .add_length    (add_length),
@@ -237,14 +252,14 @@ module rate_part
   // The last block's additions are in before a frame start swaps the macros, since blocks
   // come 256 cycles apart and a block's additions take at most 90.
   always_ff @(posedge clk) begin
-    if (rst_n && swap) begin
+    if (reset_n && swap) begin
       assert (histogram_idle) else $error("frame start with histogram additions pending");
     end
   end
 
   // TRUNCATION POINTS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       tp_valid <= '0;
       tp_coder <= '0;
       tp_passes <= '0;

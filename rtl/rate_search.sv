@@ -4,7 +4,7 @@ module rate_search
   import rate_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_n,   // from the pin flop, copied here
 
   // BEATS
   input  logic                beat_valid,
@@ -28,6 +28,13 @@ module rate_search
   output logic [12:0]         done_predicted
 );
 
+  // RESET COPY
+  logic reset_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   localparam logic [12:0] SEGMENT_LIMIT = 13'd7680;
 
   // DECODE AND LOGARITHMS
@@ -42,7 +49,7 @@ module rate_search
   assign slot[1] = beat_data[55:28];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       weight_block <= '0;
     end else if (beat_valid && beat_first) begin
       weight_block <= beat_data[10:1];
@@ -59,7 +66,7 @@ module rate_search
   logic        log_above [2];        // bin above the curve reference
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       log_valid <= 1'b0;
       log_first <= 1'b0;
       log_last <= 1'b0;
@@ -119,7 +126,7 @@ module rate_search
   logic [13:0]        gain_above;        // length of this beat's passes above the reference
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       gain_valid <= 1'b0;
       gain_first <= 1'b0;
       gain_last <= 1'b0;
@@ -159,7 +166,7 @@ module rate_search
   assign count_base = gain_first ? 6'd0 : sum_count[1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
       sum_gain <= '{default: '0};
@@ -216,7 +223,7 @@ module rate_search
   assign finish_passes = after_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       best_started <= 1'b0;
       best_gain <= '0;
       best_count <= '0;
