@@ -1,9 +1,30 @@
 {
   "top": "matane_lane",
   "files": [
+    "rtl/coder_pkg.sv",
     "rtl/matane_pkg.sv",
     "rtl/rate_pkg.sv",
+    "rtl/bpc_engine.sv",
+    "rtl/bpc_fetch.sv",
+    "rtl/bpc_flags.sv",
+    "rtl/bpc_write.sv",
+    "rtl/bpc_coder.sv",
     "rtl/clock_gate.sv",
+    "rtl/coder_control.sv",
+    "rtl/coder_lengths.sv",
+    "rtl/coder_load.sv",
+    "rtl/coder_ring.sv",
+    "rtl/estimator_beats.sv",
+    "rtl/estimator_count.sv",
+    "rtl/estimator.sv",
+    "rtl/mq_table.sv",
+    "rtl/mq_coder.sv",
+    "rtl/mq_term.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_2p_64x64.sv",
+    "rtl/coder_unit.sv",
+    "rtl/coder_part.sv",
     "rtl/sync_bit.sv",
     "rtl/lane_core_config.sv",
     "rtl/lane_column_fifo.sv",
@@ -23,7 +44,6 @@
     "rtl/rate_divider.sv",
     "rtl/rate_multiplier.sv",
     "rtl/rate_control.sv",
-    "rtl/sram_256x64.sv",
     "rtl/rate_histogram.sv",
     "rtl/rate_search.sv",
     "rtl/rate_part.sv",
@@ -76,7 +96,9 @@
   "model": "model/lane.py",
   "macros": [
     "fakeram7_2048x39",
+    "fakeram7_256x32",
     "fakeram_256x64",
+    "fakeregfile_64x64",
     "coder_part",
     "rate_part"
   ],

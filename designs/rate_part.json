@@ -27,7 +27,27 @@
   "bench": {
     "top": "matane_lane_tb",
     "files": [
+      "rtl/coder_pkg.sv",
+      "rtl/bpc_engine.sv",
+      "rtl/bpc_fetch.sv",
+      "rtl/bpc_flags.sv",
+      "rtl/bpc_write.sv",
+      "rtl/bpc_coder.sv",
       "rtl/clock_gate.sv",
+      "rtl/coder_control.sv",
+      "rtl/coder_lengths.sv",
+      "rtl/coder_load.sv",
+      "rtl/coder_ring.sv",
+      "rtl/estimator_beats.sv",
+      "rtl/estimator_count.sv",
+      "rtl/estimator.sv",
+      "rtl/mq_table.sv",
+      "rtl/mq_coder.sv",
+      "rtl/mq_term.sv",
+      "rtl/sram_256x32.sv",
+      "rtl/sram_2p_64x64.sv",
+      "rtl/coder_unit.sv",
+      "rtl/coder_part.sv",
       "rtl/sync_bit.sv",
       "rtl/lane_core_config.sv",
       "rtl/lane_column_fifo.sv",
