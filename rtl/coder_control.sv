@@ -21,7 +21,8 @@ module coder_control
 
   // bit-plane coder and MQ coder
   output logic        core_on,         // clock enable of the coding core
-  output logic        start,
+  output logic        start,           // block start of the MQ coder
+  output logic        clear,           // block start, and the stop of the bit-plane coder
   output logic [4:0]  width_last,
   output logic [4:0]  height_last,
   output logic [1:0]  band,
@@ -90,6 +91,7 @@ module coder_control
 
   assign take = (state == IDLE) && ready;
   assign start = (state == START);
+  assign clear = (state == START) || (state == ABORT);
   assign block_start = (state == START);
   assign kill = (state != CODE);
 

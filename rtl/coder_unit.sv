@@ -111,6 +111,7 @@ module coder_unit
 
   // CONTROL
   logic        start;
+  logic        clear;
   logic [4:0]  width_last;
   logic [4:0]  height_last;
   logic [1:0]  band;
@@ -158,6 +159,7 @@ module coder_unit
     .release_half     (release_half),
     .core_on          (core_on),
     .start            (start),
+    .clear            (clear),
     .width_last       (width_last),
     .height_last      (height_last),
     .band             (band),
@@ -214,7 +216,7 @@ module coder_unit
     .clk            (core_clk),
     .rst_n          (rst_n),
     .go             (go),
-    .start          (start),
+    .start          (clear),
     .width_last     (width_last),
     .height_last    (height_last),
     .band           (band),

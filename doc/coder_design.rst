@@ -1,0 +1,319 @@
+Coder partition design
+======================
+
+A coder partition holds ``CODERS_PER_PARTITION`` coders behind flops at every
+port. Each coder takes a block from the load bus into one half of its ping-pong
+buffer, codes it with the bit-plane coder and the MQ coder into its byte ring,
+and keeps the segment, the pass lengths and the information word readable until
+the packer frees them. The coding rules are those of the coder specification
+(``coder.rst``); this page describes how the RTL carries them out.
+
+.. list-table:: Units of one coder
+   :header-rows: 1
+
+   * - unit
+     - file
+     - job
+   * - load
+     - ``coder_load.sv``
+     - buffer writes, block records, top plane, truncation points
+   * - estimator
+     - ``estimator.sv``
+     - rate estimate of each block as it loads (rate partition's design)
+   * - control
+     - ``coder_control.sv``
+     - block and pass sequencing, segment limit, pass-length entries
+   * - bit-plane coder
+     - ``bpc_coder.sv`` with ``bpc_flags``, ``bpc_fetch``, ``bpc_engine``,
+       ``bpc_write``
+     - word selection, state and magnitude reads, one decision a cycle,
+       state write-back
+   * - MQ coder
+     - ``mq_coder.sv``, ``mq_table.sv``, ``mq_term.sv``
+     - arithmetic coding, pass-end state and its termination
+   * - byte ring
+     - ``coder_ring.sv``
+     - byte queue, 1,024-byte ring, termination rewrite, segment reads
+   * - table
+     - ``coder_lengths.sv``
+     - pass-length table and information word
+
+The coding core (bit-plane coder, MQ coder and termination) runs on a gated
+clock that the control opens one cycle before a block starts and closes once the
+block is terminated. The gate's test enable is ``scan_en``.
+
+Ports and flops
+---------------
+
+Every input lands in a flop beside its pin and every output leaves from one, so
+the partition adds one cycle on the way in and one on the way out. A coder sees
+the load bus, truncation points, reads and frees already addressed to it.
+Release and done events of the coders can coincide, so each waits in a pending
+bit and leaves one a cycle, lowest coder first. Estimate streams of different
+coders never overlap and are merged without arbitration. ``scan_out`` is tied
+low until the chains are stitched.
+
+Load
+----
+
+A column is written at address ``32s + x`` of the free half. The write address,
+enable and data reach the SRAM from flops; the coding side's magnitude reads
+share the same per-half flops, since a half is either loading or being coded.
+The top plane is the highest set bit of the OR of all existing magnitudes, with
+columns and rows past the block's size masked, so padding never counts.
+``ld_first`` while a load is open restarts it in the same half, and only
+``ld_last`` commits a block. A truncation point belongs to the block committed
+last, because the next load into the same coder starts at least one block time
+later.
+
+Bit-plane coder
+---------------
+
+State word
+~~~~~~~~~~
+
+The two-port holds one word per four columns of a stripe, word ``8s + x/4``,
+sample ``i = 4 * column + row``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 15:0
+     - significance of the sixteen samples
+   * - 31:16
+     - sign
+   * - 47:32
+     - coded in the significance pass of this plane
+   * - 51:48, 55:52
+     - significance and sign of row 3 of the stripe above, columns 0 to 3
+   * - 59:56, 63:60
+     - significance and sign of row 0 of the stripe below
+
+We do not store the refined bit. A sample has been refined before exactly when
+its magnitude reaches two planes above the current one, which the magnitude
+column read for the decision already shows. Its 16 bits instead hold copies of
+the two boundary rows, so one read gives a word's whole vertical neighbourhood
+and no flops hold boundary rows. When a word leaves the engine with a new
+significant sample in row 0 or row 3, a masked write updates the copy in the
+word above or below; the write mask confines it to that field. The first write
+to a word after a block starts writes the whole word, and reads of words not yet
+written return zero, so the previous block never shows through. Coded bits are
+valid only in words written by this plane's significance pass, which a flag per
+word and plane parity records.
+
+Word selection
+~~~~~~~~~~~~~~
+
+Flags in flops give, for each word and the pass being selected, whether it can
+hold work:
+
+- significance: an insignificant existing sample, and a significant sample in
+  one of the nine words around it
+- refinement: a sample significant before this plane (exact)
+- cleanup: an insignificant sample not coded in this plane (exact)
+
+A priority encoder picks the next flagged word. Flags change only as words leave
+the engine, so a word whose flag or neighbourhood can still change waits while
+a word it depends on is in flight: in a significance pass the word before it in
+the stripe (when its own flag is clear) and the words above it, and the words
+of the previous pass in the nine words around it. Refinement passes change no
+state, so nothing waits on them.
+
+Fetch and engine
+~~~~~~~~~~~~~~~~
+
+A word's own state is read in the cycle it is picked, followed by the column to
+its left when that word is not the one before it in the engine, and the column
+to its right when the next word is not certain to follow. A word is handed to
+the engine once its state is in; its magnitude columns and right column follow
+and are routed by a four-bit sequence number to whichever slot holds the word.
+Only columns that can hold a decision are read. Significance that spreads into a
+column not read makes the engine ask for it, ahead of the queue.
+
+The engine holds the current and the next word, each with its neighbourhood. In
+every cycle it finds the first event at or after its position, or the next
+word's first event when the current word has none left, forms the context from
+the 3x3 window and emits one (context, decision) pair. A sign follows its
+significance decision in the next cycle, and a run-length decision of 1 is
+followed by two uniform decisions and the sign. A word leaves the engine without
+a cycle of its own when the next word codes in the same cycle.
+
+The selection of a pass overlaps the end of the one before. Its pass-end mark
+carries the sequence number of the last word selected before it, and the engine
+emits the mark when that word has left, before the first word of the next pass.
+At most two passes are in flight.
+
+MQ coder
+--------
+
+The coder has three stages. The lookup stage reads the context's state from 19
+registers and its table entry, or takes the state that the interval stage is
+producing when the previous decision had the same context. The interval stage
+subtracts, compares, selects and normalises ``A``; the table entries of both
+successor states are looked up from registered indices in the same cycle, so the
+context loop closes through a select only. The code stage keeps ``C`` shifted up
+to its next byte-out position, which turns every shift into wiring: a decision
+adds ``Qe`` shifted by ``CT`` and crosses at most three byte-outs (the third
+needs ``CT = 1``, a shift of 15 and two stuffed bytes in a row).
+
+At a pass end the code stage's state goes to the termination unit. Setting the
+bits needs no adder, because ``C | 0xFFFF`` stays at or above ``C + A`` exactly
+when the low 16 bits of ``C``, inverted, are at least ``A``. Two cycles later
+the unit gives the terminated length and the closing bytes.
+
+Byte ring
+---------
+
+Bytes enter a 12-byte queue and leave as 32-bit words into the ring. The
+packer's reads of the held block take the ring port in the cycle they arrive;
+writes wait. The coding core stops (``go`` low) while the queue or the ring could
+not take the bytes still on their way, three a cycle from the MQ output register
+and three from its last decision: the queue must hold at most 6 bytes and the
+block's bytes plus 6 must fit the ring less the held block. A block starts at
+the word after the previous block's last.
+
+When a block ends, the full words below its kept state's held byte still go out;
+then the queue restarts at that word with the bytes below the held byte, kept
+from the pass end, and the closing bytes, and writes them. Bytes coded after
+the kept pass end are overwritten or lie past the segment.
+
+Segment limit
+-------------
+
+The control keeps a pass end when its terminated length is at most ``SEG_MAX``
+(1,016) and every pass end before it was kept. A pass end that is too long, or
+a byte count over ``SEG_MAX`` within a pass, ends coding; pass ends already in
+the MQ pipeline are still evaluated for three cycles.
+
+The limit always acts before the ring's stall can hold a block for ever. Alone
+in the ring a block has 1,024 bytes. While its byte count ``L`` is at most 1,016
+it has output at most 1,015 bytes, so bytes plus 6 stay within 1,021 and the
+coder runs. One more decision adds at most 3 bytes, which makes ``L`` pass
+1,016 and ends coding at 1,018 bytes output, in 255 ring words. The termination
+rewrites bytes from ``L - 1`` of the kept state on, at most 1,016 bytes in all.
+The stall can therefore only come from a held previous block, which the packer
+frees on its own. The unit test codes blocks whose lengths cross the limit by a
+few bytes and blocks of full-range noise, and checks every byte.
+
+Table, information word and reads
+---------------------------------
+
+The table holds 43 entries of 11 bits. Entry ``k`` is written when pass ``k``'s
+termination comes back and is kept. A block's first pass end waits while the
+previous block is held, so the table is never written while the packer may read
+it; we chose this stall over a second table because a block's first pass takes
+at least 256 decisions for a full block, longer than the packer normally keeps a
+block. A block with no pass (all zero, or a point of 0) waits for the previous
+block to be freed before it is done. Entries past the retained passes read as
+zero.
+
+.. list-table:: Read port
+   :header-rows: 1
+
+   * - address
+     - content
+   * - 0x000 to 0x0FF
+     - segment word ``i`` of the held block, ring word ``base + i``
+   * - 0x100
+     - information word: zero bit-planes, retained passes, segment length,
+       segment-limit flag
+   * - 0x101 to 0x116
+     - pass lengths, two to a word
+
+``rr_valid`` and ``rr_data`` follow ``rd_valid`` by exactly 5 cycles: the input
+flop, the ring's input flops, the SRAM access, the capture flop and the output
+flop. Table and information reads take the same path through delay flops.
+
+Two-port model
+--------------
+
+The kit's model of ``fakeregfile_64x64`` has the ports of a single-port RAM,
+not those of its LEF. ``macros/fakeregfile_64x64.v`` has the LEF's pins
+(``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``, ``wclk``, ``wen_in``,
+``waddr_in``, ``wdata_in``, ``wmask_in``). Neither the LEF nor the Liberty states
+a polarity. The pin names carry no inversion mark, the Liberty's power groups
+condition on ``wen_in`` and ``!wen_in`` as the kit's active-high single-port
+enables do, and the kit's ``fakeregfile_32x46`` model treats ``ren_in`` and
+``wen_in`` as active high, so the model does too. A mask bit of 1 writes its data
+bit. A read of the word written at the same edge returns the old word; the
+coder never relies on that, because a word with a write pending is not read.
+
+Cycles
+------
+
+The cycle model counts one cycle per decision in every word with decisions and
+adds fixed costs per pass and per block. The unit test measures the RTL against
+the decision counts of its 21 blocks, all passes coded:
+
+.. list-table:: Cycles over the decision count (bit-plane coder alone)
+   :header-rows: 1
+
+   * - pass kind
+     - passes
+     - cycles a pass
+   * - significance
+     - 151
+     - 33
+   * - refinement
+     - 151
+     - 12
+   * - cleanup
+     - 172
+     - 5
+   * - all
+     - 474
+     - 16.5
+
+The cost comes from words that the significance flags visit without a decision,
+from waits on words in flight in sparse passes, and from the fetch latency
+(about six cycles from a pick to its first decision) where passes or sparse
+regions start. A block adds about 30 cycles: the start, the wait for the last
+pass end's termination, the termination rewrite and the done event. With a pass
+cost of 17 the cycle model still gives 2.03 samples a cycle on its mixed
+workload at two coders a partition, so this margin is thin.
+
+Synthesis check
+---------------
+
+Yosys with the flow's mapping (Kogge-Stone adders, the speed script, LVT, RVT
+and SLVT cells at SS) and OpenSTA at 1.111 ns with 33 ps of uncertainty and 5%
+OCV, ideal clocks and no wires, SRAM delays derated 45% late. These figures rest
+on typical-only SRAM models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - cells, partition at two coders
+     - 72,427
+   * - of which estimators
+     - about 20,500
+   * - worst flop-to-flop slack
+     - +261 ps
+   * - worst path from an SRAM output
+     - +662 ps
+
+Paths into SRAM inputs fail in this check only through fanout (one mask flop
+drives 48 two-port pins unbuffered), which placement repairs.
+
+Tests
+-----
+
+``python3 tests/unit/coder/run.py`` builds the tests with Verilator, writes the
+model's stimulus and expected data into ``build/coder_rtl/unit`` and exits
+non-zero on any mismatch:
+
+- ``mq``: the MQ coder and termination against ``model/mq.py`` on the decision
+  streams of 22 blocks, every output byte and every pass end's length and
+  closing bytes, with random stalls
+- ``bpc``: the bit-plane coder's (context, decision) pairs and pass-end marks
+  against ``model/bpc.py``, all passes of 21 blocks, with random stalls
+- ``coder``: the partition through its ports, 49 blocks (dense, a 4x4 patch, a
+  lone sample, 32x24, 32x14, 32x3, 7x32 and 5x7 edge blocks with noise in the
+  padding, all-zero blocks, every truncation point of one block, segments
+  crossing the limit, full-range noise), each segment, pass length and
+  information word against ``model/coder.py``, the read latency, with gaps on
+  the load bus and reads held back
