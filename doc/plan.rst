@@ -7,7 +7,8 @@ coder and MQ coder of "Parallel Heterogeneous Computing: A Case Study On
 Accelerating JPEG2000 Coder" (sections 2.4.3 and 2.5.2), truncates each block at
 a point chosen by post-compression rate control, and sends one packet per block
 to the frame DMA. It runs at 900 MHz in ASAP7, sustains 2 samples per cycle, and
-holds about 116,000 cells and 36 SRAMs.
+holds 36 SRAMs. It was planned at about 116,000 cells, and its first synthesis
+gives about 340,000 (see Levels and sizes).
 
 We build it in two levels: four identical coder partitions, one rate partition
 in the middle, and the top around them. The lane is signed off flat. This page
@@ -30,8 +31,12 @@ block overheads. Words without work cost nothing, because the coder jumps over
 them.
 
 The cycle model (``model/cycles.py``, results in Tier-1 coder, section Cycle
-model) gives two coders a margin of 10% on the mixed workload and 13% on the
-sparse patch block. One coder never reaches 2 samples per cycle.
+model) gave two coders a margin of 10% on the mixed workload with a first
+estimate of 4 cycles of cost per pass. One coder never reaches 2 samples per
+cycle. The bit-plane coder's unit test measures 16.5 cycles per pass over the
+decision count (Coder partition design, section Cycles), and with that cost the
+model gives 2.03 samples per cycle on its mixed workload, so the margin is now
+thin.
 
 The lane testbench's ``workload`` run on the first full RTL gives 2.142 samples
 per cycle at 3.529 MQ decisions per sample (Verification, section Results).
@@ -90,7 +95,8 @@ Levels and sizes
      - per coder 2 x ``fakeram_256x64``, 1 x ``fakeregfile_64x64``,
        1 x ``fakeram7_256x32``
      - 22,000 each
-     - no recorded run yet
+     - 72,443 each in run ``coder_part_place_1``, about 20,500 of them in the
+       two estimators
    * - rate partition
      - ``rate_part``
      - ``u_rate``
@@ -102,12 +108,16 @@ Levels and sizes
 The coder count per partition (``CODERS_PER_PARTITION`` in ``matane_pkg``) is
 planned at 2. After the first synthesis it is set, among the counts that the
 cycle model shows to sustain 2 samples per cycle, to the one that brings
-``coder_part`` nearest 22,000 cells. One coder is never a candidate. The planned
-sizes are then corrected to what synthesis gives. The top and the rate partition
-are already well over their plans. Most of the excess is storage that the
-interface and the rate specification ask for (the top's configuration copies,
-column FIFO and tag table, the rate partition's valid vectors, addition queue
-and port flops), as their design pages show.
+``coder_part`` nearest 22,000 cells. One coder is never a candidate. With the
+first synthesis at 72,443 cells for two coders, three coders would be further
+still, so the count stays at 2, and the planned sizes are corrected to what
+synthesis gives. Every level is well over its plan, and the lane comes to about
+340,000 cells (4 x 72,443, 33,035 and 17,067). Most of the top's and the rate
+partition's excess is storage that the interface and the rate specification
+ask for (the top's configuration copies, column FIFO and tag table, the rate
+partition's valid vectors, addition queue and port flops), as their design
+pages show. In the coder partition the two estimators alone are about 20,500
+cells.
 
 Data flow and units
 -------------------
@@ -206,11 +216,11 @@ M7 (vertical) and M6 (horizontal) to one clock pin at the centre of each
 partition, an M5 pin midway between two M5 strap pairs. These five pins are the
 taps, and they must arrive within 15 ps of each other at both corners.
 
-Tree buffers stand only in channels and top-level areas. With the first-cut
-floorplan below, a coder branch runs from the array's centre point (the rate
-tap) along the vertical channel to a horizontal channel (about 29 um), along it
-to above the coder's centre (about 68 um), and on M7 across the partition to its
-pin (about 68 um), which is 164 um of wire with its last buffer in the channel.
+Tree buffers stand only in channels and top-level areas. With the floorplan
+below, a coder branch runs from the array's centre point (the rate tap) along
+the vertical channel to a horizontal channel (about 29 um), along it to above
+the coder's centre (about 89 um), and on M7 across the partition to its pin
+(about 89 um), which is 206 um of wire with its last buffer in the channel.
 The rate tap is fed by a branch matched to the coder branches in stages and
 wire, folded in the
 channels. The lane's pin lies on the die's centre line, about 27 um east of the
@@ -263,10 +273,10 @@ insertion windows and every skew figure are still to come.
 Floorplan
 ---------
 
-The outlines below are a first cut from the estimated sizes. They are recomputed
-after the first synthesis, when the floorplan script takes the netlist's own
-area, and they are fixed at RTL freeze from the first full pass's routed cell
-area and the utilization targets. Utilization is standard cells (with buffers,
+The outlines below are recomputed from the first synthesis of each level, as
+the floorplan script takes the netlist's own area. They are not final. They are
+fixed at RTL freeze from the first full pass's routed cell area and the
+utilization targets. Utilization is standard cells (with buffers,
 clock cells and taps) plus macros over the core area, as OpenROAD's
 ``report_design_area`` gives it. The signed-off coder partition must land at 54%
 and the rate partition at 52%, each within one point, and a miss is listed. At
@@ -287,29 +297,30 @@ target. The scan swap's extra area is counted exactly from the netlist's flops
 (``DFFHQNx1`` at 0.2916 um2 becomes ``SDFHx1`` at 0.3645 um2), and the 10%
 growth covers taps, repair and the clock tree.
 
-.. list-table:: Coder partition core, first cut
+.. list-table:: Coder partition core, from run ``coder_part_place_1``
    :header-rows: 1
 
    * - term
      - um2
-   * - cells, 22,000 at about 0.15 um2 (estimate)
-     - 3,300
-   * - scan swap, 0.073 um2 a flop, a quarter of the cells taken as flops
-     - 400
+   * - cells, 72,443 as synthesised
+     - 8,875
+   * - scan swap, 0.073 um2 for each of 9,888 flops
+     - 721
    * - growth, 10%
-     - 370
+     - 960
    * - macros, eight
      - 3,979
    * - total
-     - 8,050
+     - 14,535
    * - core at 54%
-     - 14,910, so 122.1 um square
+     - 26,916, so 164.06 um square
 
-The macros set a floor under this. Their arrangement needs 115.6 um of width
-(the west columns' 41.44 um, the north row's 66.16 um and 8 um of logic) and
-104 um of height (two 42 um rows and 20 um of logic). At the estimate the area
-governs, and the die comes to 123.24 x 123.43 um. A partition of only its
-macros would be 116.71 x 105.34 um.
+The die comes to 165.19 x 165.24 um. The placed partition is at 50.2%, before
+the clock tree, hold repair and routing add their part. The macros set a floor
+under the outline that no longer binds. Their arrangement needs 115.6 um of
+width (the west columns' 41.44 um, the north row's 66.16 um and 8 um of logic)
+and 104 um of height (two 42 um rows and 20 um of logic). The plan's estimate of
+22,000 cells would have given a 123 um die.
 
 Macros line the two outer edges, north and west, of the R0 copy
 (``u_coder_nw``). All eight are MY, so their pins (the master's left edge, M4)
@@ -338,7 +349,7 @@ Rate partition
 
 The rate partition spans the coder array, so that every gap between partitions
 stays one channel. Its die is two coder dies and the 12 um vertical channel
-wide, about 258.5 um at the first cut. The core is 44.28 um (164 rows) high,
+wide, 342.36 um with the coder partition of run ``coder_part_place_1``. The core is 44.28 um (164 rows) high,
 which holds the unrotated 42 um histogram SRAM with its margins, and the die is
 45.38 um high. The two histogram SRAMs stand at the two ends, the west one MY and
 the east one R0, so that both face the logic between them. Pins lie at the
@@ -350,13 +361,14 @@ utilization target. For a coder die ``W`` um wide the rate core is about
 ``(2W + 10.9) x 44.28`` um2, so the rate partition's utilization follows the
 coder partition's width. Run ``rate_part_place_1`` placed the first rate RTL
 (4,314 um2 of cells and 1,404 um2 of macros) in the 245.4 x 45.4 um outline that
-the coder partition's macro floor gives, at 52.9%. The same area lands at 52%
-only while the coder die is at most about 119 um wide. At the first cut's 123 um
-it gives about 50%, and every further 10 um of coder width costs about 4
-points. No logic is added to reach a size, so a wider coder partition means that
-the rate partition's target is missed and listed. A 52% core at the first cut's
-width would be about 37 um high, under the SRAM, so the height cannot make up
-for it.
+the coder partition's macro floor gave before its RTL existed, at 52.9%. The
+same area lands at 52% only while the coder die is at most about 119 um wide.
+With the synthesised coder partition (165.2 um) the rate core is
+341.28 x 44.28 um, and the same area fills 37.8% of it. No logic is added to
+reach a size, and a lower rate partition would leave it even emptier, so the
+52% target cannot be met while the rate partition spans the coder array and
+the channels stay at 12 um. This is open. Until it is decided, the rate
+partition is built to span the array, and its utilization miss is listed.
 
 Top
 ~~~
@@ -380,30 +392,33 @@ two rows. Every gap between partitions is one channel of 12 um. The east column
 holds the two output buffer macros side by side at mid height, pins west, each
 with its 4 um channel, 2 x (4 + 20.33) + 6 = 54.66 um wide.
 
-.. list-table:: Top outline, first cut
+.. list-table:: Top outline, from the synthesised partitions
    :header-rows: 1
 
    * - dimension
      - derivation
      - um
    * - width
-     - 2 x 123.24 (coders) + 12 (channel) + 54.66 (east column)
-     - 313.1
+     - 2 x 165.19 (coders) + 12 (channel) + 54.66 (east column)
+     - 397.0
    * - height
-     - 2 x 123.43 (coders) + 45.38 (rate) + 2 x 12 (channels)
-     - 316.4
+     - 2 x 165.24 (coders) + 45.38 (rate) + 2 x 12 (channels)
+     - 399.9
    * - aspect
      - height over width, against 1 to 1.2
-     - 1.01
+     - 1.007
 
 The mirrored copies bring every coder partition's pin corner to the centre of
 the array, beside the rate partition's pins, the dispatcher's load bus and the
 packer's read ports. Top-level logic lives in the channels and the east column.
 The input flops and the flop behind ``coef_ready`` stand in an inclusive region
 16 um deep at the west ends of the two horizontal channels (marked ``w``), so
-they lie within 20 um of the ``coef_`` pins. The dispatcher FIFO
-and load-bus registers take the west halves of the horizontal channels, and the
-packer, register block and output buffer the east column.
+they lie within 20 um of the ``coef_`` pins. The dispatcher FIFO and load-bus
+registers take the west halves of the horizontal channels, and the packer,
+register block and output buffer the east column. The top's own logic
+(3,839 um2 of cells placed in run ``matane_lane_place_1``) needs a small part of
+the channels and the east column, which leaves them room for the H-tree buffers
+and repeaters.
 
 .. list-table:: Lane pins
    :header-rows: 1
@@ -449,12 +464,13 @@ packer, register block and output buffer the east column.
      - H-tree on M6 and M7
      - M1 rails, M6 and M7 straps, M8 and M9 mesh
 
-The floorplan has been built for the rate partition on its RTL (run
-``rate_part_place_1``) and for the lane on the top's RTL with stand-ins of the
-partitions that hold only their ports, port flops and SRAMs (run
-``matane_lane_place_1``, recorded in Flow bring-up). With the stand-ins the lane
-came to 300.1 x 280.3 um (aspect 1.07), which says nothing yet about its final
-size. The floorplan and scan check passed on the rate partition.
+The floorplan has been built for both partitions on their RTL (runs
+``coder_part_place_1`` and ``rate_part_place_1``), and for the lane on the top's
+RTL with stand-ins of the partitions that hold only their ports, port flops and
+SRAMs (run ``matane_lane_place_1``, recorded in Flow bring-up). With the
+stand-ins the lane came to 300.1 x 280.3 um (aspect 1.07). The lane has not yet
+been built on the synthesised partitions, so its outline above is derived, not
+measured.
 
 Power
 -----
@@ -486,11 +502,12 @@ why its share can be small.
 
 The top's IR analysis draws each partition's full power at its M5 supply pins,
 not only its own cells and SRAMs. The partitions hold 73 mW of estimated SRAM
-power and about 107,000 cells, and the top grid is sized for the total.
+power and about 323,000 cells as synthesised, and the top grid is sized for the
+total.
 
 SRAMs are spread so that no strip of a level carries more than about 2 W/mm2 of
 SRAM power, a strip being a band of the level's full width, one macro high.
-With the first cut and the estimated SRAM powers we get:
+With the outlines above and the estimated SRAM powers we get:
 
 .. list-table:: SRAM power density per strip (estimate)
    :header-rows: 1
@@ -500,31 +517,31 @@ With the first cut and the estimated SRAM powers we get:
      - SRAM power
      - density
    * - coder partition
-     - north band, 122 x 42 um (coder 0's four macros, coder 1's load buffers)
+     - north band, 164 x 42 um (coder 0's four macros, coder 1's load buffers)
      - 13.5 mW
-     - 2.6 W/mm2
+     - 1.96 W/mm2
    * - coder partition
      - band below it (coder 1's byte buffer and two-port)
      - 3.5 mW
-     - 0.7 W/mm2
+     - 0.51 W/mm2
    * - coder partition
      - whole partition, for comparison
      - 17 mW
-     - 1.1 W/mm2
+     - 0.62 W/mm2
    * - rate partition
-     - whole partition, 257 x 44 um
+     - whole partition, 341 x 44 um
      - 5 mW
-     - 0.4 W/mm2
+     - 0.33 W/mm2
    * - top
-     - east column, 55 x 316 um
+     - east column, 55 x 400 um
      - 10 mW
-     - 0.6 W/mm2
+     - 0.46 W/mm2
 
-The coder partition's north band is over the guideline, close to the 13 mW row
-that failed in the design review (R11). The partition's average shows that a
-spread meeting it exists, with at most about 10 mW in any 42 um band, so the
-macro arrangement above must change before the grid is frozen. Until then this
-is an open item. The drop is checked on the trial floorplan with the SRAM powers
+The coder partition's north band carries 13.5 mW, as much as the row that failed
+in the design review (R11), and it meets the guideline only because the
+synthesised partition is 164 um wide. At the plan's 22,000 cells (a 123 um die)
+the same band would reach 2.6 W/mm2. Should the outline shrink at RTL freeze,
+the macros must be spread over more bands. The drop is checked on the trial floorplan with the SRAM powers
 before that. The top's grid has been built with VDD and VSS connected (run
 ``matane_lane_place_1``), but no drop has been analysed at any level yet.
 
@@ -702,6 +719,11 @@ from the synthesised flop counts so that no chain passes about 1,000 flops.
      - chains as stitched
      - run
      - chains needed
+   * - coder partition
+     - 9,888
+     - 6 of 1,648
+     - ``coder_part_place_1``
+     - 10
    * - rate partition
      - 4,096
      - 4 of 1,024
@@ -718,8 +740,9 @@ from the synthesised flop counts so that no chain passes about 1,000 flops.
      - ``matane_lane_place_1``
      - 2
 
-The top's chains are over the limit and must rise to five on ``clk`` and two on
-``reg_clk`` before RTL freeze, which makes 35 chains on the lane.
+The coder partition's and the top's chains are over the limit. They must rise
+to ten in each coder partition and to five on ``clk`` and two on ``reg_clk`` at
+the top before RTL freeze, which makes 51 chains on the lane.
 
 Crossings
 ---------
@@ -741,8 +764,9 @@ What has been run
    * - figure
      - run
      - state
-   * - coder margins, 10% to 25% at two coders
-     - cycle model, ``tests/model/test_cycles.py``
+   * - coder margins at two coders, 2.03 samples per cycle with the measured
+       pass cost
+     - cycle model, ``tests/model/test_cycles.py``, and Coder partition design
      - run
    * - 2.142 samples per cycle, 3.529 decisions per sample, latency at most 39
        cycles
@@ -757,9 +781,10 @@ What has been run
    * - lane floorplan, top grid, top chains
      - ``matane_lane_place_1``, partitions as stand-ins
      - placed
-   * - coder partition cells and outline
-     - first synthesis of the full RTL
-     - no recorded run yet
+   * - coder partition cells, outline, utilization, chains
+     - ``coder_part_place_1``
+     - placed, setup failing by 477 ps (``rst_n`` fan-out), +8.4 ps between
+       registers
    * - insertion, tap spread, skew, windows
      - clock tree
      - not built
