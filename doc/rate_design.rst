@@ -263,7 +263,7 @@ Verification
 ------------
 
 ``python3 tests/unit/rate/run.py`` builds three testbenches under Verilator
-and exits non-zero on any mismatch:
+and Icarus and exits non-zero on any mismatch:
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +285,20 @@ and exits non-zero on any mismatch:
        frame of 70 blocks (64 checkpoints), steep last passes with setting
        changes, and back-to-back frames of one or two blocks at the minimum
        spacing
+   * - ``icarus``
+     - all three testbenches compile under Icarus (``iverilog -g2012``), as the
+       lane's four-state check needs, and the eight ``rate`` scenarios pass
+       there too
 
 The rate test uses the SRAM wrapper with a model of the kit macro that starts
 with stale words and returns junk when idle, so a valid vector that is not
 honoured shows as a wrong point.
+
+The estimator benches take about six minutes each under Icarus, so the test
+only compiles them there. Both pass in Icarus when run by hand. Icarus needs a
+few habits in this RTL: unpacked arrays are reset by a loop rather than an
+assignment pattern, and a loop variable never indexes a packed array of more
+than one dimension.
 
 Synthesis
 ---------

@@ -150,10 +150,12 @@ module estimator_beats
       pick_first <= 1'b0;
       pick_last <= 1'b0;
       pick_active <= '0;
-      pick_kind <= '{default: '0};
-      pick_plane <= '{default: '0};
-      pick_u <= '{default: '0};
-      pick_v <= '{default: '0};
+      for (int i = 0; i < 2; i++) begin
+        pick_kind[i] <= '0;
+        pick_plane[i] <= '0;
+        pick_u[i] <= '0;
+        pick_v[i] <= '0;
+      end
       pick_info <= '0;
     end else if (start) begin
       pick_valid <= 1'b1;

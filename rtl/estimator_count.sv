@@ -109,11 +109,16 @@ module estimator_count
 
   // INPUT CODES
   // Samples outside the block are forced to zero so that they never act as neighbours.
+  logic [4:0]      column_x;
+  logic [2:0]      column_stripe;
   logic [3:0][3:0] input_code;
+
+  assign column_x = column_index[4:0];
+  assign column_stripe = column_index[7:5];
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      if ((column_index[4:0] <= width_now) && ({column_index[7:5], 2'(r)} <= height_now)) begin
+      if ((column_x <= width_now) && ({column_stripe, 2'(r)} <= height_now)) begin
         input_code[r] = top_code(in_data[16*r +: 15]);
       end else begin
         input_code[r] = 4'd0;
@@ -278,9 +283,9 @@ module estimator_count
   assign sample_in[4] = row_in[3] && (stripe == 3'd7);
 
   // CLASSES AND PARTIAL SUMS
-  logic [P-1:0][4:0]   hit_sig;
-  logic [P-2:0][4:0]   hit_nbr;
-  logic [P-2:0][4:0]   hit_sign;
+  logic [4:0]          hit_sig [P];
+  logic [4:0]          hit_nbr [P-1];
+  logic [4:0]          hit_sign [P-1];
   logic [P-1:0][2:0]   step_sig;
   logic [P-2:0][2:0]   step_nbr;
   logic [P-2:0][2:0]   step_sign;

@@ -133,13 +133,13 @@ module rate_control (
   // BUDGET PRODUCT
   // B of a new frame is ready three cycles after its start, in time for the comparison of
   // block 0's first beat.
-  logic        budget_stage [3];
+  logic [2:0]  budget_stage;
   logic [29:0] budget_low;
   logic [29:0] budget_high;
 
   always_ff @(posedge clk) begin
     if (!reset_budget_n) begin
-      budget_stage <= '{default: 1'b0};
+      budget_stage <= '0;
       budget_low <= '0;
       budget_high <= '0;
       budget <= '0;
@@ -352,8 +352,10 @@ module rate_control (
       estimated_closed <= '0;
       actual_current <= '0;
       actual_closed <= '0;
-      entries <= '{default: '0};
-      entry_end <= '{default: '0};
+      for (int m = 0; m < 2; m++) begin
+        entries[m] <= '0;
+        entry_end[m] <= '0;
+      end
       swap <= 1'b0;
       scan_start <= 1'b0;
       entry_valid <= 1'b0;
@@ -376,9 +378,11 @@ module rate_control (
       multiply_start <= 1'b0;
       multiply_curve <= 1'b0;
       step_count <= '0;
-      step_interval <= '{default: '0};
-      step_straight <= '{default: 1'b0};
-      step_correct <= '{default: 1'b0};
+      for (int i = 0; i < 2; i++) begin
+        step_interval[i] <= '0;
+        step_straight[i] <= 1'b0;
+        step_correct[i] <= 1'b0;
+      end
       curve_state <= CURVE_IDLE;
       curve_valid <= 1'b0;
       curve_index <= '0;

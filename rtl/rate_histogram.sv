@@ -190,11 +190,13 @@ module rate_histogram (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      memory_ce <= '{default: 1'b0};
-      memory_we <= '{default: 1'b0};
-      memory_addr <= '{default: '0};
+      for (int m = 0; m < 2; m++) begin
+        memory_ce[m] <= 1'b0;
+        memory_we[m] <= 1'b0;
+        memory_addr[m] <= '0;
+        read_word[m] <= '0;
+      end
       memory_wdata <= '0;
-      read_word <= '{default: '0};
     end else begin
       memory_wdata <= acc_wdata;
       for (int m = 0; m < 2; m++) begin
@@ -286,11 +288,13 @@ module rate_histogram (
     if (!reset_n) begin
       write_turn <= 1'b0;
       issued_before <= 1'b0;
-      stage_read <= '{default: 1'b0};
-      stage_entry <= '{default: 1'b0};
-      stage_behind <= '{default: 1'b0};
-      stage_bin <= '{default: '0};
-      stage_length <= '{default: '0};
+      for (int s = 0; s < 3; s++) begin
+        stage_read[s] <= 1'b0;
+        stage_entry[s] <= 1'b0;
+        stage_behind[s] <= 1'b0;
+        stage_bin[s] <= '0;
+        stage_length[s] <= '0;
+      end
       written_word <= '0;
       written_bin <= '0;
     end else begin
@@ -344,11 +348,11 @@ module rate_histogram (
   logic [8:0]  scan_position;        // highest bin not yet passed, plus one
   logic        scan_found;
   logic [7:0]  scan_next;
-  logic        scan_read [3];
+  logic [2:0]  scan_read;
   logic [7:0]  scan_read_bin [3];
   logic [33:0] scan_total;
   logic [33:0] scan_sum;
-  logic        curve_read [3];
+  logic [2:0]  curve_read;
 
   // Highest valid bin below scan_position: first in the current group of 16, else in the
   // highest lower group that has one.
@@ -412,15 +416,17 @@ module rate_histogram (
       scan_active <= 1'b0;
       scanning <= 1'b0;
       scan_position <= '0;
-      scan_read <= '{default: 1'b0};
-      scan_read_bin <= '{default: '0};
+      for (int s = 0; s < 3; s++) begin
+        scan_read[s] <= 1'b0;
+        scan_read_bin[s] <= '0;
+      end
       scan_total <= '0;
       scan_summed <= 1'b0;
       scan_summed_bin <= '0;
       scan_done <= 1'b0;
       scan_hit <= 1'b0;
       scan_bin <= '0;
-      curve_read <= '{default: 1'b0};
+      curve_read <= '0;
       curve_ready <= 1'b0;
       curve_value <= '0;
     end else begin
@@ -448,7 +454,7 @@ module rate_histogram (
 
       if (scan_over) begin
         scanning <= 1'b0;
-        scan_read <= '{default: 1'b0};
+        scan_read <= '0;
         scan_summed <= 1'b0;
         scan_done <= 1'b1;
         scan_hit <= 1'b1;
@@ -460,7 +466,7 @@ module rate_histogram (
       end
       if (scan_start) begin
         scan_active <= 1'b1;
-        scan_read <= '{default: 1'b0};
+        scan_read <= '0;
         scan_summed <= 1'b0;
       end else if (scan_over || scan_active && !scanning && !scan_read[0] && !scan_read[1] && !scan_read[2]
                    && !scan_summed) begin

@@ -70,14 +70,16 @@ module rate_search
       log_valid <= 1'b0;
       log_first <= 1'b0;
       log_last <= 1'b0;
-      log_length <= '{default: '0};
-      log_distortion <= '{default: '0};
-      log_distortion_on <= '{default: 1'b0};
-      log_penalty <= '{default: '0};
-      log_above <= '{default: 1'b0};
+      for (int i = 0; i < 2; i++) begin
+        log_length[i] <= '0;
+        log_distortion[i] <= '0;
+        log_distortion_on[i] <= 1'b0;
+        log_penalty[i] <= '0;
+        log_above[i] <= 1'b0;
+        add_bin[i] <= '0;
+        add_length[i] <= '0;
+      end
       add_valid <= '0;
-      add_bin <= '{default: '0};
-      add_length <= '{default: '0};
     end else begin
       log_valid <= beat_valid;
       log_first <= beat_first;
@@ -130,8 +132,10 @@ module rate_search
       gain_valid <= 1'b0;
       gain_first <= 1'b0;
       gain_last <= 1'b0;
-      gain <= '{default: '0};
-      gain_length <= '{default: '0};
+      for (int i = 0; i < 2; i++) begin
+        gain[i] <= '0;
+        gain_length[i] <= '0;
+      end
       gain_above <= '0;
     end else begin
       gain_valid <= log_valid;
@@ -169,9 +173,11 @@ module rate_search
     if (!reset_n) begin
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
-      sum_gain <= '{default: '0};
-      sum_length <= '{default: '0};
-      sum_count <= '{default: '0};
+      for (int i = 0; i < 2; i++) begin
+        sum_gain[i] <= '0;
+        sum_length[i] <= '0;
+        sum_count[i] <= '0;
+      end
       predicted_total <= '0;
     end else begin
       sum_valid <= gain_valid;

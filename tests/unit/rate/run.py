@@ -17,7 +17,7 @@ import rate_cases  # noqa: E402
 
 
 def build(work, name, top, sources):
-    """Compiles one testbench, once per call."""
+    """Compiles one testbench under Verilator and returns its command."""
     folder = os.path.join(work, name)
     os.makedirs(folder, exist_ok=True)
     command = ['verilator', '--binary', '--timing', '--assert', '-j', '4', '--threads', '1',
@@ -28,11 +28,23 @@ def build(work, name, top, sources):
     if result.returncode != 0:
         print(result.stdout + result.stderr)
         raise SystemExit(f'{name}: build failed')
-    return os.path.join(folder, 'obj', top)
+    return [os.path.join(folder, 'obj', top)]
 
 
-def simulate(binary, plusargs):
-    result = subprocess.run([binary] + plusargs, capture_output=True, text=True)
+def build_icarus(work, name, top, sources):
+    """Compiles one testbench under Icarus, as the lane's four-state check does, and returns its command."""
+    folder = os.path.join(work, 'icarus', name)
+    os.makedirs(folder, exist_ok=True)
+    image = os.path.join(folder, top + '.vvp')
+    command = ['iverilog', '-g2012', '-o', image, '-s', top] + [os.path.join(ROOT, s) for s in sources]
+    result = subprocess.run(command, capture_output=True, text=True, env={**os.environ, 'TMPDIR': '/tmp'})
+    if result.returncode != 0:
+        return None, result.stdout + result.stderr
+    return ['vvp', '-n', image], ''
+
+
+def simulate(command, plusargs):
+    result = subprocess.run(command + plusargs, capture_output=True, text=True)
     output = result.stdout + result.stderr
     passed = result.returncode == 0 and any(line.startswith('PASS') for line in output.splitlines())
     return passed, output
@@ -63,6 +75,11 @@ def column_lines(rng, cases, gaps):
     return lines
 
 
+COUNT_SOURCES = ['rtl/matane_pkg.sv', 'rtl/estimator_count.sv', 'tests/unit/rate/estimator_count_tb.sv']
+STREAM_SOURCES = ['rtl/matane_pkg.sv', 'rtl/rate_pkg.sv', 'rtl/estimator_count.sv', 'rtl/estimator_beats.sv',
+                  'rtl/estimator.sv', 'tests/unit/rate/estimator_tb.sv']
+
+
 def test_counts(work, seed):
     rng = random.Random(seed)
     cases = blocks.suite(rng, 120)
@@ -78,8 +95,7 @@ def test_counts(work, seed):
             packed |= sgn[p] << (319 + 11 * p)
         expected.append(packed)
     folder = os.path.join(work, 'counts')
-    binary = build(work, 'counts', 'estimator_count_tb',
-                   ['rtl/matane_pkg.sv', 'rtl/estimator_count.sv', 'tests/unit/rate/estimator_count_tb.sv'])
+    binary = build(work, 'counts', 'estimator_count_tb', COUNT_SOURCES)
     write_hex(os.path.join(folder, 'stimulus.hex'), lines, 20)
     write_hex(os.path.join(folder, 'expected.hex'), expected, 120)
     return simulate(binary, [f'+lines={len(lines)}', f'+blocks={len(expected)}',
@@ -132,9 +148,7 @@ def test_stream(work, seed):
     lines += more_lines
     beats += more_beats
     folder = os.path.join(work, 'stream')
-    binary = build(work, 'stream', 'estimator_tb',
-                   ['rtl/matane_pkg.sv', 'rtl/rate_pkg.sv', 'rtl/estimator_count.sv', 'rtl/estimator_beats.sv',
-                    'rtl/estimator.sv', 'tests/unit/rate/estimator_tb.sv'])
+    binary = build(work, 'stream', 'estimator_tb', STREAM_SOURCES)
     write_hex(os.path.join(folder, 'stimulus.hex'), lines, 24)
     write_hex(os.path.join(folder, 'expected.hex'), beats, 15)
     return simulate(binary, [f'+lines={len(lines)}', f'+beats={len(beats)}',
@@ -143,12 +157,11 @@ def test_stream(work, seed):
 
 RATE_SOURCES = ['rtl/matane_pkg.sv', 'rtl/rate_pkg.sv', 'rtl/rate_divider.sv', 'rtl/rate_multiplier.sv',
                 'rtl/rate_search.sv', 'rtl/rate_histogram.sv', 'rtl/rate_control.sv', 'rtl/rate_part.sv']
+RATE_BENCH = RATE_SOURCES + ['rtl/sram_256x64.sv', 'tests/unit/rate/fakeram_256x64.v', 'tests/unit/rate/rate_part_tb.sv']
 
 
-def test_rate(work, seed):
+def run_scenarios(work, seed, command):
     """Every scenario of rate_cases, each its own run of one testbench."""
-    binary = build(work, 'rate', 'rate_part_tb', RATE_SOURCES + ['rtl/sram_256x64.sv', 'tests/unit/rate/fakeram_256x64.v',
-                                                                'tests/unit/rate/rate_part_tb.sv'])
     outputs = []
     passed = True
     for offset, (name, make) in enumerate(rate_cases.SCENARIOS.items()):
@@ -158,8 +171,8 @@ def test_rate(work, seed):
         os.makedirs(folder, exist_ok=True)
         write_hex(os.path.join(folder, 'stimulus.hex'), lines, 32)
         write_hex(os.path.join(folder, 'expected.hex'), scenario.points, 3)
-        ok, output = simulate(binary, [f'+lines={len(lines)}', f'+points={len(scenario.points)}',
-                                       f'+stimulus={folder}/stimulus.hex', f'+expected={folder}/expected.hex'])
+        ok, output = simulate(command, [f'+lines={len(lines)}', f'+points={len(scenario.points)}',
+                                        f'+stimulus={folder}/stimulus.hex', f'+expected={folder}/expected.hex'])
         summary = [line for line in output.splitlines() if line.startswith(('PASS', 'FAIL', 'latency'))]
         outputs.append(f'  {name}: {"pass" if ok else "FAIL"} ' + '; '.join(summary))
         if not ok:
@@ -168,10 +181,35 @@ def test_rate(work, seed):
     return passed, 'PASS\n' + '\n'.join(outputs) if passed else '\n'.join(outputs)
 
 
+def test_rate(work, seed):
+    return run_scenarios(work, seed, build(work, 'rate', 'rate_part_tb', RATE_BENCH))
+
+
+def test_icarus(work, seed):
+    """Icarus compiles the three testbenches with the RTL, and runs the rate scenarios.
+
+    The estimator benches take minutes in Icarus, so they are compiled here and run only under Verilator.
+    """
+    failures = []
+    commands = {}
+    for name, top, sources in [('counts', 'estimator_count_tb', COUNT_SOURCES),
+                               ('stream', 'estimator_tb', STREAM_SOURCES),
+                               ('rate', 'rate_part_tb', RATE_BENCH)]:
+        command, log = build_icarus(work, name, top, sources)
+        if command is None:
+            failures.append(f'{name}: Icarus rejects the sources')
+            failures.extend([line for line in log.splitlines() if 'error' in line][:20])
+        commands[name] = command
+    if failures:
+        return False, '\n'.join(failures)
+    return run_scenarios(os.path.join(work, 'icarus'), seed, commands['rate'])
+
+
 TESTS = {
     'counts': test_counts,
     'stream': test_stream,
     'rate': test_rate,
+    'icarus': test_icarus,
 }
 
 
@@ -186,7 +224,7 @@ def main():
         passed, output = TESTS[name](os.path.abspath(args.work), args.seed)
         lines = output.strip().splitlines()
         print(f'{name}: {"pass" if passed else "FAIL"}')
-        if name == 'rate' or not passed:
+        if name in ('rate', 'icarus') or not passed:
             print('\n'.join(lines[-30:]))
         if not passed:
             failed.append(name)
