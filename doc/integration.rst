@@ -1,8 +1,9 @@
 Matane-T1 integration notes
 ===========================
 
-Matane-T1 is a hard block of about 313 x 316 um at the first cut (Matane-T1
-plan, section Floorplan), with 36 SRAMs inside. Coefficients enter at its west
+Matane-T1 is a hard block of about 397 x 400 um, as derived from the first
+synthesis of its levels (Matane-T1 plan, section Floorplan), with 36 SRAMs and
+about 340,000 cells inside. Coefficients enter at its west
 edge, the codestream leaves at its east edge, the register port is on the north
 edge over the east column, and the clock, resets and scan ports are on the south
 edge. It uses M1 to M7 for signals and M8 and M9 for its power mesh. The outline
@@ -202,9 +203,11 @@ by location, so their lengths and order come from the stitching report
      - ``reg_clk``
 
 Each chain holds about 1,000 flops at most. The counts per level are first
-choices. The top's own chains came out at 1,192 and 1,341 flops in their first
-placement, so the top needs at least one more chain on each clock, and the bits
-above 23 will move. The chain list is final at RTL freeze.
+choices. In the first placements the coder partitions' chains came out at 1,648
+flops and the top's at 1,192 and 1,341, so the plan raises them to ten in each
+coder partition, five on ``clk`` and two on ``reg_clk`` at the top, 51 chains in
+all. The bit numbers above will move, and the chain list is final at RTL
+freeze.
 
 Power
 -----
