@@ -17,6 +17,8 @@ Specification
 Design
 ------
 
+- Coder partition design: load, bit-plane coder, MQ coder, byte ring and read
+  port in RTL
 - Top design: input stage, dispatcher, packer, output buffer and register block
 - Rate control design: the estimator and the rate partition in RTL
 

@@ -138,7 +138,7 @@ coded at the east edge.
   pass estimates to the rate partition. The bit-plane coder then scans the
   retained passes, keeping pass state in the 64x64 two-port, and its MQ coder
   takes one decision per cycle into the byte buffer. Coding rules are in Tier-1
-  coder and the design in Coder design.
+  coder and the design in Coder partition design.
 - Rate partition. One slope pipeline takes the estimates of all eight coders,
   two passes per cycle, and returns the truncation point. The threshold comes
   from the previous frame's slope histogram and is corrected block by block.
