@@ -37,13 +37,15 @@ module bpc_coder
 );
 
   logic [1:0]  select_kind;
-  logic        select_parity;
   logic        select_begin;
   logic [63:0] exists;
   logic [63:0] work;
   logic [63:0] coded_live;
   logic [63:0] live;
-  logic [63:0] pending;
+  logic [5:0]  check_pick;
+  logic [5:0]  check_side;
+  logic        pending_pick;
+  logic        pending_side;
   logic        write_empty;
 
   logic        mark_push;
@@ -75,7 +77,6 @@ module bpc_coder
   state_word_t retire_state;
   logic [15:0] retire_exists;
   logic [1:0]  retire_kind;
-  logic        retire_parity;
   logic        retire_row0;
   logic        retire_row3;
   logic        retire_ready;
@@ -88,14 +89,12 @@ module bpc_coder
     .width_last      (width_last),
     .height_last     (height_last),
     .pass_kind       (select_kind),
-    .parity          (select_parity),
     .pass_start      (select_begin),
     .retire_valid    (retire_valid),
     .retire_word     (retire_word),
     .retire_state    (retire_state),
     .retire_exists   (retire_exists),
     .retire_kind     (retire_kind),
-    .retire_parity   (retire_parity),
     .exists          (exists),
     .work            (work),
     .coded_live      (coded_live)
@@ -110,13 +109,15 @@ module bpc_coder
     .width_last      (width_last),
     .height_last     (height_last),
     .select_kind     (select_kind),
-    .select_parity   (select_parity),
     .select_begin    (select_begin),
     .exists          (exists),
     .work            (work),
     .coded_live      (coded_live),
     .state_live      (live),
-    .pending         (pending),
+    .check_pick      (check_pick),
+    .check_side      (check_side),
+    .pending_pick    (pending_pick),
+    .pending_side    (pending_side),
     .retire_valid    (retire_valid),
     .retire_word     (retire_word),
     .retire_order    (retire_order),
@@ -187,7 +188,6 @@ module bpc_coder
     .retire_state    (retire_state),
     .retire_exists   (retire_exists),
     .retire_kind     (retire_kind),
-    .retire_parity   (retire_parity),
     .retire_row0     (retire_row0),
     .retire_row3     (retire_row3),
     .retire_ready    (retire_ready),
@@ -210,7 +210,10 @@ module bpc_coder
     .wr_data         (state_wr_data),
     .wr_mask         (state_wr_mask),
     .live            (live),
-    .pending         (pending),
+    .check_pick      (check_pick),
+    .check_side      (check_side),
+    .pending_pick    (pending_pick),
+    .pending_side    (pending_side),
     .empty           (write_empty)
   );
 

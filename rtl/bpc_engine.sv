@@ -47,7 +47,6 @@ module bpc_engine
   output state_word_t retire_state,
   output logic [15:0] retire_exists,
   output logic [1:0]  retire_kind,
-  output logic        retire_parity,
   output logic        retire_row0,    // a sample of row 0 became significant
   output logic        retire_row3,    // a sample of row 3 became significant
   input  logic        retire_ready,
@@ -621,7 +620,6 @@ module bpc_engine
   assign retire_state = c_slot.state;
   assign retire_exists = c_slot.exists;
   assign retire_kind = c_slot.kind;
-  assign retire_parity = c_slot.plane[0];
   assign retire_row0 = row0_changed;
   assign retire_row3 = row3_changed;
 

@@ -12,14 +12,16 @@ module bpc_fetch
 
   // pass being selected, for the flags
   output logic [1:0]  select_kind,
-  output logic        select_parity,
   output logic        select_begin,   // a new pass starts
 
   input  logic [63:0] exists,
   input  logic [63:0] work,
   input  logic [63:0] coded_live,
   input  logic [63:0] state_live,     // words written since the block started
-  input  logic [63:0] pending,        // words with a write not yet done
+  output logic [5:0]  check_pick,     // words about to be read, for the write hazard
+  output logic [5:0]  check_side,
+  input  logic        pending_pick,
+  input  logic        pending_side,
 
   input  logic        retire_valid,
   input  logic [5:0]  retire_word,
@@ -115,20 +117,33 @@ module bpc_fetch
   end
 
   // A word whose flags or neighbours can still change waits for the words in
-  // flight. Its own state is read in the cycle it is picked, then the columns
-  // on either side when they are not already in the engine.
+  // flight. Its reads start in the cycle it is picked: the column to its left
+  // when that word is not the one before it in the engine, its own state, then
+  // the column to its right when the next word is not certain to follow.
   logic [5:0] pick_word;
   logic       pick_wait;
   logic       pick_ready;
-  logic       extra;                  // a side read of the word before is pending
+  logic       extra;                  // reads of the word before are pending
+
+  logic       linked;
+  logic       want_left;
+  logic       right_exists;
+  logic       right_next;
 
   assign pick_word = pick[5:0];
+  assign linked = prev_valid && prev_word == pick_word - 6'd1 && pick_word[2:0] != 3'd0;
+  assign want_left = (pick_word[2:0] != 3'd0) && !linked;
+  assign right_exists = (pick_word[2:0] != 3'd7) && (5'({pick_word[2:0], 2'b00}) + 5'd4 <= width_last);
+  // The next word is certain to follow when it has work, since flags only
+  // change as their own word leaves the engine.
+  assign right_next = right_exists && work[pick_word + 6'd1];
+
   // A refinement pass changes no state, so nothing waits on its words.
   assign pick_wait = (across[pick_word] && select_kind != CLEANUP)
                      || (stale[pick_word] && select_kind != REFINEMENT)
                      || (spread[pick_word] && !work[pick_word]);
   assign pick_ready = selecting && (pass < pass_limit) && !pick[6] && !pick_wait && (queued < 2'(SLOTS))
-                      && !extra && !pending[pick_word];
+                      && !extra && !pending_pick;
 
   logic pass_over;                    // every word of the pass is selected
   logic advance;
@@ -136,42 +151,37 @@ module bpc_fetch
   assign pass_over = selecting && (pass < pass_limit) && pick[6] && !extra && mark_room;
   assign advance = !selecting && (pass + 6'd1 < pass_limit) && previous == '0 && !extra;
 
-  // SIDE READS OF A WORD
-  logic       issue_left;
+  // READS OF A WORD
+  logic       issue_own;
   logic       issue_right;
   logic [5:0] issue_word;
   logic [3:0] issue_order;
-
-  logic       linked;
-  logic       right_exists;
-  logic       right_next;
-
-  assign linked = prev_valid && prev_word == pick_word - 6'd1 && pick_word[2:0] != 3'd0;
-  assign right_exists = (pick_word[2:0] != 3'd7) && (5'({pick_word[2:0], 2'b00}) + 5'd4 <= width_last);
-  // The next word is certain to follow when it has work, since flags only
-  // change as their own word leaves the engine.
-  assign right_next = right_exists && work[pick_word + 6'd1];
+  logic       issue_linked;
+  logic       issue_right_next;
 
   logic [1:0] request;                // 0 left, 1 own, 2 right
   logic [5:0] request_word;
   logic       request_go;
 
   always_comb begin
-    request = 2'd1;
-    request_word = pick_word;
-    request_go = pick_ready;
-    if (issue_left) begin
-      request = 2'd0;
-      request_word = issue_word - 6'd1;
-      request_go = !pending[request_word];
+    if (issue_own) begin
+      request = 2'd1;
+      request_word = issue_word;
+      request_go = !pending_side;
     end else if (issue_right) begin
       request = 2'd2;
       request_word = issue_word + 6'd1;
-      request_go = !pending[request_word];
+      request_go = !pending_side;
+    end else begin
+      request = want_left ? 2'd0 : 2'd1;
+      request_word = want_left ? pick_word - 6'd1 : pick_word;
+      request_go = pick_ready;
     end
   end
 
-  assign extra = issue_left || issue_right;
+  assign extra = issue_own || issue_right;
+  assign check_pick = want_left ? pick_word - 6'd1 : pick_word;
+  assign check_side = issue_own ? issue_word : issue_word + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -186,10 +196,12 @@ module bpc_fetch
       prev_valid <= 1'b0;
       prev_word <= '0;
       queued <= '0;
-      issue_left <= 1'b0;
+      issue_own <= 1'b0;
       issue_right <= 1'b0;
       issue_word <= '0;
       issue_order <= '0;
+      issue_linked <= 1'b0;
+      issue_right_next <= 1'b0;
     end else begin
       if (pass_over) begin
         selecting <= 1'b0;
@@ -213,13 +225,15 @@ module bpc_fetch
         prev_valid <= 1'b1;
         prev_word <= pick_word;
         order_count <= order_count + 4'd1;
-        issue_left <= (pick_word[2:0] != 3'd0) && !linked;
+        issue_own <= want_left;
         issue_right <= right_exists && !right_next;
         issue_word <= pick_word;
         issue_order <= order_count + 4'd1;
+        issue_linked <= linked;
+        issue_right_next <= right_next;
       end else if (request_go) begin
-        if (issue_left) begin
-          issue_left <= 1'b0;
+        if (issue_own) begin
+          issue_own <= 1'b0;
         end else begin
           issue_right <= 1'b0;
         end
@@ -241,7 +255,6 @@ module bpc_fetch
 
   assign mark_push = pass_over;
   assign mark_order = order_count;
-  assign select_parity = plane[0];
 
   // the first cycle of a new pass, with its kind and plane in place
   always_ff @(posedge clk) begin
@@ -260,7 +273,6 @@ module bpc_fetch
     logic [5:0] word;
     logic [3:0] order;
     logic       linked;
-    logic       left_follows;
     logic       right_follows;
     logic       right_next;
     logic [1:0] kind;
@@ -282,10 +294,9 @@ module bpc_fetch
     request_tag.request = request;
     request_tag.word = extra ? issue_word : pick_word;
     request_tag.order = extra ? issue_order : order_count + 4'd1;
-    request_tag.linked = linked;
-    request_tag.left_follows = (pick_word[2:0] != 3'd0) && !linked;
-    request_tag.right_follows = right_exists && !right_next;
-    request_tag.right_next = right_next;
+    request_tag.linked = extra ? issue_linked : linked;
+    request_tag.right_follows = extra ? issue_right : (right_exists && !right_next);
+    request_tag.right_next = extra ? issue_right_next : right_next;
     request_tag.kind = select_kind;
     request_tag.plane = plane;
     request_tag.live = state_live[request_word];
@@ -331,37 +342,32 @@ module bpc_fetch
     read_side.below = (s3.request == 2'd0) ? read_word.below_sig[3] : read_word.below_sig[0];
   end
 
-  // The word is ready once its own state, and the left column when read, are in.
-  slot_t assembly;
+  // The word is ready once its own state is in; a left column read just
+  // before it is held for that cycle.
+  side_t left_hold;
   slot_t packet;
   logic  packet_valid;
 
   always_comb begin
-    packet = assembly;
-    packet_valid = 1'b0;
-    if (s3_valid && s3.request == 2'd1) begin
-      packet = '0;
-      packet.order = s3.order;
-      packet.kind = s3.kind;
-      packet.plane = s3.plane;
-      packet.word = s3.word;
-      packet.full = (5'({s3.word[5:3], 2'b11}) <= height_last);
-      packet.state = read_word;
-      packet.linked = s3.linked;
-      packet.right_next = s3.right_next;
-      packet.right_have = !s3.right_follows;
-      packet_valid = !s3.left_follows;
-    end else if (s3_valid && s3.request == 2'd0) begin
-      packet.left = read_side;
-      packet_valid = 1'b1;
-    end
+    packet = '0;
+    packet.order = s3.order;
+    packet.kind = s3.kind;
+    packet.plane = s3.plane;
+    packet.word = s3.word;
+    packet.full = (5'({s3.word[5:3], 2'b11}) <= height_last);
+    packet.state = read_word;
+    packet.linked = s3.linked;
+    packet.left = (s3.word[2:0] == 3'd0 || s3.linked) ? '0 : left_hold;
+    packet.right_next = s3.right_next;
+    packet.right_have = !s3.right_follows;
+    packet_valid = s3_valid && s3.request == 2'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      assembly <= '0;
-    end else if (s3_valid && s3.request != 2'd2) begin
-      assembly <= packet;
+      left_hold <= '0;
+    end else if (s3_valid && s3.request == 2'd0) begin
+      left_hold <= read_side;
     end
   end
 

@@ -8,7 +8,6 @@ module bpc_flags
   input  logic [4:0]  width_last,     // block width less one
   input  logic [4:0]  height_last,
   input  logic [1:0]  pass_kind,      // pass being selected
-  input  logic        parity,         // its plane, bit 0
   input  logic        pass_start,     // a pass begins
 
   input  logic        retire_valid,
@@ -16,7 +15,6 @@ module bpc_flags
   input  state_word_t retire_state,
   input  logic [15:0] retire_exists,
   input  logic [1:0]  retire_kind,
-  input  logic        retire_parity,
 
   output logic [63:0] exists,         // words inside the block
   output logic [63:0] work,           // words that can hold work in this pass
@@ -27,8 +25,7 @@ module bpc_flags
   logic [63:0] all_sig;
   logic [63:0] refine_left;           // significant before this plane, from the significance pass
   logic [63:0] cleanup_left;          // insignificant and not coded, from the significance pass
-  logic [63:0] live_even;
-  logic [63:0] live_odd;
+  logic [63:0] live;                  // coded bits written in this plane's significance pass
 
   // WORDS OF THE BLOCK
   always_comb begin
@@ -44,15 +41,12 @@ module bpc_flags
       all_sig <= '0;
       refine_left <= '0;
       cleanup_left <= '0;
-      live_even <= '0;
-      live_odd <= '0;
+      live <= '0;
     end else begin
+      // Reads of the plane before are all issued by the time a significance
+      // pass starts selecting, since passes are selected in order.
       if (pass_start && pass_kind == SIGNIFICANCE) begin
-        if (parity) begin
-          live_odd <= '0;
-        end else begin
-          live_even <= '0;
-        end
+        live <= '0;
       end
       if (retire_valid) begin
         has_sig[retire_word] <= |retire_state.sig;
@@ -60,17 +54,13 @@ module bpc_flags
         if (retire_kind == SIGNIFICANCE) begin
           refine_left[retire_word] <= |(retire_state.sig & ~retire_state.coded);
           cleanup_left[retire_word] <= |(retire_exists & ~retire_state.sig & ~retire_state.coded);
-          if (retire_parity) begin
-            live_odd[retire_word] <= 1'b1;
-          end else begin
-            live_even[retire_word] <= 1'b1;
-          end
+          live[retire_word] <= 1'b1;
         end
       end
     end
   end
 
-  assign coded_live = parity ? live_odd : live_even;
+  assign coded_live = live;
 
   // FLAGS
   logic [63:0] near_sig;

@@ -19,7 +19,10 @@ module bpc_write
   output logic [63:0] wr_mask,
 
   output logic [63:0] live,           // words written since the block started
-  output logic [63:0] pending,        // words with a write not yet done
+  input  logic [5:0]  check_pick,     // words about to be read
+  input  logic [5:0]  check_side,
+  output logic        pending_pick,   // the word has a write not yet done
+  output logic        pending_side,
   output logic        empty
 );
 
@@ -130,26 +133,22 @@ module bpc_write
   end
 
   // HAZARDS
-  always_comb begin
-    pending = '0;
+  // A word with a write queued, in the write register or entering it must
+  // not be read until the write is done.
+  function automatic logic pending_at(input logic [5:0] word);
+    logic found;
+    found = (wr_en && wr_addr == word) || (next_en && next_addr == word)
+            || (push_down && retire_word + 6'd8 == word) || (push_up && retire_word - 6'd8 == word);
     for (int k = 0; k < DEPTH; k++) begin
-      if (3'(k) < copy_count) begin
-        pending[copy_word[2'(copy_head + 2'(k))]] = 1'b1;
+      if (3'(k) < copy_count && copy_word[2'(copy_head + 2'(k))] == word) begin
+        found = 1'b1;
       end
     end
-    if (wr_en) begin
-      pending[wr_addr] = 1'b1;
-    end
-    if (next_en) begin
-      pending[next_addr] = 1'b1;
-    end
-    if (push_down) begin
-      pending[retire_word + 6'd8] = 1'b1;
-    end
-    if (push_up) begin
-      pending[retire_word - 6'd8] = 1'b1;
-    end
-  end
+    return found;
+  endfunction
+
+  assign pending_pick = pending_at(check_pick);
+  assign pending_side = pending_at(check_side);
 
   assign empty = !wr_en && copy_count == 3'd0;
 

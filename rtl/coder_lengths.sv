@@ -36,25 +36,28 @@ module coder_lengths (
   end
 
   // Entries past the retained passes read as zero.
-  logic [5:0] retained;
+  logic [5:0]  retained;
+  logic [4:0]  pair;
+  logic [10:0] low;
+  logic [10:0] high;
 
   assign retained = held_info[9:4];
+  assign pair = read_word - 5'd1;
 
   always_comb begin
-    read_data = '0;
+    low = '0;
+    high = '0;
+    for (int i = 0; i < ENTRIES / 2; i++) begin
+      if (pair == 5'(i)) begin
+        low = table_entry[2 * i];
+        high = table_entry[2 * i + 1];
+      end
+    end
     if (read_word == 5'd0) begin
       read_data = {10'd0, held_info};
     end else begin
-      for (int i = 0; i < ENTRIES / 2; i++) begin
-        if (read_word == 5'(i + 1)) begin
-          if (6'(2 * i) < retained) begin
-            read_data[10:0] = table_entry[2 * i];
-          end
-          if (6'(2 * i + 1) < retained) begin
-            read_data[26:16] = table_entry[2 * i + 1];
-          end
-        end
-      end
+      read_data = {5'd0, ({pair, 1'b1} < retained) ? high : 11'd0,
+                   5'd0, ({pair, 1'b0} < retained) ? low : 11'd0};
     end
   end
 

@@ -11,6 +11,7 @@ module coder_ring (
 
   // block sequence
   input  logic        block_start,
+  // The kept state's fields stay still from the flush until the next block starts.
   input  logic        flush,           // write the termination of the kept state
   input  logic [10:0] flush_count,     // byte count of the kept state
   input  logic [23:0] flush_tail,      // last three bytes output, newest in bits 7:0
@@ -33,13 +34,18 @@ module coder_ring (
   output logic [31:0] ram_wdata
 );
 
-  localparam int QUEUE = 12;
+  // BYTE ASSEMBLY
+  // Bytes fill the lanes of the word at the block's write position; a word
+  // that completes waits in a short queue for the ring port.
+  localparam int WORDS = 4;
 
-  // BYTE QUEUE
-  // The queue holds bytes from a word boundary of the block onwards.
-  logic [7:0]  queue [QUEUE];
-  logic [3:0]  count;
-  logic [10:0] head;                   // block position of queue[0]
+  logic [31:0] word_now;
+  logic [1:0]  fill;                   // bytes in word_now
+  logic [8:0]  word_index;             // block word that word_now belongs to
+  logic [31:0] waiting [WORDS];
+  logic [2:0]  waiting_count;
+  logic [1:0]  waiting_head;
+  logic [8:0]  write_index;            // block word of the oldest waiting word
   logic [11:0] taken;                  // bytes of the block taken in so far
   logic [7:0]  base;                   // ring word of the block's byte 0
   logic [7:0]  held_base;
@@ -54,23 +60,18 @@ module coder_ring (
   logic [1:0]  kept_term_count;
   logic [23:0] kept_term;
   logic [10:0] length;
+  logic [8:0]  rewind;
 
-  logic [10:0] rewind;                 // word boundary below the held byte
+  assign kept = flush_count;
+  assign kept_tail = flush_tail;
+  assign kept_term_count = flush_term_count;
+  assign kept_term = flush_term;
+  assign length = flush_length;                 // block word holding the byte below the held byte
 
-  assign rewind = (kept == 11'd0) ? 11'd0 : {kept[10:2] - 9'(kept[1:0] == 2'd0), 2'b00};
+  assign rewind = (kept == 11'd0) ? 9'd0 : 9'(kept[10:2] - 9'(kept[1:0] == 2'd0));
 
-  // A word goes out when four bytes are in, or the last part-word at the end.
-  logic write_word;
-  logic write_last;
-
-  assign write_word = (count >= 4'd4) && (phase == CODING || phase == DRAIN || phase == FINISH);
-  assign write_last = (phase == FINISH) && (count != 4'd0) && (count < 4'd4);
-
-  logic write_go;
-
-  assign write_go = (write_word || write_last) && !read;
-
-  // terminating bytes in order, after the part-word below the held byte
+  // closing bytes from that word's start: the bytes below the held byte, then
+  // the termination
   logic [1:0]  part;
   logic [7:0]  closing [6];
   logic [2:0]  closing_count;
@@ -101,13 +102,52 @@ module coder_ring (
     closing_count = 3'(part) + 3'(kept_term_count);
   end
 
+  // lanes of the incoming bytes
+  logic [2:0]  arriving;
+  logic [31:0] lanes_now;
+  logic [31:0] lanes_next;
+  logic        completes;
+
+  assign arriving = (in_valid && phase == CODING) ? 3'(in_count) : 3'd0;
+  assign completes = 3'(fill) + arriving >= 3'd4;
+
+  always_comb begin
+    lanes_now = word_now;
+    lanes_next = '0;
+    for (int k = 0; k < 3; k++) begin
+      logic [1:0] lane;
+      lane = fill + 2'(k);
+      if (3'(k) < arriving) begin
+        if (3'(fill) + 3'(k) < 3'd4) begin
+          lanes_now[8 * lane +: 8] = in_bytes[8 * k +: 8];
+        end else begin
+          lanes_next[8 * lane +: 8] = in_bytes[8 * k +: 8];
+        end
+      end
+    end
+  end
+
+  // a waiting word goes out whenever the packer does not read, and in the
+  // finish the part-word at the end goes out too
+  logic write_waiting;
+  logic write_part;
+  logic write_go;
+
+  assign write_waiting = (waiting_count != 3'd0) && phase != CLOSED;
+  assign write_part = (phase == FINISH) && (waiting_count == 3'd0) && (fill != 2'd0);
+  assign write_go = (write_waiting || write_part) && !read;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < QUEUE; k++) begin
-        queue[k] <= '0;
+      word_now <= '0;
+      fill <= '0;
+      word_index <= '0;
+      for (int k = 0; k < WORDS; k++) begin
+        waiting[k] <= '0;
       end
-      count <= '0;
-      head <= '0;
+      waiting_count <= '0;
+      waiting_head <= '0;
+      write_index <= '0;
       taken <= '0;
       base <= '0;
       next_base <= '0;
@@ -115,77 +155,65 @@ module coder_ring (
       held_words <= '0;
       held <= 1'b0;
       phase <= CLOSED;
-      kept <= '0;
-      kept_tail <= '0;
-      kept_term_count <= '0;
-      kept_term <= '0;
-      length <= '0;
       flush_done <= 1'b0;
     end else begin
-      logic [7:0] shifted [QUEUE];
-      logic [3:0] left;
+      logic [2:0] count_next;
       flush_done <= 1'b0;
+      count_next = waiting_count;
 
-      // bytes leaving for the SRAM
-      left = count;
-      for (int k = 0; k < QUEUE; k++) begin
-        shifted[k] = queue[k];
-      end
-      if (write_go && write_word) begin
-        for (int k = 0; k < QUEUE; k++) begin
-          shifted[k] = (k + 4 < QUEUE) ? queue[k + 4] : 8'd0;
-        end
-        left = count - 4'd4;
-        head <= head + 11'd4;
-      end else if (write_go && write_last) begin
-        left = '0;
+      if (write_go && write_waiting) begin
+        waiting_head <= waiting_head + 2'd1;
+        write_index <= write_index + 9'd1;
+        count_next = count_next - 3'd1;
       end
 
       // bytes arriving from the MQ coder, dropped once the block is closing
-      if (in_valid && phase == CODING) begin
-        for (int k = 0; k < 3; k++) begin
-          if (2'(k) < in_count) begin
-            shifted[left + 4'(k)] = in_bytes[8 * k +: 8];
-          end
+      if (phase == CODING && arriving != 3'd0) begin
+        taken <= taken + 12'(arriving);
+        if (completes) begin
+          waiting[waiting_head + 2'(waiting_count)] <= lanes_now;
+          count_next = count_next + 3'd1;
+          word_now <= lanes_next;
+          word_index <= word_index + 9'd1;
+        end else begin
+          word_now <= lanes_now;
         end
-        left = left + 4'(in_count);
-        taken <= taken + 12'(in_count);
+        fill <= 2'(3'(fill) + arriving);
       end
-
-      for (int k = 0; k < QUEUE; k++) begin
-        queue[k] <= shifted[k];
-      end
-      count <= left;
+      waiting_count <= count_next;
 
       case (phase)
         CODING: begin
           if (flush) begin
             phase <= DRAIN;
-            kept <= flush_count;
-            kept_tail <= flush_tail;
-            kept_term_count <= flush_term_count;
-            kept_term <= flush_term;
-            length <= flush_length;
           end
         end
-        // Full words below the rewind point still go out; then the queue
-        // restarts at that point with the closing bytes.
+        // Whole words below the rewind word still go out; the rest waiting is
+        // past the kept state and is dropped.
         DRAIN: begin
           if (length == 11'd0) begin
             phase <= CLOSED;
             flush_done <= 1'b1;
             next_base <= base;
-          end else if (head >= rewind && !(write_go && write_word)) begin
+          end else if (write_index >= rewind) begin
             phase <= FINISH;
-            head <= rewind;
-            for (int k = 0; k < QUEUE; k++) begin
-              queue[k] <= (k < 6) ? closing[k] : 8'd0;
-            end
-            count <= 4'(closing_count);
+            waiting_count <= (closing_count >= 3'd4) ? 3'd1 : 3'd0;
+            waiting_head <= '0;
+            waiting[0] <= {closing[3], closing[2], closing[1], closing[0]};
+            write_index <= rewind;
+            word_index <= rewind + 9'(closing_count >= 3'd4);
+            word_now <= (closing_count >= 3'd4) ? {16'd0, closing[5], closing[4]}
+                                                 : {closing[3], closing[2], closing[1], closing[0]};
+            fill <= 2'(closing_count);
           end
         end
         FINISH: begin
-          if (count == 4'd0 || (write_go && (write_last || count == 4'd4))) begin
+          if (write_go && write_part) begin
+            fill <= '0;
+          end
+          if ((waiting_count == 3'd0 && fill == 2'd0)
+              || (write_go && write_part)
+              || (write_go && write_waiting && waiting_count == 3'd1 && fill == 2'd0)) begin
             phase <= CLOSED;
             flush_done <= 1'b1;
             next_base <= base + 8'((length + 11'd3) >> 2);
@@ -197,9 +225,13 @@ module coder_ring (
       if (block_start) begin
         phase <= CODING;
         base <= next_base;
-        head <= '0;
+        word_index <= '0;
+        write_index <= '0;
+        waiting_count <= '0;
+        waiting_head <= '0;
+        fill <= '0;
+        word_now <= '0;
         taken <= '0;
-        count <= '0;
       end
       if (hold) begin
         held <= 1'b1;
@@ -213,19 +245,18 @@ module coder_ring (
   end
 
   // The coder stops while the queue or the ring could not take the bytes
-  // still on their way: three a cycle from the MQ coder's output register and
-  // from its last decision before the stop.
+  // still on their way: up to a word a cycle from the MQ coder's output
+  // register and from its last decision before the stop.
   logic [11:0] ring_room;
-  logic [3:0]  arriving;
 
   assign ring_room = 12'd1024 - {1'b0, held_words, 2'b00};
-  assign arriving = (in_valid && phase == CODING) ? 4'(in_count) : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= (count + arriving <= 4'd6) && (taken + 12'(arriving) + 12'd6 <= ring_room);
+      room <= (waiting_count + 3'(completes) <= 3'd2)
+              && (taken + 12'(arriving) + 12'd6 <= ring_room);
     end
   end
 
@@ -239,8 +270,8 @@ module coder_ring (
     end else begin
       ram_ce <= read || write_go;
       ram_we <= !read && write_go;
-      ram_addr <= read ? held_base + read_word : base + 8'(head[10:2]);
-      ram_wdata <= {queue[3], queue[2], queue[1], queue[0]};
+      ram_addr <= read ? held_base + read_word : base + 8'(write_waiting ? write_index : word_index);
+      ram_wdata <= write_waiting ? waiting[waiting_head] : word_now;
     end
   end
 
