@@ -17,9 +17,9 @@ package matane_pkg;
   localparam int EST_BITS = 56;
 
   // SCAN
-  localparam int CODER_SCAN_CHAINS = 6;
-  localparam int RATE_SCAN_CHAINS = 4;
-  localparam int TOP_CLK_CHAINS = 4;
+  localparam int CODER_SCAN_CHAINS = 10;
+  localparam int RATE_SCAN_CHAINS = 5;
+  localparam int TOP_CLK_CHAINS = 7;
   localparam int TOP_REG_CHAINS = 1;
   localparam int SCAN_CHAINS = PARTITIONS * CODER_SCAN_CHAINS + RATE_SCAN_CHAINS + TOP_CLK_CHAINS + TOP_REG_CHAINS;
 
