@@ -121,6 +121,48 @@ def speckled(rng, scale, density, planes, edges=2):
     return samples
 
 
+def scattered(rng, density, planes):
+    samples = blank()
+    for y in range(32):
+        for x in range(32):
+            if rng.random() < density:
+                samples[y][x] = signed(rng, rng.randrange(1, 1 << planes))
+    return samples
+
+
+STEPS = ((1, 0), (0, 1), (1, 1), (-1, 1), (-1, 0), (0, -1), (1, -1), (-1, -1))
+
+
+def chains(rng, count, width=32, height=32):
+    """Short chains of samples, each a plane below the one before, that start at a
+    corner of a state word and cross into the next word or stripe.
+
+    A chain member is coded in a significance pass only because of its
+    neighbour in another word, and chains that run against the scan order are
+    left to the cleanup pass instead.
+    """
+    samples = blank()
+    taken = set()
+    for _ in range(count):
+        for _ in range(50):
+            x = min(width - 1, 4 * rng.randrange(8) + rng.choice((0, 3)))
+            y = min(height - 1, 4 * rng.randrange(8) + rng.choice((0, 3)))
+            dx, dy = rng.choice(STEPS)
+            plane = rng.randrange(4, 11)
+            cells = [(x + k * dx, y + k * dy) for k in range(rng.randrange(2, 5))]
+            if not all(0 <= cx < width and 0 <= cy < height for cx, cy in cells):
+                continue
+            near = {(cx + i, cy + j) for cx, cy in cells for i in (-1, 0, 1) for j in (-1, 0, 1)}
+            if near & taken:
+                continue
+            for k, (cx, cy) in enumerate(cells):
+                top = max(0, plane - k - rng.randrange(2) * k)
+                samples[cy][cx] = signed(rng, rng.randrange(1 << top, 1 << (top + 1)))
+            taken |= near
+            break
+    return samples
+
+
 def crop(samples, width, height):
     return [[samples[y][x] if x < width and y < height else 0 for x in range(32)] for y in range(32)]
 
@@ -354,12 +396,12 @@ def backpressure(pool, rng):
     near = [pool.add(speckled(random.Random(seed), scale, density, planes))
             for seed, scale, density, planes, _ in NEAR_LIMIT]
     dense = [pool.add(laplacian(rng, rng.choice((16.0, 24.0, 40.0)), edges=4)) for _ in range(6)]
-    light = [pool.add(patch(rng, 3, 4 * k, 4 * k)) for k in range(3)] + [pool.add(lone(rng, 4, 9 * k, 30 - 9 * k))
-                                                                      for k in range(3)]
+    light = [pool.add(scattered(rng, 0.4, 2)) for _ in range(6)]
     frames = Frames()
     special = [(b, band) for b, (_, _, _, _, band) in zip(limited + near, LIMITED + NEAR_LIMIT)]
     # Dense blocks fill the output buffer and the rings. The lighter ones behind
-    # them are enough to stall at a full ring, and code quickly once released.
+    # them still hold more than the room a dense block leaves in a ring, so
+    # every coder stalls at a full ring, and they code quickly once released.
     for n in range(DENSE_BLOCKS + LIGHT_BLOCKS):
         if n >= DENSE_BLOCKS:
             block, band = light[n % 6], rng.choice((1, 2, 3))
@@ -416,6 +458,15 @@ def ecc(pool, rng):
     return case
 
 
+def partial_edges():
+    return [(0, EDGE + 4 * 1, edge_word(high_height=24)),
+            (0, EDGE + 4 * 2, edge_word(low_height=14, low_width=13)),
+            (0, EDGE + 4 * 3, edge_word(low_height=3, high_width=5, high_height=3)),
+            (0, EDGE + 4 * 4, edge_word(high_width=7, high_height=3)),
+            (0, EDGE + 4 * 5, edge_word(low_width=1, low_height=1)),
+            (0, EDGE + 4 * 6, edge_word(high_width=2, low_height=6))]
+
+
 def partial(pool, rng):
     case = Case("partial")
     frames = Frames()
@@ -434,13 +485,7 @@ def partial(pool, rng):
         (1, 2, False, True, 32, 24),
         (2, 0, True, True, 13, 14),
     ]
-    case.config.append((0, EDGE + 4 * 1, edge_word(high_height=24)))
-    case.config.append((0, EDGE + 4 * 2, edge_word(low_height=14, low_width=13)))
-    case.config.append((0, EDGE + 4 * 3, edge_word(low_height=3, high_width=5, high_height=3)))
-    case.config.append((0, EDGE + 4 * 4, edge_word(high_width=7, high_height=3)))
-    case.config.append((0, EDGE + 4 * 5, edge_word(low_width=1, low_height=1)))
-    case.config.append((0, EDGE + 4 * 6, edge_word(high_width=2, low_height=6)))
-    case.config += rate_config(0, 6_000, 12, 100)
+    case.config = partial_edges() + rate_config(0, 6_000, 12, 100)
     for n, (level, band, last_col, last_row, width, height) in enumerate(shapes):
         content = crop(laplacian(rng, 2.5), width, height)
         tag = frames.tag(n % 6 == 0, band, level, 0, last_col, last_row)
@@ -450,15 +495,18 @@ def partial(pool, rng):
 
 
 def first_frame(pool, rng):
-    case = Case("first_frame")
+    case = Case("first_frame", phases=2)
     contents = realistic(rng, pool, 8)
     zero = pool.add(blank())
     frames = Frames()
     for frame in range(4):
         for n in range(6):
             block = zero if frame == 1 else rng.choice(contents)
-            case.entries.append(Entry(frames.tag(n == 0, 1 + n % 3, 0, 0), block))
+            # rate settings written in the middle of frame 3 wait for frame 4
+            phase = 1 if (frame, n) >= (2, 3) else 0
+            case.entries.append(Entry(frames.tag(n == 0, 1 + n % 3, 0, 0), block, phase=phase))
     case.config = rate_config(0, 2_400, 6, 90)
+    case.config += [(1, FRAME_CAP, 3_600), (1, BAND_WEIGHT, 0x28282800)]
     return case
 
 
@@ -489,6 +537,36 @@ def steep_pass(pool, rng):
     return case
 
 
+def sparse(pool, rng):
+    case = Case("sparse")
+    frames = Frames()
+    blocks = []
+    for n in range(8):
+        blocks.append((pool.add(chains(rng, rng.randrange(3, 9))), 32, 32))
+    for n in range(8):
+        x, y = 4 * rng.randrange(8) + rng.choice((0, 3)), 4 * rng.randrange(8) + rng.choice((0, 3))
+        if n % 2:
+            blocks.append((pool.add(lone(rng, rng.randrange(5, 12), x, y)), 32, 32))
+        else:
+            blocks.append((pool.add(patch(rng, rng.randrange(5, 11), min(x, 28) + 2, min(y, 28) + 2, 3)), 32, 32))
+    for width, height in ((7, 32), (32, 3), (13, 14), (5, 3), (32, 24), (2, 6), (32, 14), (13, 32)):
+        blocks.append((pool.add(chains(rng, 3, width, height)), width, height))
+    # edge sizes as in partial, by level
+    shapes = {(7, 32): (4, 1, True, False), (32, 3): (3, 1, False, True), (13, 14): (2, 0, True, True),
+              (5, 3): (3, 3, True, True), (32, 24): (1, 2, False, True), (2, 6): (6, 1, True, True),
+              (32, 14): (2, 0, False, True), (13, 32): (2, 2, True, False)}
+    for n, (block, width, height) in enumerate(blocks):
+        if (width, height) == (32, 32):
+            tag = frames.tag(n == 0, n % 4, 0, 0)
+        else:
+            level, band, last_col, last_row = shapes[width, height]
+            tag = frames.tag(False, band, level, 0, last_col, last_row)
+        case.entries.append(Entry(tag, block))
+    case.config = partial_edges() + rate_config(0, 1_300_000, 24, 40)
+    case.meta["shapes"] = [(w, h) for _, w, h in blocks]
+    return case
+
+
 def back_to_back(pool, rng):
     case = Case("back_to_back")
     contents = realistic(rng, pool, 6, scales=(1.5,))
@@ -501,7 +579,7 @@ def back_to_back(pool, rng):
 
 
 RUNS = (workload, reset_core, reset_reg, backpressure, frame_boundary, ecc, partial, first_frame, biased,
-        steep_pass, back_to_back)
+        steep_pass, back_to_back, sparse)
 
 
 # PURPOSE OF EACH RUN
@@ -552,11 +630,13 @@ def check(case, pool):
             require(packet.length > 4 or packet.passes == 0, case, "a packet without two segment half-words")
         require(sum(p.corrected for p in packets) == 6 and sum(p.detected for p in packets) == 6, case,
                 "injection counts")
-    elif case.name == "partial":
+    elif case.name in ("partial", "sparse"):
         require([(p.width, p.height) for p in packets] == case.meta["shapes"], case, "block sizes")
     elif case.name == "first_frame":
         totals = frame_totals(case)
         require(totals[2] == 0 and totals[1] > 0 and totals[3] > 0, case, "frame contents")
+        require({p.weight for p in packets if p.frame == 3} == {0} and {p.weight for p in packets if p.frame == 4} == {40},
+                case, "weights written in frame 3 must wait for frame 4")
     elif case.name == "biased":
         totals = frame_totals(case)
         cap = case.meta[6]

@@ -992,7 +992,7 @@ module matane_lane_tb;
         ready_mode = READY_RANDOM;
         run_ecc();
       end
-      "partial": begin
+      "partial", "sparse": begin
         send_gaps = 1'b1;
         ready_mode = READY_RANDOM;
         run_phases();
