@@ -108,11 +108,11 @@ timing model will give.
      - ``reg_clk``
      - 4 ns
      - 0
-   * - ``scan_out`` 0 to 31, functional mode
+   * - ``scan_out`` 0 to 51, functional mode
      - ``clk``
      - 500 ps
      - 0
-   * - ``scan_out`` 32, functional mode
+   * - ``scan_out`` 52, functional mode
      - ``reg_clk``
      - 4 ns
      - 0
@@ -167,7 +167,7 @@ map is in Matane-T1 interface, section Registers.
 Scan
 ----
 
-The lane has 33 chains, each on its own ``scan_in`` and ``scan_out`` bit. Shift
+The lane has 53 chains, each on its own ``scan_in`` and ``scan_out`` bit. Shift
 runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The flops are ``SDFH``,
 which have only an inverting output, so every flop inverts and a chain of odd
 length returns its data inverted. Chains are stitched after placement, ordered
@@ -180,34 +180,32 @@ by location, so their lengths and order come from the stitching report
    * - ``scan_in``, ``scan_out`` bits
      - instance
      - clock
-   * - 0 to 5
+   * - 0 to 9
      - ``u_coder_nw``
      - ``clk``
-   * - 6 to 11
+   * - 10 to 19
      - ``u_coder_ne``
      - ``clk``
-   * - 12 to 17
+   * - 20 to 29
      - ``u_coder_sw``
      - ``clk``
-   * - 18 to 23
+   * - 30 to 39
      - ``u_coder_se``
      - ``clk``
-   * - 24 to 27
+   * - 40 to 44
      - ``u_rate``
      - ``clk``
-   * - 28 to 31
+   * - 45 to 51
      - top, core domain
      - ``clk``
-   * - 32
+   * - 52
      - top, register block
      - ``reg_clk``
 
-Each chain holds about 1,000 flops at most. The counts per level are first
-choices. In the first placements the coder partitions' chains came out at 1,648
-flops and the top's at 1,192 and 1,341, so the plan raises them to ten in each
-coder partition, five on ``clk`` and two on ``reg_clk`` at the top, 51 chains in
-all. The bit numbers above will move, and the chain list is final at RTL
-freeze.
+Each chain holds about 1,000 flops at most. These counts were set from the
+first synthesis, and no level has been stitched with them yet. The register
+block's chain may still split in two, which would add bit 53 on ``reg_clk``.
+The chain list is final at RTL freeze.
 
 Power
 -----

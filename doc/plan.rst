@@ -108,11 +108,42 @@ Levels and sizes
 The coder count per partition (``CODERS_PER_PARTITION`` in ``matane_pkg``) is
 planned at 2. After the first synthesis it is set, among the counts that the
 cycle model shows to sustain 2 samples per cycle, to the one that brings
-``coder_part`` nearest 22,000 cells. One coder is never a candidate. With the
-first synthesis at 72,443 cells for two coders, three coders would be further
-still, so the count stays at 2, and the planned sizes are corrected to what
-synthesis gives. Every level is well over its plan, and the lane comes to about
-340,000 cells (4 x 72,443, 33,035 and 17,067). Most of the top's and the rate
+``coder_part`` nearest 22,000 cells. One coder is never a candidate. The first
+synthesis at one, two and three coders (run ``first_synthesis``, recorded in
+First synthesis and the coder count) gives:
+
+.. list-table:: Coder count
+   :header-rows: 1
+
+   * - coders per partition
+     - cells
+     - flops and clock gates
+     - cycle-model margin
+     - samples per cycle
+   * - 1
+     - 36,734
+     - 5,073
+     - -79%
+     - 1.08 (model)
+   * - 2
+     - 72,255
+     - 9,889
+     - +10.3%
+     - 2.16 (model), 2.142 (testbench ``workload``)
+   * - 3
+     - 107,783
+     - 14,708
+     - +40%
+     - 3.18 (model)
+
+Two coders is the candidate nearest 22,000 cells, so ``CODERS_PER_PARTITION``
+stays at 2, and the planned sizes are corrected to what synthesis gives. A coder
+costs about 35,800 cells against the 13,400 that the plan assumed. The locked
+limits plan 44,000 cells for the partition and allow 1.5 times that, so at
+72,255 the partition is about 9% over its size bar. An estimator shared by the
+partition's two coders (about 6,600 cells less) and narrower estimator
+arithmetic are the changes under way. Every level is well over its plan, and the lane comes to about
+340,000 cells (4 x 72,443 in run ``coder_part_place_1``, 33,035 and 17,067). Most of the top's and the rate
 partition's excess is storage that the interface and the rate specification
 ask for (the top's configuration copies, column FIFO and tag table, the rate
 partition's valid vectors, addition queue and port flops), as their design
@@ -694,55 +725,37 @@ are 1 and both clocks run at 10 ns.
    * - level
      - chains
      - domain
+     - flops
+     - flops a chain
    * - coder partition
-     - 6 each (``CODER_SCAN_CHAINS``)
+     - 10 each (``CODER_SCAN_CHAINS``)
      - ``clk``
+     - 9,888
+     - 989
    * - rate partition
-     - 4 (``RATE_SCAN_CHAINS``)
+     - 5 (``RATE_SCAN_CHAINS``)
      - ``clk``
+     - 4,096
+     - 819
    * - top
-     - 4 (``TOP_CLK_CHAINS``)
+     - 7 (``TOP_CLK_CHAINS``)
      - ``clk``
+     - 6,766
+     - 967
    * - top
      - 1 (``TOP_REG_CHAINS``)
      - ``reg_clk``
-
-That makes 33 chains (``SCAN_CHAINS``), and their order on the lane's ports is
-listed in Matane-T1 integration notes. The counts are first choices, set again
-from the synthesised flop counts so that no chain passes about 1,000 flops.
-
-.. list-table:: Chain lengths stitched so far
-   :header-rows: 1
-
-   * - level
-     - flops
-     - chains as stitched
-     - run
-     - chains needed
-   * - coder partition
-     - 9,888
-     - 6 of 1,648
-     - ``coder_part_place_1``
-     - 10
-   * - rate partition
-     - 4,096
-     - 4 of 1,024
-     - ``rate_part_place_1``
-     - 4
-   * - top, ``clk``
-     - 4,767
-     - 4 of 1,191 or 1,192
-     - ``matane_lane_place_1``
-     - 5
-   * - top, ``reg_clk``
      - 1,341
-     - 1 of 1,341
-     - ``matane_lane_place_1``
-     - 2
+     - 1,341
 
-The coder partition's and the top's chains are over the limit. They must rise
-to ten in each coder partition and to five on ``clk`` and two on ``reg_clk`` at
-the top before RTL freeze, which makes 51 chains on the lane.
+That makes 53 chains (``SCAN_CHAINS``), and their order on the lane's ports is
+listed in Matane-T1 integration notes. The counts were raised from 6, 4, 4 and 1
+after the first synthesis (run ``first_synthesis``). The flop counts are those of
+runs ``coder_part_place_1`` and ``rate_part_place_1`` and, for the top, of the
+first-synthesis record on ``clk`` and of run ``matane_lane_place_1`` on
+``reg_clk``. The register block's single chain is still a third over the limit,
+so it needs a second chain unless its flops fall. No level has yet been stitched
+with the new counts.
 
 Crossings
 ---------
@@ -781,6 +794,9 @@ What has been run
    * - lane floorplan, top grid, top chains
      - ``matane_lane_place_1``, partitions as stand-ins
      - placed
+   * - coder count, cells at one to three coders
+     - ``first_synthesis``
+     - synthesised only
    * - coder partition cells, outline, utilization, chains
      - ``coder_part_place_1``
      - placed, setup failing by 477 ps (``rst_n`` fan-out), +8.4 ps between
