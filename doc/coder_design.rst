@@ -124,9 +124,9 @@ state, so nothing waits on them.
 Fetch and engine
 ~~~~~~~~~~~~~~~~
 
-A word's own state is read in the cycle it is picked, followed by the column to
-its left when that word is not the one before it in the engine, and the column
-to its right when the next word is not certain to follow. A word is handed to
+A word's reads start in the cycle it is picked: the column to its left when that
+word is not the one before it in the engine, its own state, then the column to
+its right when the next word is not certain to follow. A word is handed to
 the engine once its state is in; its magnitude columns and right column follow
 and are routed by a four-bit sequence number to whichever slot holds the word.
 Only columns that can hold a decision are read. Significance that spreads into a
@@ -244,10 +244,11 @@ Cycles
 ------
 
 The cycle model counts one cycle per decision in every word with decisions and
-adds fixed costs per pass and per block. The unit test measures the RTL against
-the decision counts of its 21 blocks, all passes coded:
+adds fixed costs per pass and per block (``PASS_OVERHEAD`` 4 and
+``BLOCK_OVERHEAD`` 24). The unit test measures the bit-plane coder from a
+block's start to its last pass-end mark on its 21 blocks, all passes coded:
 
-.. list-table:: Cycles over the decision count (bit-plane coder alone)
+.. list-table:: Cycles over the decision count
    :header-rows: 1
 
    * - pass kind
@@ -255,24 +256,51 @@ the decision counts of its 21 blocks, all passes coded:
      - cycles a pass
    * - significance
      - 151
-     - 33
+     - 36
    * - refinement
      - 151
-     - 12
+     - 11
    * - cleanup
      - 172
      - 5
    * - all
      - 474
-     - 16.5
+     - 16.4
+
+.. list-table:: Cycles a block against the cycle model
+   :header-rows: 1
+
+   * - blocks
+     - model
+     - RTL
+     - over the model
+   * - 12 dense
+     - 2,870 to 13,792
+     - 3,003 to 14,450
+     - 2.4% to 6.0%
+   * - patch and lone sample, 31 and 43 passes
+     - 3,062 to 4,123
+     - 3,342 to 4,369
+     - 5.2% to 9.1%
+   * - 32x24, 32x14, 32x3
+     - 1,300 to 8,442
+     - 1,332 to 8,832
+     - 0.9% to 4.6%
+   * - 7x32 and 5x7
+     - 420 and 2,489
+     - 497 and 3,015
+     - 18.3% and 21.1%
+   * - all 21
+     - 108,772
+     - 114,159
+     - 5.0%
 
 The cost comes from words that the significance flags visit without a decision,
-from waits on words in flight in sparse passes, and from the fetch latency
-(about six cycles from a pick to its first decision) where passes or sparse
-regions start. A block adds about 30 cycles: the start, the wait for the last
-pass end's termination, the termination rewrite and the done event. With a pass
-cost of 17 the cycle model still gives 2.03 samples a cycle on its mixed
-workload at two coders a partition, so this margin is thin.
+from waits on words in flight at the ends of sparse regions, and from the fetch
+latency (about six cycles from a pick to its first decision) where passes or
+sparse regions start. Narrow blocks suffer most, since every stripe is one or
+two words and each waits for the stripe above. A block adds about 10 cycles
+after its last pass end for the termination rewrite and the done event.
 
 Synthesis check
 ---------------
@@ -288,16 +316,46 @@ on typical-only SRAM models and are estimates.
    * - check
      - result
    * - cells, partition at two coders
-     - 72,427
-   * - of which estimators
-     - about 20,500
+     - 68,194, of them 9,478 flops
    * - worst flop-to-flop slack
-     - +261 ps
+     - +198 ps
    * - worst path from an SRAM output
      - +662 ps
 
 Paths into SRAM inputs fail in this check only through fanout (one mask flop
 drives 48 two-port pins unbuffered), which placement repairs.
+
+.. list-table:: Cells of one coder's units, each synthesised alone
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - estimator
+     - 10,260
+   * - ``bpc_fetch``
+     - 6,380
+   * - ``mq_coder``
+     - 3,975
+   * - ``bpc_engine``
+     - 3,897
+   * - ``coder_lengths``
+     - 3,195
+   * - ``coder_ring``
+     - 2,450
+   * - ``bpc_flags``
+     - 2,377
+   * - ``bpc_write``
+     - 1,376
+   * - ``mq_term``
+     - 1,138
+   * - ``coder_control``
+     - 784
+   * - ``coder_load``
+     - 667
+
+The partition is over its limit of 44,000 cells. Two estimators take about
+20,500; the coder logic is about 24,000 a coder, led by the fetch's slots and
+word vectors, the table's 473 flops and the engine's two-word windows.
 
 Tests
 -----
