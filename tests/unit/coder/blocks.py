@@ -1,4 +1,3 @@
-"""Test blocks for the coder unit tests, as (name, samples, width, height, band)."""
 import random
 import sys
 from pathlib import Path
@@ -23,6 +22,7 @@ def padded(samples, width, height, rng):
 
 
 def test_blocks(seed=7, dense=12):
+    """Blocks as (name, samples, width, height, band), padding filled with noise."""
     rng = random.Random(seed)
     blocks = []
     for n in range(dense):

@@ -1,4 +1,3 @@
-"""Stimulus and expected decisions of the bit-plane coder test, from the reference model."""
 import sys
 from pathlib import Path
 

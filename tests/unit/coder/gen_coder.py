@@ -1,4 +1,3 @@
-"""Stimulus and expected packets of the coder partition test, from the reference model."""
 import random
 import sys
 from pathlib import Path

@@ -1,4 +1,3 @@
-"""Stimulus and expected results of the MQ coder test, from the reference model."""
 import sys
 from pathlib import Path
 

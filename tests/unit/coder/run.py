@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Build and run the coder unit tests; exits non-zero on any mismatch."""
 import argparse
 import subprocess
 import sys
