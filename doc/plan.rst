@@ -31,12 +31,11 @@ block overheads. Words without work cost nothing, because the coder jumps over
 them.
 
 The cycle model (``model/cycles.py``, results in Tier-1 coder, section Cycle
-model) gave two coders a margin of 10% on the mixed workload with a first
-estimate of 4 cycles of cost per pass. One coder never reaches 2 samples per
-cycle. The bit-plane coder's unit test measures 16.5 cycles per pass over the
-decision count (Coder partition design, section Cycles), and with that cost the
-model gives 2.03 samples per cycle on its mixed workload, so the margin is now
-thin.
+model) gives two coders a margin of 10% on its mixed workload, with first
+estimates of 4 cycles per pass and 24 per block. One coder never reaches 2
+samples per cycle. The coder RTL runs 5.0% over the model on the 21 blocks of
+its unit test, and 5% to 9% over on sparse blocks (Coder partition design,
+section Cycles), so about half of that margin remains.
 
 The lane testbench's ``workload`` run on the first full RTL gives 2.142 samples
 per cycle at 3.529 MQ decisions per sample (Verification, section Results).
@@ -95,8 +94,8 @@ Levels and sizes
      - per coder 2 x ``fakeram_256x64``, 1 x ``fakeregfile_64x64``,
        1 x ``fakeram7_256x32``
      - 22,000 each
-     - 72,443 each in run ``coder_part_place_1``, about 20,500 of them in the
-       two estimators
+     - 72,443 each in run ``coder_part_place_1``, 68,194 after the area changes
+       in Coder partition design, section Synthesis check
    * - rate partition
      - ``rate_part``
      - ``u_rate``
@@ -777,9 +776,9 @@ What has been run
    * - figure
      - run
      - state
-   * - coder margins at two coders, 2.03 samples per cycle with the measured
-       pass cost
-     - cycle model, ``tests/model/test_cycles.py``, and Coder partition design
+   * - coder margin at two coders, 10% in the model, RTL 5% over the model
+     - cycle model, ``tests/model/test_cycles.py``, and the coder unit test
+       (Coder partition design)
      - run
    * - 2.142 samples per cycle, 3.529 decisions per sample, latency at most 39
        cycles
