@@ -212,18 +212,18 @@ Power
 
 The lane has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps
 of its mesh (1.6 um wide at a 25 um pitch, over M8 straps of the same size),
-where the bumps land. Its IR analysis assumes a 16 um bump pad on each rail every
-50 um over the whole lane, and the chip's bump array must be at least that dense
-over it. The lane's share of the 3% static drop is 2.5% at the top and 0.5% in
-each partition. The grid has been built, but no power or drop figure has been
-run yet.
+where the bumps land. Its IR analysis assumes a 16 um bump pad on each rail
+every 50 um over the whole lane, and the chip's bump array must be at least that
+dense over it. The lane's share of the 3% static drop is 2.5% at the top and
+0.5% in each partition. The grid has been built, but no power or drop figure has
+been run yet.
 
 Two lanes side by side
 ----------------------
 
 The chip holds two identical lanes, each taking half of the frame. They share
-nothing inside. Each has its own clock pin, resets, register port, scan ports and
-frame count, and the DMA keeps their streams apart.
+nothing inside. Each has its own clock pin, resets, register port, scan ports
+and frame count, and the DMA keeps their streams apart.
 
 - Placed side by side in R0, the first lane's ``cs_`` edge faces the second
   lane's ``coef_`` edge, so the gap between them carries the second lane's

@@ -108,8 +108,8 @@ The coder count per partition (``CODERS_PER_PARTITION`` in ``matane_pkg``) is
 planned at 2. After the first synthesis it is set, among the counts that the
 cycle model shows to sustain 2 samples per cycle, to the one that brings
 ``coder_part`` nearest 22,000 cells. One coder is never a candidate. The first
-synthesis at one, two and three coders (run ``first_synthesis``, recorded in
-First synthesis and the coder count) gives:
+synthesis at one, two and three coders (the run record First synthesis and the
+coder count) gives:
 
 .. list-table:: Coder count
    :header-rows: 1
@@ -136,18 +136,20 @@ First synthesis and the coder count) gives:
      - 3.18 (model)
 
 Two coders is the candidate nearest 22,000 cells, so ``CODERS_PER_PARTITION``
-stays at 2, and the planned sizes are corrected to what synthesis gives. A coder
-costs about 35,800 cells against the 13,400 that the plan assumed. The locked
-limits plan 44,000 cells for the partition and allow 1.5 times that, so at
-72,255 the partition is about 9% over its size bar. An estimator shared by the
+stays at 2, and the planned sizes are corrected to what synthesis gives. A
+coder costs about 35,800 cells against the 13,400 of the first sizing estimate,
+and the two estimators take about 18,600 of the partition's 72,255. The locked
+limits plan 44,000 cells for the partition and allow 1.5 times that, so the
+partition is about 9% over its size bar. An estimator shared by the
 partition's two coders (about 6,600 cells less) and narrower estimator
-arithmetic are the changes under way. Every level is well over its plan, and the lane comes to about
-340,000 cells (4 x 72,443 in run ``coder_part_place_1``, 33,035 and 17,067). Most of the top's and the rate
-partition's excess is storage that the interface and the rate specification
-ask for (the top's configuration copies, column FIFO and tag table, the rate
-partition's valid vectors, addition queue and port flops), as their design
-pages show. In the coder partition the two estimators alone are about 20,500
-cells.
+arithmetic are the changes under way.
+
+Every level is well over its plan, and the lane comes to about 340,000 cells
+(4 x 72,443 in run ``coder_part_place_1``, 33,035 and 17,067). Most of the
+top's and the rate partition's excess is storage that the interface and the
+rate specification ask for (the top's configuration copies, column FIFO and tag
+table, the rate partition's valid vectors, addition queue and port flops), as
+their design pages show.
 
 Data flow and units
 -------------------
@@ -252,11 +254,10 @@ the vertical channel to a horizontal channel (about 29 um), along it to above
 the coder's centre (about 89 um), and on M7 across the partition to its pin
 (about 89 um), which is 206 um of wire with its last buffer in the channel.
 The rate tap is fed by a branch matched to the coder branches in stages and
-wire, folded in the
-channels. The lane's pin lies on the die's centre line, about 27 um east of the
-array's, so the trunk first runs west along the south edge to the vertical
-channel, where its first buffer stands.
-The top's own registers hang on local trees from H-tree buffers in the channels
+wire, folded in the channels. The lane's pin lies on the die's centre line,
+about 27 um east of the array's, so the trunk first runs west along the south
+edge to the vertical channel, where its first buffer stands. The top's own
+registers hang on local trees from H-tree buffers in the channels
 and the east column, with their insertion matched to the partitions' leaves.
 
 .. list-table:: Insertion and skew budget at the slow corner
@@ -379,12 +380,12 @@ Rate partition
 
 The rate partition spans the coder array, so that every gap between partitions
 stays one channel. Its die is two coder dies and the 12 um vertical channel
-wide, 342.36 um with the coder partition of run ``coder_part_place_1``. The core is 44.28 um (164 rows) high,
-which holds the unrotated 42 um histogram SRAM with its margins, and the die is
-45.38 um high. The two histogram SRAMs stand at the two ends, the west one MY and
-the east one R0, so that both face the logic between them. Pins lie at the
-middle of the north edge (partitions 0 and 1) and of the south edge
-(partitions 2 and 3, with ``act_``, ``cfg_`` and scan).
+wide, 342.36 um with the coder partition of run ``coder_part_place_1``. The core
+is 44.28 um (164 rows) high, which holds the unrotated 42 um histogram SRAM with
+its margins, and the die is 45.38 um high. The two histogram SRAMs stand at the
+two ends, the west one MY and the east one R0, so that both face the logic
+between them. Pins lie at the middle of the north edge (partitions 0 and 1) and
+of the south edge (partitions 2 and 3, with ``act_``, ``cfg_`` and scan).
 
 The outline is thus fixed by the coder array and the SRAM, not by the
 utilization target. For a coder die ``W`` um wide the rate core is about
@@ -569,11 +570,12 @@ With the outlines above and the estimated SRAM powers we get:
 
 The coder partition's north band carries 13.5 mW, as much as the row that failed
 in the design review (R11), and it meets the guideline only because the
-synthesised partition is 164 um wide. At the plan's 22,000 cells (a 123 um die)
+synthesised partition is 164 um wide. At the planned 22,000 cells (a 123 um die)
 the same band would reach 2.6 W/mm2. Should the outline shrink at RTL freeze,
-the macros must be spread over more bands. The drop is checked on the trial floorplan with the SRAM powers
-before that. The top's grid has been built with VDD and VSS connected (run
-``matane_lane_place_1``), but no drop has been analysed at any level yet.
+the macros must be spread over more bands. The drop is checked on the trial
+floorplan with the SRAM powers before that. The top's grid has been built with
+VDD and VSS connected (run ``matane_lane_place_1``), but no drop has been
+analysed at any level yet.
 
 Port timing
 -----------
@@ -749,12 +751,12 @@ are 1 and both clocks run at 10 ns.
 
 That makes 53 chains (``SCAN_CHAINS``), and their order on the lane's ports is
 listed in Matane-T1 integration notes. The counts were raised from 6, 4, 4 and 1
-after the first synthesis (run ``first_synthesis``). The flop counts are those of
-runs ``coder_part_place_1`` and ``rate_part_place_1`` and, for the top, of the
-first-synthesis record on ``clk`` and of run ``matane_lane_place_1`` on
-``reg_clk``. The register block's single chain is still a third over the limit,
-so it needs a second chain unless its flops fall. No level has yet been stitched
-with the new counts.
+after the first synthesis (First synthesis and the coder count). The flop counts
+are those of runs ``coder_part_place_1`` and ``rate_part_place_1`` and, for the
+top, of the first-synthesis record on ``clk`` and of run ``matane_lane_place_1``
+on ``reg_clk``. The register block's single chain is still a third over the
+limit, so it needs a second chain unless its flops fall. No level has yet been
+stitched with the new counts.
 
 Crossings
 ---------
@@ -794,7 +796,7 @@ What has been run
      - ``matane_lane_place_1``, partitions as stand-ins
      - placed
    * - coder count, cells at one to three coders
-     - ``first_synthesis``
+     - First synthesis and the coder count
      - synthesised only
    * - coder partition cells, outline, utilization, chains
      - ``coder_part_place_1``
