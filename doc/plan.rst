@@ -307,9 +307,9 @@ Floorplan
 The outlines below are recomputed from the first synthesis of each level, as
 the floorplan script takes the netlist's own area. They are not final. They are
 fixed at RTL freeze from the first full pass's routed cell area and the
-utilization targets. Utilization is standard cells (with buffers,
-clock cells and taps) plus macros over the core area, as OpenROAD's
-``report_design_area`` gives it. The signed-off coder partition must land at 54%
+utilization targets. Utilization is standard cells (with buffers, clock cells
+and taps) plus macros over the core area, as OpenROAD's ``report_design_area``
+gives it. The signed-off coder partition must land at 54%
 and the rate partition at 52%, each within one point, and a miss is listed. At
 most 35% of the lane's cells are SLVT, counted with the coder partition four
 times, and hold buffers stay under 10% of the cell area.
@@ -350,8 +350,8 @@ The die comes to 165.19 x 165.24 um. The placed partition is at 50.2%, before
 the clock tree, hold repair and routing add their part. The macros set a floor
 under the outline that no longer binds. Their arrangement needs 115.6 um of
 width (the west columns' 41.44 um, the north row's 66.16 um and 8 um of logic)
-and 104 um of height (two 42 um rows and 20 um of logic). The plan's estimate of
-22,000 cells would have given a 123 um die.
+and 104 um of height (two 42 um rows and 20 um of logic). The planned 22,000
+cells would have given a 123 um die.
 
 Macros line the two outer edges, north and west, of the R0 copy
 (``u_coder_nw``). All eight are MY, so their pins (the master's left edge, M4)
@@ -372,7 +372,7 @@ turned R90, because that would put its gates across the legal direction.
 Signal pins lie within 50 um of the south-east corner. The south edge (M5)
 carries ``tp_``, ``est_`` and ``ld_`` (159 pins), nearest the corner first. The
 east edge (M4) carries ``rel_``, ``dn_``, ``fr_``, ``rd_``, ``rr_``, ``rst_n``
-and the test ports (65 pins). Every pin is on a track, and the pins are spread
+and the test ports (73 pins with ten chains). Every pin is on a track, and the pins are spread
 evenly. ``clk`` is the M5 pin at the centre.
 
 Rate partition
