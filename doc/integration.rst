@@ -255,3 +255,6 @@ Known limits
 - With ``cs_tready`` held low the lane fills its output buffer and byte buffers
   and then holds ``coef_ready`` low. No data is lost, but the wavelet block must
   tolerate the stall.
+- A frame-start block waits until every block of the frame two back has been
+  packed (Matane-T1 interface, Frame hold). Short frames, or a DMA that stalls
+  near a frame boundary, therefore stall ``coef_`` at the next frame start.
