@@ -112,8 +112,10 @@ an empty FIFO adds no cycle.
 A first column at the head needs a coder. Each coder has a credit count (2 at
 reset, one per load-buffer half, returned by ``rel_``) and a count of blocks it
 holds for the packer (at most 3, returned by the packer's free). The choice is
-round robin from the coder after the last one chosen, which is itself never a
-candidate, so no coder gets two blocks in a row. It is computed every cycle
+round robin over slots that take the partitions in turn (slot ``s`` is coder
+``s/4`` of partition ``s mod 4``), from the slot after the last one chosen. No
+coder of the last block's partition is a candidate, because the partition's one
+estimator is still emitting that block. It is computed every cycle
 from registered state and registered itself; the cycle after a block starts it
 is stale and the next first column waits one cycle. Columns other than the
 first never wait.

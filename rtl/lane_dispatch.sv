@@ -126,7 +126,8 @@ module lane_dispatch
   logic                     choice_valid;
   logic                     choice_stale;
   logic [LANE_CW-1:0]       choice;
-  logic [LANE_CW-1:0]       last_chosen;
+  logic [LANE_CW-1:0]       last_slot;
+  logic [LANE_CW-1:0]       choice_slot;
   logic                     open;
   logic [LANE_CW-1:0]       open_coder;
   logic [23:0]              open_tag;
@@ -180,10 +181,10 @@ module lane_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open        <= 1'b0;
-      last_chosen <= LANE_CW'(CODERS - 1);
+      last_slot   <= LANE_CW'(CODERS - 1);
     end else if (start) begin
       open        <= 1'b1;
-      last_chosen <= choice;
+      last_slot   <= choice_slot;
     end else if (dispatch && head_last) begin
       open <= 1'b0;
     end
@@ -218,32 +219,38 @@ module lane_dispatch
   end
 
   // CODER CHOICE
-  // Round robin from the coder after the last one chosen, which itself is never
-  // a candidate. The choice is registered, so it is stale for one cycle after a
-  // block starts.
+  // Round robin over slots that take the partitions in turn (slot s is coder
+  // s/4 of partition s mod 4), from the slot after the last one chosen. No coder
+  // of the last block's partition is a candidate, because a partition has one
+  // estimator and it is still emitting that block. The choice is registered, so
+  // it is stale for one cycle after a block starts.
   logic [CODERS-1:0]  eligible;
   logic [CODERS-1:0]  above;
   logic [CODERS-1:0]  below;
   logic               next_valid;
+  logic [LANE_CW-1:0] next_slot;
   logic [LANE_CW-1:0] next_choice;
 
   always_comb begin
-    for (int c = 0; c < CODERS; c++) begin
-      eligible[c] = credit[c] != 2'd0 && held[c] != HELD_MAX;
-      above[c]    = eligible[c] && LANE_CW'(c) > last_chosen;
-      below[c]    = eligible[c] && LANE_CW'(c) < last_chosen;
+    for (int s = 0; s < CODERS; s++) begin
+      int c;
+      c           = (s % PARTITIONS) * C + s / PARTITIONS;
+      eligible[s] = credit[c] != 2'd0 && held[c] != HELD_MAX && (s % PARTITIONS) != (last_slot % PARTITIONS);
+      above[s]    = eligible[s] && LANE_CW'(s) > last_slot;
+      below[s]    = eligible[s] && LANE_CW'(s) < last_slot;
     end
 
-    next_valid  = |above || |below;
-    next_choice = '0;
-    for (int c = CODERS - 1; c >= 0; c--) begin
-      if (below[c])
-        next_choice = LANE_CW'(c);
+    next_valid = |above || |below;
+    next_slot  = '0;
+    for (int s = CODERS - 1; s >= 0; s--) begin
+      if (below[s])
+        next_slot = LANE_CW'(s);
     end
-    for (int c = CODERS - 1; c >= 0; c--) begin
-      if (above[c])
-        next_choice = LANE_CW'(c);
+    for (int s = CODERS - 1; s >= 0; s--) begin
+      if (above[s])
+        next_slot = LANE_CW'(s);
     end
+    next_choice = LANE_CW'((next_slot % PARTITIONS) * C + next_slot / PARTITIONS);
   end
 
   always_ff @(posedge clk) begin
@@ -251,10 +258,12 @@ module lane_dispatch
       choice_valid <= 1'b0;
       choice_stale <= 1'b0;
       choice       <= '0;
+      choice_slot  <= '0;
     end else begin
       choice_valid <= next_valid;
       choice_stale <= start;
       choice       <= next_choice;
+      choice_slot  <= next_slot;
     end
   end
 

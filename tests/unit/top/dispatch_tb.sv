@@ -341,8 +341,8 @@ module dispatch_tb
             if (ld_frame_start && out_by_frame[(tb_last_frame + 3) % 4] != 0)
               fail($sformatf("frame-start block %0d dispatched with %0d blocks of the frame two back out", b,
                              out_by_frame[(tb_last_frame + 3) % 4]));
-            if (c == previous_coder)
-              fail($sformatf("coder %0d got two blocks in a row", c));
+            if (previous_coder >= 0 && p == previous_coder / CODERS_PER_PARTITION)
+              fail($sformatf("partition %0d got two blocks in a row (coder %0d)", p, c));
             previous_coder = c;
             if (loading_block[c] < 0) begin
               halves_used[c]++;
