@@ -148,9 +148,10 @@ Runs
        during the reset and must reach the core when it leaves. A read in the
        first ``reg_clk`` cycle after the reset returns the programmed
        ``FRAME_CAP``. After it: the rest of the cut block is dropped, three
-       blocks arrive ahead of a frame start (frame count 0), one block is cut
-       short by the next ``coef_first`` (``BLOCKS_DROPPED`` 1), then two full
-       frames. Packets of the first epoch are checked when they appear and may
+       blocks arrive ahead of a frame start (frame count 0), and among them a
+       frame-start block cut short by the next ``coef_first``
+       (``BLOCKS_DROPPED`` 1, and the block after it still in frame 0), then
+       two full frames. Packets of the first epoch are checked when they appear and may
        be lost; every later packet must be exact.
      - R5, R8, S6
    * - ``reset_reg``
@@ -172,8 +173,10 @@ Runs
        than any block of the run takes to code, so every coder is stopped at its
        byte-buffer limit. 28 dense blocks of 904 to 1,015 bytes, seven of them
        ended by the 1,016-byte segment limit (flag set) and others just under
-       it, fill the output buffer and the rings. 18 light blocks behind them
-       stall at the full rings and code quickly once released. ``cs_tready`` is
+       it, fill the output buffer and the rings. 18 lighter blocks of 259 to
+       about 300 bytes behind them hold more than the room a dense block leaves
+       in a ring, so every coder stalls at a full ring, and they code quickly
+       once released. ``cs_tready`` is
        then random for 4,000 cycles and high after. Every packet must be exact.
      - R6, S1
    * - ``frame_boundary``
@@ -208,7 +211,10 @@ Runs
      - 24
      - The first frame after reset (start threshold, straight line), an
        all-zero frame (empty packets, 15 zero bit-planes), the frame after it,
-       whose scan misses, and one more.
+       whose scan misses, and one more. In the middle of the third frame the
+       input drains and ``FRAME_CAP`` and the level-0 band weights are
+       rewritten; the rest of that frame must keep the old settings and the
+       fourth frame must use the new ones.
      - R15, S2
    * - ``biased``
      - 30
@@ -230,6 +236,17 @@ Runs
      - Eight frames of two blocks at full input rate, so each frame's scan of
        the previous histogram overlaps the accumulation of the next.
      - R16
+   * - ``sparse``
+     - 24
+     - Sparse blocks, three for each coder: chains of two to four samples,
+       each a plane below the one before, that start at a corner of a state
+       word and cross into the next word or stripe in all eight directions (a
+       member is then coded in a significance pass only because of a
+       neighbour in another word, or left to the cleanup pass when the chain
+       runs against the scan order), lone samples and 3x3 patches at word
+       corners, and the same chains in edge blocks whose real edge cuts them.
+       ``coef_valid`` has gaps and ``cs_tready`` is random.
+     - R1, R3
 
 With the estimator's lengths and slopes, no pass can be steeper than every
 pass before it in a block of 43 passes, because a refinement pass of plane

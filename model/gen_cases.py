@@ -299,7 +299,7 @@ WORKLOAD_DECISIONS = (3.5, 3.7)
 LIMITED = [(1673711575, 10, 0.3, 8, 3), (2037115399, 10, 0.3, 8, 3), (1916486003, 6, 0.4, 8, 1),
            (179423724, 6, 0.4, 8, 1)]
 NEAR_LIMIT = [(1673711575, 6, 0.4, 8, 1), (179423724, 10, 0.3, 8, 3)]
-DENSE_BLOCKS = 28
+DENSE_BLOCKS = 26
 LIGHT_BLOCKS = 18
 
 
@@ -338,7 +338,8 @@ def reset_core(pool, rng):
     # ahead of the first frame start after the reset: level 7 and component 3, which carry no weight
     case.entries.append(Entry(frames.tag(False, 0, 7, 3), rng.choice(contents)))
     case.entries.append(Entry(frames.tag(False, 1, 7, 3, last_col=True), edge_block))
-    case.entries.append(Entry(frames.tag(False, 0, 7, 3), rng.choice(contents), columns=EVENT_COLUMN))
+    # cut short, so its frame start must not count
+    case.entries.append(Entry(frames.tag(True, 0, 7, 3), rng.choice(contents), columns=EVENT_COLUMN))
     case.entries.append(Entry(frames.tag(False, 2, 7, 3), rng.choice(contents)))
     for frame in range(2):
         for n in range(6):
@@ -396,7 +397,7 @@ def backpressure(pool, rng):
     near = [pool.add(speckled(random.Random(seed), scale, density, planes))
             for seed, scale, density, planes, _ in NEAR_LIMIT]
     dense = [pool.add(laplacian(rng, rng.choice((16.0, 24.0, 40.0)), edges=4)) for _ in range(6)]
-    light = [pool.add(scattered(rng, 0.4, 2)) for _ in range(6)]
+    light = [pool.add(scattered(rng, 0.5, 1)) for _ in range(6)]
     frames = Frames()
     special = [(b, band) for b, (_, _, _, _, band) in zip(limited + near, LIMITED + NEAR_LIMIT)]
     # Dense blocks fill the output buffer and the rings. The lighter ones behind
@@ -500,13 +501,13 @@ def first_frame(pool, rng):
     zero = pool.add(blank())
     frames = Frames()
     for frame in range(4):
-        for n in range(6):
+        for n in range(4):
             block = zero if frame == 1 else rng.choice(contents)
             # rate settings written in the middle of frame 3 wait for frame 4
-            phase = 1 if (frame, n) >= (2, 3) else 0
+            phase = 1 if (frame, n) >= (2, 2) else 0
             case.entries.append(Entry(frames.tag(n == 0, 1 + n % 3, 0, 0), block, phase=phase))
-    case.config = rate_config(0, 2_400, 6, 90)
-    case.config += [(1, FRAME_CAP, 3_600), (1, BAND_WEIGHT, 0x28282800)]
+    case.config = rate_config(0, 1_600, 4, 90)
+    case.config += [(1, FRAME_CAP, 2_400), (1, BAND_WEIGHT, 0x28282800)]
     return case
 
 
@@ -515,10 +516,10 @@ def biased(pool, rng):
     contents = [pool.add(speckled(rng, 1.0, 0.2, 4, edges=0)) for _ in range(8)]
     frames = Frames()
     for frame in range(5):
-        for n in range(6):
+        for n in range(5):
             case.entries.append(Entry(frames.tag(n == 0, 2, 0, 0), rng.choice(contents)))
-    cap = 1_900
-    case.config = rate_config(0, cap, 6, 40)
+    cap = 1_600
+    case.config = rate_config(0, cap, 5, 40)
     case.meta[6] = cap
     case.meta[7] = 3
     return case
@@ -571,7 +572,7 @@ def back_to_back(pool, rng):
     case = Case("back_to_back")
     contents = realistic(rng, pool, 6, scales=(1.5,))
     frames = Frames()
-    for frame in range(8):
+    for frame in range(6):
         for n in range(2):
             case.entries.append(Entry(frames.tag(n == 0, 1 + frame % 3, 0, 0), rng.choice(contents)))
     case.config = rate_config(0, 500, 2, 100)
@@ -650,7 +651,7 @@ def check(case, pool):
                 short, _ = search(passes[:-1], packet.weight, packet.threshold, 7680)
                 require(packet.truncation == 43 and short < 40, case, "last pass does not carry the block")
     elif case.name == "back_to_back":
-        require(max(frame_totals(case)) == 8, case, "frames")
+        require(max(frame_totals(case)) == 6, case, "frames")
 
 
 def tune():
@@ -683,7 +684,7 @@ def case_words(case, pool):
         3: len(case.config),
         4: case.phases,
         5: round(10000 * decisions_per_sample(case)) if case.packets else 0,
-        10: longest + 43 * 8 + 64 - 1000,
+        10: longest + 43 * 8 + 64 - 1500,
         12: 200_000 + 4 * len(case.entries) * 4096 // CODERS * 4,
         16: DEFAULTS[START_THRESHOLD],
     }

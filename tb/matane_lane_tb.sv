@@ -281,7 +281,6 @@ module matane_lane_tb;
   int blocks_cut = 0;
   int frames_seen = 0;
   int last_block_frame = 0;
-  longint unsigned first_accept [MAX_ENTRIES];
   longint unsigned last_accept [MAX_ENTRIES];
 
   function automatic logic [31:0] lfsr_next(input logic [31:0] value);
@@ -298,14 +297,14 @@ module matane_lane_tb;
       block_open = 1'b1;
       open_index = index;
       open_columns = 0;
-      first_accept[index] = cycle;
-      if (entry_tag(index)[23])
-        frames_seen++;
     end
     if (block_open && open_index == index) begin
       open_columns++;
+      // a block cut short never counts as a frame start
       if (open_columns == 256) begin
         blocks_whole++;
+        if (entry_tag(index)[23])
+          frames_seen++;
         block_open = 1'b0;
         last_accept[index] = cycle;
         last_block_frame = frames_seen;
