@@ -308,65 +308,71 @@ to overwrite on a write, and every run passed:
      - wall time (s)
    * - ``workload``
      - 128
-     - 68,609
+     - 68,582
      - 35
-     - 6.0
+     - 7.6
    * - ``reset_core``
      - 15 (14 after the reset)
      - 12,971
      - 29
-     - 0.8
+     - 1.2
    * - ``reset_reg``
      - 20
      - 13,429
      - 27
-     - 0.6
+     - 1.0
    * - ``backpressure``
-     - 46
-     - 57,206
+     - 44
+     - 56,945
      - 35
-     - 4.1
+     - 5.6
    * - ``frame_boundary``
      - 18
      - 20,677
      - 32
-     - 2.4
+     - 1.8
    * - ``ecc``
      - 21
      - 16,918
      - 27
-     - 1.6
+     - 1.0
    * - ``partial``
      - 12
      - 7,062
      - 29
-     - 0.4
+     - 0.5
    * - ``first_frame``
-     - 24
-     - 18,735
-     - 31
-     - 1.4
+     - 16
+     - 21,909
+     - 29
+     - 1.5
    * - ``steep_pass``
      - 8
      - 10,417
      - 39
-     - 1.3
+     - 0.8
    * - ``back_to_back``
-     - 16
-     - 17,539
+     - 12
+     - 13,312
      - 29
-     - 1.4
+     - 1.0
    * - ``biased``
-     - 30
-     - 20,623
+     - 25
+     - 18,258
      - 26
-     - 1.9
+     - 1.7
+   * - ``sparse``
+     - 24
+     - 13,016
+     - 33
+     - 1.3
 
-All eleven runs took 21.8 s together on the shared machine (load average 4.4). The workload gives
-2.142 samples per cycle at 3.529 MQ decisions per sample, and the largest
-truncation latency of any run is 39 cycles (``steep_pass``). In
-``backpressure`` the input stopped at block 40 of 46 with ``cs_tready`` low.
-In ``frame_boundary`` the first packet of frames 2 and 3 left before the last
+All twelve runs took 25 s together on the shared machine (load average 4.6),
+and 25.2 s under ``signoff run --only bench``, against the 40 s allowed. The
+workload gives 2.103 samples per cycle at 3.529 MQ decisions per sample, and
+the largest truncation latency of any run is 39 cycles (``steep_pass``). In
+``backpressure`` the input stopped at block 39 of 44 with ``cs_tready`` low. In
+``frame_boundary`` the first packet of frames 2 and 3 left before the last
 packet of the frame before.
 
 Deliberate faults in a copy of the RTL were caught: a segment limit of 1,020
@@ -374,3 +380,25 @@ bytes fails ``backpressure`` (block 7: 136 beats against 121, retained passes
 18 against 17) and hangs ``frame_boundary`` on a full ring, and single errors
 counted as double fail ``ecc`` and ``reset_reg`` on ``SEC_CORRECTED``,
 ``DED_DETECTED`` and ``STATUS.2``.
+
+The first ``signoff run --only mutants`` caught 28 of the 30 mutants drawn
+over all modules and 14 of the 20 in control logic. Three of the survivors
+showed gaps in the cases, each now closed by a case:
+
+- a ring whose room is overstated by 8 bytes survived because the blocks
+  behind the dense ones in ``backpressure`` were smaller than the room a
+  dense block leaves, so no coder ever stalled at a full ring; the blocks
+  behind them now hold about 200 bytes;
+- rate settings applied on landing instead of at the next frame start
+  survived because no rate setting was ever written in the middle of a frame;
+  ``first_frame`` now does so;
+- significance work that reaches a state word only from a neighbour in
+  another word survived because every sparse block had its samples inside
+  one word, and each coder saw few of them; the ``sparse`` run adds chains
+  across word and stripe boundaries, three blocks to a coder.
+
+The others change which words the coder visits, and so only its cycle count.
+A second mutant run could not start: with no mutant on, every run fails on
+the RTL as Yosys reads it (segment bytes 1 to 3 and 5 of the first segment
+word read 0, for example ``workload``, frame 1 tag ``260100``, segment byte 1
+0x00 against 0x9f), while the same RTL passes every run in Verilator.
