@@ -397,7 +397,8 @@ showed gaps in the cases, each now closed by a case:
   one word, and each coder saw few of them; the ``sparse`` run adds chains
   across word and stripe boundaries, three blocks to a coder.
 
-The others change which words the coder visits, and so only its cycle count.
+The other five appear to change only which words the coder visits, and so its
+cycle count, which no packet shows; the next mutant run will tell.
 A second mutant run could not start: with no mutant on, every run fails on
 the RTL as Yosys reads it (segment bytes 1 to 3 and 5 of the first segment
 word read 0, for example ``workload``, frame 1 tag ``260100``, segment byte 1
