@@ -398,7 +398,11 @@ With the synthesised coder partition (165.2 um) the rate core is
 341.28 x 44.28 um, and the same area fills 37.8% of it. No logic is added to
 reach a size, and a lower rate partition would leave it even emptier, so the
 52% target cannot be met while the rate partition spans the coder array and
-the channels stay at 12 um. This is open. Until it is decided, the rate
+the channels stay at 12 um. A coder partition taller than wide narrows the array
+but does not close the gap. At 150 x 180 um the rate partition is 312 um wide
+and reaches only about 44%, while the die grows to about 367 x 429 um (aspect
+1.17), and any narrower coder partition takes the die past the aspect limit of
+1.2. This is open. Until it is decided, the rate
 partition is built to span the array, and its utilization miss is listed.
 
 Top
