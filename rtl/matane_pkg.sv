@@ -20,7 +20,7 @@ package matane_pkg;
   localparam int CODER_SCAN_CHAINS = 10;
   localparam int RATE_SCAN_CHAINS = 5;
   localparam int TOP_CLK_CHAINS = 7;
-  localparam int TOP_REG_CHAINS = 1;
+  localparam int TOP_REG_CHAINS = 2;
   localparam int SCAN_CHAINS = PARTITIONS * CODER_SCAN_CHAINS + RATE_SCAN_CHAINS + TOP_CLK_CHAINS + TOP_REG_CHAINS;
 
 endpackage
