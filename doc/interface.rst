@@ -34,7 +34,7 @@ Clocks and resets
        synchronised inside (two ``reg_clk`` edges)
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``reg_rst_n`` for
-at least 4 ``reg_clk`` cycles. Both clocks run during reset. From the eighth
+at least 4 ``reg_clk`` cycles. Both clocks run during reset. From the ninth
 ``clk`` edge after ``rst_n`` falls, ``coef_ready`` and ``cs_tvalid`` are low.
 
 Ports
