@@ -71,17 +71,25 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 
 # Scan outputs
 # In functional operation the scan outputs only follow the chains' last flops, and they keep the budget
-# of the functional outputs on the same clock. The last chain is the register block's, on reg_clk, and
-# every other chain is on clk.
-set register_chain [expr {[llength [get_ports scan_out*]] - 1}]
+# of the functional outputs on the same clock. The register block's chains, the package's last
+# TOP_REG_CHAINS, are on reg_clk and every other chain is on clk.
+set package [open [file join [file dirname [file normalize [info script]]] .. rtl matane_pkg.sv]]
+regexp {TOP_REG_CHAINS\s*=\s*(\d+)} [read $package] -> register_chain_count
+close $package
+set chains [llength [get_ports scan_out*]]
 set core_chains {}
-for {set chain 0} {$chain < $register_chain} {incr chain} {
-    lappend core_chains "scan_out\[$chain\]"
+set register_chains {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {$chain < $chains - $register_chain_count} {
+        lappend core_chains "scan_out\[$chain\]"
+    } else {
+        lappend register_chains "scan_out\[$chain\]"
+    }
 }
 set_output_delay {*}$core -max 500 [get_ports $core_chains]
 set_output_delay {*}$core -min 0 [get_ports $core_chains]
-set_output_delay {*}$register_port -max 4000 [get_ports "scan_out\[$register_chain\]"]
-set_output_delay {*}$register_port -min 0 [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$register_port -max 4000 [get_ports $register_chains]
+set_output_delay {*}$register_port -min 0 [get_ports $register_chains]
 
 # RESETS
 # Both resets are asynchronous at the pins and reach only their synchronisers. The pin to first stage

@@ -45,28 +45,35 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
-# The last scan chain is the register block's, on reg_clk. Every other chain is on clk.
-set register_chain [expr {[llength [get_ports scan_in*]] - 1}]
-set core_chain_inputs {}
-set core_chain_outputs {}
-for {set chain 0} {$chain < $register_chain} {incr chain} {
-    lappend core_chain_inputs "scan_in\[$chain\]"
-    lappend core_chain_outputs "scan_out\[$chain\]"
+# The register block's chains, the package's last TOP_REG_CHAINS, are on reg_clk. Every other chain
+# is on clk.
+set package [open [file join [file dirname [file normalize [info script]]] .. rtl matane_pkg.sv]]
+regexp {TOP_REG_CHAINS\s*=\s*(\d+)} [read $package] -> register_chain_count
+close $package
+set chains [llength [get_ports scan_in*]]
+set core_inputs {rst_n coef_data* coef_tag* coef_first coef_valid cs_tready}
+set core_outputs {coef_ready cs_tdata* cs_tkeep* cs_tlast cs_tvalid}
+set register_inputs {reg_rst_n reg_req reg_write reg_addr* reg_wdata*}
+set register_outputs {reg_ack reg_rdata*}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {$chain < $chains - $register_chain_count} {
+        lappend core_inputs "scan_in\[$chain\]"
+        lappend core_outputs "scan_out\[$chain\]"
+    } else {
+        lappend register_inputs "scan_in\[$chain\]"
+        lappend register_outputs "scan_out\[$chain\]"
+    }
 }
 
-set core_inputs [get_ports [concat {rst_n coef_data* coef_tag* coef_first coef_valid cs_tready} $core_chain_inputs]]
-set core_outputs [get_ports [concat {coef_ready cs_tdata* cs_tkeep* cs_tlast cs_tvalid} $core_chain_outputs]]
-set_input_delay {*}$core -max 4000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
-set_output_delay {*}$core -max 4000 $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set_input_delay {*}$core -max 4000 [get_ports $core_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_inputs]
+set_output_delay {*}$core -max 4000 [get_ports $core_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_outputs]
 
-set register_inputs [get_ports [list reg_rst_n reg_req reg_write reg_addr* reg_wdata* "scan_in\[$register_chain\]"]]
-set register_outputs [get_ports [list reg_ack reg_rdata* "scan_out\[$register_chain\]"]]
-set_input_delay {*}$register_port -max 4000 $register_inputs
-set_input_delay {*}$register_port -min 0 $register_inputs
-set_output_delay {*}$register_port -max 4000 $register_outputs
-set_output_delay {*}$register_port -min 0 $register_outputs
+set_input_delay {*}$register_port -max 4000 [get_ports $register_inputs]
+set_input_delay {*}$register_port -min 0 [get_ports $register_inputs]
+set_output_delay {*}$register_port -max 4000 [get_ports $register_outputs]
+set_output_delay {*}$register_port -min 0 [get_ports $register_outputs]
 
 # CROSSINGS
 # Configuration and status cross between reg_clk and clk by toggle handshakes: requests, acknowledges

@@ -3,32 +3,46 @@
 CI_LEVELS := coder_part rate_part matane_lane
 CI_OUT := build/ci
 CI_UNITS := $(patsubst tests/unit/%/,ci-unit-%,$(filter-out %/__pycache__/,$(sort $(wildcard tests/unit/*/))))
-CI_STEPS := ci-designs \
-            $(addprefix ci-bench-,$(CI_LEVELS)) \
-            ci-model \
-            $(or $(CI_UNITS),ci-unit) \
-            ci-place \
-            ci-floorplan \
-            $(addprefix ci-early-,$(CI_LEVELS))
 
-.PHONY: ci ci-designs ci-model ci-unit ci-floorplan
+# The coder partition's flow runs beside the other steps, so that CI keeps to about 20 minutes.
+CI_FLOW_STEPS := ci-place ci-floorplan ci-early-coder_part
+CI_OTHER_STEPS := ci-designs \
+                  $(addprefix ci-bench-,$(CI_LEVELS)) \
+                  ci-model \
+                  $(or $(CI_UNITS),ci-unit) \
+                  ci-early-rate_part \
+                  ci-early-matane_lane
+CI_STEPS := $(CI_OTHER_STEPS) $(CI_FLOW_STEPS)
+
+.PHONY: ci ci-lane ci-designs ci-model ci-unit ci-floorplan
 
 ci:
+	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FLOW_STEPS)" & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_OTHER_STEPS)"; \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = PASS ]; then \
 	    passed=$$((passed + 1)); \
-	    echo "PASS $$step ($$((SECONDS - start)) s)"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "FAIL $$step ($$((SECONDS - start)) s), from $(CI_OUT)/$$step.log:"; \
+	    echo "$$step failed, from $(CI_OUT)/$$step.log:"; \
 	    tail -n 12 $(CI_OUT)/$$step.log | sed 's/^/    /'; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# One lane of steps, one after the other
+ci-lane:
+	@for step in $(CI_LANE); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then status=PASS; else status=FAIL; fi; \
+	  echo $$status > $(CI_OUT)/$$step.status; \
+	  echo "$$status $$step ($$((SECONDS - start)) s)"; \
+	done
 
 # DESIGN DESCRIPTIONS
 ci-designs:
