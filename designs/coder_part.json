@@ -14,9 +14,6 @@
     "rtl/coder_lengths.sv",
     "rtl/coder_load.sv",
     "rtl/coder_ring.sv",
-    "rtl/estimator_beats.sv",
-    "rtl/estimator_count.sv",
-    "rtl/estimator.sv",
     "rtl/mq_table.sv",
     "rtl/mq_coder.sv",
     "rtl/mq_term.sv",
@@ -24,6 +21,9 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_2p_64x64.sv",
     "rtl/coder_unit.sv",
+    "rtl/estimator_beats.sv",
+    "rtl/estimator_count.sv",
+    "rtl/estimator.sv",
     "rtl/coder_part.sv"
   ],
   "inc": [],
@@ -80,6 +80,7 @@
       "+test=frame_boundary",
       "+test=ecc",
       "+test=partial",
+      "+test=sparse",
       "+test=first_frame",
       "+test=steep_pass",
       "+test=back_to_back",
