@@ -124,10 +124,11 @@ report = []
 for domain, count in zip(domains, chains_per_domain):
     members = flops[domain]
     # Cut the domain into strips of equal flop count across its longer side.
-    xs = [centre(f)[0] for f in members]
-    ys = [centre(f)[1] for f in members]
+    located = {f.getName(): centre(f) for f in members}
+    xs = [p[0] for p in located.values()]
+    ys = [p[1] for p in located.values()]
     axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
-    members.sort(key=lambda f: centre(f)[axis])
+    members.sort(key=lambda f: located[f.getName()][axis])
     size = math.ceil(len(members) / count)
     for part in range(count):
         group = members[part * size:(part + 1) * size]
@@ -136,14 +137,14 @@ for domain, count in zip(domains, chains_per_domain):
         if scan_in is None or scan_out is None:
             raise SystemExit(f"chain {chain} has no scan ports")
 
+        # Locations are read once; the walk then runs on plain tuples.
+        points = {flop.getName(): (centre(flop), flop) for flop in group}
         order = []
         position = pin_centre(scan_in)
-        remaining = list(group)
-        while remaining:
-            nearest = min(remaining, key=lambda f: abs(centre(f)[0] - position[0]) + abs(centre(f)[1] - position[1]))
-            remaining.remove(nearest)
-            order.append(nearest)
-            position = centre(nearest)
+        while points:
+            name = min(points, key=lambda n: abs(points[n][0][0] - position[0]) + abs(points[n][0][1] - position[1]))
+            position, flop = points.pop(name)
+            order.append(flop)
 
         # A synchroniser's first stage must not end a chain, where it would drive a port.
         not_last = env.get("SCAN_NOT_LAST")
