@@ -1,12 +1,13 @@
 Coder partition design
 ======================
 
-A coder partition holds ``CODERS_PER_PARTITION`` coders behind flops at every
-port. Each coder takes a block from the load bus into one half of its ping-pong
-buffer, codes it with the bit-plane coder and the MQ coder into its byte ring,
-and keeps the segment, the pass lengths and the information word readable until
-the packer frees them. The coding rules are those of the coder specification
-(``coder.rst``); this page describes how the RTL carries them out.
+A coder partition holds ``CODERS_PER_PARTITION`` coders and one estimator
+behind flops at every port. Each coder takes a block from the load bus into one
+half of its ping-pong buffer, codes it with the bit-plane coder and the MQ coder
+into its byte ring, and keeps the segment, the pass lengths and the information
+word readable until the packer frees them. The estimator counts every block as
+it loads, whichever coder it is for. The coding rules are those of the coder
+specification (``coder.rst``); this page describes how the RTL carries them out.
 
 .. list-table:: Units of one coder
    :header-rows: 1
@@ -17,9 +18,6 @@ the packer frees them. The coding rules are those of the coder specification
    * - load
      - ``coder_load.sv``
      - buffer writes, block records, top plane, truncation points
-   * - estimator
-     - ``estimator.sv``
-     - rate estimate of each block as it loads (rate partition's design)
    * - control
      - ``coder_control.sv``
      - block and pass sequencing, segment limit, pass-length entries
@@ -49,9 +47,24 @@ Every input lands in a flop beside its pin and every output leaves from one, so
 the partition adds one cycle on the way in and one on the way out. A coder sees
 the load bus, truncation points, reads and frees already addressed to it.
 Release and done events of the coders can coincide, so each waits in a pending
-bit and leaves one a cycle, lowest coder first. Estimate streams of different
-coders never overlap and are merged without arbitration. ``scan_out`` is tied
-low until the chains are stitched.
+bit and leaves one a cycle, lowest coder first. ``scan_out`` is tied low until
+the chains are stitched.
+
+Estimator
+---------
+
+The partition has one estimator (``estimator.sv``, of the rate partition's
+design), shared by its coders. It takes the load bus from the input flops for
+whichever coder is loading, and its stream leaves through the ``est_`` output
+flops with ``est_coder`` added. The coder number is latched at every first
+column, so it always belongs to the block being counted.
+
+No double buffering is needed because the dispatcher never sends two blocks in
+a row to one partition. Between two blocks into a partition there is at least
+one whole block of 256 columns for another partition, while the estimator's
+stream ends about 30 cycles after a block's last column. A load cut short has
+no last column, so it gives no stream, and the next first column restarts the
+counts, for the same coder or another one.
 
 Load
 ----

@@ -114,13 +114,9 @@ module coder_part
   end
 
   // CODERS
-  logic [C-1:0]        coder_rel;
-  logic [C-1:0]        coder_dn;
-  logic [C-1:0]        coder_est_valid;
-  logic [C-1:0]        coder_est_first;
-  logic [C-1:0]        coder_est_last;
-  logic [EST_BITS-1:0] coder_est_data [C];
-  logic [31:0]         coder_read [C];
+  logic [C-1:0] coder_rel;
+  logic [C-1:0] coder_dn;
+  logic [31:0]  coder_read [C];
 
   for (genvar k = 0; k < C; k++) begin : g_coder
     coder_unit u_coder (
@@ -134,16 +130,10 @@ module coder_part
       .ld_width       (ld_width_q),
       .ld_height      (ld_height_q),
       .ld_band        (ld_band_q),
-      .ld_weight      (ld_weight_q),
-      .ld_frame_start (ld_frame_start_q),
       .tp_valid       (tp_valid_q && tp_coder_q == CW'(k)),
       .tp_passes      (tp_passes_q),
       .rel_valid      (coder_rel[k]),
       .dn_valid       (coder_dn[k]),
-      .est_valid      (coder_est_valid[k]),
-      .est_first      (coder_est_first[k]),
-      .est_last       (coder_est_last[k]),
-      .est_data       (coder_est_data[k]),
       .rd_valid       (rd_valid_q && rd_coder_q == CW'(k)),
       .rd_addr        (rd_addr_q),
       .read_data      (coder_read[k]),
@@ -195,20 +185,38 @@ module coder_part
     end
   end
 
-  // ESTIMATE STREAMS
-  // A coder's stream ends before another coder's block has finished loading,
-  // so the streams never overlap.
-  logic [EST_BITS-1:0] est_merged;
-  logic [CW-1:0]       est_source;
+  // ESTIMATOR
+  // One estimator counts whichever coder is loading. The dispatcher never sends
+  // two blocks in a row to one partition, so a stream always ends before the
+  // next first column, which latches the coder number.
+  logic                estimate_valid;
+  logic                estimate_first;
+  logic                estimate_last;
+  logic [EST_BITS-1:0] estimate_data;
+  logic [CW-1:0]       estimate_coder;
 
-  always_comb begin
-    est_merged = '0;
-    est_source = '0;
-    for (int k = 0; k < C; k++) begin
-      if (coder_est_valid[k]) begin
-        est_merged = coder_est_data[k];
-        est_source = CW'(k);
-      end
+  estimator u_estimator (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (ld_valid_q),
+    .in_first       (ld_first_q),
+    .in_last        (ld_last_q),
+    .in_data        (ld_data_q),
+    .in_width       (ld_width_q),
+    .in_height      (ld_height_q),
+    .in_weight      (ld_weight_q),
+    .in_frame_start (ld_frame_start_q),
+    .est_valid      (estimate_valid),
+    .est_first      (estimate_first),
+    .est_last       (estimate_last),
+    .est_data       (estimate_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      estimate_coder <= '0;
+    end else if (ld_valid_q && ld_first_q) begin
+      estimate_coder <= ld_coder_q;
     end
   end
 
@@ -220,11 +228,11 @@ module coder_part
       est_coder <= '0;
       est_data <= '0;
     end else begin
-      est_valid <= |coder_est_valid;
-      est_first <= |(coder_est_valid & coder_est_first);
-      est_last <= |(coder_est_valid & coder_est_last);
-      est_coder <= est_source;
-      est_data <= est_merged;
+      est_valid <= estimate_valid;
+      est_first <= estimate_first;
+      est_last <= estimate_last;
+      est_coder <= estimate_coder;
+      est_data <= estimate_data;
     end
   end
 

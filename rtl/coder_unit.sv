@@ -15,18 +15,12 @@ module coder_unit
   input  logic [4:0]          ld_width,
   input  logic [4:0]          ld_height,
   input  logic [1:0]          ld_band,
-  input  logic [9:0]          ld_weight,
-  input  logic                ld_frame_start,
 
   input  logic                tp_valid,
   input  logic [5:0]          tp_passes,
 
   output logic                rel_valid,
   output logic                dn_valid,
-  output logic                est_valid,
-  output logic                est_first,
-  output logic                est_last,
-  output logic [EST_BITS-1:0] est_data,
 
   // packer reads, answered in read_data four cycles later
   input  logic                rd_valid,
@@ -90,23 +84,6 @@ module coder_unit
     .point_valid  (point_valid),
     .point        (point),
     .release_half (release_half)
-  );
-
-  estimator u_estimator (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .in_valid       (ld_valid),
-    .in_first       (ld_first),
-    .in_last        (ld_last),
-    .in_data        (ld_data),
-    .in_width       (ld_width),
-    .in_height      (ld_height),
-    .in_weight      (ld_weight),
-    .in_frame_start (ld_frame_start),
-    .est_valid      (est_valid),
-    .est_first      (est_first),
-    .est_last       (est_last),
-    .est_data       (est_data)
   );
 
   // CONTROL

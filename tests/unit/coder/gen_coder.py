@@ -6,6 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from model.coder import SEG_MAX, code_all_passes, code_block  # noqa: E402
+from model.estimator import estimate  # noqa: E402
 from blocks import test_blocks  # noqa: E402
 from model.cycles import laplacian_block  # noqa: E402
 from gen_bpc import columns  # noqa: E402
@@ -52,11 +53,19 @@ def main(out_dir):
     out.mkdir(parents=True, exist_ok=True)
     stim = []
     expect = []
+    beats = []
+    rng = random.Random(5)
     blocks = cases()
     for name, samples, width, height, band, point in blocks:
         code = code_block(samples, width, height, band, point)
-        stim.append((1 << 63) | ((width - 1) << 16) | ((height - 1) << 8) | (band << 6) | point)
+        weight = rng.randrange(-512, 512)
+        frame_start = rng.random() < 0.25
+        stim.append((1 << 63) | (int(frame_start) << 42) | ((weight & 0x3FF) << 32)
+                    | ((width - 1) << 16) | ((height - 1) << 8) | (band << 6) | point)
         stim.extend(columns(samples))
+        stream = estimate(samples, width, height, weight, frame_start).beats
+        beats.append(len(stream))
+        beats.extend(stream)
         info = (code.zero_planes | (code.passes << 4) | (len(code.segment) << 10)
                 | (int(code.limit_flag) << 21))
         words = [info]
@@ -71,7 +80,8 @@ def main(out_dir):
     stim.append(1 << 62)
     (out / "coder_stim.hex").write_text("".join(f"{w:016x}\n" for w in stim))
     (out / "coder_expect.hex").write_text("".join(f"{w:08x}\n" for w in expect))
-    print(f"coder: {len(blocks)} blocks, {len(expect)} expected words")
+    (out / "coder_estimate.hex").write_text("".join(f"{w:014x}\n" for w in beats))
+    print(f"coder: {len(blocks)} blocks, {len(expect)} expected words, {len(beats) - len(blocks)} estimate beats")
 
 
 if __name__ == "__main__":

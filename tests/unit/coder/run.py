@@ -6,7 +6,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 HERE = Path(__file__).resolve().parent
-BUILD = ROOT / "build" / "coder_rtl" / "unit"
+BUILD = ROOT / "build" / "unit" / "coder"
 
 VERILATOR = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1",
              "-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-INITIALDLY", "-Wno-LATCH"]
@@ -75,8 +75,8 @@ def test_coder():
         return False
     binary = build("tb_coder", PART_FILES)
     passed = True
-    for plusargs in (["+seed=1"], ["+gap=20", "+seed=2"], ["+hold=50", "+seed=3"],
-                     ["+gap=40", "+hold=30", "+seed=4"]):
+    for plusargs in (["+seed=1"], ["+gap=20", "+cut=20", "+seed=2"], ["+hold=50", "+seed=3"],
+                     ["+gap=40", "+hold=30", "+cut=30", "+seed=4"]):
         passed &= simulate(binary, [f"+dir={data}"] + plusargs)
     return passed
 
@@ -87,7 +87,11 @@ TESTS = {"mq": test_mq, "bpc": test_bpc, "coder": test_coder}
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tests", nargs="*", default=list(TESTS))
+    parser.add_argument("--work", type=Path, help="build folder, default build/unit/coder")
     args = parser.parse_args()
+    global BUILD
+    if args.work:
+        BUILD = args.work.resolve()
     failed = [name for name in args.tests if not TESTS[name]()]
     if failed:
         print("FAILED:", " ".join(failed))

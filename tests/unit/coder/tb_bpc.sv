@@ -104,7 +104,7 @@ module tb_bpc;
     int index;
     int blocks;
     if (!$value$plusargs("dir=%s", dir)) begin
-      dir = "build/coder_rtl/unit/bpc";
+      dir = "build/unit/coder/bpc";
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("go=%d", go_percent));

@@ -51,7 +51,9 @@ module tb_coder;
   // STIMULUS AND EXPECTED WORDS
   logic [63:0] stim [0:65535];
   logic [31:0] expect_word [0:65535];
+  logic [55:0] expect_beat [0:65535];
   int          block_start [0:1023];      // first expected word of each block
+  int          beat_start [0:1023];       // first expected estimate beat of each block
   int          blocks = 0;
   int          total = 0;
   int          errors = 0;
@@ -59,7 +61,12 @@ module tb_coder;
   int          seed = 1;
   int          gap_percent = 0;
   int          hold_percent = 0;
+  int          cut_percent = 0;
   string       dir;
+
+  // The dispatcher leaves at least a whole block of other traffic between two
+  // blocks into one partition, which the shared estimator relies on.
+  localparam int SPACING = 256;
 
   always @(posedge clk) begin
     cycle++;
@@ -79,6 +86,18 @@ module tb_coder;
   } point_t;
 
   point_t points [$];
+
+  // estimate streams owed, in load order
+  typedef struct {
+    int coder;
+    int block;
+  } owner_t;
+
+  owner_t estimates [$];
+  owner_t streaming;
+  int     beat = -1;
+  int     streams = 0;
+  int     cuts = 0;
 
   always @(negedge clk) begin
     tp_valid = 1'b0;
@@ -102,21 +121,27 @@ module tb_coder;
     int index;
     int last_coder;
     if (!$value$plusargs("dir=%s", dir)) begin
-      dir = "build/coder_rtl/unit/coder";
+      dir = "build/unit/coder/coder";
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("hold=%d", hold_percent));
+    void'($value$plusargs("cut=%d", cut_percent));
     void'($urandom(seed));
     $readmemh({dir, "/coder_stim.hex"}, stim);
     $readmemh({dir, "/coder_expect.hex"}, expect_word);
+    $readmemh({dir, "/coder_estimate.hex"}, expect_beat);
     begin
       int w;
+      int e;
       w = 0;
+      e = 0;
       total = 0;
       while (stim[257 * total][63]) begin
         block_start[total] = w;
         w += int'(expect_word[w]) + 1;
+        beat_start[total] = e;
+        e += int'(expect_beat[e]) + 1;
         total++;
       end
     end
@@ -136,6 +161,32 @@ module tb_coder;
       while (credits[coder] == 0) begin
         @(negedge clk);
       end
+      // a load cut short, into this coder or another one with a free half
+      if ($urandom_range(99) < cut_percent) begin
+        int target;
+        int length;
+        target = $urandom_range(C - 1);
+        if (credits[target] == 0) begin
+          target = coder;
+        end
+        length = $urandom_range(255, 1);
+        cuts++;
+        for (int c = 0; c < length; c++) begin
+          ld_valid = 1'b1;
+          ld_coder = CW'(target);
+          ld_first = (c == 0);
+          ld_last = 1'b0;
+          ld_data = stim[index + 1 + 255 - c];
+          ld_width = 5'($urandom_range(31));
+          ld_height = 5'($urandom_range(31));
+          ld_band = 2'($urandom_range(3));
+          ld_weight = 10'($urandom_range(1023));
+          ld_frame_start = 1'($urandom_range(1));
+          @(negedge clk);
+        end
+        ld_valid = 1'b0;
+        repeat (SPACING) @(negedge clk);
+      end
       credits[coder]--;
       owed[coder].push_back(blocks);
       for (int c = 0; c < 256; c++) begin
@@ -151,13 +202,15 @@ module tb_coder;
         ld_width = header[20:16];
         ld_height = header[12:8];
         ld_band = header[7:6];
-        ld_weight = 10'($urandom_range(1023));
-        ld_frame_start = (c == 0) && (blocks == 0);
+        ld_weight = (c == 0) ? header[41:32] : 10'($urandom_range(1023));
+        ld_frame_start = (c == 0) ? header[42] : 1'($urandom_range(1));
         @(negedge clk);
       end
+      estimates.push_back('{coder: coder, block: blocks});
       ld_valid = 1'b0;
       ld_first = 1'b0;
       ld_last = 1'b0;
+      repeat (SPACING) @(negedge clk);
       begin
         point_t p;
         p.when = cycle + 8 + $urandom_range(50);
@@ -169,6 +222,43 @@ module tb_coder;
       blocks++;
       last_coder = coder;
       index += 257;
+    end
+  end
+
+  // ESTIMATES
+  // Every committed block gives one estimate stream, in load order, tagged
+  // with its coder; a load cut short gives none.
+  always @(negedge clk) begin
+    if (rst_n && est_valid) begin
+      int first;
+      int count;
+      if (beat < 0) begin
+        if (estimates.size() == 0) begin
+          $display("estimate beat with no committed block at cycle %0d", cycle);
+          errors++;
+        end else begin
+          streaming = estimates.pop_front();
+          beat = 0;
+        end
+      end
+      if (beat >= 0) begin
+        first = beat_start[streaming.block];
+        count = int'(expect_beat[first]);
+        if (est_coder !== CW'(streaming.coder) || est_first !== (beat == 0)
+            || est_last !== (beat == count - 1) || est_data !== expect_beat[first + 1 + beat]) begin
+          if (errors < 20) begin
+            $display("block %0d estimate beat %0d: coder %0d first %b last %b data %014x, expected coder %0d data %014x",
+                     streaming.block, beat, est_coder, est_first, est_last, est_data, streaming.coder,
+                     expect_beat[first + 1 + beat]);
+          end
+          errors++;
+        end
+        beat++;
+        if (beat == count) begin
+          beat = -1;
+          streams++;
+        end
+      end
     end
   end
 
@@ -275,8 +365,13 @@ module tb_coder;
     for (int b = 0; b < total; b++) begin
       $display("BLOCK %0d cycles %0d", b, finish_cycle[b] - begin_cycle[b]);
     end
+    if (streams != total || beat >= 0) begin
+      $display("%0d estimate streams for %0d blocks", streams, total);
+      errors++;
+    end
     if (errors == 0) begin
-      $display("PASS tb_coder: %0d blocks, %0d coders", total, C);
+      $display("PASS tb_coder: %0d blocks, %0d coders, %0d estimate streams, %0d loads cut short", total, C,
+               streams, cuts);
     end else begin
       $fatal(1, "FAIL tb_coder: %0d errors", errors);
     end

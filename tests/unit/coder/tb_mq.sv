@@ -89,7 +89,7 @@ module tb_mq;
     string dir;
     int fd;
     if (!$value$plusargs("dir=%s", dir)) begin
-      dir = "build/coder_rtl/mq";
+      dir = "build/unit/coder/mq";
     end
     $readmemh({dir, "/mq_stim.hex"}, stim);
     $readmemh({dir, "/mq_marks.hex"}, marks);
