@@ -288,8 +288,39 @@ Not covered
   ``reg_clk`` cycles) before each read, not measured.
 - Rate settings written while a frame-start block is in flight are not tried,
   since the bench writes only with the input idle or far from a frame start.
-- After a core reset, blocks ahead of the first frame start use weights that
-  the specification leaves open (see Lane model).
+- After a core reset, blocks ahead of the first frame start use the settings
+  of the configuration transfer that follows the reset. The model does the
+  same, but the cases give those blocks zero weight, so a nonzero weight there
+  is not tried.
+
+Physical checks
+---------------
+
+Some review findings are about the layout, not the function. They are covered
+by runs of the flow and by the project's own scripts, not by this bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - check
+     - state
+   * - R10, S4
+     - ``scripts/clock_targets.py``: lane skew over registers and SRAM clock
+       pins, and each partition's tap-to-leaf window (at most 50 ps wide, the
+       same for both partition types)
+     - written, not yet run on a clock tree
+   * - R11, S3
+     - ``signoff`` ir on each level, with the top drawing each partition's
+       power at its M5 pins, and ``scripts/ir_sum.py`` for the summed drop
+     - written, not yet run
+   * - R12, S5
+     - ``scripts/check_floorplan.py`` in CI: channels of at most 12 um, die
+       aspect 1 to 1.2, macro orientations R0, MX, MY or R180 only
+     - runs on every placement
+   * - R17
+     - ``scripts/cell_targets.py``: utilization of each partition
+     - runs on placed databases; the routed figure is still to come
 
 Results
 -------
