@@ -50,6 +50,45 @@ Release and done events of the coders can coincide, so each waits in a pending
 bit and leaves one a cycle, lowest coder first. ``scan_out`` is tied low until
 the chains are stitched.
 
+``rst_n`` is registered at its pin like every other input, and that flop feeds
+a second rank of copies, two at the partition level and nine in each coder, as
+listed below. Every flop therefore sees the reset two cycles after the pin. The
+copies are marked to be kept, since synthesis would otherwise merge them. The
+coding core's copies are clocked by the free-running clock, and the core's clock
+gate is open while its unit copy is low, so the core is reset together with the
+rest.
+
+.. list-table:: Reset copies and the flops they drive (synthesis before the area changes)
+   :header-rows: 1
+
+   * - copy
+     - units
+     - flops
+   * - port
+     - partition input and output flops, event and read pipelines
+     - about 250
+   * - estimator
+     - ``estimator``
+     - 1,136
+   * - unit
+     - ``coder_load``, buffer and read flops of ``coder_unit``, clock gate
+     - 306
+   * - control
+     - ``coder_control``, ``coder_ring``
+     - 394
+   * - lengths
+     - ``coder_lengths``
+     - 506
+   * - mq
+     - ``mq_coder``, ``mq_term``
+     - 469
+   * - flags, engine, write
+     - three units of ``bpc_coder``
+     - 320, 404, 205
+   * - fetch, slots
+     - ``bpc_fetch``: word slots, left column and column queue on slots, the rest on fetch
+     - about 420, about 480
+
 Estimator
 ---------
 

@@ -3,7 +3,11 @@ module bpc_coder
   import coder_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_flags_n,    // one reset copy per unit
+  input  logic        rst_fetch_n,
+  input  logic        rst_slots_n,
+  input  logic        rst_engine_n,
+  input  logic        rst_write_n,
   input  logic        go,
   input  logic        start,          // a new block
   input  logic [4:0]  width_last,
@@ -84,7 +88,7 @@ module bpc_coder
 
   bpc_flags u_flags (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_flags_n),
     .start           (start),
     .width_last      (width_last),
     .height_last     (height_last),
@@ -102,7 +106,8 @@ module bpc_coder
 
   bpc_fetch u_fetch (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_fetch_n),
+    .rst_slots_n     (rst_slots_n),
     .start           (start),
     .top_plane       (top_plane),
     .pass_limit      (pass_limit),
@@ -152,7 +157,7 @@ module bpc_coder
 
   bpc_engine u_engine (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_engine_n),
     .go              (go),
     .start           (start),
     .band            (band),
@@ -196,7 +201,7 @@ module bpc_coder
 
   bpc_write u_write (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_write_n),
     .start           (start),
     .retire_valid    (retire_valid),
     .retire_kind     (retire_kind),

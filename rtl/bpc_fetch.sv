@@ -4,6 +4,7 @@ module bpc_fetch
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_slots_n,    // reset copy of the word slots and the column queue
   input  logic        start,          // a new block
   input  logic [3:0]  top_plane,
   input  logic [5:0]  pass_limit,     // passes that may be coded
@@ -364,7 +365,7 @@ module bpc_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_slots_n || start) begin
       left_hold <= '0;
     end else if (s3_valid && s3.request == 2'd0) begin
       left_hold <= read_side;
@@ -420,7 +421,7 @@ module bpc_fetch
   assign packet_need = needed(packet, present_samples(packet.word, width_last, height_last), edge_near);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_slots_n || start) begin
       edge_near <= 1'b0;
     end else if (packet_valid) begin
       edge_near <= packet_need[3] || |packet.state.sig[15:12] || packet.state.above_sig[3]
@@ -475,7 +476,7 @@ module bpc_fetch
   assign ask_tail = ask_head + 3'(ask_count);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_slots_n || start) begin
       for (int k = 0; k < ASKS; k++) begin
         ask_word[k] <= '0;
         ask_order[k] <= '0;
@@ -604,7 +605,7 @@ module bpc_fetch
   assign load_have = head_have;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_slots_n || start) begin
       for (int k = 0; k < SLOTS; k++) begin
         slot[k] <= '0;
         slot_have[k] <= '0;

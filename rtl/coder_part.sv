@@ -51,6 +51,27 @@ module coder_part
   // Chains are stitched into the netlist after synthesis.
   assign scan_out = '0;
 
+  // RESET TREE
+  // rst_n lands in a flop at the pin and fans out to a second rank of copies,
+  // here and in every coder, each driving a few hundred flops, so every flop
+  // sees the reset two cycles after the pin. The copies are alike by design,
+  // so synthesis is told to keep them.
+  logic reset_pin_n;
+  logic reset_port_n;                   // port flops
+  logic reset_estimator_n;
+
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_port_n <= reset_pin_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_estimator_n <= reset_pin_n;
+  end
+
   // INPUT FLOPS
   logic                ld_valid_q;
   logic [CW-1:0]       ld_coder_q;
@@ -72,7 +93,7 @@ module coder_part
   logic [CW-1:0]       fr_coder_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_port_n) begin
       ld_valid_q <= 1'b0;
       ld_coder_q <= '0;
       ld_first_q <= 1'b0;
@@ -121,7 +142,7 @@ module coder_part
   for (genvar k = 0; k < C; k++) begin : g_coder
     coder_unit u_coder (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_pin_n),
       .scan_en        (scan_en),
       .ld_valid       (ld_valid_q && ld_coder_q == CW'(k)),
       .ld_first       (ld_first_q),
@@ -168,7 +189,7 @@ module coder_part
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_port_n) begin
       rel_pending <= '0;
       dn_pending <= '0;
       rel_valid <= 1'b0;
@@ -197,7 +218,7 @@ module coder_part
 
   estimator u_estimator (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_estimator_n),
     .in_valid       (ld_valid_q),
     .in_first       (ld_first_q),
     .in_last        (ld_last_q),
@@ -213,7 +234,7 @@ module coder_part
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_port_n) begin
       estimate_coder <= '0;
     end else if (ld_valid_q && ld_first_q) begin
       estimate_coder <= ld_coder_q;
@@ -221,7 +242,7 @@ module coder_part
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_port_n) begin
       est_valid <= 1'b0;
       est_first <= 1'b0;
       est_last <= 1'b0;
@@ -243,7 +264,7 @@ module coder_part
   logic [CW-1:0] read_coder [4];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_port_n) begin
       read_valid <= '0;
       for (int k = 0; k < 4; k++) begin
         read_coder[k] <= '0;

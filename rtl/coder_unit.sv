@@ -4,7 +4,7 @@ module coder_unit
   import coder_pkg::*;
 (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                rst_n,          // from the partition's pin flop
   input  logic                scan_en,
 
   // load bus, already addressed to this coder
@@ -29,13 +29,63 @@ module coder_unit
   input  logic                fr_valid
 );
 
+  // RESET COPIES
+  // Second rank of the partition's reset tree, a few hundred flops a copy. The
+  // coding core's copies are on the free-running clock, and its clock gate is
+  // open while they are low.
+  logic reset_unit_n;                   // load, buffer and read flops, clock gate
+  logic reset_control_n;                // control and byte ring
+  logic reset_lengths_n;
+  logic reset_mq_n;                     // MQ coder and termination
+  logic reset_flags_n;
+  logic reset_fetch_n;
+  logic reset_slots_n;                  // word slots and column queue of the fetch
+  logic reset_engine_n;
+  logic reset_write_n;
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_unit_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_control_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_lengths_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_mq_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_flags_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_fetch_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_slots_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_engine_n <= rst_n;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_write_n <= rst_n;
+  end
+
   // CLOCK GATE OF THE CODING CORE
   logic core_on;
   logic core_clk;
 
   clock_gate u_core_gate (
     .clk         (clk),
-    .enable      (core_on || !rst_n),
+    .enable      (core_on || !reset_unit_n),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
   );
@@ -59,7 +109,7 @@ module coder_unit
 
   coder_load u_load (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_unit_n),
     .ld_valid     (ld_valid),
     .ld_first     (ld_first),
     .ld_last      (ld_last),
@@ -121,7 +171,7 @@ module coder_unit
 
   coder_control u_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_control_n),
     .ready            (ready),
     .ready_half       (ready_half),
     .ready_width      (ready_width),
@@ -191,7 +241,11 @@ module coder_unit
 
   bpc_coder u_bpc (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_flags_n    (reset_flags_n),
+    .rst_fetch_n    (reset_fetch_n),
+    .rst_slots_n    (reset_slots_n),
+    .rst_engine_n   (reset_engine_n),
+    .rst_write_n    (reset_write_n),
     .go             (go),
     .start          (clear),
     .width_last     (width_last),
@@ -232,7 +286,7 @@ module coder_unit
 
   mq_coder #(.SEG_MAX(SEG_MAX)) u_mq (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_mq_n),
     .go          (go),
     .start       (start),
     .kill        (kill),
@@ -256,7 +310,7 @@ module coder_unit
 
   mq_term u_term (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_mq_n),
     .in_valid       (mark_valid),
     .in_a           (mark_a),
     .in_c           (mark_c),
@@ -286,7 +340,7 @@ module coder_unit
 
   coder_ring u_ring (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_control_n),
     .in_valid         (out_valid && !kill),
     .in_count         (out_count),
     .in_bytes         (out_bytes),
@@ -323,7 +377,7 @@ module coder_unit
 
   coder_lengths u_lengths (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_lengths_n),
     .write     (length_write),
     .index     (length_index),
     .value     (length_value),
@@ -341,7 +395,7 @@ module coder_unit
   logic [31:0] ring_3;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_unit_n) begin
       read_table <= '0;
       table_1 <= '0;
       table_2 <= '0;
@@ -368,7 +422,7 @@ module coder_unit
   logic [63:0] buffer_rdata [2];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_unit_n) begin
       buffer_ce <= '0;
       buffer_we <= '0;
       buffer_addr[0] <= '0;

@@ -4,6 +4,17 @@ module tb_bpc;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_flags_n;
+  logic rst_fetch_n;
+  logic rst_slots_n;
+  logic rst_engine_n;
+  logic rst_write_n;
+
+  assign rst_flags_n = rst_n;
+  assign rst_fetch_n = rst_n;
+  assign rst_slots_n = rst_n;
+  assign rst_engine_n = rst_n;
+  assign rst_write_n = rst_n;
 
   always #0.5555 clk = ~clk;
 
