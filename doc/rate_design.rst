@@ -92,17 +92,17 @@ Rate partition
 
 Every port is a flop at the pin. The four estimate ports are merged by an
 AND-OR, because their streams never overlap, and the merged beat is
-registered.
+registered. From there one slope pipeline serves all coders (``rate_search``),
+the histogram unit owns the two SRAMs (``rate_histogram``), and the control
+unit keeps the frame state (``rate_control``) with one serial divider and one
+serial multiplier.
 
 ``rst_n`` is registered at the pin like every other input. That flop drives a
 second rank of twelve copies, placed in the units they serve, and each copy is
 the reset of at most about 650 flops. Every flop is therefore reset two cycles
 after the pin falls and released two cycles after it rises. The copies are
 alike, so each has a ``keep`` attribute, without which synthesis merges them
-into one flop. From there one slope pipeline serves all coders (``rate_search``),
-the histogram unit owns the two SRAMs (``rate_histogram``), and the control
-unit keeps the frame state (``rate_control``) with one serial divider and one
-serial multiplier.
+into one flop.
 
 .. list-table:: Units
    :header-rows: 1
@@ -134,12 +134,19 @@ A beat moves through four stages after the merge register:
    block.
 #. Both ``EXP8`` (a mantissa and a shift) and the gains ``Dt - Pt`` (36 bits).
 #. Running sums ``J`` (41 bits) and ``C`` (18 bits) after each slot, the pass
-   counts, and the block's length above the reference for ``Pc``.
+   counts, and the block's length above the reference for ``Pc``. Whether slot
+   1's gain is positive is registered here as well.
 #. The running comparison. Slot 1 is compared with the best so far or, when
-   slot 0 was taken, with slot 0, so both comparisons run in parallel. Since
-   ``C`` never falls, "stop once ``C`` passes ``LIM``" is the same as "take only
-   sums within ``LIM``". Zero slots after the last pass add nothing and can
-   never win the strict comparison.
+   slot 0 was taken, with slot 0. The second case is the sign of slot 1's gain,
+   so only two 41-bit comparisons are made. Since ``C`` never falls, "stop once
+   ``C`` passes ``LIM``" is the same as "take only sums within ``LIM``". Zero
+   slots after the last pass add nothing and can never win the strict
+   comparison.
+
+The running sums and the best so far clear in the cycle after a block's last
+comparison, so the adders and comparators take their registers without a
+select for the first beat. Streams are always more than a cycle apart, which an
+assertion checks.
 
 The final comparison loads the truncation point flops directly. The threshold
 and the reference are constant during a block, because the control unit
@@ -173,8 +180,10 @@ Block 0 of a frame needs ``B`` for its ``LIM`` at its first comparison, in
 cycle 4 of the block. The settings are latched from the ``cfg_`` flops with
 beat 0, and ``B`` is a two-stage product (``FRAME_CAP - FRAME_CAP >> 5`` times
 the two 6-bit halves of ``K``, then one addition), ready three cycles after the
-frame start. ``LIM`` is a register, ``min(7680, B - S)`` for a framed block,
-and holds the new value one cycle later. No frame-start block waits.
+frame start. ``B - S`` is kept in a register of its own, loaded with ``B`` and
+lowered by each block's retained length, and ``LIM`` is a register,
+``min(7680, B - S)`` for a framed block, which holds the new value one cycle
+later. No frame-start block waits.
 
 ``K`` is prepared a whole frame ahead. At each frame start the running frame's
 record (blocks out, ``E`` and ``A``) becomes the closed record. Once its last
@@ -190,30 +199,40 @@ Each macro word holds one bin, as in the rate specification. The unit keeps
 the role bit (which macro accumulates) and one 256-bit valid vector per macro.
 A frame start flips the role and clears the vector of the macro that starts to
 accumulate. Every macro input is driven from a flop and every output word is
-registered before use. Only the accumulating macro writes, so both macros share
-one set of write-data flops.
+registered before use, already chosen by role. Only the accumulating macro
+writes, so both macros share one set of write-data flops.
 
 Additions arrive two per cycle during a stream and enter a 32-entry queue. The
 read-modify-write engine alternates reads and writes:
 
 - A read is issued in cycle ``i`` and its word is in the output register in
-  cycle ``i+3``, where the sum is formed with the valid bit (a clear bit reads
-  as 0) and the write is issued. The write takes the port in cycle ``i+4``.
+  cycle ``i+3``, where the sum is formed and the write is issued. The write
+  takes the port in cycle ``i+4``.
 - A read and the write three cycles later fill two of every two port cycles,
   so the engine applies one addition every two cycles. A 43-pass block drains
   in 86 cycles, and the queue peaks at 32 entries.
-- A read of the bin whose read was issued two cycles earlier would see the old
-  word, so it waits two cycles. Reads further apart see the write.
+- A read issued two cycles after another reaches the SRAM before that one's
+  write. When both are for the same bin, its sum takes the word just written
+  instead. Reads further apart see the write.
+- The choice between the written word, the SRAM word and zero (valid bit
+  clear) is made in cycle ``i+2`` and registered. No valid bit can change in
+  that cycle, since reads are never issued back to back.
+- The sum adds the length to bits 12:0 only. Its carry selects bits 31:13 of
+  the old word or those plus one, and the forwarded word has its plus-one
+  value registered a cycle ahead.
 - A checkpoint entry takes the same path and keeps the low half.
 
 The scan reads the other macro from bin 255 down. A bin with a clear valid bit
-reads as 0 and adds nothing, so the scan skips it: a priority search over the
-valid vector (groups of 16) gives the next valid bin below the last one read,
-and one read is issued per cycle. Each sum is compared with ``B`` a cycle after
-it is formed, and the reads still in flight at a hit are dropped. A frame of ``n`` blocks marks at most
-``43n + 64`` bins, so a scan never runs past the next frame start, even for
-frames of one block at the minimum spacing. A full scan of 256 bins would not
-fit that case. The scan stops at the first bin whose sum exceeds ``B``.
+reads as 0 and adds nothing, so the scan skips it. The highest group of 16 bins
+with a valid bit is moved out of the vector into a group register, and one
+valid bin of that group is read each cycle. The next group is moved in the
+cycle that reads the last bin of the current one, so only the first group costs
+an idle cycle. The scan counts ``B`` down by each bin it reads and hits at the
+first bin that makes the count negative, which is the first bin whose sum
+exceeds ``B``. The reads still in flight at a hit are dropped. A frame of ``n``
+blocks marks at most ``43n + 64`` bins, so a scan never runs past the next
+frame start, even for frames of one block at the minimum spacing. A full scan
+of 256 bins would not fit that case.
 
 Frame line and correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,15 +244,24 @@ frame's curve qualifies, it multiplies ``P64`` by ``Q`` and divides ``R``
 two curve reads (entries past ``m`` read as ``P64``, entry 0 is 0) and a
 30-step product, of which bits 61 to 24 are ``d_k``.
 
+The curve entries ``m`` and ``P64`` are kept by role, like the valid vectors:
+one pair for the frame that is accumulating and one for the previous frame,
+which a frame start copies across.
+
 A block's result updates ``S``, ``E``, ``Pc``, the checkpoint and the block
 count at once. Its step of ``X`` waits until the line is ready, in a two-entry
 queue, because blocks 0 and 1 can finish before the scan and ``R`` have. The
-correction of block ``n >= 1`` follows its step: the first cycle forms
-``|S - X| >> sh`` saturated at 70 units, the second the step and the clamped
-threshold. In the worst case (a full scan of 256 bins, then ``P64 * Q``, ``R``,
-``d_0`` and ``d_1`` for ``Q = 1``) the threshold for block 2 is ready about
-415 cycles after block 0's start, against the 512 cycles that two block
-spacings take.
+correction of block ``n >= 1`` follows its step over three cycles: ``|S - X|``,
+then that shifted by ``sh`` and saturated at 70 units, then the step and the
+clamped threshold. ``sh`` itself is registered, since ``B`` and
+``BLOCKS_PER_FRAME`` are settled long before. In the worst case (a full scan of
+256 bins, then ``P64 * Q``, ``R``, ``d_0`` and ``d_1`` for ``Q = 1``) the
+threshold for block 2 is ready about 420 cycles after block 0's start, against
+the 512 cycles that two block spacings take.
+
+The divider takes its divisor into a register at the start, and both serial
+units read their next operand bit a cycle ahead, so each step is one addition
+or subtraction between registers.
 
 Frame two back
 ~~~~~~~~~~~~~~
@@ -303,11 +331,14 @@ than one dimension.
 Synthesis
 ---------
 
-We synthesise each unit with the flow's settings (LVT, RVT and SLVT at SS, the
-speed script, Kogge-Stone adders, DFFHQN flops) and time it with OpenSTA after
-a quick placement at 45 to 50% utilization with ``repair_design``, at 1.111 ns
-with 33 ps uncertainty, 5% OCV and ideal clocks. SRAM arcs are derated 45% late
-and rest on the macro's typical view, so those figures are estimates.
+We synthesise each unit with the flow's own synthesis script and settings (LVT,
+RVT and SLVT at SS, the speed script with the flow's load and driver, Kogge-Stone
+adders, DFFHQN flops) and time it with OpenSTA after a quick placement at 50%
+utilization with ``repair_design``, at 1.111 ns with 33 ps uncertainty, 5% OCV
+and ideal clocks. The rate partition's ports carry the budgets of its SDC (778
+ps input, 728 ps output). SRAM arcs are derated 45% late and rest on the
+macro's typical view, so those figures are estimates. The slack is the worst
+over every path before ``repair_timing``, which then has nothing to do.
 
 .. list-table::
    :header-rows: 1
@@ -315,24 +346,27 @@ and rest on the macro's typical view, so those figures are estimates.
    * - unit
      - cells
      - SLVT
-     - register-to-register slack
+     - worst slack
    * - ``estimator`` (one coder)
-     - 9,296 (``estimator_count`` 6,231, ``estimator_beats`` 3,714 alone)
-     - 11%
-     - +51 ps
+     - 10,211
+     - 19%
+     - +325 ps
    * - ``rate_part`` with its 2 SRAMs
-     - 24,626 (``rate_search`` 5,769, ``rate_histogram`` 9,965,
-       ``rate_control`` 8,862 alone)
-     - 12%
-     - -151 ps after ``repair_design``, +0.1 ps after ``repair_timing``
+     - 24,499
+     - 13%
+     - +130 ps (+113 ps and +120 ps at 45% and 55% utilization)
 
 The rate partition is above the plan's 19,000 cells. Most of the excess is
 state the specification asks for: two 256-bit valid vectors, the 32-entry
 addition queue, about 330 port flops for four 56-bit estimate ports, and about
-850 flops of frame state and serial-unit registers. Its worst paths before
-``repair_timing`` start at registers with a load of several hundred pins (the
-macro role and the scan position), which the quick placement buffers in long
-chains. They close after resizing 90 cells, with no margin, so they are the
-first place to look when the partition is placed properly.
+850 flops of frame state and serial-unit registers.
+
+Synthesis stops improving a path once it meets the clock in its own estimate,
+which leaves out wires and the buffers that placement adds to large loads. The
+margin above therefore comes from structure rather than from the mapping: no
+control with a load of hundreds of pins sits in the middle of a path, no SRAM
+output feeds arithmetic in its own cycle, the histogram's 32-bit sum is a
+13-bit sum with a carry select, and the scan's comparison is the sign of a
+count.
 
 Not yet run: the partition flow, scan insertion, hold, and power.

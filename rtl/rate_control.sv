@@ -39,8 +39,7 @@ module rate_control (
   output logic        curve_request,
   output logic [5:0]  curve_word,
   input  logic        curve_ready,
-  input  logic [29:0] curve_value,
-  input  logic        accumulating
+  input  logic [29:0] curve_value
 );
 
   localparam logic [12:0] SEGMENT_LIMIT = 13'd7680;
@@ -103,32 +102,21 @@ module rate_control (
   assign return_current = act_valid && act_frame == frame_low;
   assign return_closed = act_valid && act_frame == frame_low - 2'd1;
 
-  // MACROS
-  logic [6:0]  entries [2];          // m
-  logic [29:0] entry_end [2];        // P64
-  logic [29:0] previous_end;
+  // CURVES BY ROLE
+  // m and P64 of the accumulating macro's frame and of the previous frame. They move with
+  // the frame at its start, as the valid vectors do.
+  logic [6:0]  current_entries;      // m
+  logic [29:0] current_end;          // P64
   logic [6:0]  previous_entries;
-
-  assign previous_end = entry_end[!accumulating];
-  assign previous_entries = entries[!accumulating];
+  logic [29:0] previous_end;
 
   // SEARCH SETTINGS
-  logic [29:0] unspent;
+  logic [29:0] unspent;              // B - S, kept as a register
+  logic [29:0] budget_next;
 
   assign threshold = current_threshold;
   assign reference = (block_index < 2'd2) ? current_threshold : predicted_threshold;
   assign scan_budget = budget;
-  assign unspent = (spent >= budget) ? 30'd0 : budget - spent;
-
-  always_ff @(posedge clk) begin
-    if (!reset_budget_n) begin
-      limit <= SEGMENT_LIMIT;
-    end else if (!block_framed || unspent > 30'(SEGMENT_LIMIT)) begin
-      limit <= SEGMENT_LIMIT;
-    end else begin
-      limit <= unspent[12:0];
-    end
-  end
 
   // BUDGET PRODUCT
   // B of a new frame is ready three cycles after its start, in time for the comparison of
@@ -150,28 +138,63 @@ module rate_control (
       budget_low <= 30'(guarded_cap) * 30'(ratio[5:0]);
       budget_high <= 30'(guarded_cap) * 30'(ratio[11:6]);
       if (budget_stage[1]) begin
-        budget <= 30'(({6'd0, budget_high} << 6) + {6'd0, budget_low} >> 7);
+        budget <= budget_next;
+      end
+    end
+  end
+
+  assign budget_next = 30'(({6'd0, budget_high} << 6) + {6'd0, budget_low} >> 7);
+
+  // S restarts at a frame start, and B follows two cycles later. LIM can never be passed, so
+  // the unspent budget only saturates in principle.
+  always_ff @(posedge clk) begin
+    if (!reset_budget_n) begin
+      unspent <= '0;
+      limit <= SEGMENT_LIMIT;
+    end else begin
+      if (frame_start) begin
+        unspent <= budget;
+      end else if (budget_stage[1]) begin
+        unspent <= budget_next;
+      end else if (done && framed) begin
+        unspent <= (unspent >= 30'(done_length)) ? unspent - 30'(done_length) : 30'd0;
+      end
+      if (!block_framed || unspent > 30'(SEGMENT_LIMIT)) begin
+        limit <= SEGMENT_LIMIT;
+      end else begin
+        limit <= unspent[12:0];
       end
     end
   end
 
   // UNIT SHIFT
+  // B and BLOCKS_PER_FRAME settle long before the first correction, so sh is formed over two
+  // registered steps.
   logic [4:0] budget_log;
   logic [4:0] blocks_log;
   logic [4:0] unit_shift;            // sh
 
-  always_comb begin
-    budget_log = '0;
+  always_ff @(posedge clk) begin
+    logic [4:0] budget_top;
+    logic [4:0] blocks_top;
+    budget_top = '0;
     for (int b = 0; b < 30; b++) begin
-      if (budget[b]) budget_log = 5'(b);
+      if (budget[b]) budget_top = 5'(b);
     end
-    blocks_log = '0;
+    blocks_top = '0;
     for (int b = 0; b < 14; b++) begin
-      if (blocks_per_frame[b]) blocks_log = 5'(b);
+      if (blocks_per_frame[b]) blocks_top = 5'(b);
+    end
+    if (!reset_budget_n) begin
+      budget_log <= '0;
+      blocks_log <= '0;
+      unit_shift <= '0;
+    end else begin
+      budget_log <= budget_top;
+      blocks_log <= blocks_top;
+      unit_shift <= ({1'b0, budget_log} + 6'd1 > {1'b0, blocks_log}) ? budget_log + 5'd1 - blocks_log : 5'd0;
     end
   end
-
-  assign unit_shift = ({1'b0, budget_log} + 6'd1 > {1'b0, blocks_log}) ? budget_log + 5'd1 - blocks_log : 5'd0;
 
   // SERIAL UNITS
   // One divider serves the straight step, R and K, and one multiplier the curve scale and
@@ -279,7 +302,9 @@ module rate_control (
 
   // CORRECTION
   logic        correct_start;
+  logic        correct_scale;
   logic        correct_stage;
+  logic [31:0] correct_distance;     // |S - X|
   logic [6:0]  error_units;
   logic [6:0]  correct_error;        // error units, saturated at 70
   logic        correct_below;
@@ -291,7 +316,7 @@ module rate_control (
                      && !(curve_valid && curve_index == step_interval[0]);
   assign step_ready = line_ready && (step_count != 2'd0)
                    && (!shaped || step_interval[0] >= 7'd64 || (curve_valid && curve_index == step_interval[0]));
-  assign step_pop = step_ready && !correct_start && !correct_stage;
+  assign step_pop = step_ready && !correct_start && !correct_scale && !correct_stage;
   assign step_value = shaped ? ((step_interval[0] >= 7'd64) ? 32'd0 : curve_step)
                     : (step_straight[0] ? 32'(line_step) : 32'd0);
 
@@ -352,10 +377,10 @@ module rate_control (
       estimated_closed <= '0;
       actual_current <= '0;
       actual_closed <= '0;
-      for (int m = 0; m < 2; m++) begin
-        entries[m] <= '0;
-        entry_end[m] <= '0;
-      end
+      current_entries <= '0;
+      current_end <= '0;
+      previous_entries <= '0;
+      previous_end <= '0;
       swap <= 1'b0;
       scan_start <= 1'b0;
       entry_valid <= 1'b0;
@@ -391,7 +416,9 @@ module rate_control (
       curve_request <= 1'b0;
       curve_word <= '0;
       correct_start <= 1'b0;
+      correct_scale <= 1'b0;
       correct_stage <= 1'b0;
+      correct_distance <= '0;
       correct_error <= '0;
       correct_below <= 1'b0;
     end else begin
@@ -535,9 +562,9 @@ module rate_control (
               entry_valid <= 1'b1;
               entry_word <= checkpoint[5:0];
               entry_value <= predicted + 30'(done_predicted);
-              entries[accumulating] <= checkpoint + 7'd1;
+              current_entries <= checkpoint + 7'd1;
               if (checkpoint == 7'd63) begin
-                entry_end[accumulating] <= predicted + 30'(done_predicted);
+                current_end <= predicted + 30'(done_predicted);
               end
             end
           end else begin
@@ -616,10 +643,14 @@ module rate_control (
       endcase
 
       // CORRECTION
-      correct_stage <= correct_start;
+      correct_scale <= correct_start;
+      correct_stage <= correct_scale;
       if (correct_start) begin
-        correct_error <= error_units;
+        correct_distance <= ({2'b00, spent} >= target) ? {2'b00, spent} - target : target - {2'b00, spent};
         correct_below <= ({2'b00, spent} < target);
+      end
+      if (correct_scale) begin
+        correct_error <= error_units;
       end
       if (correct_stage) begin
         current_threshold <= corrected;
@@ -628,9 +659,10 @@ module rate_control (
       // FRAME START
       // Last in the block so that its resets win over the work of the frame before.
       if (frame_start) begin
-        if (framed && entries[accumulating] != 7'd64) begin
-          entry_end[accumulating] <= predicted;
-        end
+        previous_entries <= current_entries;
+        previous_end <= (framed && current_entries != 7'd64) ? predicted : current_end;
+        current_entries <= '0;
+        current_end <= '0;
         guarded_cap <= cfg_frame_cap - (cfg_frame_cap >> 5);
         blocks_per_frame <= (cfg_blocks_per_frame == '0) ? 14'd1 : cfg_blocks_per_frame;
         interval <= 9'((((cfg_blocks_per_frame == '0) ? 15'd1 : 15'(cfg_blocks_per_frame)) + 15'd63) >> 6);
@@ -650,8 +682,6 @@ module rate_control (
         frame_low <= frame_low + 2'd1;
         frame_starts <= (frame_starts == 2'd3) ? 2'd3 : frame_starts + 2'd1;
         swap <= 1'b1;
-        entries[!accumulating] <= '0;
-        entry_end[!accumulating] <= '0;
         framed <= 1'b1;
         spent <= '0;
         target <= '0;
@@ -671,6 +701,7 @@ module rate_control (
         curve_state <= CURVE_IDLE;
         multiply_curve <= 1'b0;
         correct_start <= 1'b0;
+        correct_scale <= 1'b0;
         correct_stage <= 1'b0;
         ratio_request <= 1'b0;
         divide_owner <= OWNER_NONE;
@@ -695,10 +726,8 @@ module rate_control (
   // CORRECTED THRESHOLD
   // Errors of 70 units or more all give the largest step, so they are kept saturated.
   always_comb begin
-    logic [31:0] distance;
     logic [31:0] shifted;
-    distance = ({2'b00, spent} >= target) ? {2'b00, spent} - target : target - {2'b00, spent};
-    shifted = distance >> unit_shift;
+    shifted = correct_distance >> unit_shift;
     error_units = (shifted >= 32'd70) ? 7'd70 : shifted[6:0];
   end
 

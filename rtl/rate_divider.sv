@@ -19,22 +19,25 @@ module rate_divider (
     reset_n <= rst_n;
   end
 
-  // The dividend and divisor come from registers that hold still until done, so only the
-  // remainder and the quotient are kept here.
+  // The dividend comes from registers that hold still until done. The divisor is taken at
+  // the start, and the next dividend bit is read a cycle ahead, so that each step is one
+  // subtraction between registers.
   logic [38:0] remainder;            // always below the divisor
+  logic [38:0] divisor_held;
   logic [4:0]  left;
-  logic [4:0]  index;
+  logic        dividend_bit;
   logic [39:0] shifted;
   logic [40:0] difference;
 
-  assign index = 5'd30 - (steps - left);
-  assign shifted = {remainder[38:0], dividend_low[index]};
-  assign difference = {1'b0, shifted} - {2'b00, divisor};
+  assign shifted = {remainder[38:0], dividend_bit};
+  assign difference = {1'b0, shifted} - {2'b00, divisor_held};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       remainder <= '0;
+      divisor_held <= '0;
       left <= '0;
+      dividend_bit <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
       quotient <= '0;
@@ -42,13 +45,16 @@ module rate_divider (
       done <= 1'b0;
       if (start) begin
         remainder <= remainder_start;
+        divisor_held <= divisor;
         left <= steps;
+        dividend_bit <= dividend_low[30];
         busy <= 1'b1;
         quotient <= '0;
       end else if (busy) begin
         remainder <= difference[40] ? shifted[38:0] : difference[38:0];
         quotient <= {quotient[29:0], !difference[40]};
         left <= left - 5'd1;
+        dividend_bit <= (left == 5'd1) ? 1'b0 : dividend_low[5'd29 - (steps - left)];
         busy <= (left != 5'd1);
         done <= (left == 5'd1);
       end

@@ -14,7 +14,6 @@ module rate_histogram (
 
   // ROLES
   input  logic        swap,
-  output logic        accumulating,
 
   // SCAN OF THE LAST FRAME
   input  logic        scan_start,
@@ -156,12 +155,15 @@ module rate_histogram (
 
   // MACRO PORTS
   // Every SRAM input comes straight from a flop, and every output is registered before use.
+  // The output words are taken by role, so later stages need no macro select.
   logic        memory_ce [2];
   logic        memory_we [2];
   logic [7:0]  memory_addr [2];
   logic [63:0] memory_wdata;         // only the accumulating macro writes
   logic [63:0] memory_rdata [2];
-  logic [63:0] read_word [2];
+  logic [63:0] accumulating_word;
+  logic [61:0] last_word;            // bits 63:62 are always zero
+  logic        accumulating;         // macro that takes this frame's additions
 
   logic        acc_ce;
   logic        acc_we;
@@ -188,15 +190,18 @@ module rate_histogram (
     .rdata (memory_rdata[1])
   );
 
+  // No read returns within two cycles of a swap, so the role of the cycle before selects
+  // the words correctly.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int m = 0; m < 2; m++) begin
         memory_ce[m] <= 1'b0;
         memory_we[m] <= 1'b0;
         memory_addr[m] <= '0;
-        read_word[m] <= '0;
       end
       memory_wdata <= '0;
+      accumulating_word <= '0;
+      last_word <= '0;
     end else begin
       memory_wdata <= acc_wdata;
       for (int m = 0; m < 2; m++) begin
@@ -209,27 +214,22 @@ module rate_histogram (
           memory_we[m] <= 1'b0;
           memory_addr[m] <= last_addr;
         end
-        read_word[m] <= memory_rdata[m];
       end
+      accumulating_word <= accumulating ? memory_rdata[1] : memory_rdata[0];
+      last_word <= accumulating ? memory_rdata[0][61:0] : memory_rdata[1][61:0];
     end
   end
 
   // ROLES AND VALID VECTORS
   // A cleared vector stands for a cleared macro, so a frame start costs no SRAM writes. Each
-  // vector is kept by role and moves with its macro at the swap.
+  // vector is kept by role and moves with its macro at the swap. The scan clears the bits of
+  // the last frame's vector as it takes them, a group of 16 bins at a time.
   logic [255:0] valid_accumulating;
   logic [255:0] valid_last;
   logic         set_valid;
   logic [7:0]   set_bin;
-  logic         read_role;           // role a cycle late, for the output muxes; no read returns that soon after a swap
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_role <= 1'b0;
-    end else begin
-      read_role <= accumulating;
-    end
-  end
+  logic         group_load;
+  logic [15:0]  group_top;           // highest group with a valid bin, one-hot
 
   always_ff @(posedge clk) begin
     if (!reset_valid_n[0]) begin
@@ -248,6 +248,12 @@ module rate_histogram (
       valid_last <= '0;
     end else if (swap) begin
       valid_last <= valid_accumulating;
+    end else if (group_load) begin
+      for (int g = 0; g < 16; g++) begin
+        if (group_top[g]) begin
+          valid_last[16*g +: 16] <= '0;
+        end
+      end
     end
   end
 
@@ -255,7 +261,11 @@ module rate_histogram (
   // Reads and writes alternate. Data comes back three cycles after a read is issued and the
   // write follows, so a read issued two cycles after another can miss that one's write. Its
   // sum then takes the word just written instead of the SRAM word, which keeps the rate at
-  // one addition per two cycles even when a block puts every pass in one bin.
+  // one addition per two cycles even when a block puts every pass in one bin. Both choices,
+  // and the bin's valid bit, are made a cycle before the sum. No valid bit can change in
+  // between, because reads are never issued in consecutive cycles. The sum is a 13-bit
+  // addition whose carry picks bits 31:13 of the old word or those plus one, which for a
+  // forwarded word are formed a cycle earlier.
   logic        write_turn;
   logic        issue;
   logic        issue_entry;
@@ -263,12 +273,17 @@ module rate_histogram (
   logic [7:0]  issue_bin;
   logic        stage_read [3];
   logic        stage_entry [3];
-  logic        stage_behind [3];     // issued two cycles after another read
+  logic        stage_behind [2];     // issued two cycles after another read
   logic [7:0]  stage_bin [3];
   logic [12:0] stage_length [3];
+  logic        stage_forward;        // stage 2 takes the word just written
+  logic        stage_valid;          // stage 2 takes the SRAM word
   logic [63:0] written_word;
+  logic [18:0] written_above;        // bits 31:13 of written_word plus one, a cycle later
   logic [7:0]  written_bin;
   logic [63:0] old_word;
+  logic [18:0] old_above;
+  logic [13:0] low_part;
   logic [31:0] low_sum;
   logic [63:0] new_word;
 
@@ -279,9 +294,10 @@ module rate_histogram (
   assign queue_pop = issue && !issue_entry;
   assign entry_written = stage_read[2] && stage_entry[2];
 
-  assign old_word = (stage_behind[2] && written_bin == stage_bin[2]) ? written_word
-                  : valid_accumulating[stage_bin[2]] ? read_word[read_role] : 64'd0;
-  assign low_sum = old_word[31:0] + 32'(stage_length[2]);
+  assign old_word = stage_forward ? written_word : stage_valid ? accumulating_word : 64'd0;
+  assign old_above = stage_forward ? written_above : stage_valid ? accumulating_word[31:13] + 19'd1 : 19'd1;
+  assign low_part = 14'(old_word[12:0]) + 14'(stage_length[2]);
+  assign low_sum = {low_part[13] ? old_above : old_word[31:13], low_part[12:0]};
   assign new_word = stage_entry[2] ? {2'b00, entry_pending_value, old_word[31:0]} : {old_word[63:32], low_sum};
 
   always_ff @(posedge clk) begin
@@ -291,11 +307,16 @@ module rate_histogram (
       for (int s = 0; s < 3; s++) begin
         stage_read[s] <= 1'b0;
         stage_entry[s] <= 1'b0;
-        stage_behind[s] <= 1'b0;
         stage_bin[s] <= '0;
         stage_length[s] <= '0;
       end
+      for (int s = 0; s < 2; s++) begin
+        stage_behind[s] <= 1'b0;
+      end
+      stage_forward <= 1'b0;
+      stage_valid <= 1'b0;
       written_word <= '0;
+      written_above <= '0;
       written_bin <= '0;
     end else begin
       write_turn <= issue;
@@ -308,10 +329,13 @@ module rate_histogram (
       for (int s = 1; s < 3; s++) begin
         stage_read[s] <= stage_read[s-1];
         stage_entry[s] <= stage_entry[s-1];
-        stage_behind[s] <= stage_behind[s-1];
         stage_bin[s] <= stage_bin[s-1];
         stage_length[s] <= stage_length[s-1];
       end
+      stage_behind[1] <= stage_behind[0];
+      stage_forward <= stage_behind[1] && (written_bin == stage_bin[1]);
+      stage_valid <= !(stage_behind[1] && (written_bin == stage_bin[1])) && valid_accumulating[stage_bin[1]];
+      written_above <= written_word[31:13] + 19'd1;
       if (stage_read[2]) begin
         written_word <= new_word;
         written_bin <= stage_bin[2];
@@ -341,86 +365,83 @@ module rate_histogram (
   // SCAN AND CURVE READS
   // Bins are read from 255 down and summed until the sum passes the budget. Bins whose
   // valid bit is clear read as zero, so the scan skips them, and a short frame's scan then
-  // ends well before the next frame can start. A read's data is in read_word three cycles
-  // after the read is issued.
+  // ends well before the next frame can start. The highest group of 16 that has a valid bin
+  // is taken out of the vector into a register, and one bin of that group is read a cycle.
+  // The next group is taken in the cycle its last bin is read, so only the first group costs
+  // a cycle. A read's data is in last_word three cycles after the read is issued.
   logic        scan_active;
   logic        scanning;
-  logic [8:0]  scan_position;        // highest bin not yet passed, plus one
-  logic        scan_found;
+  logic [15:0] group_bits;           // valid bins of the group being read
+  logic [3:0]  group_index;
+  logic        groups_left;
+  logic [15:0] group_next_bits;
+  logic [3:0]  group_next_index;
+  logic [15:0] bin_top;              // highest bin of the group, one-hot
+  logic [3:0]  bin_index;
+  logic        group_single;         // at most one bin left in the group
+  logic        scan_take;
   logic [7:0]  scan_next;
   logic [2:0]  scan_read;
   logic [7:0]  scan_read_bin [3];
-  logic [33:0] scan_total;
-  logic [33:0] scan_sum;
+  logic [34:0] scan_left;            // budget less the bins read, negative once passed
   logic [2:0]  curve_read;
 
-  // Highest valid bin below scan_position: first in the current group of 16, else in the
-  // highest lower group that has one.
   always_comb begin
-    logic [255:0] bits;
-    logic [15:0]  group_any;
-    logic [3:0]   group;
-    logic [15:0]  current_bits;
-    logic [15:0]  lower;
-    logic [3:0]   lower_group;
-    logic         lower_found;
-    logic [15:0]  lower_bits;
-    logic [3:0]   low_index;
-    logic [3:0]   current_index;
-    logic         current_found;
-    bits = valid_last;
+    logic [15:0] group_any;
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = |bits[16*g +: 16];
+      group_any[g] = |valid_last[16*g +: 16];
     end
-    group = scan_position[7:4];
-    current_bits = '0;
-    for (int i = 0; i < 16; i++) begin
-      current_bits[i] = bits[{group, 4'(i)}] && (5'(i) < {1'b0, scan_position[3:0]}) && !scan_position[8];
-    end
-    current_found = |current_bits;
-    current_index = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (current_bits[i]) current_index = 4'(i);
-    end
-    lower = '0;
     for (int g = 0; g < 16; g++) begin
-      lower[g] = group_any[g] && (scan_position[8] || 4'(g) < group);
+      group_top[g] = group_any[g] && !(|(group_any >> (g + 1)));
     end
-    lower_found = |lower;
-    lower_group = '0;
+    group_next_bits = '0;
+    group_next_index = '0;
     for (int g = 0; g < 16; g++) begin
-      if (lower[g]) lower_group = 4'(g);
+      if (group_top[g]) begin
+        group_next_bits = group_next_bits | valid_last[16*g +: 16];
+        group_next_index = group_next_index | 4'(g);
+      end
     end
-    lower_bits = bits[16*lower_group +: 16];
-    low_index = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (lower_bits[i]) low_index = 4'(i);
-    end
-    scan_found = current_found || lower_found;
-    scan_next = current_found ? {group, current_index} : {lower_group, low_index};
+    groups_left = |group_any;
   end
 
-  assign last_ce = (scanning && scan_found) || curve_request;
-  assign last_addr = scanning ? scan_next : {2'b00, curve_word};
-  assign scan_sum = scan_total + 34'(read_word[!read_role][31:0]);
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      bin_top[i] = group_bits[i] && !(|(group_bits >> (i + 1)));
+    end
+    bin_index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (bin_top[i]) begin
+        bin_index = bin_index | 4'(i);
+      end
+    end
+    group_single = (group_bits & (group_bits - 16'd1)) == '0;
+  end
 
-  // The sum is compared with the budget a cycle after it is formed.
+  assign scan_take = scanning && (group_bits != '0);
+  assign group_load = scanning && group_single && groups_left;
+  assign scan_next = {group_index, bin_index};
+  assign last_ce = scan_take || curve_request;
+  assign last_addr = scanning ? scan_next : {2'b00, curve_word};
+
+  // The scan counts the budget down, so the sum has passed it when the count is negative.
   logic        scan_summed;
   logic [7:0]  scan_summed_bin;
   logic        scan_over;
 
-  assign scan_over = scan_summed && (scan_total > 34'(scan_budget));
+  assign scan_over = scan_summed && scan_left[34];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       scan_active <= 1'b0;
       scanning <= 1'b0;
-      scan_position <= '0;
+      group_bits <= '0;
+      group_index <= '0;
       for (int s = 0; s < 3; s++) begin
         scan_read[s] <= 1'b0;
         scan_read_bin[s] <= '0;
       end
-      scan_total <= '0;
+      scan_left <= '0;
       scan_summed <= 1'b0;
       scan_summed_bin <= '0;
       scan_done <= 1'b0;
@@ -433,12 +454,17 @@ module rate_histogram (
       scan_done <= 1'b0;
       if (scan_start) begin
         scanning <= 1'b1;
-        scan_position <= 9'd256;
+        group_bits <= '0;
       end else if (scanning) begin
-        scanning <= scan_found && scan_next != 8'd0;
-        scan_position <= {1'b0, scan_next};
+        scanning <= group_load || !group_single;
+        if (group_load) begin
+          group_bits <= group_next_bits;
+          group_index <= group_next_index;
+        end else begin
+          group_bits <= group_bits & ~bin_top;
+        end
       end
-      scan_read[0] <= scanning && scan_found;
+      scan_read[0] <= scan_take;
       scan_read_bin[0] <= scan_next;
       for (int s = 1; s < 3; s++) begin
         scan_read[s] <= scan_read[s-1];
@@ -447,9 +473,9 @@ module rate_histogram (
       scan_summed <= scan_read[2];
       scan_summed_bin <= scan_read_bin[2];
       if (scan_start) begin
-        scan_total <= '0;
+        scan_left <= 35'(scan_budget);
       end else if (scan_read[2]) begin
-        scan_total <= scan_sum;
+        scan_left <= scan_left - 35'(last_word[31:0]);
       end
 
       if (scan_over) begin
@@ -478,7 +504,7 @@ module rate_histogram (
       curve_read[2] <= curve_read[1];
       curve_ready <= curve_read[2];
       if (curve_read[2]) begin
-        curve_value <= read_word[!read_role][61:32];
+        curve_value <= last_word[61:32];
       end
     end
   end

@@ -20,9 +20,10 @@ module rate_multiplier (
   logic [31:0] high;
   logic [29:0] low;
   logic [4:0]  step;
+  logic        take;                 // multiplier bit of this step, read a cycle ahead
   logic [32:0] sum;
 
-  assign sum = {1'b0, high} + (multiplier[step] ? {2'b00, multiplicand} : 33'd0);
+  assign sum = {1'b0, high} + (take ? {2'b00, multiplicand} : 33'd0);
   assign product = {high, low};
 
   always_ff @(posedge clk) begin
@@ -30,6 +31,7 @@ module rate_multiplier (
       high <= '0;
       low <= '0;
       step <= '0;
+      take <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
@@ -38,11 +40,13 @@ module rate_multiplier (
         high <= '0;
         low <= '0;
         step <= '0;
+        take <= multiplier[0];
         busy <= 1'b1;
       end else if (busy) begin
         high <= sum[32:1];
         low <= {sum[0], low[29:1]};
         step <= step + 5'd1;
+        take <= (step == 5'd29) ? 1'b0 : multiplier[step + 5'd1];
         busy <= (step != 5'd29);
         done <= (step == 5'd29);
       end

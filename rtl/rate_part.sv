@@ -155,7 +155,6 @@ module rate_part
   logic [12:0] add_length [2];
   logic        histogram_idle;
   logic        swap;
-  logic        accumulating;
   logic        scan_start;
   logic [29:0] scan_budget;
   logic        scan_done;
@@ -199,8 +198,7 @@ module rate_part
     .curve_request        (curve_request),
     .curve_word           (curve_word),
     .curve_ready          (curve_ready),
-    .curve_value          (curve_value),
-    .accumulating         (accumulating)
+    .curve_value          (curve_value)
   );
 
   // SLOPE PIPELINE
@@ -237,7 +235,6 @@ module rate_part
     .entry_value   (entry_value),
     .idle          (histogram_idle),
     .swap          (swap),
-    .accumulating  (accumulating),
     .scan_start    (scan_start),
     .scan_budget   (scan_budget),
     .scan_done     (scan_done),

@@ -154,25 +154,21 @@ module rate_search
   end
 
   // RUNNING SUMS
+  // The sums after slot 1 are the running totals of the block. They clear once the block's
+  // last beat has been compared, so a block starts from zero without a select in the adders.
   logic               sum_valid;
   logic               sum_last;
   logic signed [40:0] sum_gain [2];      // J after slot 0 and after slot 1
   logic [17:0]        sum_length [2];    // C after slot 0 and after slot 1
   logic [5:0]         sum_count [2];     // pass count n of each slot
   logic [17:0]        predicted_total;
-  logic signed [40:0] gain_base;
-  logic [17:0]        length_base;
-  logic [5:0]         count_base;
-
-  // The sums after slot 1 are the running totals of the block.
-  assign gain_base = gain_first ? 41'sd0 : sum_gain[1];
-  assign length_base = gain_first ? 18'd0 : sum_length[1];
-  assign count_base = gain_first ? 6'd0 : sum_count[1];
+  logic               rising;            // slot 1 gains, so J after slot 1 exceeds J after slot 0
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
+      rising <= 1'b0;
       for (int i = 0; i < 2; i++) begin
         sum_gain[i] <= '0;
         sum_length[i] <= '0;
@@ -182,47 +178,55 @@ module rate_search
     end else begin
       sum_valid <= gain_valid;
       sum_last <= gain_last;
+      rising <= (gain[1] > 36'sd0);
       if (gain_valid) begin
-        sum_gain[0] <= gain_base + 41'(gain[0]);
-        sum_gain[1] <= gain_base + 41'(gain[0]) + 41'(gain[1]);
-        sum_length[0] <= length_base + 18'(gain_length[0]);
-        sum_length[1] <= length_base + 18'(gain_length[0]) + 18'(gain_length[1]);
-        sum_count[0] <= count_base + 6'd1;
-        sum_count[1] <= gain_first ? 6'd1 : count_base + 6'd2;
-        predicted_total <= (gain_first ? 18'd0 : predicted_total) + 18'(gain_above);
+        sum_gain[0] <= sum_gain[1] + 41'(gain[0]);
+        sum_gain[1] <= sum_gain[1] + 41'(gain[0]) + 41'(gain[1]);
+        sum_length[0] <= sum_length[1] + 18'(gain_length[0]);
+        sum_length[1] <= sum_length[1] + 18'(gain_length[0]) + 18'(gain_length[1]);
+        sum_count[0] <= sum_count[1] + 6'd1;
+        sum_count[1] <= gain_first ? 6'd1 : sum_count[1] + 6'd2;
+        predicted_total <= predicted_total + 18'(gain_above);
+      end else if (sum_valid && sum_last) begin
+        for (int i = 0; i < 2; i++) begin
+          sum_gain[i] <= '0;
+          sum_length[i] <= '0;
+          sum_count[i] <= '0;
+        end
+        predicted_total <= '0;
       end
+    end
+  end
+
+  // Streams are always more than a beat apart, so the clear never meets a first beat.
+  always_ff @(posedge clk) begin
+    if (reset_n && gain_valid && gain_first) begin
+      assert (sum_gain[1] == '0 && sum_length[1] == '0 && predicted_total == '0)
+        else $error("block starts before the last block's sums have cleared");
     end
   end
 
   // RUNNING COMPARISON
   // Slot 0 of beat 0 is the block information; its sums equal the base, so the strict
-  // comparison never takes it.
-  logic               best_started;
+  // comparison never takes it. The best so far clears with the last beat, as the sums do.
   logic signed [40:0] best_gain;
   logic [5:0]         best_count;
   logic [17:0]        best_length;
-  logic signed [40:0] base_gain;
-  logic [5:0]         base_count;
-  logic [17:0]        base_length;
   logic               take [2];
   logic               fits [2];
   logic signed [40:0] after_gain;
   logic [5:0]         after_count;
   logic [17:0]        after_length;
 
-  assign base_gain = best_started ? best_gain : 41'sd0;
-  assign base_count = best_started ? best_count : 6'd0;
-  assign base_length = best_started ? best_length : 18'd0;
-
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       fits[i] = (sum_length[i] <= 18'(limit));
     end
-    take[0] = fits[0] && (sum_gain[0] > base_gain);
-    take[1] = fits[1] && (take[0] ? (sum_gain[1] > sum_gain[0]) : (sum_gain[1] > base_gain));
-    after_gain = take[1] ? sum_gain[1] : take[0] ? sum_gain[0] : base_gain;
-    after_count = take[1] ? sum_count[1] : take[0] ? sum_count[0] : base_count;
-    after_length = take[1] ? sum_length[1] : take[0] ? sum_length[0] : base_length;
+    take[0] = fits[0] && (sum_gain[0] > best_gain);
+    take[1] = fits[1] && (take[0] ? rising : (sum_gain[1] > best_gain));
+    after_gain = take[1] ? sum_gain[1] : take[0] ? sum_gain[0] : best_gain;
+    after_count = take[1] ? sum_count[1] : take[0] ? sum_count[0] : best_count;
+    after_length = take[1] ? sum_length[1] : take[0] ? sum_length[0] : best_length;
   end
 
   assign finish = sum_valid && sum_last;
@@ -230,7 +234,6 @@ module rate_search
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      best_started <= 1'b0;
       best_gain <= '0;
       best_count <= '0;
       best_length <= '0;
@@ -238,8 +241,11 @@ module rate_search
       done_length <= '0;
       done_predicted <= '0;
     end else begin
-      if (sum_valid) begin
-        best_started <= !sum_last;
+      if (sum_valid && sum_last) begin
+        best_gain <= '0;
+        best_count <= '0;
+        best_length <= '0;
+      end else if (sum_valid) begin
         best_gain <= after_gain;
         best_count <= after_count;
         best_length <= after_length;
