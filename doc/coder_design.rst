@@ -413,8 +413,8 @@ Tests
 -----
 
 ``python3 tests/unit/coder/run.py`` builds the tests with Verilator, writes the
-model's stimulus and expected data into ``build/coder_rtl/unit`` and exits
-non-zero on any mismatch:
+model's stimulus and expected data into ``build/unit/coder`` (or the folder
+given with ``--work``) and exits non-zero on any mismatch:
 
 - ``mq``: the MQ coder and termination against ``model/mq.py`` on the decision
   streams of 22 blocks, every output byte and every pass end's length and
@@ -425,5 +425,9 @@ non-zero on any mismatch:
   lone sample, 32x24, 32x14, 32x3, 7x32 and 5x7 edge blocks with noise in the
   padding, all-zero blocks, every truncation point of one block, segments
   crossing the limit, full-range noise), each segment, pass length and
-  information word against ``model/coder.py``, the read latency, with gaps on
-  the load bus and reads held back
+  information word against ``model/coder.py``, every estimate beat and its
+  coder number against ``model/estimator.py``, the read latency, with gaps on
+  the load bus, reads held back and loads cut short, and with a whole block of
+  idle load bus between blocks as the dispatcher guarantees
+- ``icarus``: the partition's RTL compiles in Icarus (``iverilog -g2012``),
+  which the lane's four-state check uses

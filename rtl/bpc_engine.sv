@@ -79,17 +79,27 @@ module bpc_engine
   // -1 to 4 of the word.
   function automatic logic [35:0] sig_grid(input state_word_t st, input side_t left, input side_t right);
     logic [35:0] grid;
+    logic [15:0] own;
+    logic [3:0]  above;
+    logic [3:0]  below;
+    logic [3:0]  left_column;
+    logic [3:0]  right_column;
+    own = st.sig;
+    above = st.above_sig;
+    below = st.below_sig;
+    left_column = left.sig;
+    right_column = right.sig;
     grid = '0;
     for (int col = 0; col < 4; col++) begin
       for (int row = 0; row < 4; row++) begin
-        grid[(col + 1) * 6 + row + 1] = st.sig[4 * col + row];
+        grid[(col + 1) * 6 + row + 1] = own[4 * col + row];
       end
-      grid[(col + 1) * 6] = st.above_sig[col];
-      grid[(col + 1) * 6 + 5] = st.below_sig[col];
+      grid[(col + 1) * 6] = above[col];
+      grid[(col + 1) * 6 + 5] = below[col];
     end
     for (int row = 0; row < 4; row++) begin
-      grid[row + 1] = left.sig[row];
-      grid[30 + row + 1] = right.sig[row];
+      grid[row + 1] = left_column[row];
+      grid[30 + row + 1] = right_column[row];
     end
     grid[0] = left.above;
     grid[5] = left.below;
@@ -100,17 +110,27 @@ module bpc_engine
 
   function automatic logic [35:0] sign_grid(input state_word_t st, input side_t left, input side_t right);
     logic [35:0] grid;
+    logic [15:0] own;
+    logic [3:0]  above;
+    logic [3:0]  below;
+    logic [3:0]  left_column;
+    logic [3:0]  right_column;
+    own = st.sign;
+    above = st.above_sign;
+    below = st.below_sign;
+    left_column = left.sign;
+    right_column = right.sign;
     grid = '0;
     for (int col = 0; col < 4; col++) begin
       for (int row = 0; row < 4; row++) begin
-        grid[(col + 1) * 6 + row + 1] = st.sign[4 * col + row];
+        grid[(col + 1) * 6 + row + 1] = own[4 * col + row];
       end
-      grid[(col + 1) * 6] = st.above_sign[col];
-      grid[(col + 1) * 6 + 5] = st.below_sign[col];
+      grid[(col + 1) * 6] = above[col];
+      grid[(col + 1) * 6 + 5] = below[col];
     end
     for (int row = 0; row < 4; row++) begin
-      grid[row + 1] = left.sign[row];
-      grid[30 + row + 1] = right.sign[row];
+      grid[row + 1] = left_column[row];
+      grid[30 + row + 1] = right_column[row];
     end
     return grid;
   endfunction
@@ -188,28 +208,39 @@ module bpc_engine
 
   // EVENTS OF A WORD
   // An event is a sample to code, or a column run in the cleanup pass at row 0.
-  function automatic logic [15:0] events(input slot_t slot, input logic [35:0] sig, input logic [1:0] kind,
-                                         input logic [4:0] from, output logic [3:0] runs);
-    logic [15:0] found;
+  function automatic logic [3:0] runs_of(input slot_t slot, input logic [35:0] sig, input logic [1:0] kind,
+                                         input logic [4:0] from);
+    logic [3:0]  runs;
+    logic [15:0] exists;
+    logic [15:0] coded;
+    exists = slot.exists;
+    coded = slot.state.coded;
     for (int col = 0; col < 4; col++) begin
-      logic open_column;
-      open_column = (from <= 5'(4 * col));
-      runs[col] = (kind == CLEANUP) && slot.full && open_column && quiet_column(sig, col)
-                  && (&slot.exists[4 * col +: 4]) && !(|slot.state.coded[4 * col +: 4]);
-      for (int row = 0; row < 4; row++) begin
-        int i;
-        logic [11:0] win;
-        i = 4 * col + row;
-        win = window(sig, '0, i);
-        case (kind)
-          SIGNIFICANCE: found[i] = slot.exists[i] && !slot.state.sig[i] && (|win[7:0]);
-          REFINEMENT: found[i] = slot.state.sig[i] && !slot.state.coded[i];
-          default: found[i] = slot.exists[i] && !slot.state.sig[i] && !slot.state.coded[i]
-                              && !(runs[col] && row != 0);
-        endcase
-        if (5'(i) < from) begin
-          found[i] = 1'b0;
-        end
+      runs[col] = (kind == CLEANUP) && slot.full && (from <= 5'(4 * col)) && quiet_column(sig, col)
+                  && (&exists[4 * col +: 4]) && !(|coded[4 * col +: 4]);
+    end
+    return runs;
+  endfunction
+
+  function automatic logic [15:0] events(input slot_t slot, input logic [35:0] sig, input logic [1:0] kind,
+                                         input logic [4:0] from, input logic [3:0] runs);
+    logic [15:0] found;
+    logic [15:0] exists;
+    logic [15:0] significant;
+    logic [15:0] coded;
+    exists = slot.exists;
+    significant = slot.state.sig;
+    coded = slot.state.coded;
+    for (int i = 0; i < 16; i++) begin
+      logic [11:0] win;
+      win = window(sig, '0, i);
+      case (kind)
+        SIGNIFICANCE: found[i] = exists[i] && !significant[i] && (|win[7:0]);
+        REFINEMENT: found[i] = significant[i] && !coded[i];
+        default: found[i] = exists[i] && !significant[i] && !coded[i] && !(runs[i / 4] && i % 4 != 0);
+      endcase
+      if (5'(i) < from) begin
+        found[i] = 1'b0;
       end
     end
     return found;
@@ -270,6 +301,9 @@ module bpc_engine
   assign n_sig = sig_grid(n_slot.state, n_left, n_slot.right);
   assign n_sign = sign_grid(n_slot.state, n_left, n_slot.right);
 
+  assign c_runs = runs_of(c_slot, c_sig, c_slot.kind, pos);
+  assign n_runs = runs_of(n_slot, n_sig, n_slot.kind, 5'd0);
+
   always_comb begin
     c_events = events(c_slot, c_sig, c_slot.kind, pos, c_runs);
     n_events = events(n_slot, n_sig, n_slot.kind, 5'd0, n_runs);
@@ -320,8 +354,11 @@ module bpc_engine
   assign emit_mark = normal && mark_due && mark_allowed;
 
   // a column that significance reached during the pass, not read in advance
+  logic [3:0] c_asked;
+
+  assign c_asked = c_slot.asked;
   assign demand_valid = normal && c_valid && !c_first[4] && !c_have[c_first[3:2]]
-                        && !c_slot.asked[c_first[3:2]];
+                        && !c_asked[c_first[3:2]];
   assign demand_order = c_slot.order;
   assign demand_word = c_slot.word;
   assign demand_column = c_first[3:2];
@@ -380,10 +417,17 @@ module bpc_engine
     end
   end
 
-  assign w_column = w_slot.data[w_index[3:2]];
-  assign w_bit = w_column.bits[w_index[1:0]];
-  assign w_sample_sign = w_column.sign[w_index[1:0]];
-  assign w_refined = w_column.refined[w_index[1:0]];
+  logic [3:0] w_bits;
+  logic [3:0] w_signs;
+  logic [3:0] w_refines;
+
+  assign w_column = column_of(w_slot.data, w_index[3:2]);
+  assign w_bits = w_column.bits;
+  assign w_signs = w_column.sign;
+  assign w_refines = w_column.refined;
+  assign w_bit = w_bits[w_index[1:0]];
+  assign w_sample_sign = w_signs[w_index[1:0]];
+  assign w_refined = w_refines[w_index[1:0]];
   assign w_run = w_runs[w_index[3:2]] && (w_index[1:0] == 2'd0) && normal;
   assign run_bits = w_column.bits;
   assign run_first = run_bits[0] ? 2'd0 : run_bits[1] ? 2'd1 : run_bits[2] ? 2'd2 : 2'd3;
@@ -451,7 +495,10 @@ module bpc_engine
   logic [3:0] sample;
   logic       becomes;
 
+  logic       sample_sign;
+
   assign sample = w_run ? {w_index[3:2], run_first} : w_index;
+  assign sample_sign = w_signs[sample[1:0]];
 
   always_comb begin
     next_slot = enter && !code_c ? n_slot : c_slot;
@@ -496,15 +543,15 @@ module bpc_engine
               next_held = sample;
             end
             if (w_slot.kind == SIGNIFICANCE) begin
-              next_slot.state.coded[w_index] = 1'b1;
+              next_slot.state.coded = next_slot.state.coded | (16'd1 << w_index);
             end
           end
         end
       end
     endcase
     if (becomes) begin
-      next_slot.state.sig[sample] = 1'b1;
-      next_slot.state.sign[sample] = w_slot.data[sample[3:2]].sign[sample[1:0]];
+      next_slot.state.sig = next_slot.state.sig | (16'd1 << sample);
+      next_slot.state.sign = (next_slot.state.sign & ~(16'd1 << sample)) | (16'(sample_sign) << sample);
     end
   end
 
@@ -536,10 +583,10 @@ module bpc_engine
       end
     end
     if (demand_taken) begin
-      c_after.asked[demand_column] = 1'b1;
+      c_after.asked = c_after.asked | (4'd1 << demand_column);
     end
     if (column_valid && c_valid_after && c_after.order == column_order) begin
-      c_after.data[column_index] = column_data;
+      c_after.data = with_column(c_after.data, column_index, column_data);
       c_have_after[column_index] = 1'b1;
     end
     if (side_valid && c_valid_after && c_after.order == side_order) begin
@@ -552,7 +599,7 @@ module bpc_engine
       n_valid_after = 1'b1;
     end else begin
       if (column_valid && n_valid_after && n_after.order == column_order) begin
-        n_after.data[column_index] = column_data;
+        n_after.data = with_column(n_after.data, column_index, column_data);
         n_have_after[column_index] = 1'b1;
       end
       if (side_valid && n_valid_after && n_after.order == side_order) begin

@@ -385,19 +385,26 @@ module bpc_fetch
   function automatic logic [3:0] needed(input slot_t slot, input logic [15:0] present, input logic left_near);
     logic [3:0]  need;
     logic [5:0]  near;
+    logic [15:0] significant;
+    logic [15:0] coded;
+    logic [3:0]  above;
+    logic [3:0]  below;
+    significant = slot.state.sig;
+    coded = slot.state.coded;
+    above = slot.state.above_sig;
+    below = slot.state.below_sig;
     for (int col = 0; col < 4; col++) begin
-      near[col + 1] = |slot.state.sig[4 * col +: 4] || slot.state.above_sig[col] || slot.state.below_sig[col];
+      near[col + 1] = |significant[4 * col +: 4] || above[col] || below[col];
     end
     near[0] = slot.linked ? left_near : (|slot.left.sig || slot.left.above || slot.left.below);
     near[5] = 1'b1;
     for (int col = 0; col < 4; col++) begin
       logic open_samples;
-      open_samples = |(present[4 * col +: 4] & ~slot.state.sig[4 * col +: 4]);
+      open_samples = |(present[4 * col +: 4] & ~significant[4 * col +: 4]);
       case (slot.kind)
         SIGNIFICANCE: need[col] = open_samples && (near[col] || near[col + 1] || near[col + 2]);
-        REFINEMENT: need[col] = |(slot.state.sig[4 * col +: 4] & ~slot.state.coded[4 * col +: 4]);
-        default: need[col] = |(present[4 * col +: 4] & ~slot.state.sig[4 * col +: 4]
-                                & ~slot.state.coded[4 * col +: 4]);
+        REFINEMENT: need[col] = |(significant[4 * col +: 4] & ~coded[4 * col +: 4]);
+        default: need[col] = |(present[4 * col +: 4] & ~significant[4 * col +: 4] & ~coded[4 * col +: 4]);
       endcase
     end
     return need;
@@ -559,15 +566,21 @@ module bpc_fetch
   // bit-plane view of the column read
   column_t read_column;
 
+  logic [3:0] column_bits;
+  logic [3:0] column_sign;
+  logic [3:0] column_refined;
+
   always_comb begin
     for (int row = 0; row < 4; row++) begin
       logic [14:0] magnitude;
       magnitude = d3_data[16 * row +: 15];
-      read_column.bits[row] = magnitude[d3_plane];
-      read_column.sign[row] = d3_data[16 * row + 15];
-      read_column.refined[row] = |(magnitude >> (5'(d3_plane) + 5'd2));
+      column_bits[row] = magnitude[d3_plane];
+      column_sign[row] = d3_data[16 * row + 15];
+      column_refined[row] = |(magnitude >> (5'(d3_plane) + 5'd2));
     end
   end
+
+  assign read_column = {column_refined, column_sign, column_bits};
 
   assign column_valid = d3_valid;
   assign column_order = d3_order;
@@ -590,7 +603,7 @@ module bpc_fetch
     head_slot = slot[slot_head];
     head_have = slot_have[slot_head];
     if (d3_valid && head_slot.order == d3_order) begin
-      head_slot.data[d3_column] = read_column;
+      head_slot.data = with_column(head_slot.data, d3_column, read_column);
       head_have[d3_column] = 1'b1;
     end
     if (side_valid && head_slot.order == side_order) begin
@@ -604,6 +617,34 @@ module bpc_fetch
   assign load_slot = head_slot;
   assign load_have = head_have;
 
+  // columns and right sides land in whichever slot holds their word
+  slot_t      slot_next [SLOTS];
+  logic [3:0] have_next [SLOTS];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_t      held;
+      logic [3:0] have;
+      held = slot[k];
+      have = slot_have[k];
+      if (d3_valid && slot_valid[k] && held.order == d3_order) begin
+        held.data = with_column(held.data, d3_column, read_column);
+        have[d3_column] = 1'b1;
+      end
+      if (side_valid && slot_valid[k] && held.order == side_order) begin
+        held.right = side_data;
+        held.right_have = 1'b1;
+      end
+      if (packet_valid && slot_tail == 1'(k)) begin
+        held = packet;
+        held.asked = packet_need;
+        have = '0;
+      end
+      slot_next[k] = held;
+      have_next[k] = have;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_slots_n || start) begin
       for (int k = 0; k < SLOTS; k++) begin
@@ -615,19 +656,10 @@ module bpc_fetch
       slot_tail <= 1'b0;
     end else begin
       for (int k = 0; k < SLOTS; k++) begin
-        if (d3_valid && slot_valid[k] && slot[k].order == d3_order) begin
-          slot[k].data[d3_column] <= read_column;
-          slot_have[k][d3_column] <= 1'b1;
-        end
-        if (side_valid && slot_valid[k] && slot[k].order == side_order) begin
-          slot[k].right <= side_data;
-          slot[k].right_have <= 1'b1;
-        end
+        slot[k] <= slot_next[k];
+        slot_have[k] <= have_next[k];
       end
       if (packet_valid) begin
-        slot[slot_tail] <= packet;
-        slot[slot_tail].asked <= packet_need;
-        slot_have[slot_tail] <= '0;
         slot_valid[slot_tail] <= 1'b1;
         slot_tail <= !slot_tail;
       end

@@ -37,8 +37,12 @@ module bpc_write
   logic [1:0] copy_head;
 
   function automatic logic [7:0] row_of(input state_word_t st, input int row);
-    return {st.sign[12 + row], st.sign[8 + row], st.sign[4 + row], st.sign[row],
-            st.sig[12 + row], st.sig[8 + row], st.sig[4 + row], st.sig[row]};
+    logic [15:0] sign;
+    logic [15:0] significant;
+    sign = st.sign;
+    significant = st.sig;
+    return {sign[12 + row], sign[8 + row], sign[4 + row], sign[row],
+            significant[12 + row], significant[8 + row], significant[4 + row], significant[row]};
   endfunction
 
   logic       own_write;

@@ -56,4 +56,19 @@ package coder_pkg;
     column_t [3:0]    data;
   } slot_t;
 
+  // COLUMN ACCESS
+  // Icarus takes no variable index into a struct member, so columns of a slot
+  // are read and written through these.
+  function automatic column_t column_of(input logic [47:0] data, input logic [1:0] index);
+    return data[12 * index +: 12];
+  endfunction
+
+  function automatic logic [47:0] with_column(input logic [47:0] data, input logic [1:0] index,
+                                              input column_t value);
+    logic [47:0] result;
+    result = data;
+    result[12 * index +: 12] = value;
+    return result;
+  endfunction
+
 endpackage

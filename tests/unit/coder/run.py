@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -81,7 +82,16 @@ def test_coder():
     return passed
 
 
-TESTS = {"mq": test_mq, "bpc": test_bpc, "coder": test_coder}
+def test_icarus():
+    # The four-state check simulates the lane in Icarus, which must take every coder file.
+    result = run(["iverilog", "-g2012", "-o", str(BUILD / "coder_part.vvp"), "-s", "coder_part"] + PART_FILES,
+                 capture_output=True, text=True, env={**os.environ, "TMPDIR": "/tmp"})
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if "constant selects" not in line]
+    print("\n".join(errors[:20]))
+    return result.returncode == 0
+
+
+TESTS = {"mq": test_mq, "bpc": test_bpc, "coder": test_coder, "icarus": test_icarus}
 
 
 def main():
