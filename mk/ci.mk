@@ -7,7 +7,7 @@ CI_UNITS := $(patsubst tests/unit/%/,ci-unit-%,$(filter-out %/__pycache__/,$(sor
 # The coder partition's flow runs beside the other steps, so that CI keeps to about 20 minutes.
 CI_FLOW_STEPS := ci-place ci-floorplan ci-early-coder_part
 CI_OTHER_STEPS := ci-designs \
-                  $(addprefix ci-bench-,$(CI_LEVELS)) \
+                  $(addprefix ci-signoff-,$(CI_LEVELS)) \
                   ci-model \
                   $(or $(CI_UNITS),ci-unit) \
                   ci-early-rate_part \
@@ -49,8 +49,8 @@ ci-designs:
 	$(PYTHON) scripts/gen_designs.py --check
 
 # SIGN-OFF ON THE SOURCES
-ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_ci_$*
+ci-signoff-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff_ci_$*
 
 # MODEL AND UNIT TESTS
 ci-model:
