@@ -1,8 +1,8 @@
 Rate control design
 ===================
 
-This page describes the RTL of the estimator (``estimator``, one per coder) and
-of the rate partition (``rate_part``). The rules they follow are in the rate
+This page describes the RTL of the estimator (``estimator``, one in each coder
+partition, shared by its coders) and of the rate partition (``rate_part``). The rules they follow are in the rate
 specification (``rate.rst``); here we give the pipelines, the memories and the
 cycle counts. Both units are checked against the reference model by the unit
 tests in ``tests/unit/rate``.
@@ -37,9 +37,14 @@ gate each.
 - A block's last column is pushed through the window by one extra shift that
   needs no input.
 - Each cycle's class bits are summed per plane into 3-bit steps (a register
-  stage), and the steps are added to the counters. We keep 15 ``SIG``, 14
-  ``NBR`` and 14 ``SIGN`` counters of 11 bits. ``REF`` is not counted, since it
-  is the running sum of ``SIG`` from the top.
+  stage), and the steps are added to the counters. Samples are masked while no
+  column is at the centre, so idle cycles add zero and the counters need no
+  enable. We keep 15 ``SIG``, 14 ``NBR`` and 14 ``SIGN`` counters of 10 bits.
+  ``REF`` is not counted, since it is the running sum of ``SIG`` from the top.
+- A count reaches 1,024 only when every sample of a full block is in it.
+  ``NBR`` and ``SIGN`` never can, because they need a neighbour above the
+  plane, and ``SIG`` can only on the top plane. That count is read before its
+  last step is added (see Beats), so 10 bits hold every count that is read.
 - The top plane comes from an OR of the column thermometers at the input, so
   it is known long before the counts are.
 
@@ -58,9 +63,19 @@ cycles. A walk register holds the plane and kind of the beat's first pass and
 cleanup in the same plane, and refinement or cleanup one plane down, adding
 ``SIG`` of the plane left to ``REF``.
 
+The walk meets every plane in two consecutive beats: its significance pass in
+the first and its cleanup pass in the second. ``NBR`` and ``SIGN`` are read once
+a beat, for the significance pass, and held for the cleanup pass one beat
+later, so a single read of each count serves the walk. The ``SIG`` read serves
+both the walk and beat 0.
+
 Each beat takes two stages: the operands of both passes are selected and
 subtracted, then the lengths, counts, ``LOG8`` and ``logD`` are formed and
-registered as the output.
+registered as the output. Only the first pass's kind and plane are registered
+between the stages, since the second pass's follow from them. The three kinds
+share one adder for the length and one for ``9v``, because a refinement pass
+has ``v = 0``. Beat 0's block information is formed at the output from the top
+plane, weight and frame flag, which hold until the next block loads.
 
 .. list-table:: Estimator timing (cycle 0 holds ``in_last``)
    :header-rows: 1
@@ -82,10 +97,11 @@ registered as the output.
    * - 5 + beats - 1
      - ``est_last``, at most cycle 26
 
-The results are held until the stream is out, 26 cycles after ``in_last``. The
-next block of the same estimator must therefore start at least 26 cycles after
-the last column, which the dispatcher's rule of never loading one coder twice
-in a row gives with a wide margin.
+The counts, the top plane and the block settings are held until the stream is
+out, 26 cycles after ``in_last``. The next block of the same estimator must
+therefore start at least 26 cycles after the last column, which the
+dispatcher's rule of never sending two blocks in a row to one partition gives
+with a wide margin.
 
 Rate partition
 --------------
@@ -347,14 +363,21 @@ over every path before ``repair_timing``, which then has nothing to do.
      - cells
      - SLVT
      - worst slack
-   * - ``estimator`` (one coder)
-     - 10,211
-     - 19%
-     - +325 ps
+   * - ``estimator`` (one coder partition)
+     - 8,642 (1,051 um2, 1,077 flops)
+     - 17%
+     - +270 ps
    * - ``rate_part`` with its 2 SRAMs
      - 24,499
      - 13%
      - +130 ps (+113 ps and +120 ps at 45% and 55% utilization)
+
+The estimator came down from 10,211 cells (1,221 um2, 1,136 flops) with the
+same output in every cycle: 10-bit counters, samples masked before the class
+sums, one read of each count in the walk, shared length and ``9v`` adders,
+and the block information formed at the output. Its outputs were compared
+cycle by cycle with the earlier RTL over 12,000 random loads, some cut short
+by a reset or a new first column.
 
 The rate partition is above the plan's 19,000 cells. Most of the excess is
 state the specification asks for: two 256-bit valid vectors, the 32-entry

@@ -39,9 +39,9 @@ module estimator
   logic                         count_end;
   logic [3:0]                   count_top;
   logic [MAG_PLANES*3-1:0]      count_step;
-  logic [MAG_PLANES*11-1:0]     count_sig;
-  logic [(MAG_PLANES-1)*11-1:0] count_nbr;
-  logic [(MAG_PLANES-1)*11-1:0] count_sign;
+  logic [MAG_PLANES*10-1:0]     count_sig;
+  logic [(MAG_PLANES-1)*10-1:0] count_nbr;
+  logic [(MAG_PLANES-1)*10-1:0] count_sign;
 
   estimator_count u_count (
     .clk        (clk),

@@ -8,9 +8,9 @@ module estimator_beats
   input  logic                         start,        // last count step in flight
   input  logic [3:0]                   top,          // top plane plus one, 0 for an all-zero block
   input  logic [MAG_PLANES*3-1:0]      step,
-  input  logic [MAG_PLANES*11-1:0]     sig,
-  input  logic [(MAG_PLANES-1)*11-1:0] nbr,
-  input  logic [(MAG_PLANES-1)*11-1:0] sign,
+  input  logic [MAG_PLANES*10-1:0]     sig,
+  input  logic [(MAG_PLANES-1)*10-1:0] nbr,
+  input  logic [(MAG_PLANES-1)*10-1:0] sign,
   input  logic [10:0]                  samples,
   input  logic [9:0]                   weight,
   input  logic                         frame_start,
@@ -27,17 +27,17 @@ module estimator_beats
 
   // COUNTS BY PLANE
   // Plane 15 stands for plane -1 and reads as zero.
-  logic [10:0] sig_of [16];
-  logic [10:0] nbr_of [16];
-  logic [10:0] sign_of [16];
-  logic [2:0]  step_of [16];
+  logic [9:0] sig_of [16];
+  logic [9:0] nbr_of [16];
+  logic [9:0] sign_of [16];
+  logic [2:0] step_of [16];
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      sig_of[p] = (p < P) ? sig[11*p +: 11] : 11'd0;
+      sig_of[p] = (p < P) ? sig[10*p +: 10] : 10'd0;
       step_of[p] = (p < P) ? step[3*p +: 3] : 3'd0;
-      nbr_of[p] = (p < P - 1) ? nbr[11*p +: 11] : 11'd0;
-      sign_of[p] = (p < P - 1) ? sign[11*p +: 11] : 11'd0;
+      nbr_of[p] = (p < P - 1) ? nbr[10*p +: 10] : 10'd0;
+      sign_of[p] = (p < P - 1) ? sign[10*p +: 10] : 10'd0;
     end
   end
 
@@ -49,20 +49,39 @@ module estimator_beats
   logic [1:0]  kind_a;
   logic [10:0] ref_run;                  // REF of plane_a
   logic [10:0] sig_top;
-  logic [10:0] sig_a;
-  logic [10:0] nbr_a;
-  logic [10:0] sign_a;
-  logic [10:0] nbr_below;
-  logic [10:0] sign_below;
+  logic [9:0]  sig_a;
   logic        step_down;
   logic        walk_last;
 
-  assign sig_top = sig_of[top - 4'd1] + 11'(step_of[top - 4'd1]);
-  assign sig_a = sig_of[plane_a];
-  assign nbr_a = nbr_of[plane_a];
-  assign sign_a = sign_of[plane_a];
-  assign nbr_below = nbr_of[plane_a - 4'd1];
-  assign sign_below = sign_of[plane_a - 4'd1];
+  // COUNT READS
+  // The walk visits a plane in two consecutive beats. NBR and SIGN are read for its
+  // significance pass, at plane_a or, in a beat that starts with a cleanup pass, at the plane
+  // below, and held for its cleanup pass in the next beat. One read of each count serves the
+  // walk, and the SIG read also serves beat 0.
+  logic [3:0]  read_plane;
+  logic [3:0]  sig_plane;
+  logic [9:0]  nbr_read;
+  logic [9:0]  sign_read;
+  logic [9:0]  nbr_held;
+  logic [9:0]  sign_held;
+
+  assign read_plane = (kind_a == CLEANUP) ? plane_a - 4'd1 : plane_a;
+  assign sig_plane = start ? top - 4'd1 : plane_a;
+  assign nbr_read = nbr_of[read_plane];
+  assign sign_read = sign_of[read_plane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nbr_held <= '0;
+      sign_held <= '0;
+    end else if (walking && kind_a != REFINEMENT) begin
+      nbr_held <= nbr_read;
+      sign_held <= sign_read;
+    end
+  end
+
+  assign sig_a = sig_of[sig_plane];
+  assign sig_top = 11'(sig_a) + 11'(step_of[top - 4'd1]);
   assign step_down = (kind_a != SIGNIFICANCE);
   assign walk_last = (plane_a == 4'd0) && step_down;
 
@@ -81,7 +100,7 @@ module estimator_beats
       walking <= !walk_last;
       if (step_down) begin
         plane_a <= plane_a - 4'd1;
-        ref_run <= ref_run + sig_a;
+        ref_run <= ref_run + 11'(sig_a);
       end
       kind_a <= (kind_a == SIGNIFICANCE) ? CLEANUP : (kind_a == REFINEMENT) ? SIGNIFICANCE : REFINEMENT;
     end
@@ -89,57 +108,51 @@ module estimator_beats
 
   // OPERANDS
   // Every pass is formed from two counts: u feeds the length directly, v is the per-sample term.
-  logic       pick_valid;
-  logic       pick_first;
-  logic       pick_last;
-  logic [1:0] pick_active;
-  logic [1:0] pick_kind [2];
-  logic [3:0] pick_plane [2];
+  // Only the first slot's kind and plane are kept, since the second slot's follow from them.
+  // Beat 0 keeps a refinement pass of the top plane there, which is not sent, so that its
+  // second slot is the cleanup pass of that plane.
+  logic        pick_valid;
+  logic        pick_first;
+  logic        pick_last;
+  logic [1:0]  pick_active;
+  logic [1:0]  pick_kind;
+  logic [3:0]  pick_plane;
   logic [10:0] pick_u [2];
   logic [10:0] pick_v [2];
-  logic [21:0] pick_info;
 
-  logic [1:0]  kind_b;
-  logic [3:0]  plane_b;
+  logic [10:0] significance_u;
+  logic [10:0] significance_v;
+  logic [10:0] cleanup_u;
+  logic [10:0] cleanup_v;
   logic [10:0] u_a;
   logic [10:0] v_a;
   logic [10:0] u_b;
   logic [10:0] v_b;
 
+  assign significance_u = 11'(nbr_read) - 11'(sign_read);
+  assign significance_v = 11'(sign_read);
+  assign cleanup_u = samples - ref_run - 11'(nbr_held);
+  assign cleanup_v = 11'(sig_a) - 11'(sign_held);
+
   always_comb begin
     case (kind_a)
       SIGNIFICANCE: begin
-        u_a = nbr_a - sign_a;
-        v_a = sign_a;
-      end
-      REFINEMENT: begin
-        u_a = ref_run;
-        v_a = '0;
-      end
-      default: begin
-        u_a = samples - ref_run - nbr_a;
-        v_a = sig_a - sign_a;
-      end
-    endcase
-
-    case (kind_a)
-      SIGNIFICANCE: begin
-        kind_b = REFINEMENT;
-        plane_b = plane_a;
+        u_a = significance_u;
+        v_a = significance_v;
         u_b = ref_run;
         v_b = '0;
       end
       REFINEMENT: begin
-        kind_b = CLEANUP;
-        plane_b = plane_a;
-        u_b = samples - ref_run - nbr_a;
-        v_b = sig_a - sign_a;
+        u_a = ref_run;
+        v_a = '0;
+        u_b = cleanup_u;
+        v_b = cleanup_v;
       end
       default: begin
-        kind_b = SIGNIFICANCE;
-        plane_b = plane_a - 4'd1;
-        u_b = nbr_below - sign_below;
-        v_b = sign_below;
+        u_a = cleanup_u;
+        v_a = cleanup_v;
+        u_b = significance_u;
+        v_b = significance_v;
       end
     endcase
   end
@@ -150,66 +163,62 @@ module estimator_beats
       pick_first <= 1'b0;
       pick_last <= 1'b0;
       pick_active <= '0;
+      pick_kind <= SIGNIFICANCE;
+      pick_plane <= '0;
       for (int i = 0; i < 2; i++) begin
-        pick_kind[i] <= '0;
-        pick_plane[i] <= '0;
         pick_u[i] <= '0;
         pick_v[i] <= '0;
       end
-      pick_info <= '0;
     end else if (start) begin
       pick_valid <= 1'b1;
       pick_first <= 1'b1;
       pick_last <= (top <= 4'd1);
       pick_active <= {top != 4'd0, 1'b0};
-      pick_kind[1] <= CLEANUP;
-      pick_plane[1] <= top - 4'd1;
+      pick_kind <= REFINEMENT;
+      pick_plane <= top - 4'd1;
       pick_u[1] <= samples;
       pick_v[1] <= sig_top;
-      pick_info[0] <= frame_start;
-      pick_info[10:1] <= weight;
-      pick_info[16:11] <= (top == 4'd0) ? 6'd0 : 6'(3 * top - 2);
-      pick_info[20:17] <= (top == 4'd0) ? 4'd0 : top - 4'd1;
-      pick_info[21] <= (top == 4'd0);
     end else begin
       pick_valid <= walking;
       pick_first <= 1'b0;
       pick_last <= walk_last;
       pick_active <= {walking && !(kind_a == CLEANUP && plane_a == 4'd0), walking};
-      pick_kind[0] <= kind_a;
-      pick_plane[0] <= plane_a;
+      pick_kind <= kind_a;
+      pick_plane <= plane_a;
       pick_u[0] <= u_a;
       pick_v[0] <= v_a;
-      pick_kind[1] <= kind_b;
-      pick_plane[1] <= plane_b;
       pick_u[1] <= u_b;
       pick_v[1] <= v_b;
     end
   end
 
   // LENGTH AND DISTORTION
+  // The kinds share one adder for the length and one for 9v: a refinement pass has v = 0.
+  logic [1:0]  slot_kind [2];
+  logic [3:0]  slot_plane [2];
   logic [27:0] slot [2];
+
+  assign slot_kind[0] = pick_kind;
+  assign slot_plane[0] = pick_plane;
+  assign slot_kind[1] = (pick_kind == SIGNIFICANCE) ? REFINEMENT : (pick_kind == REFINEMENT) ? CLEANUP : SIGNIFICANCE;
+  assign slot_plane[1] = (pick_kind == CLEANUP) ? pick_plane - 4'd1 : pick_plane;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      logic [12:0] scaled;
+      logic [12:0] multiple;
       logic [12:0] length;
       logic [13:0] count;
       logic [8:0]  log_distortion;
-      case (pick_kind[i])
-        SIGNIFICANCE: begin
-          length = 13'(pick_u[i] >> 2) + 13'(3 * pick_v[i]);
-          count = 14'(9 * pick_v[i]);
-        end
-        REFINEMENT: begin
-          length = 13'(pick_u[i]);
-          count = 14'(pick_u[i]);
-        end
-        default: begin
-          length = 13'(pick_u[i] >> 4) + 13'(5 * pick_v[i]);
-          count = 14'(9 * pick_v[i]);
-        end
+      case (slot_kind[i])
+        SIGNIFICANCE: scaled = 13'(pick_u[i] >> 2);
+        REFINEMENT: scaled = 13'(pick_u[i]);
+        default: scaled = 13'(pick_u[i] >> 4);
       endcase
-      log_distortion = 9'({pick_plane[i], 4'd0}) + 9'(log8(16'(count)));
+      multiple = 13'(pick_v[i]) + ((slot_kind[i] == SIGNIFICANCE) ? 13'({pick_v[i], 1'b0}) : 13'({pick_v[i], 2'b00}));
+      length = scaled + multiple;
+      count = (slot_kind[i] == REFINEMENT) ? 14'(pick_u[i]) : 14'(pick_v[i]) + 14'({pick_v[i], 3'b000});
+      log_distortion = 9'({slot_plane[i], 4'd0}) + 9'(log8(16'(count)));
       if (!pick_active[i]) begin
         slot[i] = '0;
       end else if (count == '0) begin
@@ -219,6 +228,16 @@ module estimator_beats
       end
     end
   end
+
+  // BLOCK INFORMATION
+  // The top plane, weight and frame flag hold until the next block loads, long after beat 0.
+  logic [21:0] info;
+
+  assign info[0] = frame_start;
+  assign info[10:1] = weight;
+  assign info[16:11] = (top == 4'd0) ? 6'd0 : 6'(3 * top - 2);
+  assign info[20:17] = (top == 4'd0) ? 4'd0 : top - 4'd1;
+  assign info[21] = (top == 4'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,7 +249,7 @@ module estimator_beats
       est_valid <= pick_valid;
       est_first <= pick_valid & pick_first;
       est_last <= pick_valid & pick_last;
-      est_data <= pick_first ? {slot[1], 6'd0, pick_info} : {slot[1], slot[0]};
+      est_data <= pick_first ? {slot[1], 6'd0, info} : {slot[1], slot[0]};
     end
   end
 

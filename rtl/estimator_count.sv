@@ -13,9 +13,9 @@ module estimator_count
   output logic                         count_end,   // last step, added at the next edge
   output logic [3:0]                   count_top,   // top plane plus one
   output logic [MAG_PLANES*3-1:0]      count_step,  // last step of the SIG counts
-  output logic [MAG_PLANES*11-1:0]     count_sig,   // top == p
-  output logic [(MAG_PLANES-1)*11-1:0] count_nbr,   // top <= p < nbr
-  output logic [(MAG_PLANES-1)*11-1:0] count_sign   // top == p < nbr
+  output logic [MAG_PLANES*10-1:0]     count_sig,   // top == p
+  output logic [(MAG_PLANES-1)*10-1:0] count_nbr,   // top <= p < nbr
+  output logic [(MAG_PLANES-1)*10-1:0] count_sign   // top == p < nbr
 );
 
   localparam int P = MAG_PLANES;
@@ -53,22 +53,25 @@ module estimator_count
     return code;
   endfunction
 
-  // Number of set bits among five.
+  // Number of set bits among five, as two full adders and a half adder.
   function automatic logic [2:0] ones(input logic [4:0] bits);
-    logic [2:0] total;
-    total = '0;
-    for (int i = 0; i < 5; i++) begin
-      total = total + 3'(bits[i]);
-    end
-    return total;
+    logic first_sum;
+    logic first_carry;
+    logic second_sum;
+    logic second_carry;
+    first_sum = bits[0] ^ bits[1] ^ bits[2];
+    first_carry = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
+    second_sum = first_sum ^ bits[3] ^ bits[4];
+    second_carry = (first_sum & bits[3]) | (first_sum & bits[4]) | (bits[3] & bits[4]);
+    return {first_carry & second_carry, first_carry ^ second_carry, second_sum};
   endfunction
 
   // Counter plus a step of up to five, as a ripple to keep the counters small.
-  function automatic logic [10:0] accumulate(input logic [10:0] total, input logic [2:0] step);
-    logic [10:0] sum;
-    logic        carry;
+  function automatic logic [9:0] accumulate(input logic [9:0] total, input logic [2:0] step);
+    logic [9:0] sum;
+    logic       carry;
     carry = 1'b0;
-    for (int b = 0; b < 11; b++) begin
+    for (int b = 0; b < 10; b++) begin
       logic addend;
       addend = (b < 3) ? step[b] : 1'b0;
       sum[b] = total[b] ^ addend ^ carry;
@@ -80,7 +83,7 @@ module estimator_count
   // BLOCK SIZE AND COLUMN INDEX
   logic [4:0] width_last;
   logic [4:0] height_last;
-  logic [7:0] column_next;
+  logic [7:0] right_column;          // column of the newest input, 255 after reset
   logic [7:0] column_index;
   logic [4:0] width_now;
   logic [4:0] height_now;
@@ -95,15 +98,7 @@ module estimator_count
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      column_next <= '0;
-    end else if (in_valid) begin
-      column_next <= column_index + 8'd1;
-    end
-  end
-
-  assign column_index = in_first ? 8'd0 : column_next;
+  assign column_index = in_first ? 8'd0 : right_column + 8'd1;
   assign width_now = in_first ? in_width : width_last;
   assign height_now = in_first ? in_height : height_last;
 
@@ -150,7 +145,6 @@ module estimator_count
   logic [3:0][3:0] right_code;
   logic [3:0][3:0] center_code;
   logic [3:0][3:0] left_code;
-  logic [7:0]      right_column;
   logic [7:0]      center_column;
   logic            right_real;
   logic            count_center;
@@ -174,7 +168,7 @@ module estimator_count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       right_code <= '0;
-      right_column <= '0;
+      right_column <= 8'd255;
     end else if (in_valid) begin
       right_code <= input_code;
       right_column <= column_index;
@@ -243,16 +237,16 @@ module estimator_count
     for (int r = 0; r < 4; r++) begin
       row_in[r] = (x <= width_last) && ({stripe, 2'(r)} <= height_last);
       level_center[r] = thermometer(center_code[r]);
-      level_left[r] = has_left ? thermometer(left_code[r]) : '0;
-      level_right[r] = has_right ? thermometer(right_code[r]) : '0;
+      level_left[r] = thermometer(has_left ? left_code[r] : 4'd0);
+      level_right[r] = thermometer(has_right ? right_code[r] : 4'd0);
     end
   end
 
   assign above_in = has_above && (x <= width_last) && ({stripe - 3'd1, 2'd3} <= height_last);
-  assign level_above = has_above ? thermometer(line_top[31]) : '0;
-  assign level_above_partial = has_above ? thermometer(line_partial[31]) : '0;
-  assign level_above_left = (has_above && has_left) ? thermometer(line_gone) : '0;
-  assign level_above_right = (has_above && has_right) ? thermometer(line_top[30]) : '0;
+  assign level_above = thermometer(has_above ? line_top[31] : 4'd0);
+  assign level_above_partial = thermometer(has_above ? line_partial[31] : 4'd0);
+  assign level_above_left = thermometer((has_above && has_left) ? line_gone : 4'd0);
+  assign level_above_right = thermometer((has_above && has_right) ? line_top[30] : 4'd0);
 
   assign partial_level = level_left[2] | level_center[2] | level_right[2] | level_left[3] | level_right[3];
   assign partial_code = thermometer_code(partial_level);
@@ -261,26 +255,26 @@ module estimator_count
   // row 3, which counts here only in the bottom stripe and otherwise waits in the line.
   assign sample_level[0] = level_above;
   assign neighbour_level[0] = level_above_partial | level_left[0] | level_center[0] | level_right[0];
-  assign sample_in[0] = above_in;
+  assign sample_in[0] = count_center && above_in;
 
   assign sample_level[1] = level_center[0];
   assign neighbour_level[1] = level_above_left | level_above | level_above_right | level_left[0] | level_right[0]
                             | level_left[1] | level_center[1] | level_right[1];
-  assign sample_in[1] = row_in[0];
+  assign sample_in[1] = count_center && row_in[0];
 
   assign sample_level[2] = level_center[1];
   assign neighbour_level[2] = level_left[0] | level_center[0] | level_right[0] | level_left[1] | level_right[1]
                             | level_left[2] | level_center[2] | level_right[2];
-  assign sample_in[2] = row_in[1];
+  assign sample_in[2] = count_center && row_in[1];
 
   assign sample_level[3] = level_center[2];
   assign neighbour_level[3] = level_left[1] | level_center[1] | level_right[1] | level_left[2] | level_right[2]
                             | level_left[3] | level_center[3] | level_right[3];
-  assign sample_in[3] = row_in[2];
+  assign sample_in[3] = count_center && row_in[2];
 
   assign sample_level[4] = level_center[3];
   assign neighbour_level[4] = partial_level;
-  assign sample_in[4] = row_in[3] && (stripe == 3'd7);
+  assign sample_in[4] = count_center && row_in[3] && (stripe == 3'd7);
 
   // CLASSES AND PARTIAL SUMS
   logic [4:0]          hit_sig [P];
@@ -306,7 +300,8 @@ module estimator_count
     end
   end
 
-  // Idle cycles add zero, so the counters need no enable.
+  // Samples count only while a column is at the centre, so idle cycles add zero and the
+  // counters need no enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_sig <= '0;
@@ -316,11 +311,11 @@ module estimator_count
       step_last <= 1'b0;
     end else begin
       for (int p = 0; p < P; p++) begin
-        step_sig[p] <= count_center ? ones(hit_sig[p]) : 3'd0;
+        step_sig[p] <= ones(hit_sig[p]);
       end
       for (int p = 0; p < P - 1; p++) begin
-        step_nbr[p] <= count_center ? ones(hit_nbr[p]) : 3'd0;
-        step_sign[p] <= count_center ? ones(hit_sign[p]) : 3'd0;
+        step_nbr[p] <= ones(hit_nbr[p]);
+        step_sign[p] <= ones(hit_sign[p]);
       end
       step_first <= count_center && (center_column == 8'd0);
       step_last <= count_center && (center_column == 8'd255);
@@ -328,9 +323,12 @@ module estimator_count
   end
 
   // COUNTERS
-  logic [P-1:0][10:0] total_sig;
-  logic [P-2:0][10:0] total_nbr;
-  logic [P-2:0][10:0] total_sign;
+  // A count can only reach 1,024 when every sample of the block is in it. NBR and SIGN never
+  // can, and SIG only on the top plane, whose count is read before its last step is added.
+  // Ten bits therefore hold every count that is read.
+  logic [P-1:0][9:0] total_sig;
+  logic [P-2:0][9:0] total_nbr;
+  logic [P-2:0][9:0] total_sign;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,11 +337,11 @@ module estimator_count
       total_sign <= '0;
     end else begin
       for (int p = 0; p < P; p++) begin
-        total_sig[p] <= accumulate(step_first ? 11'd0 : total_sig[p], step_sig[p]);
+        total_sig[p] <= accumulate(step_first ? 10'd0 : total_sig[p], step_sig[p]);
       end
       for (int p = 0; p < P - 1; p++) begin
-        total_nbr[p] <= accumulate(step_first ? 11'd0 : total_nbr[p], step_nbr[p]);
-        total_sign[p] <= accumulate(step_first ? 11'd0 : total_sign[p], step_sign[p]);
+        total_nbr[p] <= accumulate(step_first ? 10'd0 : total_nbr[p], step_nbr[p]);
+        total_sign[p] <= accumulate(step_first ? 10'd0 : total_sign[p], step_sign[p]);
       end
     end
   end

@@ -90,6 +90,7 @@ def suite(rng, count):
     fixed = [
         (32, 32, [[0] * SIZE for _ in range(SIZE)]),
         (32, 32, [[0x7FFF] * SIZE for _ in range(SIZE)]),
+        (32, 32, [[0x8001] * SIZE for _ in range(SIZE)]),
         (32, 32, [[0xFFFF if (x + y) % 2 else 0 for x in range(SIZE)] for y in range(SIZE)]),
         (1, 1, [[0x4000 if x == 0 and y == 0 else 0 for x in range(SIZE)] for y in range(SIZE)]),
         (32, 32, [[1 if (x, y) == (31, 31) else 0 for x in range(SIZE)] for y in range(SIZE)]),

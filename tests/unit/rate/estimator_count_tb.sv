@@ -17,9 +17,9 @@ module estimator_count_tb;
   logic count_valid = 1'b0;
   logic [3:0] count_top;
   logic [MAG_PLANES*3-1:0] count_step;
-  logic [MAG_PLANES*11-1:0] count_sig;
-  logic [(MAG_PLANES-1)*11-1:0] count_nbr;
-  logic [(MAG_PLANES-1)*11-1:0] count_sign;
+  logic [MAG_PLANES*10-1:0] count_sig;
+  logic [(MAG_PLANES-1)*10-1:0] count_nbr;
+  logic [(MAG_PLANES-1)*10-1:0] count_sign;
 
   logic [79:0] stimulus [DEPTH];
   logic [479:0] expected [BLOCKS];
@@ -34,7 +34,7 @@ module estimator_count_tb;
 
   always #5 clk = ~clk;
 
-  assign seen = {7'd0, count_sign, count_nbr, count_sig};
+  assign seen = {50'd0, count_sign, count_nbr, count_sig};
 
   always @(posedge clk) begin
     count_valid <= rst_n && count_end;

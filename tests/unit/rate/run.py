@@ -87,12 +87,13 @@ def test_counts(work, seed):
     expected = []
     for width, height, block in cases + cases[:40]:
         ref, sig, nbr, sgn = blocks.counts(block, width, height)
+        # Counters are ten bits: only SIG of the top plane can reach 1,024, which reads as 0.
         packed = 0
         for p in range(15):
-            packed |= sig[p] << (11 * p)
+            packed |= (sig[p] % 1024) << (10 * p)
         for p in range(14):
-            packed |= nbr[p] << (165 + 11 * p)
-            packed |= sgn[p] << (319 + 11 * p)
+            packed |= nbr[p] << (150 + 10 * p)
+            packed |= sgn[p] << (290 + 10 * p)
         expected.append(packed)
     folder = os.path.join(work, 'counts')
     binary = build(work, 'counts', 'estimator_count_tb', COUNT_SOURCES)
