@@ -4,7 +4,7 @@ CI_LEVELS := coder_part rate_part matane_lane
 CI_OUT := build/ci
 CI_UNITS := $(patsubst tests/unit/%/,ci-unit-%,$(filter-out %/__pycache__/,$(sort $(wildcard tests/unit/*/))))
 
-# The coder partition's flow runs beside the other steps, so that CI keeps to about 20 minutes.
+# The coder partition's flow runs beside the other steps, in a lane of its own, to shorten CI.
 CI_FLOW_STEPS := ci-place ci-floorplan ci-early-coder_part
 CI_OTHER_STEPS := ci-designs \
                   $(addprefix ci-signoff-,$(CI_LEVELS)) \
@@ -13,6 +13,9 @@ CI_OTHER_STEPS := ci-designs \
                   ci-early-rate_part \
                   ci-early-matane_lane
 CI_STEPS := $(CI_OTHER_STEPS) $(CI_FLOW_STEPS)
+
+# A step that runs past this is stopped and fails, so that CI always ends well inside its 180 minutes.
+CI_STEP_LIMIT := 50m
 
 .PHONY: ci ci-lane ci-designs ci-model ci-unit ci-floorplan
 
@@ -39,7 +42,11 @@ ci:
 ci-lane:
 	@for step in $(CI_LANE); do \
 	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then status=PASS; else status=FAIL; fi; \
+	  if timeout --kill-after=60 $(CI_STEP_LIMIT) $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    status=PASS; \
+	  else \
+	    status=FAIL; \
+	  fi; \
 	  echo $$status > $(CI_OUT)/$$step.status; \
 	  echo "$$status $$step ($$((SECONDS - start)) s)"; \
 	done
