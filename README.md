@@ -30,7 +30,7 @@ typical-only views are estimates.
 | arrival spread across the five H-tree taps | at most 15 ps | not yet run |
 | hold buffers | under 10% of cell area | not yet run |
 | throughput, sustained workload | at least 2 samples per cycle | 2.14 (RTL, at 3.53 decisions per sample) |
-| truncation point after a block's last column | at most 60 cycles | 35 cycles (RTL, every bench run) |
+| truncation point after a block's last column | at most 60 cycles | 39 cycles at most over the bench runs (RTL) |
 | static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | not yet run |
 | utilization | 54% coder partition, 52% rate partition | not yet run |
 
