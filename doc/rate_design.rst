@@ -187,7 +187,7 @@ updates them only after the block's result.
 Counted through the lane, the architecture's budget becomes 3 (input) + 3
 (load bus) + 6 (estimator 5 plus the coder partition's output flop) + 21 (the
 other beats) + 1 (the wire to the rate partition) + 5 + 3 (return) = 42 cycles
-against 60. The lane testbench measures at most 35 cycles over its runs.
+against 60. The lane testbench measures 26 to 39 cycles over its runs.
 
 Budget at a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~
