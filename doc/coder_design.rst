@@ -40,6 +40,44 @@ The coding core (bit-plane coder, MQ coder and termination) runs on a gated
 clock that the control opens one cycle before a block starts and closes once the
 block is terminated. The gate's test enable is ``scan_en``.
 
+Registers that load together, from one value, and seldom or on a condition are
+clocked through a gate of their own instead of having an enable, which saves a
+multiplexer per flop. Each such gate is open during reset, so the registers
+still load their reset value, and its test enable is ``scan_en`` too.
+
+.. list-table:: Clock gates of one coder
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers
+   * - ``coder_lengths``
+     - 44
+     - each pass-length entry, the information word
+   * - ``mq_coder``
+     - 22
+     - each context's state, the interval, the stage registers, the code
+       registers
+   * - ``bpc_fetch``
+     - 16
+     - each column queue entry's word, order and plane, each magnitude column
+       of the two word slots
+   * - ``coder_ring``
+     - 4
+     - each waiting word
+   * - ``coder_load``
+     - 4
+     - each half's block record and truncation point
+   * - ``mq_term``
+     - 2
+     - the saved state, the result
+   * - ``coder_control``
+     - 1
+     - the kept pass-end state
+   * - ``coder_unit``
+     - 1
+     - the coding core
+
 Ports and flops
 ---------------
 
@@ -182,7 +220,12 @@ its right when the next word is not certain to follow. A word is handed to
 the engine once its state is in; its magnitude columns and right column follow
 and are routed by a four-bit sequence number to whichever slot holds the word.
 Only columns that can hold a decision are read. Significance that spreads into a
-column not read makes the engine ask for it, ahead of the queue.
+column not read makes the engine ask for it, ahead of the queue. A magnitude
+column is reduced to the current plane's bits, signs and refined flags before
+its capture register (12 of its 64 bits), since the SRAM read path has the
+slack for it. In the fetch's word slots the columns sit in registers of their
+own, and a column counts only once its arrival bit is set, so a new word needs
+no clearing.
 
 The engine holds the current and the next word, each with its neighbourhood. In
 every cycle it finds the first event at or after its position, or the next
@@ -276,7 +319,9 @@ zero.
 
 ``rr_valid`` and ``rr_data`` follow ``rd_valid`` by exactly 5 cycles: the input
 flop, the ring's input flops, the SRAM access, the capture flop and the output
-flop. Table and information reads take the same path through delay flops.
+flop. Table and information reads delay the address instead, and read the table
+in step with the SRAM access. The table cannot change in between, because it
+stays held until the packer frees it after its last read.
 
 Two-port model
 --------------
@@ -357,7 +402,7 @@ after its last pass end for the termination rewrite and the done event.
 Synthesis check
 ---------------
 
-Yosys with the flow's mapping (Kogge-Stone adders, the speed script, LVT, RVT
+The flow's synthesis (``flow/synth.tcl``: Yosys with the speed script, LVT, RVT
 and SLVT cells at SS) and OpenSTA at 1.111 ns with 33 ps of uncertainty and 5%
 OCV, ideal clocks and no wires, SRAM delays derated 45% late. These figures rest
 on typical-only SRAM models and are estimates.
@@ -368,46 +413,52 @@ on typical-only SRAM models and are estimates.
    * - check
      - result
    * - cells, partition at two coders
-     - 68,194, of them 9,478 flops
-   * - worst flop-to-flop slack
-     - +198 ps
+     - 51,815, of them 8,154 flops and 188 clock gates
+   * - cells without buffers and ties (the size check's count)
+     - 46,119
+   * - worst slack into a flop
+     - +208 ps
    * - worst path from an SRAM output
-     - +662 ps
+     - +428 ps
+   * - ``rst_n`` to its pin flop
+     - +283 ps
 
 Paths into SRAM inputs fail in this check only through fanout (one mask flop
 drives 48 two-port pins unbuffered), which placement repairs.
 
-.. list-table:: Cells of one coder's units, each synthesised alone
+.. list-table:: Cells of one coder's units, synthesised with the hierarchy kept
    :header-rows: 1
 
    * - unit
      - cells
-   * - estimator
-     - 10,260
    * - ``bpc_fetch``
-     - 6,380
-   * - ``mq_coder``
-     - 3,975
+     - 6,388
    * - ``bpc_engine``
-     - 3,897
-   * - ``coder_lengths``
-     - 3,195
-   * - ``coder_ring``
-     - 2,450
+     - 3,826
+   * - ``mq_coder`` with its three tables
+     - 3,291
    * - ``bpc_flags``
-     - 2,377
+     - 2,342
+   * - ``coder_ring``
+     - 2,116
+   * - ``coder_lengths``
+     - 1,491
    * - ``bpc_write``
-     - 1,376
+     - 1,410
    * - ``mq_term``
-     - 1,138
+     - 847
+   * - ``coder_unit`` itself
+     - 729
    * - ``coder_control``
-     - 784
+     - 661
    * - ``coder_load``
-     - 667
+     - 507
 
-The partition is over its limit of 44,000 cells. Two estimators take about
-20,500; the coder logic is about 24,000 a coder, led by the fetch's slots and
-word vectors, the table's 473 flops and the engine's two-word windows.
+The shared estimator takes 9,926 cells with the hierarchy kept. From 68,202
+cells with an estimator per coder, sharing it saved about 9,400, and the clock
+gates, the table's delayed address and the magnitude column reduced before its
+capture register about 5,400 more. The rest of the drop came with the
+estimator's own area work.
 
 Tests
 -----

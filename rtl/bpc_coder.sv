@@ -8,6 +8,7 @@ module bpc_coder
   input  logic        rst_slots_n,
   input  logic        rst_engine_n,
   input  logic        rst_write_n,
+  input  logic        scan_en,
   input  logic        go,
   input  logic        start,          // a new block
   input  logic [4:0]  width_last,
@@ -108,6 +109,7 @@ module bpc_coder
     .clk             (clk),
     .rst_n           (rst_fetch_n),
     .rst_slots_n     (rst_slots_n),
+    .scan_en         (scan_en),
     .start           (start),
     .top_plane       (top_plane),
     .pass_limit      (pass_limit),

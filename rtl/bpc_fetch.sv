@@ -5,6 +5,7 @@ module bpc_fetch
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_slots_n,    // reset copy of the word slots and the column queue
+  input  logic        scan_en,
   input  logic        start,          // a new block
   input  logic [3:0]  top_plane,
   input  logic [5:0]  pass_limit,     // passes that may be coded
@@ -482,12 +483,35 @@ module bpc_fetch
   assign ask_push = packet_valid && push_need != 4'd0;
   assign ask_tail = ask_head + 3'(ask_count);
 
+  // The word, order and plane of an entry load through a clock gate, since
+  // every entry takes them from the same packet.
+  for (genvar a = 0; a < ASKS; a++) begin : g_ask
+    logic        entry_clk;
+    logic [13:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_slots_n || start || (ask_push && ask_tail == 3'(a))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_slots_n || start) begin
+        entry <= '0;
+      end else begin
+        entry <= {packet.word, packet.order, s3.plane};
+      end
+    end
+
+    assign ask_word[a] = entry[13:8];
+    assign ask_order[a] = entry[7:4];
+    assign ask_plane[a] = entry[3:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_slots_n || start) begin
       for (int k = 0; k < ASKS; k++) begin
-        ask_word[k] <= '0;
-        ask_order[k] <= '0;
-        ask_plane[k] <= '0;
         ask_need[k] <= '0;
       end
       ask_count <= '0;
@@ -495,9 +519,6 @@ module bpc_fetch
       gone <= '0;
     end else begin
       if (ask_push) begin
-        ask_word[ask_tail] <= packet.word;
-        ask_order[ask_tail] <= packet.order;
-        ask_plane[ask_tail] <= s3.plane;
         ask_need[ask_tail] <= push_need;
       end
       if (ask_count != 4'd0 && !demand_valid) begin
@@ -517,6 +538,8 @@ module bpc_fetch
   assign data_ask_addr = {ask_at_word, ask_column};
 
   // magnitude read pipeline
+  // The SRAM's answer is reduced to the plane's view before its capture
+  // register, which the read path's slack allows, so only 12 bits are held.
   logic        d1_valid;
   logic        d2_valid;
   logic        d3_valid;
@@ -528,8 +551,20 @@ module bpc_fetch
   logic [1:0]  d3_column;
   logic [3:0]  d1_plane;
   logic [3:0]  d2_plane;
-  logic [3:0]  d3_plane;
-  logic [63:0] d3_data;
+  column_t     read_column;
+  logic [3:0]  column_bits;
+  logic [3:0]  column_sign;
+  logic [3:0]  column_refined;
+
+  always_comb begin
+    for (int row = 0; row < 4; row++) begin
+      logic [14:0] magnitude;
+      magnitude = data_rd_data[16 * row +: 15];
+      column_bits[row] = magnitude[d2_plane];
+      column_sign[row] = data_rd_data[16 * row + 15];
+      column_refined[row] = |(magnitude >> (5'(d2_plane) + 5'd2));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -544,8 +579,7 @@ module bpc_fetch
       d3_column <= '0;
       d1_plane <= '0;
       d2_plane <= '0;
-      d3_plane <= '0;
-      d3_data <= '0;
+      read_column <= '0;
     end else begin
       d1_valid <= ask_valid;
       d1_order <= ask_at_order;
@@ -558,29 +592,9 @@ module bpc_fetch
       d3_valid <= d2_valid;
       d3_order <= d2_order;
       d3_column <= d2_column;
-      d3_plane <= d2_plane;
-      d3_data <= data_rd_data;
+      read_column <= {column_refined, column_sign, column_bits};
     end
   end
-
-  // bit-plane view of the column read
-  column_t read_column;
-
-  logic [3:0] column_bits;
-  logic [3:0] column_sign;
-  logic [3:0] column_refined;
-
-  always_comb begin
-    for (int row = 0; row < 4; row++) begin
-      logic [14:0] magnitude;
-      magnitude = d3_data[16 * row +: 15];
-      column_bits[row] = magnitude[d3_plane];
-      column_sign[row] = d3_data[16 * row + 15];
-      column_refined[row] = |(magnitude >> (5'(d3_plane) + 5'd2));
-    end
-  end
-
-  assign read_column = {column_refined, column_sign, column_bits};
 
   assign column_valid = d3_valid;
   assign column_order = d3_order;
@@ -591,8 +605,47 @@ module bpc_fetch
   slot_t      slot [SLOTS];
   logic [3:0] slot_have [SLOTS];
   logic       slot_valid [SLOTS];
+  logic [3:0] slot_order [SLOTS];
   logic       slot_head;
   logic       slot_tail;
+
+  // Magnitude columns are kept beside the slots, each behind a clock gate,
+  // since all of them load the column just read. A column is valid only once
+  // its have bit is set, so a new word needs no clearing.
+  logic [47:0] slot_data [SLOTS];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_t held;
+      held = slot[k];
+      slot_order[k] = held.order;
+    end
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      logic    column_clk;
+      column_t column;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!rst_slots_n || start
+                      || (d3_valid && slot_valid[k] && slot_order[k] == d3_order && d3_column == 2'(c))),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+      );
+
+      always_ff @(posedge column_clk) begin
+        if (!rst_slots_n || start) begin
+          column <= '0;
+        end else begin
+          column <= read_column;
+        end
+      end
+
+      assign slot_data[k][12 * c +: 12] = column;
+    end
+  end
 
   // A word goes to the engine once its state is in, together with the
   // magnitude columns arriving in the same cycle.
@@ -601,6 +654,7 @@ module bpc_fetch
 
   always_comb begin
     head_slot = slot[slot_head];
+    head_slot.data = slot_data[slot_head];
     head_have = slot_have[slot_head];
     if (d3_valid && head_slot.order == d3_order) begin
       head_slot.data = with_column(head_slot.data, d3_column, read_column);
@@ -617,7 +671,7 @@ module bpc_fetch
   assign load_slot = head_slot;
   assign load_have = head_have;
 
-  // columns and right sides land in whichever slot holds their word
+  // right sides land in whichever slot holds their word
   slot_t      slot_next [SLOTS];
   logic [3:0] have_next [SLOTS];
 
@@ -628,7 +682,6 @@ module bpc_fetch
       held = slot[k];
       have = slot_have[k];
       if (d3_valid && slot_valid[k] && held.order == d3_order) begin
-        held.data = with_column(held.data, d3_column, read_column);
         have[d3_column] = 1'b1;
       end
       if (side_valid && slot_valid[k] && held.order == side_order) begin

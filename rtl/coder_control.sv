@@ -4,6 +4,7 @@ module coder_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // loaded blocks
   input  logic        ready,
@@ -200,14 +201,24 @@ module coder_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The kept state loads through a clock gate.
+  logic kept_clk;
+
+  clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (!rst_n || length_write),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
     if (!rst_n) begin
       kept_count <= '0;
       kept_tail <= '0;
       kept_term_count <= '0;
       kept_term <= '0;
       kept_length <= '0;
-    end else if ((state == CODE || state == ABORT) && accept) begin
+    end else begin
       kept_count <= term_count;
       kept_tail <= term_tail;
       kept_term_count <= term_bytes_count;

@@ -2,6 +2,7 @@
 module coder_lengths (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write,
   input  logic [5:0]  index,
@@ -14,24 +15,51 @@ module coder_lengths (
   output logic [31:0] read_data
 );
 
-  localparam int ENTRIES = 44;
+  // Pass 42 is the last, so entry 43 of the last pair always reads as zero.
+  localparam int ENTRIES = 43;
 
+  // ENTRIES
+  // Every entry loads the same value, so each has a clock gate instead of an
+  // enable, and the gates are open during reset to load the reset value.
   logic [10:0] table_entry [ENTRIES];
   logic [21:0] held_info;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        table_entry[k] <= '0;
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic        entry_clk;
+    logic [10:0] entry;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write && index == 6'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry <= value;
       end
+    end
+
+    assign table_entry[k] = entry;
+  end
+
+  logic info_clk;
+
+  clock_gate u_info_gate (
+    .clk         (clk),
+    .enable      (!rst_n || hold),
+    .test_enable (scan_en),
+    .gated_clk   (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
+    if (!rst_n) begin
       held_info <= '0;
     end else begin
-      if (write) begin
-        table_entry[index] <= value;
-      end
-      if (hold) begin
-        held_info <= info;
-      end
+      held_info <= info;
     end
   end
 
@@ -47,10 +75,12 @@ module coder_lengths (
   always_comb begin
     low = '0;
     high = '0;
-    for (int i = 0; i < ENTRIES / 2; i++) begin
-      if (pair == 5'(i)) begin
-        low = table_entry[2 * i];
-        high = table_entry[2 * i + 1];
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (pair == 5'(k / 2) && k % 2 == 0) begin
+        low = table_entry[k];
+      end
+      if (pair == 5'(k / 2) && k % 2 == 1) begin
+        high = table_entry[k];
       end
     end
     if (read_word == 5'd0) begin

@@ -2,6 +2,7 @@
 module coder_load (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // load bus columns for this coder
   input  logic        ld_valid,
@@ -133,6 +134,63 @@ module coder_load (
   assign commit = ld_valid && ld_last;
   assign commit_half = ld_first ? start_half : half;
 
+  // A half's record and truncation point load through clock gates.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic       record_clk;
+    logic       point_clk;
+    logic [4:0] record_width;
+    logic [4:0] record_height;
+    logic [1:0] record_band;
+    logic       record_empty;
+    logic [3:0] record_top;
+    logic [5:0] record_point;
+
+    clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (commit && commit_half == 1'(h))),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      if (!rst_n) begin
+        record_width <= '0;
+        record_height <= '0;
+        record_band <= '0;
+        record_empty <= 1'b1;
+        record_top <= '0;
+      end else begin
+        record_width <= width_now;
+        record_height <= height_now;
+        record_band <= ld_first ? ld_band : open_band;
+        record_empty <= (magnitudes_now == '0);
+        record_top <= top_bit(magnitudes_now);
+      end
+    end
+
+    clock_gate u_point_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (tp_valid && newest == 1'(h))),
+      .test_enable (scan_en),
+      .gated_clk   (point_clk)
+    );
+
+    always_ff @(posedge point_clk) begin
+      if (!rst_n) begin
+        record_point <= '0;
+      end else begin
+        record_point <= tp_passes;
+      end
+    end
+
+    assign width[h] = record_width;
+    assign height[h] = record_height;
+    assign band[h] = record_band;
+    assign empty[h] = record_empty;
+    assign top[h] = record_top;
+    assign points[h] = record_point;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= '0;
@@ -140,23 +198,10 @@ module coder_load (
       older <= 1'b0;
       newest <= 1'b0;
       point_have <= '0;
-      for (int k = 0; k < 2; k++) begin
-        width[k] <= '0;
-        height[k] <= '0;
-        band[k] <= '0;
-        empty[k] <= 1'b1;
-        top[k] <= '0;
-        points[k] <= '0;
-      end
     end else begin
       if (commit) begin
         loaded[commit_half] <= 1'b1;
         queued[commit_half] <= 1'b1;
-        width[commit_half] <= width_now;
-        height[commit_half] <= height_now;
-        band[commit_half] <= ld_first ? ld_band : open_band;
-        empty[commit_half] <= (magnitudes_now == '0);
-        top[commit_half] <= top_bit(magnitudes_now);
         point_have[commit_half] <= 1'b0;
         newest <= commit_half;
       end
@@ -174,7 +219,6 @@ module coder_load (
       // Points come in load order, each well before the next load ends.
       if (tp_valid) begin
         point_have[newest] <= 1'b1;
-        points[newest] <= tp_passes;
       end
     end
   end

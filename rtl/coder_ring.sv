@@ -2,6 +2,7 @@
 module coder_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // bytes from the MQ coder
   input  logic        in_valid,
@@ -42,7 +43,7 @@ module coder_ring (
   logic [31:0] word_now;
   logic [1:0]  fill;                   // bytes in word_now
   logic [8:0]  word_index;             // block word that word_now belongs to
-  logic [31:0] waiting [WORDS];
+  logic [32*WORDS-1:0] waiting;         // queue of completed words, word k in bits 32k up
   logic [2:0]  waiting_count;
   logic [1:0]  waiting_head;
   logic [8:0]  write_index;            // block word of the oldest waiting word
@@ -142,9 +143,6 @@ module coder_ring (
       word_now <= '0;
       fill <= '0;
       word_index <= '0;
-      for (int k = 0; k < WORDS; k++) begin
-        waiting[k] <= '0;
-      end
       waiting_count <= '0;
       waiting_head <= '0;
       write_index <= '0;
@@ -171,7 +169,6 @@ module coder_ring (
       if (phase == CODING && arriving != 3'd0) begin
         taken <= taken + 12'(arriving);
         if (completes) begin
-          waiting[waiting_head + 2'(waiting_count)] <= lanes_now;
           count_next = count_next + 3'd1;
           word_now <= lanes_next;
           word_index <= word_index + 9'd1;
@@ -199,7 +196,6 @@ module coder_ring (
             phase <= FINISH;
             waiting_count <= (closing_count >= 3'd4) ? 3'd1 : 3'd0;
             waiting_head <= '0;
-            waiting[0] <= {closing[3], closing[2], closing[1], closing[0]};
             write_index <= rewind;
             word_index <= rewind + 9'(closing_count >= 3'd4);
             word_now <= (closing_count >= 3'd4) ? {16'd0, closing[5], closing[4]}
@@ -244,6 +240,41 @@ module coder_ring (
     end
   end
 
+  // WAITING WORDS
+  // Each word has a clock gate instead of an enable, since they all load the
+  // same word: the one just completed, or the finish's first closing word.
+  logic [1:0]  waiting_tail;
+  logic        waiting_push;
+  logic        closing_load;
+  logic [31:0] waiting_word;
+
+  assign waiting_tail = waiting_head + 2'(waiting_count);
+  assign waiting_push = (phase == CODING) && (arriving != 3'd0) && completes;
+  assign closing_load = (phase == DRAIN) && (length != 11'd0) && (write_index >= rewind);
+  assign waiting_word = closing_load ? {closing[3], closing[2], closing[1], closing[0]} : lanes_now;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_waiting
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (waiting_push && waiting_tail == 2'(w)) || (closing_load && 2'(w) == 2'd0)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= waiting_word;
+      end
+    end
+
+    assign waiting[32 * w +: 32] = word;
+  end
+
   // The coder stops while the queue or the ring could not take the bytes
   // still on their way: up to a word a cycle from the MQ coder's output
   // register and from its last decision before the stop.
@@ -271,7 +302,7 @@ module coder_ring (
       ram_ce <= read || write_go;
       ram_we <= !read && write_go;
       ram_addr <= read ? held_base + read_word : base + 8'(write_waiting ? write_index : word_index);
-      ram_wdata <= write_waiting ? waiting[waiting_head] : word_now;
+      ram_wdata <= write_waiting ? waiting[32 * waiting_head +: 32] : word_now;
     end
   end
 

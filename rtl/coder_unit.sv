@@ -110,6 +110,7 @@ module coder_unit
   coder_load u_load (
     .clk          (clk),
     .rst_n        (reset_unit_n),
+    .scan_en      (scan_en),
     .ld_valid     (ld_valid),
     .ld_first     (ld_first),
     .ld_last      (ld_last),
@@ -172,6 +173,7 @@ module coder_unit
   coder_control u_control (
     .clk              (clk),
     .rst_n            (reset_control_n),
+    .scan_en          (scan_en),
     .ready            (ready),
     .ready_half       (ready_half),
     .ready_width      (ready_width),
@@ -246,6 +248,7 @@ module coder_unit
     .rst_slots_n    (reset_slots_n),
     .rst_engine_n   (reset_engine_n),
     .rst_write_n    (reset_write_n),
+    .scan_en        (scan_en),
     .go             (go),
     .start          (clear),
     .width_last     (width_last),
@@ -287,6 +290,7 @@ module coder_unit
   mq_coder #(.SEG_MAX(SEG_MAX)) u_mq (
     .clk         (core_clk),
     .rst_n       (reset_mq_n),
+    .scan_en     (scan_en),
     .go          (go),
     .start       (start),
     .kill        (kill),
@@ -311,6 +315,7 @@ module coder_unit
   mq_term u_term (
     .clk            (core_clk),
     .rst_n          (reset_mq_n),
+    .scan_en        (scan_en),
     .in_valid       (mark_valid),
     .in_a           (mark_a),
     .in_c           (mark_c),
@@ -341,6 +346,7 @@ module coder_unit
   coder_ring u_ring (
     .clk              (clk),
     .rst_n            (reset_control_n),
+    .scan_en          (scan_en),
     .in_valid         (out_valid && !kill),
     .in_count         (out_count),
     .in_bytes         (out_bytes),
@@ -374,38 +380,42 @@ module coder_unit
   );
 
   logic [31:0] table_data;
+  logic [4:0]  table_word_1;            // table address, delayed to the SRAM's read
+  logic [4:0]  table_word_2;
 
   coder_lengths u_lengths (
     .clk       (clk),
     .rst_n     (reset_lengths_n),
+    .scan_en   (scan_en),
     .write     (length_write),
     .index     (length_index),
     .value     (length_value),
     .hold      (hold),
     .info      (info),
-    .read_word (rd_addr[4:0]),
+    .read_word (table_word_2),
     .read_data (table_data)
   );
 
   // read pipeline: SRAM request, access, capture, then the choice of source
+  // The table is read two cycles late, in step with the SRAM, so only its
+  // address is delayed. It cannot change meanwhile, because it is held until
+  // the packer frees it after its last read.
   logic [2:0]  read_table;
-  logic [31:0] table_1;
-  logic [31:0] table_2;
   logic [31:0] table_3;
   logic [31:0] ring_3;
 
   always_ff @(posedge clk) begin
     if (!reset_unit_n) begin
       read_table <= '0;
-      table_1 <= '0;
-      table_2 <= '0;
+      table_word_1 <= '0;
+      table_word_2 <= '0;
       table_3 <= '0;
       ring_3 <= '0;
     end else begin
       read_table <= {read_table[1:0], rd_addr[8]};
-      table_1 <= table_data;
-      table_2 <= table_1;
-      table_3 <= table_2;
+      table_word_1 <= rd_addr[4:0];
+      table_word_2 <= table_word_1;
+      table_3 <= table_data;
       ring_3 <= ram_rdata;
     end
   end

@@ -4,6 +4,7 @@ module mq_coder #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        go,            // every stage advances
   input  logic        start,         // initialise for a new block
   input  logic        kill,          // drop the tokens in flight
@@ -202,9 +203,29 @@ module mq_coder #(
 
   assign bypass = e_decide && (e_context == in_context);
 
+  // The stages' registers move only with go, so they are clocked through a
+  // gate, which also keeps the enable out of the context loop.
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (!rst_n || go),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e_valid <= 1'b0;
+    end else if (kill || start) begin
+      e_valid <= 1'b0;
+    end else if (go) begin
+      e_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
       e_mark <= 1'b0;
       e_context <= '0;
       e_decision <= 1'b0;
@@ -214,10 +235,7 @@ module mq_coder #(
       e_nmps <= '0;
       e_nlps <= '0;
       e_switch <= 1'b0;
-    end else if (kill || start) begin
-      e_valid <= 1'b0;
-    end else if (go) begin
-      e_valid <= in_valid;
+    end else begin
       e_mark <= in_mark;
       e_context <= in_context;
       e_decision <= in_decision;
@@ -240,22 +258,47 @@ module mq_coder #(
   end
 
   // context states and interval
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < CONTEXTS; k++) begin
+  // Each context's state has a clock gate instead of an enable, since every
+  // context loads the same new state.
+  for (genvar k = 0; k < CONTEXTS; k++) begin : g_context
+    logic       context_clk;
+    logic [5:0] index;
+    logic       mps;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || start || (go && e_decide && e_context == 5'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
       if (!rst_n || start) begin
-        state_mps[k] <= 1'b0;
-        state_index[k] <= (k == 0) ? 6'd4 : (k == 17) ? 6'd3 : (k == 18) ? 6'd46 : 6'd0;
-      end else if (go && e_decide && e_context == 5'(k)) begin
-        state_index[k] <= new_index;
-        state_mps[k] <= new_mps;
+        mps <= 1'b0;
+        index <= (k == 0) ? 6'd4 : (k == 17) ? 6'd3 : (k == 18) ? 6'd46 : 6'd0;
+      end else begin
+        index <= new_index;
+        mps <= new_mps;
       end
     end
+
+    assign state_index[k] = index;
+    assign state_mps[k] = mps;
   end
 
-  always_ff @(posedge clk) begin
+  logic interval_clk;
+
+  clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start || (go && e_decide)),
+    .test_enable (scan_en),
+    .gated_clk   (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk) begin
     if (!rst_n || start) begin
       a_reg <= 16'h8000;
-    end else if (go && e_decide) begin
+    end else begin
       a_reg <= a_next;
     end
   end
@@ -263,15 +306,21 @@ module mq_coder #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
+    end else if (kill || start) begin
+      c_valid <= 1'b0;
+    end else if (go) begin
+      c_valid <= e_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
       c_mark <= 1'b0;
       c_add <= 1'b0;
       c_qe <= '0;
       c_shift <= '0;
       c_a <= '0;
-    end else if (kill || start) begin
-      c_valid <= 1'b0;
-    end else if (go) begin
-      c_valid <= e_valid;
+    end else begin
       c_mark <= e_mark;
       c_add <= take_less;
       c_qe <= e_qe;
@@ -398,7 +447,16 @@ module mq_coder #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic code_clk;
+
+  clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start || (go && c_decide)),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
     if (!rst_n || start) begin
       r_reg <= '0;
       ct_reg <= 4'd12;
@@ -406,7 +464,7 @@ module mq_coder #(
       l_reg <= '0;
       tail_reg <= '0;
       over <= 1'b0;
-    end else if (go && c_decide) begin
+    end else begin
       r_reg <= r_next;
       ct_reg <= ct_next;
       b_reg <= b_next;

@@ -2,6 +2,7 @@
 module mq_term (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [15:0] in_a,
@@ -37,21 +38,35 @@ module mq_term (
   logic [10:0] s_count;
   logic [23:0] s_tail;
 
+  // Both stages' registers load only with a pass end, through clock gates.
+  logic set_clk;
+
+  clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (!rst_n || in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_valid <= 1'b0;
+    end else begin
+      s_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge set_clk) begin
+    if (!rst_n) begin
       s_c <= '0;
       s_byte <= '0;
       s_count <= '0;
       s_tail <= '0;
     end else begin
-      s_valid <= in_valid;
-      if (in_valid) begin
-        s_c <= set_c;
-        s_byte <= in_byte;
-        s_count <= in_count;
-        s_tail <= in_tail;
-      end
+      s_c <= set_c;
+      s_byte <= in_byte;
+      s_count <= in_count;
+      s_tail <= in_tail;
     end
   end
 
@@ -76,27 +91,40 @@ module mq_term (
   assign byte2 = stuff2 ? {1'b0, r1[26:20]} : r1[26:19];
   assign last_kept = (byte2 != 8'hFF);
 
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (!rst_n || s_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else begin
+      out_valid <= s_valid;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
       out_length <= '0;
       out_count <= '0;
       out_tail <= '0;
       out_term_count <= '0;
       out_term <= '0;
     end else begin
-      out_valid <= s_valid;
-      if (s_valid) begin
-        out_length <= s_count + 11'd1 + 11'(last_kept);
-        out_count <= s_count;
-        out_tail <= s_tail;
-        if (s_count == 11'd0) begin
-          out_term_count <= 2'd1 + 2'(last_kept);
-          out_term <= {8'd0, byte2, byte1};
-        end else begin
-          out_term_count <= 2'd2 + 2'(last_kept);
-          out_term <= {byte2, byte1, emit1};
-        end
+      out_length <= s_count + 11'd1 + 11'(last_kept);
+      out_count <= s_count;
+      out_tail <= s_tail;
+      if (s_count == 11'd0) begin
+        out_term_count <= 2'd1 + 2'(last_kept);
+        out_term <= {8'd0, byte2, byte1};
+      end else begin
+        out_term_count <= 2'd2 + 2'(last_kept);
+        out_term <= {byte2, byte1, emit1};
       end
     end
   end

@@ -13,16 +13,15 @@ VERILATOR = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1",
              "-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-WIDTHTRUNC", "-Wno-INITIALDLY", "-Wno-LATCH"]
 
 MQ_FILES = ["rtl/mq_table.sv", "rtl/mq_coder.sv", "rtl/mq_term.sv"]
+GATE_FILES = ["rtl/clock_gate.sv", "tests/unit/coder/models/ICGx1_ASAP7_75t_R.v"]
 BPC_FILES = ["rtl/coder_pkg.sv", "rtl/bpc_flags.sv", "rtl/bpc_fetch.sv", "rtl/bpc_engine.sv",
              "rtl/bpc_write.sv", "rtl/bpc_coder.sv", "rtl/sram_2p_64x64.sv", "rtl/sram_256x64.sv",
              "macros/fakeregfile_64x64.v", "tests/unit/coder/models/fakeram_256x64.v"]
-PART_FILES = (["rtl/matane_pkg.sv", "rtl/rate_pkg.sv"] + MQ_FILES + BPC_FILES
+PART_FILES = (["rtl/matane_pkg.sv", "rtl/rate_pkg.sv"] + MQ_FILES + BPC_FILES + GATE_FILES
               + ["rtl/coder_load.sv", "rtl/coder_control.sv", "rtl/coder_ring.sv",
                  "rtl/coder_lengths.sv", "rtl/coder_unit.sv", "rtl/coder_part.sv",
                  "rtl/estimator_count.sv", "rtl/estimator_beats.sv", "rtl/estimator.sv",
-                 "rtl/clock_gate.sv", "rtl/sram_256x32.sv",
-                 "tests/unit/coder/models/fakeram7_256x32.v",
-                 "tests/unit/coder/models/ICGx1_ASAP7_75t_R.v"])
+                 "rtl/sram_256x32.sv", "tests/unit/coder/models/fakeram7_256x32.v"])
 
 
 def run(command, **kwargs):
@@ -52,7 +51,7 @@ def test_mq():
     data = BUILD / "mq"
     if run([sys.executable, HERE / "gen_mq.py", data]).returncode:
         return False
-    binary = build("tb_mq", MQ_FILES)
+    binary = build("tb_mq", MQ_FILES + GATE_FILES)
     passed = True
     for go, seed in ((100, 1), (70, 2), (35, 3)):
         passed &= simulate(binary, [f"+dir={data}", f"+go={go}", f"+seed={seed}"])
@@ -63,7 +62,7 @@ def test_bpc():
     data = BUILD / "bpc"
     if run([sys.executable, HERE / "gen_bpc.py", data]).returncode:
         return False
-    binary = build("tb_bpc", BPC_FILES)
+    binary = build("tb_bpc", BPC_FILES + GATE_FILES)
     passed = True
     for go, seed in ((100, 1), (60, 2), (25, 3)):
         passed &= simulate(binary, [f"+dir={data}", f"+go={go}", f"+seed={seed}"])

@@ -16,6 +16,10 @@ module tb_bpc;
   assign rst_engine_n = rst_n;
   assign rst_write_n = rst_n;
 
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   always #0.5555 clk = ~clk;
 
   // DUT

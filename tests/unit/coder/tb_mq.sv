@@ -36,6 +36,7 @@ module tb_mq;
   mq_coder dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .go          (go),
     .start       (start),
     .kill        (1'b0),
@@ -60,6 +61,7 @@ module tb_mq;
   mq_term term (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .in_valid       (mark_valid),
     .in_a           (mark_a),
     .in_c           (mark_c),
