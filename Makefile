@@ -105,7 +105,7 @@ $(B)/4_pdn.odb: $(B)/4_pdn.md5
 # Scan flops go in before placement; chains are stitched on the initial placement, so that the timing-driven
 # placement sees every shift path.
 $(B)/5_0_scan_swap.md5: $(B)/4_pdn.odb flow/scan.py $(LEVEL_SETTINGS) FORCE
-	$(call stamp,)
+	$(call stamp,$(SCAN_DOMAINS) $(SCAN_CHAINS) $(SCAN_FIRST_CHAIN))
 
 $(B)/5_0_scan_swap.odb: $(B)/5_0_scan_swap.md5
 	$(OPENROAD_PY) flow/scan.py swap > $(LOGS)/5_0_scan_swap.log 2>&1 || { tail -20 $(LOGS)/5_0_scan_swap.log; exit 1; }
@@ -117,7 +117,7 @@ $(B)/5_1_initial_place.odb: $(B)/5_1_initial_place.md5
 	$(OPENROAD) -log $(LOGS)/5_1_initial_place.log flow/initial_place.tcl > /dev/null
 
 $(B)/5_1_scan_stitch.md5: $(B)/5_1_initial_place.odb flow/scan.py $(LEVEL_SETTINGS) FORCE
-	$(call stamp,)
+	$(call stamp,$(SCAN_DOMAINS) $(SCAN_CHAINS) $(SCAN_FIRST_CHAIN))
 
 $(B)/5_1_scan_stitch.odb: $(B)/5_1_scan_stitch.md5
 	$(OPENROAD_PY) flow/scan.py stitch > $(LOGS)/5_1_scan_stitch.log 2>&1 || { tail -20 $(LOGS)/5_1_scan_stitch.log; exit 1; }

@@ -31,3 +31,7 @@ RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
 # MACROS
 macro_lef = $(LEF_DIR)/$(1).lef
 macro_lib = $(LIB_DIR)/$(1).lib
+
+# RTL PACKAGE
+# Scan chain counts are read from the RTL package, so that the flow and the ports never disagree.
+package_value = $(shell sed -n 's/.*localparam int $(1) = \([0-9]*\);.*/\1/p' rtl/matane_pkg.sv)

@@ -52,9 +52,11 @@ if targets["utilization"] is not None and float(settings.get("UTILIZATION", 0)) 
     fail(f"flow utilisation {settings.get('UTILIZATION')}% against the plan's {targets['utilization']}%")
 if settings.get("MAX_LAYER") != targets["max_layer"]:
     fail(f"flow routes up to {settings.get('MAX_LAYER')}, the plan allows {targets['max_layer']}")
-chains_set = sum(int(n) for n in settings.get("SCAN_CHAINS", "0").split())
-if chains_set != targets["chains"]:
-    fail(f"flow stitches {chains_set} chains, the RTL package has {targets['chains']}")
+# The flow may read its chain counts from the package itself; a typed count must match it.
+if "$(" not in settings.get("SCAN_CHAINS", ""):
+    chains_set = sum(int(n) for n in settings.get("SCAN_CHAINS", "0").split())
+    if chains_set != targets["chains"]:
+        fail(f"flow stitches {chains_set} chains, the RTL package has {targets['chains']}")
 if float(settings.get("MACRO_CHANNEL", 0)) < channel and level != "matane_lane":
     fail(f"pin-access channel {settings.get('MACRO_CHANNEL')} um is under {channel} um")
 
@@ -247,7 +249,9 @@ def reach(net):
 
 seen = set()
 chains = 0
-first_chain = int(settings.get("SCAN_FIRST_CHAIN") or 0)
+first_chain = 0
+if level == "matane_lane":
+    first_chain = 4 * package_value("CODER_SCAN_CHAINS") + package_value("RATE_SCAN_CHAINS")
 for bterm in block.getBTerms():
     match = re.match(r"scan_in(\[(\d+)\])?$", bterm.getName())
     # At the top, the chains below the first one belong to the partitions.
