@@ -208,8 +208,9 @@ A priority encoder picks the next flagged word. Flags change only as words leave
 the engine, so a word whose flag or neighbourhood can still change waits while
 a word it depends on is in flight: in a significance pass the word before it in
 the stripe (when its own flag is clear) and the words above it, and the words
-of the previous pass in the nine words around it. Refinement passes change no
-state, so nothing waits on them.
+of the previous pass in the nine words around it. Such a word is considered at
+all only while it has an insignificant existing sample. Refinement passes change
+no state, so nothing waits on them.
 
 Fetch and engine
 ~~~~~~~~~~~~~~~~
@@ -353,16 +354,16 @@ block's start to its last pass-end mark on its 21 blocks, all passes coded:
      - cycles a pass
    * - significance
      - 151
-     - 36
+     - 24.7
    * - refinement
      - 151
-     - 11
+     - 9.8
    * - cleanup
      - 172
-     - 5
+     - 5.5
    * - all
      - 474
-     - 16.4
+     - 13.0
 
 .. list-table:: Cycles a block against the cycle model
    :header-rows: 1
@@ -373,24 +374,24 @@ block's start to its last pass-end mark on its 21 blocks, all passes coded:
      - over the model
    * - 12 dense
      - 2,870 to 13,792
-     - 3,003 to 14,450
-     - 2.4% to 6.0%
+     - 3,005 to 14,100
+     - 1.5% to 4.7%
    * - patch and lone sample, 31 and 43 passes
      - 3,062 to 4,123
-     - 3,342 to 4,369
-     - 5.2% to 9.1%
+     - 3,342 to 4,383
+     - 5.1% to 9.1%
    * - 32x24, 32x14, 32x3
      - 1,300 to 8,442
-     - 1,332 to 8,832
-     - 0.9% to 4.6%
+     - 1,271 to 8,583
+     - -2.2% to 1.7%
    * - 7x32 and 5x7
-     - 420 and 2,489
-     - 497 and 3,015
-     - 18.3% and 21.1%
+     - 2,489 and 420
+     - 2,974 and 495
+     - 19.5% and 17.9%
    * - all 21
      - 108,772
-     - 114,159
-     - 5.0%
+     - 112,514
+     - 3.4%
 
 The cost comes from words that the significance flags visit without a decision,
 from waits on words in flight at the ends of sparse regions, and from the fetch
@@ -398,6 +399,17 @@ latency (about six cycles from a pick to its first decision) where passes or
 sparse regions start. Narrow blocks suffer most, since every stripe is one or
 two words and each waits for the stripe above. A block adds about 10 cycles
 after its last pass end for the termination rewrite and the done event.
+
+Two rules keep the significance pass's overhead down. A word whose samples are
+all significant is never picked for the significance pass, even next to a word
+in flight, since it can hold no decision there. And a column that can gain
+significance in the pass has the open column to its right read as well, so that
+significance spreading to the right finds its magnitudes already read. On the
+21 blocks they take the significance pass from 36 to 24.7 cycles over its
+decisions, and 114,159 cycles to 112,514. In the lane testbench's workload
+run, whose blocks stop near 3.5 decisions a sample, the second rule removes
+every wait for a column the engine had to ask for, and the lane takes 2.147
+samples a cycle against 2.103 before.
 
 Synthesis check
 ---------------

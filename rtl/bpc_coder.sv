@@ -45,6 +45,7 @@ module bpc_coder
   logic        select_begin;
   logic [63:0] exists;
   logic [63:0] work;
+  logic [63:0] open;
   logic [63:0] coded_live;
   logic [63:0] live;
   logic [5:0]  check_pick;
@@ -102,6 +103,7 @@ module bpc_coder
     .retire_kind     (retire_kind),
     .exists          (exists),
     .work            (work),
+    .open            (open),
     .coded_live      (coded_live)
   );
 
@@ -119,6 +121,7 @@ module bpc_coder
     .select_begin    (select_begin),
     .exists          (exists),
     .work            (work),
+    .open            (open),
     .coded_live      (coded_live),
     .state_live      (live),
     .check_pick      (check_pick),

@@ -18,6 +18,7 @@ module bpc_fetch
 
   input  logic [63:0] exists,
   input  logic [63:0] work,
+  input  logic [63:0] open,           // words with an insignificant sample
   input  logic [63:0] coded_live,
   input  logic [63:0] state_live,     // words written since the block started
   output logic [5:0]  check_pick,     // words about to be read, for the write hazard
@@ -103,7 +104,7 @@ module bpc_fetch
       end
       spread[w] = (w % 8 > 0) ? current[(w > 0) ? w - 1 : 0] : 1'b0;
       candidate[w] = exists[w] && (7'(w) >= select_from)
-                     && (work[w] || (select_kind == SIGNIFICANCE && (across[w] || stale[w] || spread[w])));
+                     && (work[w] || (select_kind == SIGNIFICANCE && open[w] && (across[w] || stale[w] || spread[w])));
     end
   end
 
@@ -399,11 +400,15 @@ module bpc_fetch
     end
     near[0] = slot.linked ? left_near : (|slot.left.sig || slot.left.above || slot.left.below);
     near[5] = 1'b1;
+    // A column that may gain significance in this pass can spread it into the
+    // open column to its right, which is then read too, so that the engine need
+    // not ask for it and wait.
     for (int col = 0; col < 4; col++) begin
       logic open_samples;
       open_samples = |(present[4 * col +: 4] & ~significant[4 * col +: 4]);
       case (slot.kind)
-        SIGNIFICANCE: need[col] = open_samples && (near[col] || near[col + 1] || near[col + 2]);
+        SIGNIFICANCE: need[col] = open_samples && (near[col] || near[col + 1] || near[col + 2]
+                                                   || (col > 0 && need[(col > 0) ? col - 1 : 0]));
         REFINEMENT: need[col] = |(significant[4 * col +: 4] & ~coded[4 * col +: 4]);
         default: need[col] = |(present[4 * col +: 4] & ~significant[4 * col +: 4] & ~coded[4 * col +: 4]);
       endcase

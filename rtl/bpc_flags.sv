@@ -18,6 +18,7 @@ module bpc_flags
 
   output logic [63:0] exists,         // words inside the block
   output logic [63:0] work,           // words that can hold work in this pass
+  output logic [63:0] open,           // words with an insignificant sample
   output logic [63:0] coded_live      // words whose coded bits belong to this plane
 );
 
@@ -78,9 +79,11 @@ module bpc_flags
     end
   end
 
+  assign open = exists & ~all_sig;
+
   always_comb begin
     case (pass_kind)
-      SIGNIFICANCE: work = exists & ~all_sig & near_sig;
+      SIGNIFICANCE: work = open & near_sig;
       REFINEMENT: work = (coded_live & refine_left) | (~coded_live & has_sig);
       default: work = (coded_live & cleanup_left) | (~coded_live & exists & ~all_sig);
     endcase
