@@ -40,10 +40,12 @@ The coding core (bit-plane coder, MQ coder and termination) runs on a gated
 clock that the control opens one cycle before a block starts and closes once the
 block is terminated. The gate's test enable is ``scan_en``.
 
-Registers that load together, from one value, and seldom or on a condition are
-clocked through a gate of their own instead of having an enable, which saves a
+A bank of registers whose flops all load one shared value on a condition is
+clocked through a gate of its own instead of having an enable, which saves a
 multiplexer per flop. Each such gate is open during reset, so the registers
-still load their reset value, and its test enable is ``scan_en`` too.
+still load their reset value, and its test enable is ``scan_en`` too. The gates
+of ``mq_coder`` and ``mq_term`` sit behind the coding core's gate, so their
+flops have two gates on their clock path.
 
 .. list-table:: Clock gates of one coder
    :header-rows: 1
@@ -96,7 +98,7 @@ coding core's copies are clocked by the free-running clock, and the core's clock
 gate is open while its unit copy is low, so the core is reset together with the
 rest.
 
-.. list-table:: Reset copies and the flops they drive (synthesis before the area changes)
+.. list-table:: Reset copies and the flops they drive
    :header-rows: 1
 
    * - copy
@@ -104,19 +106,19 @@ rest.
      - flops
    * - port
      - partition input and output flops, event and read pipelines
-     - about 250
+     - about 220
    * - estimator
      - ``estimator``
-     - 1,136
+     - 1,077
    * - unit
      - ``coder_load``, buffer and read flops of ``coder_unit``, clock gate
-     - 306
+     - 260
    * - control
      - ``coder_control``, ``coder_ring``
      - 394
    * - lengths
      - ``coder_lengths``
-     - 506
+     - 495
    * - mq
      - ``mq_coder``, ``mq_term``
      - 469
@@ -124,8 +126,12 @@ rest.
      - three units of ``bpc_coder``
      - 320, 404, 205
    * - fetch, slots
-     - ``bpc_fetch``: word slots, left column and column queue on slots, the rest on fetch
-     - about 420, about 480
+     - ``bpc_fetch``: word slots, their columns, the left column and the column
+       queue on slots, the rest on fetch
+     - about 350, about 490
+
+The estimator's copy drives the most flops. It has a single reset input, so a
+further split would be made inside it.
 
 Estimator
 ---------
@@ -425,13 +431,15 @@ on typical-only SRAM models and are estimates.
    * - check
      - result
    * - cells, partition at two coders
-     - 51,815, of them 8,154 flops and 188 clock gates
+     - 52,344, of them 8,154 flops and 188 clock gates
    * - cells without buffers and ties (the size check's count)
-     - 46,119
+     - 46,418
    * - worst slack into a flop
-     - +208 ps
+     - +195 ps
+   * - worst slack into a clock gate's enable
+     - +206 ps
    * - worst path from an SRAM output
-     - +428 ps
+     - +413 ps
    * - ``rst_n`` to its pin flop
      - +283 ps
 
@@ -470,7 +478,9 @@ The shared estimator takes 9,926 cells with the hierarchy kept. From 68,202
 cells with an estimator per coder, sharing it saved about 9,400, and the clock
 gates, the table's delayed address and the magnitude column reduced before its
 capture register about 5,400 more. The rest of the drop came with the
-estimator's own area work.
+estimator's own area work. The unit table above is from the synthesis before
+the significance pass changes of the Cycles section, which added about 500
+cells.
 
 Tests
 -----
