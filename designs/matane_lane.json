@@ -5,11 +5,11 @@
     "rtl/matane_pkg.sv",
     "rtl/rate_pkg.sv",
     "rtl/bpc_engine.sv",
+    "rtl/clock_gate.sv",
     "rtl/bpc_fetch.sv",
     "rtl/bpc_flags.sv",
     "rtl/bpc_write.sv",
     "rtl/bpc_coder.sv",
-    "rtl/clock_gate.sv",
     "rtl/coder_control.sv",
     "rtl/coder_lengths.sv",
     "rtl/coder_load.sv",
