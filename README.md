@@ -40,8 +40,8 @@ CI runs `bash .ci/run`, which installs what the tests need and then calls the te
 
     make ci
 
-It checks that `designs/*.json` match the sources, runs the testbench and its mutants through
-`signoff` on every level, runs the model's tests (`tests/model`) and every unit test
+It checks that `designs/*.json` match the sources, runs the testbench through `signoff` on every
+level and its mutants on the lane, runs the model's tests (`tests/model`) and every unit test
 (`tests/unit/NAME/run.py` or `run.sh`), takes the coder partition through global placement with the
 floorplan check, and holds every level's constraints to their limits with `signoff run --early`. Each step's log is in `build/ci/`, and the
 last line counts the steps that passed and failed.
