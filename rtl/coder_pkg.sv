@@ -67,7 +67,11 @@ package coder_pkg;
                                               input column_t value);
     logic [47:0] result;
     result = data;
-    result[12 * index +: 12] = value;
+    for (int column = 0; column < 4; column++) begin
+      if (index == 2'(column)) begin
+        result[12 * column +: 12] = value;
+      end
+    end
     return result;
   endfunction
 

@@ -116,13 +116,13 @@ module coder_ring (
     lanes_now = word_now;
     lanes_next = '0;
     for (int k = 0; k < 3; k++) begin
-      logic [1:0] lane;
-      lane = fill + 2'(k);
-      if (3'(k) < arriving) begin
-        if (3'(fill) + 3'(k) < 3'd4) begin
-          lanes_now[8 * lane +: 8] = in_bytes[8 * k +: 8];
-        end else begin
-          lanes_next[8 * lane +: 8] = in_bytes[8 * k +: 8];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (3'(k) < arriving && fill + 2'(k) == 2'(lane)) begin
+          if (3'(fill) + 3'(k) < 3'd4) begin
+            lanes_now[8 * lane +: 8] = in_bytes[8 * k +: 8];
+          end else begin
+            lanes_next[8 * lane +: 8] = in_bytes[8 * k +: 8];
+          end
         end
       end
     end
