@@ -36,6 +36,13 @@ specification (``coder.rst``); this page describes how the RTL carries them out.
      - ``coder_lengths.sv``
      - pass-length table and information word
 
+No register or variable is written through a part-select whose position is a
+signal (a state column chosen by index, a byte lane chosen by the fill count).
+Such writes are spelled as a compare against each fixed position instead. Yosys
+writes the variable form as a select with a negative base, which Verilator reads
+as zero, so the netlist that sign-off simulates would lose every position but
+the first.
+
 The coding core (bit-plane coder, MQ coder and termination) runs on a gated
 clock that the control opens one cycle before a block starts and closes once the
 block is terminated. The gate's test enable is ``scan_en``.
