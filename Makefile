@@ -3,7 +3,6 @@ SHELL := /bin/bash
 .SECONDARY:
 
 LEVEL ?= coder_part
-LEVELS := coder_part rate_part matane_lane
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS := 4
@@ -33,7 +32,6 @@ LOGS := $(B)/logs
 
 # SOURCES
 # The file list comes from the level's design description once it exists, and from a local stub before that.
-DESIGN_JSON := designs/$(LEVEL).json
 RTL_FILES := $(shell $(PYTHON) flow/sources.py $(LEVEL))
 SDC := $(firstword $(wildcard constraints/$(LEVEL).func.sdc) $(B)/local.sdc)
 MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_lef,$(m)))

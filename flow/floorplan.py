@@ -103,13 +103,10 @@ elif level == "rate_part":
 else:
     # Coder partitions in the quadrants, the rate partition between them, an east column for the output
     # buffer, packer and registers. Every gap between partitions is one channel.
-    with open("build/coder_part/outline.json") as handle:
-        coder = json.load(handle)
-    with open("build/rate_part/outline.json") as handle:
-        rate = json.load(handle)
+    # Partition sizes come from the views that the top links, so the outline always fits them.
     channel_between = snap_down(float(env["CHANNEL"]), 0.048)
-    coder_w, coder_h = coder["die"]
-    rate_w, rate_h = rate["die"]
+    coder_w, coder_h = size_of("coder_part")
+    rate_w, rate_h = size_of("rate_part")
     buffer_w, buffer_h = size_of("fakeram7_2048x39")
     east_column = 2 * (channel + buffer_w) + 6.0
     core_width = max(2 * coder_w + channel_between, rate_w) + east_column

@@ -9,7 +9,6 @@ MACRO_CHANNEL := 4.0
 MACRO_HALO := 0.54
 MIN_LAYER := M1
 MAX_LAYER := M7
-FLOORPLAN_INPUTS := build/coder_part/outline.json build/rate_part/outline.json
 
 # POWER GRID
 PDN_STRAP_PITCH := 10.8
