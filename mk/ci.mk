@@ -14,8 +14,10 @@ CI_OTHER_STEPS := ci-designs \
                   ci-early-matane_lane
 CI_STEPS := $(CI_OTHER_STEPS) $(CI_FLOW_STEPS)
 
-# A step that runs past this is stopped and fails, so that CI always ends well inside its 180 minutes.
-CI_STEP_LIMIT := 50m
+# A step that runs past this is stopped and fails, so that CI always ends inside its 180 minutes. The
+# coder partition's timing-driven global placement takes about 30 minutes alone and more beside the
+# mutant runs.
+CI_STEP_LIMIT := 100m
 
 .PHONY: ci ci-lane ci-designs ci-model ci-unit ci-floorplan
 
