@@ -97,9 +97,11 @@ if level == "coder_part":
 elif level == "rate_part":
     with open("build/coder_part/outline.json") as handle:
         coder = json.load(handle)
-    # The rate partition spans both coder columns and the channel of at most 12 um between them.
+    # The rate partition spans both coder columns and the channel of at most 12 um between them, to the
+    # next track step beyond.
     core_height = float(env["CORE_HEIGHT"])
-    core_width = 2 * coder["die"][0] + 12.0 - 2 * margin - 0.048
+    rate_width = track_size(2 * coder["die"][0] + 12.0)
+    core_width = snap_down(rate_width - 2 * margin, site_width)
 else:
     # Coder partitions in the quadrants, the rate partition between them, an east column for the output
     # buffer, packer and registers. Every gap between partitions is one channel.
@@ -112,7 +114,7 @@ else:
     core_width = max(2 * coder_w + channel_between, rate_w) + east_column
     core_height = 2 * coder_h + rate_h + 2 * channel_between
 
-core_width = snap_up(core_width, site_width)
+core_width = snap_up(core_width, site_width) if level != "rate_part" else core_width
 core_height = snap_up(core_height, row_height)
 if level == "matane_lane":
     # Partitions may reach the die edge, but the rows keep two rows clear of it, so edge rails get vias.
@@ -120,6 +122,9 @@ if level == "matane_lane":
     die_height = core_height
     core_width -= 2 * margin
     core_height -= 2 * margin
+elif level == "rate_part":
+    die_width = rate_width
+    die_height = track_size(core_height + 2 * margin)
 else:
     die_width = track_size(core_width + 2 * margin)
     die_height = track_size(core_height + 2 * margin)

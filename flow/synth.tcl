@@ -29,6 +29,15 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Black-box instances keep the parameters that the reader gave them, which no netlist reader downstream
+# accepts on a macro.
+foreach module $::env(BLACK_BOXES) {
+  set rtlil [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $rtlil] {
+    setparam -unset $name t:$module
+  }
+}
+
 # GENERIC SYNTHESIS
 # No adder map: ripple FAx1 chains from the stock map are too slow for 1.111 ns at SS.
 synth -top $top -flatten -noabc -extra-map $::env(EXTRA_MAP)

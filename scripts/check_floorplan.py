@@ -136,16 +136,41 @@ if level == "matane_lane":
             fail(f"{partition.getName()} is turned {partition.getOrient()}")
         if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax():
             fail(f"{partition.getName()} lies outside the die")
+    def widest_gap(low, high, across, others, vertical):
+        # The longest stretch of [low, high] at one cross position that no other partition covers.
+        covers = []
+        for other in others:
+            box = other.getBBox()
+            span = (box.xMin(), box.xMax()) if vertical else (box.yMin(), box.yMax())
+            if span[0] <= across <= span[1]:
+                covers.append((box.yMin(), box.yMax()) if vertical else (box.xMin(), box.xMax()))
+        widest, start = 0, low
+        for begin, end in sorted(covers):
+            if begin > start:
+                widest = max(widest, min(begin, high) - start)
+            start = max(start, end)
+        return max(widest, high - start) / dbu
+
     for index, first in enumerate(partitions):
         a = first.getBBox()
         for second in partitions[index + 1:]:
             b = second.getBBox()
-            gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax()) / dbu
-            gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax()) / dbu
-            # Partitions that face each other across a channel share a span along it.
-            facing = (gap_x >= 0 > gap_y) or (gap_y >= 0 > gap_x)
-            if facing and max(gap_x, gap_y) > 12.0 + 1e-6:
-                fail(f"{max(gap_x, gap_y):.2f} um between {first.getName()} and {second.getName()}")
+            others = [p for p in partitions if p not in (first, second)]
+            gap_x = max(b.xMin() - a.xMax(), a.xMin() - b.xMax())
+            gap_y = max(b.yMin() - a.yMax(), a.yMin() - b.yMax())
+            # Partitions that face each other share a span; the gap is sampled along it, a micron apart.
+            if gap_y >= 0 > gap_x:
+                low, high = sorted((min(a.yMax(), b.yMax()), max(a.yMin(), b.yMin())))
+                span = range(max(a.xMin(), b.xMin()), min(a.xMax(), b.xMax()) + 1, dbu)
+                worst = max(widest_gap(low, high, x, others, True) for x in span)
+            elif gap_x >= 0 > gap_y:
+                low, high = sorted((min(a.xMax(), b.xMax()), max(a.xMin(), b.xMin())))
+                span = range(max(a.yMin(), b.yMin()), min(a.yMax(), b.yMax()) + 1, dbu)
+                worst = max(widest_gap(low, high, y, others, False) for y in span)
+            else:
+                continue
+            if worst > 12.0 + 1e-6:
+                fail(f"{worst:.2f} um between {first.getName()} and {second.getName()}")
 
 # PINS
 max_layer = int(targets["max_layer"][1:])
