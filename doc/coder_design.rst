@@ -438,15 +438,15 @@ on typical-only SRAM models and are estimates.
    * - check
      - result
    * - cells, partition at two coders
-     - 52,344, of them 8,154 flops and 188 clock gates
+     - 52,141, of them 8,154 flops and 188 clock gates
    * - cells without buffers and ties (the size check's count)
-     - 46,418
+     - 46,226
    * - worst slack into a flop
-     - +195 ps
+     - +238 ps
    * - worst slack into a clock gate's enable
-     - +206 ps
+     - +266 ps
    * - worst path from an SRAM output
-     - +413 ps
+     - +429 ps
    * - ``rst_n`` to its pin flop
      - +283 ps
 
@@ -485,9 +485,15 @@ The shared estimator takes 9,926 cells with the hierarchy kept. From 68,202
 cells with an estimator per coder, sharing it saved about 9,400, and the clock
 gates, the table's delayed address and the magnitude column reduced before its
 capture register about 5,400 more. The rest of the drop came with the
-estimator's own area work. The unit table above is from the synthesis before
-the significance pass changes of the Cycles section, which added about 500
-cells.
+estimator's own area work. The unit table above is from a synthesis before the
+significance pass changes of the Cycles section and the engine's decoded state
+update, which together add about 300 cells.
+
+The engine's loop from its position through the event search to the state
+update of the word it codes is its longest. The sample being coded is decoded
+into a one-hot word that sets significance, sign and the coded bit, which keeps
+that update to a gate or two after the decode (worst slack into the engine's
+word +256 ps in this check, against +217 ps with the update written as shifts).
 
 Tests
 -----

@@ -495,10 +495,19 @@ module bpc_engine
   logic [3:0] sample;
   logic       becomes;
 
-  logic       sample_sign;
+  logic        sample_sign;
+  logic [15:0] sample_hot;
+  logic [15:0] index_hot;
 
   assign sample = w_run ? {w_index[3:2], run_first} : w_index;
   assign sample_sign = w_signs[sample[1:0]];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      sample_hot[i] = (sample == 4'(i));
+      index_hot[i] = (w_index == 4'(i));
+    end
+  end
 
   always_comb begin
     next_slot = enter && !code_c ? n_slot : c_slot;
@@ -543,15 +552,15 @@ module bpc_engine
               next_held = sample;
             end
             if (w_slot.kind == SIGNIFICANCE) begin
-              next_slot.state.coded = next_slot.state.coded | (16'd1 << w_index);
+              next_slot.state.coded = next_slot.state.coded | index_hot;
             end
           end
         end
       end
     endcase
     if (becomes) begin
-      next_slot.state.sig = next_slot.state.sig | (16'd1 << sample);
-      next_slot.state.sign = (next_slot.state.sign & ~(16'd1 << sample)) | (16'(sample_sign) << sample);
+      next_slot.state.sig = next_slot.state.sig | sample_hot;
+      next_slot.state.sign = (next_slot.state.sign & ~sample_hot) | (sample_hot & {16{sample_sign}});
     end
   end
 
