@@ -493,7 +493,7 @@ The engine's loop from its position through the event search to the state
 update of the word it codes is its longest. The sample being coded is decoded
 into a one-hot word that sets significance, sign and the coded bit, which keeps
 that update to a gate or two after the decode (worst slack into the engine's
-word +256 ps in this check, against +217 ps with the update written as shifts).
+word +256 ps in this check, against +214 ps with the update written as shifts).
 
 Tests
 -----
