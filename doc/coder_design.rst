@@ -233,8 +233,10 @@ word is not the one before it in the engine, its own state, then the column to
 its right when the next word is not certain to follow. A word is handed to
 the engine once its state is in; its magnitude columns and right column follow
 and are routed by a four-bit sequence number to whichever slot holds the word.
-Only columns that can hold a decision are read. Significance that spreads into a
-column not read makes the engine ask for it, ahead of the queue. A magnitude
+Only columns that can hold a decision are read, and in a significance pass the
+open columns to their right, into which significance can spread during the pass.
+Significance that spreads into a column not read (from the word before) makes
+the engine ask for it, ahead of the queue. A magnitude
 column is reduced to the current plane's bits, signs and refined flags before
 its capture register (12 of its 64 bits), since the SRAM read path has the
 slack for it. In the fetch's word slots the columns sit in registers of their
