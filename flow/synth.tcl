@@ -68,12 +68,4 @@ tee -o $build/reports/synth_check.txt check
 tee -o $build/reports/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
-# BLACK BOXES
-# The reader hangs a partition's own constants (its coder count C and generate
-# index k) on each instance as parameters. The partition's netlist has none, and
-# OpenSTA cannot link an instance that sets them, so they come off.
-if {[lsearch $::env(BLACK_BOXES) coder_part] >= 0} {
-  setparam -unset C -unset k t:coder_part
-}
-
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
