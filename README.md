@@ -7,8 +7,8 @@ frame DMA on a 64-bit AXI4-Stream port. It runs at 900 MHz in ASAP7 and sustains
 
 The lane is built in two levels: four coder partitions (`coder_part`, two bit-plane coders each), one
 rate partition (`rate_part`) and the top (`matane_lane`), which holds the input stage, the dispatcher,
-the packer with its output buffer and the register block. The plan is in `doc/plan.rst` and the ports
-and registers in `doc/interface.rst`.
+the packer with its output buffer and the register block. The specification is in `doc/`: start with
+the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 
 ![The lane's top level after placement: the four coder partitions in the quadrants, the rate partition
 across the middle, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
@@ -22,17 +22,17 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | not yet run |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | placed at SS with ideal clocks: coder partition -19.1 ps (run `coder_part_place_4`), rate partition +53.8 ps (`rate_part_place_3`); no clock tree or routing yet |
 | setup and hold, flat across both levels | no negative slack at SS and FF | not yet run |
-| SLVT cells | at most 35% | not yet run |
+| SLVT cells | at most 35% | placed: coder 11.6% (`coder_part_place_4`), rate 8.4% (`rate_part_place_3`) |
 | insertion delay, clock pin to any flop | at most 595 ps | not yet run |
 | clock skew across the lane | at most 100 ps | not yet run |
 | arrival spread across the five H-tree taps | at most 15 ps | not yet run |
 | hold buffers | under 10% of cell area | not yet run |
-| throughput, sustained workload | at least 2 samples per cycle | 2.14 (RTL, at 3.53 decisions per sample) |
-| truncation point after a block's last column | at most 60 cycles | 39 cycles at most over the bench runs (RTL) |
+| throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run on the RTL, commit 9aec185) |
+| truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (RTL, commit 9aec185) |
 | static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | not yet run |
-| utilization | 54% coder partition, 52% rate partition | not yet run |
+| utilization | 54% coder partition, 52% rate partition | placed: coder 50.2% (`coder_part_place_4`), rate 34.4% (`rate_part_place_3`); both listed in `signoff/pending` |
 
 ## Tests
 
