@@ -294,8 +294,12 @@ Resets
 
 ``sync_reset`` is two flops on the pin with no reset of their own, so reset
 asserts and releases on a clock edge. One more flop per partition, and one each
-for the west and east halves of the top, follows it, so every part of the core
-leaves reset in the same cycle. The register domain has one such flop too.
+for the west and east halves of the top, follows it. The top's halves leave
+reset in the same cycle, and the partitions two cycles later, since each
+registers its reset at the pin and spreads it through one more rank of copies.
+Nothing reaches a partition in those two cycles, because ``coef_ready`` stays
+low until the configuration has landed. The register domain has one such flop
+too.
 Flops that need a reset have a synchronous one; data flops behind valid bits
 have none.
 
