@@ -250,32 +250,48 @@ elif level == "matane_lane":
     place_macro(high, snap_up(right + channel, site_width), y, "R0")
 
 # INPUT STAGE
-# The coef_ flops and the coef_ready flop are held within 16 um of the west edge in the two horizontal
+# The coef_ flops and the coef_ready flop are fenced within 16 um of the west edge in the two horizontal
 # channels, beside their pins, because the 720 ps input budget leaves them under 360 ps.
 if level == "matane_lane":
+    # A fence: the placer takes a region through a group of its instances, and keeps other cells out.
     region = odb.dbRegion_create(block, "input_stage")
-    region.setRegionType("INCLUSIVE")
+    region.setRegionType("EXCLUSIVE")
     for bottom in (coder_h, rate_y):
         odb.dbBox_create(region, um(core_x0), um(bottom + halo), um(core_x0 + 16.0),
                          um(bottom + channel_between - halo))
+    # Flops are found through up to three gates (valid qualified by ready, the reset), and the flop behind
+    # coef_ready through its output inverter.
     members = set()
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("coef_") or bterm.getNet() is None:
             continue
+        if bterm.getIoType() == "INPUT":
+            nets = [bterm.getNet()]
+            for _ in range(4):
+                following = []
+                for net in nets:
+                    for iterm in net.getITerms():
+                        inst = iterm.getInst()
+                        if not iterm.isInputSignal():
+                            continue
+                        if inst.getMaster().getName().startswith("DFF"):
+                            members.add(inst)
+                        else:
+                            following += [it.getNet() for it in inst.getITerms() if it.isOutputSignal() and it.getNet()]
+                nets = following
+            continue
         for iterm in bterm.getNet().getITerms():
-            inst = iterm.getInst()
-            if bterm.getIoType() == "INPUT" and inst.getMaster().getName().startswith("DFF"):
-                members.add(inst)
-            elif bterm.getIoType() == "OUTPUT" and iterm.isOutputSignal():
-                # QN flops reach an output through an inverter, which comes along with its flop.
+            if iterm.isOutputSignal():
+                inst = iterm.getInst()
                 members.add(inst)
                 for source in inst.getITerms():
                     driver = source.getNet() if source.isInputSignal() else None
                     for it in driver.getITerms() if driver else []:
                         if it.isOutputSignal() and it.getInst().getMaster().getName().startswith("DFF"):
                             members.add(it.getInst())
+    group = odb.dbGroup_create(region, "input_stage")
     for inst in members:
-        region.addInst(inst)
+        group.addInst(inst)
     print(f"input stage region holds {len(members)} flops")
 
 # ROWS

@@ -54,15 +54,15 @@ if step == "swap":
         location = inst.getLocation()
         orient = inst.getOrient()
         status = inst.getPlacementStatus()
-        region = inst.getRegion()
+        fence = inst.getGroup()
         odb.dbInst_destroy(inst)
 
         flop = odb.dbInst_create(block, scan_master, name)
         flop.setOrient(orient)
         flop.setLocation(*location)
         flop.setPlacementStatus(status)
-        if region is not None:
-            region.addInst(flop)
+        if fence is not None:
+            fence.addInst(flop)
         for pin, net in connections.items():
             if net is not None:
                 flop.findITerm(pin).connect(net)

@@ -7,3 +7,5 @@ coder_part_place_2,coder_part,RTL as run 1 (72255 cells),place,-975.0,-4578025.0
 rate_part_place_3,rate_part,RTL timing rework (24499 cells),place,+53.8,0.0,not run,not run,not run,24296,3310.6,34.4,8.4,rate_part_place_3.rst
 coder_part_place_3,coder_part,RTL with rst_n at a pin flop and one shared estimator (58948 cells),place,-10.0,-56.0,not run,not run,not run,51295,7069.2,50.1,12.2,coder_part_place_3.rst
 coder_part_place_4,coder_part,RTL with clock gates on shared loads (52344 cells),place,-19.1,-172.3,not run,not run,not run,52018,7148.5,50.2,11.6,
+rate_part_place_4,rate_part,later RTL revision (outline 311.4 um),place,+65.6,0.0,not run,not run,not run,24229,3303.4,34.3,8.4,
+coder_part_place_5,coder_part,later RTL revision (52141 cells),place,+39.4,0.0,not run,not run,not run,51390,7082.0,50.0,12.4,

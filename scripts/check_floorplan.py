@@ -226,24 +226,27 @@ if level == "matane_lane" and legal:
             continue
         box, _ = pin_box(bterm)
         pin = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
-        pending, flops_reached = [bterm.getNet()], []
-        while pending:
-            net = pending.pop()
-            for iterm in net.getITerms() if net else []:
-                master = iterm.getInst().getMaster().getName()
-                if not iterm.isInputSignal():
-                    continue
-                if master.startswith("SDFH") and iterm.getMTerm().getName() == "D":
-                    flops_reached.append(iterm.getInst())
-                elif re.match(r"(BUF|HB)", master):
-                    pending.append(next(it for it in iterm.getInst().getITerms() if it.isOutputSignal()).getNet())
+        # The flop may sit behind up to three gates (valid qualified by ready, the reset).
+        nets, flops_reached = [bterm.getNet()], []
+        for _ in range(4):
+            following = []
+            for net in nets:
+                for iterm in net.getITerms() if net else []:
+                    if not iterm.isInputSignal():
+                        continue
+                    inst = iterm.getInst()
+                    if inst.getMaster().getName().startswith("SDFH") and iterm.getMTerm().getName() == "D":
+                        flops_reached.append(inst)
+                    elif not inst.getMaster().getName().startswith("SDFH"):
+                        following += [it.getNet() for it in inst.getITerms() if it.isOutputSignal()]
+            nets = following
         for flop in flops_reached:
             fb = flop.getBBox()
             distance = abs((fb.xMin() + fb.xMax()) / 2 / dbu - pin[0]) + abs((fb.yMin() + fb.yMax()) / 2 / dbu - pin[1])
             if distance > 20.0:
                 fail(f"input flop {flop.getName()} is {distance:.1f} um from {bterm.getName()}")
         if not flops_reached:
-            fail(f"{bterm.getName()} reaches no flop directly")
+            fail(f"{bterm.getName()} reaches no flop within three gates")
 
 # SCAN CHAINS
 flops = [i for i in cells if i.getMaster().isSequential() or re.match(r"(SDF|DFF)", i.getMaster().getName())]
