@@ -22,9 +22,9 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | placed at SS with ideal clocks: coder partition -19.1 ps (run `coder_part_place_4`), rate partition +53.8 ps (`rate_part_place_3`); no clock tree or routing yet |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | placed at SS with ideal clocks: coder partition +39.4 ps (run `coder_part_place_5`), rate partition +65.6 ps (`rate_part_place_4`); no clock tree or routing yet |
 | setup and hold, flat across both levels | no negative slack at SS and FF | not yet run |
-| SLVT cells | at most 35% | placed: coder 11.6% (`coder_part_place_4`), rate 8.4% (`rate_part_place_3`) |
+| SLVT cells | at most 35% | placed: coder 12.4% (`coder_part_place_5`), rate 8.4% (`rate_part_place_4`) |
 | insertion delay, clock pin to any flop | at most 595 ps | not yet run |
 | clock skew across the lane | at most 100 ps | not yet run |
 | arrival spread across the five H-tree taps | at most 15 ps | not yet run |
@@ -32,7 +32,7 @@ typical-only views are estimates.
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run on the RTL, commit 9aec185) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (RTL, commit 9aec185) |
 | static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | not yet run |
-| utilization | 54% coder partition, 52% rate partition | placed: coder 50.2% (`coder_part_place_4`), rate 34.4% (`rate_part_place_3`); both listed in `signoff/pending` |
+| utilization | 54% coder partition, 52% rate partition | placed: coder 50.0% (`coder_part_place_5`), rate 34.3% (`rate_part_place_4`); both listed in `signoff/pending` |
 
 ## Tests
 
