@@ -1,9 +1,58 @@
 set db_in 5_1_scan_stitch.odb
 source flow/open.tcl
+set block [ord::get_db_block]
+
+# INPUT STAGE FENCE
+# The placer diverges on a fence among the partitions (GPL-0304: it counts every fixed block against the
+# fence), so the fenced flops are placed with the rest and then moved into the fence beside their pins,
+# where detailed placement legalises them.
+set fence [$block findGroup input_stage]
+set fenced {}
+if {$fence ne "NULL"} {
+  set region [$fence getRegion]
+  set fenced [$fence getInsts]
+  odb::dbGroup_destroy $fence
+}
 
 # The timing-driven passes keep their repairs. Keeping only the net weights of virtual repairs saved
 # no time, since the rebuffering runs either way, and left the coder partition 187 ps worse.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+if {$fenced ne {}} {
+  set fence [odb::dbGroup_create $region input_stage]
+  set boxes [$region getBoundaries]
+  foreach inst $fenced {
+    $fence addInst $inst
+    lassign [$inst getLocation] x y
+    # The coef_ pin is found back from the data input through the buffers that repair put on its net.
+    set data [$inst findITerm D]
+    set net [expr {$data eq "NULL" ? "NULL" : [$data getNet]}]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+      set ports [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] coef_*]
+      if {$ports ne {}} {
+        set y [[[lindex [[$block findBTerm [lindex $ports 0]] getBPins] 0] getBBox] yMin]
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    # Nearest box by height, then clamped into it.
+    set best ""
+    foreach box $boxes {
+      set distance [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $box
+        set best_distance $distance
+      }
+    }
+    set x [$best xMin]
+    set y [expr {min(max($y, [$best yMin]), [$best yMax] - 270)}]
+    $inst setLocation $x $y
+  }
+}
 
 global_connect
 
