@@ -24,20 +24,30 @@ if {$fenced ne {}} {
   foreach inst $fenced {
     $fence addInst $inst
     lassign [$inst getLocation] x y
-    # The coef_ pin is found back from the data input through the buffers that repair put on its net.
+    # The coef_ pin is found back from the data input through up to four cells: the buffers that repair
+    # put on its net, and the gates that qualify valid with ready and the reset.
     set data [$inst findITerm D]
-    set net [expr {$data eq "NULL" ? "NULL" : [$data getNet]}]
-    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
-      set ports [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] coef_*]
-      if {$ports ne {}} {
-        set y [[[lindex [[$block findBTerm [lindex $ports 0]] getBPins] 0] getBBox] yMin]
-        break
+    set nets [expr {$data eq "NULL" ? {} : [list [$data getNet]]}]
+    for {set level 0} {$level < 5 && $nets ne {}} {incr level} {
+      set earlier {}
+      foreach net $nets {
+        set ports [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] coef_*]
+        if {$ports ne {}} {
+          set y [[[lindex [[$block findBTerm [lindex $ports 0]] getBPins] 0] getBBox] yMin]
+          set earlier {}
+          break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend earlier [$input getNet]
+          }
+        }
       }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
+      set nets $earlier
     }
     # Nearest box by height, then clamped into it.
     set best ""
@@ -51,6 +61,13 @@ if {$fenced ne {}} {
     set x [$best xMin]
     set y [expr {min(max($y, [$best yMin]), [$best yMax] - 270)}]
     $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+
+  # The rest is placed again around the fenced flops, so that the logic they feed follows them.
+  global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+  foreach inst $fenced {
+    $inst setPlacementStatus PLACED
   }
 }
 

@@ -226,9 +226,9 @@ if level == "matane_lane" and legal:
             continue
         box, _ = pin_box(bterm)
         pin = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
-        # The flop may sit behind up to three gates (valid qualified by ready, the reset).
+        # The flop may sit behind up to five cells (valid qualified by ready, the reset, repair buffers).
         nets, flops_reached = [bterm.getNet()], []
-        for _ in range(4):
+        for _ in range(6):
             following = []
             for net in nets:
                 for iterm in net.getITerms() if net else []:
@@ -246,7 +246,7 @@ if level == "matane_lane" and legal:
             if distance > 20.0:
                 fail(f"input flop {flop.getName()} is {distance:.1f} um from {bterm.getName()}")
         if not flops_reached:
-            fail(f"{bterm.getName()} reaches no flop within three gates")
+            fail(f"{bterm.getName()} reaches no flop within five cells")
 
 # SCAN CHAINS
 flops = [i for i in cells if i.getMaster().isSequential() or re.match(r"(SDF|DFF)", i.getMaster().getName())]
