@@ -61,13 +61,6 @@ if {$fenced ne {}} {
     set x [$best xMin]
     set y [expr {min(max($y, [$best yMin]), [$best yMax] - 270)}]
     $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-  }
-
-  # The rest is placed again around the fenced flops, so that the logic they feed follows them.
-  global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
-  foreach inst $fenced {
-    $inst setPlacementStatus PLACED
   }
 }
 

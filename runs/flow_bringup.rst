@@ -51,8 +51,9 @@ The floorplan check found the coef_ flops 54 to 62 um from their pins, against 2
 
     FAIL input flop u_input.in_data\[0\]$_DFF_P_ is 53.6 um from coef_data[0]
 
-An inclusive region 16 um deep at the west ends of the two horizontal channels now holds the flops that
-coef_ inputs drive and the flop behind coef_ready. The swap keeps region membership.
+A fence 16 um deep at the west ends of the two horizontal channels now holds the flops that coef_ inputs
+drive and the flop behind coef_ready (see matane_lane_place_2 for how it is placed). The swap keeps
+group membership.
 
 The check itself
 ----------------
@@ -85,4 +86,4 @@ one scan output cut, and failed as it should::
      - built, VDD and VSS connected
    * - farthest coef_ flop from its pin (top)
      - 62.1 um
-     - see matane_lane_place_2
+     - within 20 um (matane_lane_place_2)
