@@ -38,7 +38,7 @@ MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_lef,$(m)))
 MACRO_LIBS := $(foreach m,$(MACROS),$(call macro_lib,$(m)))
 BLOCK_MACRO_LIBS := $(foreach m,$(BLOCK_MACROS),$(call macro_lib,$(m)))
 BLOCK_LEFS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b).lef)
-BLOCK_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b).lib)
+BLOCK_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b)_slow.lib)
 
 export LEVEL TOP FLOW_HOME PLATFORM_DIR CLOCK_PERIOD_PS THREADS SDC
 export SLOW_LIBS FLOP_LIB DONT_USE TIE_HIGH TIE_LOW MIN_BUFFER ABC_SCRIPT EXTRA_MAP RC_SCRIPT TAP_CELL
@@ -143,7 +143,7 @@ $(B)/6_views.md5: $(B)/5_place.odb $(SDC) flow/open.tcl flow/views.tcl $(LEVEL_S
 $(B)/$(TOP).lef: $(B)/6_views.md5
 	$(OPENROAD) -log $(LOGS)/6_views.log flow/views.tcl > /dev/null
 
-$(B)/$(TOP).lib: $(B)/$(TOP).lef
+$(B)/$(TOP)_slow.lib: $(B)/$(TOP).lef
 
 # A level's blocks are brought up to date by their own make, which rebuilds only what changed.
 $(BLOCK_LEFS) $(BLOCK_LIBS) $(FLOORPLAN_INPUTS): FORCE

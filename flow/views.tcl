@@ -8,4 +8,4 @@ set_drive 0 [all_inputs]
 estimate_parasitics -placement
 
 write_abstract_lef -bloat_occupied_layers $build/$top.lef
-write_timing_model -library_name ${top}_slow -cell_name $top $build/$top.lib
+write_timing_model -library_name ${top}_slow -cell_name $top $build/${top}_slow.lib
