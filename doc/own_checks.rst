@@ -48,6 +48,21 @@ the others gave, and fails if any failed. Each also has its own target.
      - every chain returns it after its own length
      - Matane-T1 plan, section Scan
 
+CI's ``ci-unit-checks`` step runs ``tests/unit/checks/run.sh``, which gives
+every script small made-up inputs from ``tests/cases/checks`` and requires a
+pass on the good ones and the expected FAIL line on the bad ones. Flat timing is
+given a lane of one flop per level whose rate partition clock arrives late, a
+top SPEF that lacks one net, and a missing SPEF. The clock check gets arrivals
+with 600 ps of insertion, 120 ps of skew, 20 ps of tap spread or a 55 ps
+tap-to-leaf window. The cell check reads databases built from the kit's LEF
+with 40% SLVT cells, 11.7% hold-buffer area or a rate partition at 59.6%
+utilization, and a missing database. The IR sum gets a top drop that brings VSS
+to 3.05% and a top report without its ``ir`` check, the unknown-output check a
+stand-in lane that leaves ``cs_tlast`` out of reset, and the scan check a rate
+partition netlist with one chain link cut. The flat timing, unknown-output and
+scan scripts take their output folder from ``--out``, which the test points at
+a temporary one.
+
 Flat timing
 -----------
 

@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 CORNERS = ("SS", "FF")
-OUT = Path("build/checks/flat")
 # Every slack must be at least zero at both corners.
 JUDGED = ("setup_wns", "hold_wns", "inter_partition_hold_wns")
 
@@ -14,7 +13,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", action="append", default=[], help="LEVEL=PATH")
 parser.add_argument("--spef", action="append", default=[], help="LEVEL=PATH, with {corner} for SS or FF")
 parser.add_argument("--sdc", help="the lane's func SDC, if not constraints/matane_lane.func.sdc")
+parser.add_argument("--out", default="build/checks/flat", help="folder of the logs and clock arrivals")
 arguments = parser.parse_args()
+OUT = Path(arguments.out)
 OUT.mkdir(parents=True, exist_ok=True)
 
 # The clock arrivals of an earlier session must not outlive one that stops.
@@ -24,7 +25,7 @@ for corner in CORNERS:
 figures = {}
 misses = []
 for corner in CORNERS:
-    environment = {**os.environ, "FLAT_CORNER": corner}
+    environment = {**os.environ, "FLAT_CORNER": corner, "FLAT_OUT": str(OUT)}
     for kind, items in (("NETLIST", arguments.netlist), ("SPEF", arguments.spef)):
         for item in items:
             level, path = item.split("=", 1)

@@ -12,7 +12,6 @@ LEVELS = ["coder_part", "rate_part", "matane_lane"]
 LANE_PARTITIONS = ["coder_part"] * 4 + ["rate_part"]
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = f"{FLOW_HOME}/platforms/asap7/lib/NLDM"
-OUT = Path("build/checks/scan")
 PATTERN_BITS = 96
 CHAIN_LINE = re.compile(r"^chain (\d+) (\w+) (\d+) flops (\S+) -> (\S+)$")
 
@@ -240,7 +239,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("levels", nargs="*", default=LEVELS)
 parser.add_argument("--netlist", action="append", default=[], help="LEVEL=PATH, a .v or an .odb")
 parser.add_argument("--chains", action="append", default=[], help="LEVEL=PATH of the flow's chain list")
+parser.add_argument("--out", default="build/checks/scan", help="folder of the models, benches and logs")
 arguments = parser.parse_args()
+OUT = Path(arguments.out)
 OUT.mkdir(parents=True, exist_ok=True)
 
 netlist_paths = {level: f"build/signoff/{level}/layout/final.v" for level in LEVELS}

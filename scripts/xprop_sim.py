@@ -8,7 +8,6 @@ from pathlib import Path
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_MODELS = Path(f"{FLOW_HOME}/platforms/asap7/verilog")
-OUT = Path("build/checks/xprop")
 BENCH = "tb/xprop_tb.sv"
 TIMEOUT_SECONDS = 1800
 
@@ -32,7 +31,9 @@ def fail(reason):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("design", nargs="?", default="designs/matane_lane.json")
+parser.add_argument("--out", default="build/checks/xprop", help="folder of the models, image and logs")
 arguments = parser.parse_args()
+OUT = Path(arguments.out)
 OUT.mkdir(parents=True, exist_ok=True)
 
 # SOURCES

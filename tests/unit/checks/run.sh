@@ -1,0 +1,137 @@
+#!/bin/bash
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cases=$root/tests/cases/checks
+here=$root/tests/unit/checks
+python=${PYTHON:-python3}
+openroad_python="openroad -python -no_splash -exit -threads 1"
+work=$(mktemp -d "${TMPDIR:-/tmp}/unit_checks.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+cd "$root"
+
+# Each case runs one script and writes its verdict to NAME.result. A good case needs exit 0 and a PASS line.
+# A bad case needs a non-zero exit and a FAIL line that contains the reason given.
+names=()
+expect() {
+  local name=$1 want=$2 reason=$3
+  shift 3
+  local log=$work/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^[A-Z][A-Z ]* (PASS|FAIL)\b' "$log" | tail -n 1)
+  if [ "$want" = pass ] && [ $status -eq 0 ] && [[ "$verdict" == *" PASS"* ]]; then
+    echo "ok   $name: $verdict" > "$work/$name.result"
+  elif [ "$want" = fail ] && [ $status -ne 0 ] && [[ "$verdict" == *" FAIL"* && "$verdict" == *"$reason"* ]]; then
+    echo "ok   $name: $verdict" > "$work/$name.result"
+  else
+    {
+      echo "MISS $name: wanted $want${reason:+ with '$reason'}, got status $status and '${verdict:-no verdict}'"
+      tail -n 8 "$log" | sed 's/^/       /'
+    } > "$work/$name.result"
+  fi
+}
+
+run() {
+  names+=("$1")
+  expect "$@"
+}
+
+# Flat sessions read the kit's Liberty for each corner, so they run beside the rest.
+background() {
+  names+=("$1")
+  expect "$@" &
+}
+
+# FLAT TIMING
+flat=$cases/flat
+flat_inputs=(--sdc "$flat/matane_lane.sdc")
+for level in coder_part rate_part matane_lane; do
+  flat_inputs+=(--netlist "$level=$flat/$level.v")
+done
+background flat_good pass "" \
+  "$python" scripts/flat_timing.py "${flat_inputs[@]}" --out "$work/flat_good" \
+  --spef "coder_part=$flat/coder_part.spef" --spef "rate_part=$flat/rate_part.spef" \
+  --spef "matane_lane=$flat/matane_lane.spef"
+background flat_late_rate_clock fail "inter_partition_hold_wns_SS_ps -" \
+  "$python" scripts/flat_timing.py "${flat_inputs[@]}" --out "$work/flat_late_rate_clock" \
+  --spef "coder_part=$flat/coder_part.spef" --spef "rate_part=$flat/rate_part_late_clock.spef" \
+  --spef "matane_lane=$flat/matane_lane.spef"
+background flat_unannotated_net fail "1 loaded drivers have no parasitics" \
+  "$python" scripts/flat_timing.py "${flat_inputs[@]}" --out "$work/flat_unannotated_net" \
+  --spef "coder_part=$flat/coder_part.spef" --spef "rate_part=$flat/rate_part.spef" \
+  --spef "matane_lane=$flat/matane_lane_no_din.spef"
+background flat_missing_spef fail "rate_part: no spef at $work/missing/rate_part.spef" \
+  "$python" scripts/flat_timing.py "${flat_inputs[@]}" --out "$work/flat_missing_spef" \
+  --spef "coder_part=$flat/coder_part.spef" --spef "rate_part=$work/missing/rate_part.spef" \
+  --spef "matane_lane=$flat/matane_lane.spef"
+
+# CLOCK TARGETS
+clocks=$cases/clocks
+run clocks_good pass "" "$python" scripts/clock_targets.py --reports "$clocks/good"
+run clocks_insertion_600 fail "insertion 600.0 ps at SS" \
+  "$python" scripts/clock_targets.py --reports "$clocks/insertion_600"
+run clocks_skew_120 fail "skew 120.0 ps at FF" "$python" scripts/clock_targets.py --reports "$clocks/skew_120"
+run clocks_tap_spread_20 fail "tap spread 20.0 ps at FF" \
+  "$python" scripts/clock_targets.py --reports "$clocks/tap_spread_20"
+run clocks_window_55 fail "tap-to-leaf window 283.0 to 338.0 ps at SS" \
+  "$python" scripts/clock_targets.py --reports "$clocks/window_55"
+
+# CELL TARGETS
+# The databases are built from the case files with the kit's LEF.
+for name in lane lane_slvt_over lane_hold_over rate rate_utilization_over; do
+  if ! $openroad_python "$here/cell_database.py" "$cases/cells/$name.txt" "$work/$name.odb" > "$work/$name.odb.log" 2>&1; then
+    names+=("cells_database_$name")
+    { echo "MISS cells_database_$name: cannot build $name.odb"; tail -n 8 "$work/$name.odb.log"; } \
+      > "$work/cells_database_$name.result"
+  fi
+done
+run cells_good pass "" $openroad_python scripts/cell_targets.py "matane_lane=$work/lane.odb" "rate_part=$work/rate.odb"
+run cells_slvt_over fail "SLVT 40.00% of cells against at most 35" \
+  $openroad_python scripts/cell_targets.py "matane_lane=$work/lane_slvt_over.odb"
+run cells_hold_over fail "hold buffers 11.72% of cell area against under 10" \
+  $openroad_python scripts/cell_targets.py "matane_lane=$work/lane_hold_over.odb"
+run cells_utilization_over fail "rate_part utilization 59.59% against 52 +/- 1" \
+  $openroad_python scripts/cell_targets.py "rate_part=$work/rate_utilization_over.odb"
+run cells_missing_database fail "matane_lane: no database at $work/missing.odb" \
+  $openroad_python scripts/cell_targets.py "matane_lane=$work/missing.odb"
+
+# IR DROP
+ir=$cases/ir
+ir_partitions=(--report "coder_part=$ir/coder_part.json" --report "rate_part=$ir/rate_part.json")
+run ir_good pass "" "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane.json"
+run ir_over fail "VSS 3.050% against at most 3% per rail" \
+  "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane_over.json"
+run ir_missing_check fail "$ir/matane_lane_no_ir.json has no ir check" \
+  "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane_no_ir.json"
+
+# UNKNOWN OUTPUTS
+run xprop_good pass "" "$python" scripts/xprop_sim.py "$cases/xprop/lane.json" --out "$work/xprop_good"
+run xprop_tlast_unreset fail "unknown samples on the control outputs after reset" \
+  "$python" scripts/xprop_sim.py "$cases/xprop/lane_tlast_unreset.json" --out "$work/xprop_tlast_unreset"
+
+# SCAN SHIFT
+scan=$cases/scan
+run scan_good pass "" "$python" scripts/scan_shift_sim.py rate_part --out "$work/scan_good" \
+  --netlist "rate_part=$scan/rate_part.v" --chains "rate_part=$scan/rate_part_chains.txt"
+run scan_cut_link fail "rate_part chain 0 (length 3, cycle 2 gave x)" \
+  "$python" scripts/scan_shift_sim.py rate_part --out "$work/scan_cut_link" \
+  --netlist "rate_part=$scan/rate_part_cut.v" --chains "rate_part=$scan/rate_part_chains.txt"
+
+# VERDICT
+wait
+misses=0
+for name in "${names[@]}"; do
+  if [ -f "$work/$name.result" ]; then
+    cat "$work/$name.result"
+  else
+    echo "MISS $name: no result"
+  fi
+  grep -q "^ok " "$work/$name.result" 2>/dev/null || misses=$((misses + 1))
+done
+if [ $misses -gt 0 ]; then
+  echo "$misses of ${#names[@]} check cases missed"
+  exit 1
+fi
+echo "all ${#names[@]} check cases gave the expected verdict"
