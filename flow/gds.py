@@ -9,11 +9,13 @@ build = env["BUILD_DIR"]
 top = env["TOP"]
 
 # DEF WITH LEF VIEWS
-# The LEF paths are given absolute, since the kit's layer file counts them from the DEF's folder.
+# The LEF paths are given absolute, since the kit's layer file counts them from the DEF's folder. A
+# partition's LEF missed there becomes an empty macro, and its mirrored copies then land beside their places.
 technology = db.Technology()
 technology.load(env["KLAYOUT_TECH"])
 options = technology.load_layout_options
-lefs = [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split() + env["BLOCK_LEFS"].split()
+lefs = [os.path.abspath(path) for path in
+        [env["TECH_LEF"]] + env["CELL_LEFS"].split() + env["MACRO_LEFS"].split() + env["BLOCK_LEFS"].split()]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
