@@ -9,7 +9,9 @@ THREADS := 4
 # Detailed routing is the one stage that scales; its result repeats only at this count.
 ROUTE_THREADS := 8
 # The routed database that fill and stream start from: detailed routing's, or the ECO's where the level needs one.
-ECO_LEVELS := coder_part rate_part
+# The coder partition's ECO stops on RSZ-0074 (a net whose global routes reach one of its pins), so that
+# partition goes to fill from detailed routing until the repair can run on it.
+ECO_LEVELS := rate_part
 FINAL_INPUT = $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route)
 CLOCK_PERIOD_PS := 1111
 PICTURE_PIXELS ?= 600

@@ -24,9 +24,13 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# New and changed nets are timed on placement estimates. On the rate partition a repair to +10.7 ps came
-# out at +4.4 ps once rerouted and extracted, and at -1.0 ps in sign-off, so setup is repaired to 20 ps.
+# New and changed nets are timed on placement estimates. Incremental global routing alone would time
+# them on its routes, and on the coder partition it found a net whose routes reach only one of its three
+# pins (RSZ-0074), so the estimate source is set to placement after it starts. On the rate partition a
+# repair to +10.7 ps came out at +4.4 ps once rerouted and extracted, and at -1.0 ps in sign-off, so setup
+# is repaired to 20 ps.
 global_route -start_incremental
+est::set_parasitics_src placement
 repair_timing -setup -setup_margin 20 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
