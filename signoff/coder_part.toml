@@ -37,6 +37,16 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+[[allow]]
+what = "constant_output"
+names = ["est_data[23]", "est_data[24]", "est_data[25]", "est_data[26]", "est_data[27]", "est_data[51]", "est_data[52]", "est_data[53]", "est_data[54]", "est_data[55]"]
+reason = "bits 27:23 and 55:51 of the estimate word are zero in every beat by the estimate stream's format"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset bypass or test multiplexer; the port is kept so that every partition has the same test ports"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
