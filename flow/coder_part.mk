@@ -5,8 +5,8 @@ BLACK_BOXES :=
 # FLOORPLAN
 UTILIZATION := 54
 ASPECT := 1.0
-# Taps, repair and the clock tree grow the scan netlist's area by this share before routing.
-AREA_GROWTH := 0.10
+# Taps, repair and the clock tree grew the scan netlist's area by this share up to routing (scripts/derive_outlines.py).
+AREA_GROWTH := 0.150
 # Each channel takes one SRAM's pin edge; at 4 um global routing overflowed there on M2 and M4.
 MACRO_CHANNEL := 8.0
 MACRO_HALO := 0.54

@@ -6,7 +6,7 @@ BLACK_BOXES :=
 UTILIZATION := 52
 # The height holds the unrotated 42 um histogram SRAM and its margins, and the width spans the coder array.
 CORE_HEIGHT := 44.28
-AREA_GROWTH := 0.10
+AREA_GROWTH := 0.077
 MACRO_CHANNEL := 4.0
 MACRO_HALO := 0.54
 MIN_LAYER := M1
