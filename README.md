@@ -25,17 +25,17 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +12.7 ps setup and +12.7 ps hold (`rate_part_route_3_eco`); coder partition detail-routed at -34.7 ps setup and +7.0 ps hold on its own extraction (`coder_part_route_4`); top at -29.8 ps after global route, on two functional scan outputs (`matane_lane_route_1`) |
-| setup and hold, flat across both levels | no negative slack at SS and FF | not yet run |
-| SLVT cells | at most 35% | rate 8.31% routed (`rate_part_route_2`); coder 11.2% after its first tree; not counted in the last pass |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +12.7 ps setup and +12.7 ps hold (`rate_part_route_3_eco`); coder partition SIGNOFF FAIL at -34.7 ps setup and -45.5 ps shift hold; top SIGNOFF FAIL at -59.1 ps setup and -23.2 ps hold (`runs/first_signoff.rst`) |
+| setup and hold, flat across both levels | no negative slack at SS and FF | run and stopped: 13 H-tree nets have no parasitics (`runs/first_signoff.rst`) |
+| SLVT cells | at most 35% | 10.72% of the lane's cells on the final databases (`runs/first_signoff.rst`) |
 | insertion delay, clock pin to any flop | at most 595 ps | H-tree 232.5 ps to the partition pins at SS (`matane_lane_route_1`); coder registers at a mean of 380.4 ps behind their pin (`coder_part_route_4`), so the coder's pass the limit; the top's own leaves at 497.6 to 553.6 ps |
 | clock skew across the lane | at most 100 ps | not measured flat; the coder partition's registers and SRAM pins alone spread 122 ps at SS on the tree's estimates (`coder_part_route_4`) |
 | arrival spread across the five H-tree taps | at most 15 ps | 2.3 ps at SS, 2.8 ps at FF on the placed top (`matane_lane_route_1`) |
-| hold buffers | under 10% of cell area | rate 4.40% routed; coder 7.27% after its second tree |
+| hold buffers | under 10% of cell area | 7.45% of the lane's cell area on the final databases (`runs/first_signoff.rst`) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit c6b9655) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit c6b9655) |
 | static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | rate 0.168% VDD, 0.189% VSS (signoff, `rate_part_route_3_eco`); early check of the placed trial floorplan: coder 1.59%, top 2.44% (`runs/early_ir.rst`) |
-| utilization | 54% coder partition, 52% rate partition | rate 36.68% routed; coder 55.56% at global route (`scripts/derive_outlines.py`); both listed in `signoff/pending` |
+| utilization | 54% coder partition, 52% rate partition | rate 36.68% routed; coder 55.56% routed (`scripts/derive_outlines.py`); both listed in `signoff/pending` |
 
 ## RTL freeze
 
@@ -80,8 +80,9 @@ The own checks (`make own-checks`, scripts under `scripts/`) cover what `signoff
 timing across both levels, the clock targets of the lane, cell shares and utilization, the summed IR drop,
 a four-state simulation in Icarus and a scan shift simulation through every chain.
 
-Both partitions pass through an ECO stage after detailed routing (`flow/eco.tcl`), which repairs timing on
-the routed layout's own extraction and reroutes only the nets that it changed. The top is built on the
+The rate partition passes through an ECO stage after detailed routing (`flow/eco.tcl`), which repairs timing
+on the routed layout's own extraction and reroutes only the nets that it changed. On the coder partition
+the stage stops on RSZ-0074, so that partition goes to fill from detailed routing (`ECO_LEVELS`). The top is built on the
 partitions' post-tree views, and its sign-off reads the views of their routed layouts
 (`make LEVEL=NAME routed-views`).
 
