@@ -44,18 +44,17 @@ SDC := $(firstword $(wildcard constraints/$(LEVEL).func.sdc) $(B)/local.sdc)
 MACRO_LEFS := $(foreach m,$(MACROS),$(call macro_lef,$(m)))
 MACRO_LIBS := $(foreach m,$(MACROS),$(call macro_lib,$(m)))
 BLOCK_MACRO_LIBS := $(foreach m,$(BLOCK_MACROS),$(call macro_lib,$(m)))
-BLOCK_LEFS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b).lef)
-BLOCK_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b)_slow.lib)
-BLOCK_FAST_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/$(b)_fast.lib)
+# A top is built on its partitions' routed views, the ones that sign-off reads: abstract, timing models
+# and the clock insertion that its own leaves are matched to.
+BLOCK_LEFS := $(foreach b,$(BLACK_BOXES),build/$(b)/routed/$(b).lef)
+BLOCK_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/routed/$(b)_slow.lib)
+BLOCK_FAST_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/routed/$(b)_fast.lib)
+BLOCK_INSERTION := $(foreach b,$(BLACK_BOXES),build/$(b)/routed/$(b)_insertion.txt)
 BLOCK_GDS := $(foreach b,$(BLACK_BOXES),build/$(b)/6_final.gds)
-ROUTED_BLOCK_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/routed/$(b)_slow.lib)
-ROUTED_BLOCK_FAST_LIBS := $(foreach b,$(BLACK_BOXES),build/$(b)/routed/$(b)_fast.lib)
-# From the ECO on, a top times its partitions on their routed views, as sign-off does.
-ROUTED_VIEWS := BLOCK_LIBS="$(ROUTED_BLOCK_LIBS)" BLOCK_FAST_LIBS="$(ROUTED_BLOCK_FAST_LIBS)"
 
 export LEVEL TOP FLOW_HOME PLATFORM_DIR CLOCK_PERIOD_PS THREADS SDC
 export SLOW_LIBS FLOP_LIB DONT_USE TIE_HIGH TIE_LOW MIN_BUFFER ABC_SCRIPT EXTRA_MAP RC_SCRIPT TAP_CELL
-export TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS BLOCK_MACRO_LIBS BLACK_BOXES BLOCK_LEFS BLOCK_LIBS RTL_FILES
+export TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS BLOCK_MACRO_LIBS BLACK_BOXES BLOCK_LEFS BLOCK_LIBS BLOCK_INSERTION RTL_FILES
 export UTILIZATION ASPECT AREA_GROWTH CORE_HEIGHT MACRO_CHANNEL MACRO_HALO PIN_CORNER_SPAN MIN_LAYER MAX_LAYER
 export PDN_STRAP_PITCH PDN_STRAP_OFFSET SCAN_CHAINS SCAN_DOMAINS SCAN_FIRST_CHAIN SCAN_NOT_LAST PLACE_DENSITY CHANNEL
 export ROUTE_THREADS FINAL_INPUT VIEW_SOURCE TYPICAL_LIBS FAST_LIBS BLOCK_FAST_LIBS BLOCK_GDS HOLD_CELLS CLOCK_BUFFER CLOCK_INSERTION_PS CELL_GDS KLAYOUT_TECH LAYER_ADJUSTMENT
@@ -159,7 +158,7 @@ $(B)/5_place.odb: $(B)/5_place.md5
 CTS_SCRIPT := flow/cts$(if $(BLACK_BOXES),_top).tcl
 CTS_INPUT := $(if $(BLACK_BOXES),6_1_htree,5_place)
 
-$(B)/6_1_htree.md5: $(B)/5_place.odb $(SDC) flow/open.tcl flow/htree.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/6_1_htree.md5: $(B)/5_place.odb $(SDC) flow/open.tcl flow/htree.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) $(BLOCK_INSERTION) FORCE
 	$(call stamp,)
 
 $(B)/6_1_htree.odb: $(B)/6_1_htree.md5
@@ -190,20 +189,20 @@ $(B)/6_3_route.odb: $(B)/6_3_route.md5
 
 # ECO
 # Timing repair on the routed wires' own extraction, and detailed routing of the nets that it changed.
-$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_balance.tcl $(BACKEND_SETTINGS) $(ROUTED_BLOCK_LIBS) $(ROUTED_BLOCK_FAST_LIBS) FORCE
+$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 
 $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
 	$(OPENROAD) -log $(LOGS)/6_4_eco_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_4_eco_extract.log; exit 1; }
-	$(ROUTED_VIEWS) $(OPENROAD) -log $(LOGS)/6_4_eco.log flow/eco.tcl > $(LOGS)/6_4_eco.out 2>&1 || { tail -5 $(LOGS)/6_4_eco.out; exit 1; }
+	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/eco.tcl > $(LOGS)/6_4_eco.out 2>&1 || { tail -5 $(LOGS)/6_4_eco.out; exit 1; }
 	@cat $(B)/reports/6_4_eco_before.txt
 
 # FILL, EXTRACTION AND STREAM
-$(B)/6_final.md5: $(B)/$(FINAL_INPUT).odb $(SDC) flow/open_corners.tcl flow/final.tcl flow/wires.py flow/gds.py $(BACKEND_SETTINGS) $(BLOCK_GDS) $(ROUTED_BLOCK_LIBS) $(ROUTED_BLOCK_FAST_LIBS) FORCE
+$(B)/6_final.md5: $(B)/$(FINAL_INPUT).odb $(SDC) flow/open_corners.tcl flow/final.tcl flow/wires.py flow/gds.py $(BACKEND_SETTINGS) $(BLOCK_GDS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	$(call stamp,)
 
 $(B)/6_final.odb: $(B)/6_final.md5
-	$(ROUTED_VIEWS) $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl > $(LOGS)/6_final.out 2>&1 || { tail -5 $(LOGS)/6_final.out; exit 1; }
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl > $(LOGS)/6_final.out 2>&1 || { tail -5 $(LOGS)/6_final.out; exit 1; }
 	@cat $(B)/reports/6_final_timing.txt
 
 $(B)/6_final.gds: $(B)/6_final.odb
@@ -224,22 +223,25 @@ $(B)/$(TOP).lef: $(B)/6_views.md5
 
 $(B)/$(TOP)_slow.lib $(B)/$(TOP)_typical.lib $(B)/$(TOP)_fast.lib: $(B)/$(TOP).lef
 
-# The routed partition's own views, in a folder of their own, are what sign-off reads at the top. The
-# top is built on the views above, so these do not restart it.
+# The routed partition's own views, in a folder of their own, are what the top is built on and what
+# sign-off reads there. The post-tree views above give an early look at a partition's boundary; no level is
+# built on them.
 routed-views: $(B)/routed/$(TOP).lef
 
-$(B)/routed/$(TOP).lef: $(B)/6_final.odb
+$(B)/routed/$(TOP).lef: $(B)/6_final.odb flow/views.tcl
 	mkdir -p $(B)/routed
 	ln -sf ../6_final.odb ../6_final.spef $(B)/routed/
 	for corner in slow typical fast; do \
 	  BUILD_DIR=$(B)/routed VIEW_SOURCE=6_final VIEW_CORNER=$$corner $(OPENROAD) -log $(LOGS)/routed_views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 
-# A level's blocks are brought up to date by their own make, which rebuilds only what changed.
-$(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) $(FLOORPLAN_INPUTS): FORCE
-	$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) $(if $(filter %.json,$@),floorplan,views)
+$(B)/routed/$(TOP)_slow.lib $(B)/routed/$(TOP)_typical.lib $(B)/routed/$(TOP)_fast.lib $(B)/routed/$(TOP)_insertion.txt: $(B)/routed/$(TOP).lef
 
-$(ROUTED_BLOCK_LIBS) $(ROUTED_BLOCK_FAST_LIBS): FORCE
+# A level's blocks are brought up to date by their own make, which rebuilds only what changed.
+$(FLOORPLAN_INPUTS): FORCE
+	$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) floorplan
+
+$(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) $(BLOCK_INSERTION): FORCE
 	$(MAKE) --no-print-directory LEVEL=$(word 2,$(subst /, ,$@)) routed-views
 
 # CHECKS

@@ -9,10 +9,19 @@ set_propagated_clock [all_clocks]
 # estimate is four times as resistive and put the east column's leaves 200 ps after the channels'.
 set_wire_rc -clock -layers {M6 M7}
 
+# PORT BUFFERS
+# Sign-off wants a buffer between each port and the logic behind it. buffer_ports skips the clocks and
+# the inputs under case analysis; those test inputs get theirs below.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # TEST CONTROL FANOUT
 # Repair leaves nets driven straight from a port alone, and buffer_ports skips inputs under case analysis.
 foreach port_object [get_ports {scan_en test_mode scan_in*}] {
   set port [get_full_name $port_object]
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
   set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   regsub -all {[][]} $port _ name
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${name}_port_buffer \
@@ -43,6 +52,12 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(SDC)
+# Hold cells on the register clock's long scan hops drove them at up to 0.64 ns of slew at global route,
+# so slew is repaired once more after hold, again with the test controls free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 detailed_placement
 optimize_mirroring

@@ -12,6 +12,8 @@ read_spef -corner slow $::env(BUILD_DIR)/6_4_eco_input.spef
 read_spef -corner fast $::env(BUILD_DIR)/6_4_eco_input.spef
 report_worst_slack -max -digits 1 > $reports/6_4_eco_before.txt
 report_worst_slack -min -digits 1 >> $reports/6_4_eco_before.txt
+source flow/clock_slew.tcl
+set slow_clock_pins [clock_slew_pins]
 
 # STATE BEFORE REPAIR
 set cells [dict create]
@@ -34,6 +36,11 @@ foreach net [$block getNets] {
 global_route -start_incremental -congestion_iterations 10
 est::set_parasitics_src placement
 source flow/clock_balance.tcl
+clock_slew_split $slow_clock_pins
+# Slew on data pins: on the top, the register clock's scan hops reached 0.78 ns at SS against 0.32, and
+# on the coder partition seven pins came out at up to 0.336 ns. The margin covers the distance between
+# the placement estimate and the extracted wires.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_iterations 400 -sequence sizeup,swap,vt_swap -verbose
 # The top's margin is 10 ps, as in its tree stage, where 15 ps ran repair out of buffers.
 set hold_margin [expr {$::env(BLACK_BOXES) eq "" ? 15 : 10}]
@@ -72,6 +79,26 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Nets named in a violation that detailed routing left behind are routed again too: on the top one H-tree
+# net kept an M6 short to a VDD strap after the router's last iteration. Incremental global routing takes
+# up a net whose cells did not change only once one of its pins is connected again.
+set route_drc $reports/6_3_route_drc.rpt
+if {[file exists $route_drc]} {
+  set file [open $route_drc]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
+      puts "eco: $name is in a violation that detailed routing left"
+      dict set touched $name $net
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  close $file
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -87,7 +114,41 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
-detailed_route -verbose 1 -output_drc $reports/6_4_eco_drc.rpt
+# On the routed coder partition the router stopped in its first iteration on DRT-1231, a pin without
+# access point, on a net that the repair had not changed. Such a net loses its wires, is taken up by
+# incremental global routing again, and the route is run once more, up to three times.
+# The router names the pin as the database does, brackets escaped; its message reaches Tcl only as the
+# code, so the route's output is copied to a file and read back.
+proc pin_net {name} {
+  set slash [string last / $name]
+  set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco: no instance for the pin $name" }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on the pin $name" }
+  return $iterm
+}
+for {set attempt 1} {1} {incr attempt} {
+  set copy $reports/6_4_eco_route_$attempt.txt
+  utl::teeFileBegin $copy
+  set failed [catch {detailed_route -verbose 1 -output_drc $reports/6_4_eco_drc.rpt} message]
+  utl::teeFileEnd
+  if {!$failed} { break }
+  set file [open $copy]
+  set output [read $file]
+  close $file
+  if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access} $output -> pin]} {
+    error "eco: detailed route failed: $message"
+  }
+  set iterm [pin_net $pin]
+  set net [$iterm getNet]
+  puts "eco: route $attempt stopped on $pin; net [$net getName] is routed again"
+  global_route -start_incremental -congestion_iterations 10
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $iterm disconnect
+  $iterm connect $net
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $reports/6_4_eco_congestion_$attempt.rpt
+}
 
 # NETS LEFT WITHOUT WIRES
 # On the rate partition the detailed router dropped the wire of the untouched clk port net, and sign-off

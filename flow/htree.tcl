@@ -17,16 +17,43 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# The partitions' insertion at the slow corner, from their clock pin to their leaves, until it is read
-# from their post-tree views. The top's own leaves are matched to it, within the top's skew.
-set partition_insertion_ps 300.0
+# The partitions' insertion at the slow corner, from their clock pin to their registers and SRAMs, as the
+# routed views give it, averaged over every register behind the taps. The top's own leaves are matched to
+# it, within the top's skew.
 set top_leaf_window_ps 30.0
+foreach file $::env(BLOCK_INSERTION) {
+  set in [open $file]
+  set values [dict create]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^(\w+) (\S+)$} $line -> key value]} {
+      dict set values $key $value
+    }
+  }
+  close $in
+  if {![dict exists $values registers] || ![dict exists $values mean_ps]} {
+    error "htree: $file gives no register count and mean insertion"
+  }
+  set insertion([file rootname [file tail [string map {_insertion.txt .txt} $file]]]) $values
+}
 
 # Clock nets are estimated as M6 across and M7 up and down, the H-tree's layers; the platform's clock
 # estimate is four times as resistive.
 set_wire_rc -clock -layers {M6 M7}
 
 set taps {u_coder_sw u_coder_se u_coder_nw u_coder_ne u_rate}
+set weighted 0.0
+set registers 0
+foreach tap $taps {
+  set master [[[$block findInst $tap] getMaster] getName]
+  if {![info exists insertion($master)]} {
+    error "htree: no insertion for $master in BLOCK_INSERTION"
+  }
+  set count [dict get $insertion($master) registers]
+  set weighted [expr {$weighted + $count * [dict get $insertion($master) mean_ps]}]
+  incr registers $count
+}
+set partition_insertion_ps [expr {$weighted / $registers}]
+puts [format "htree: partition insertion %.1f ps over %d registers behind the taps" $partition_insertion_ps $registers]
 
 # The first threshold flavour gives the clock cells.
 regexp {SEQ_([A-Z]+)VT_} $::env(FLOP_LIB) -> flavour
@@ -588,7 +615,7 @@ puts $out ""
 # listed without a target.
 if {$corner eq "SS"} {
   set target [expr {$tap_mean + $partition_insertion_ps}]
-  puts $out [format "top leaves against taps' mean + %.0f ps, window %.1f to %.1f ps" $partition_insertion_ps \
+  puts $out [format "top leaves against taps' mean + %.1f ps, window %.1f to %.1f ps" $partition_insertion_ps \
     [expr {$target - $top_leaf_window_ps / 2}] [expr {$target + $top_leaf_window_ps / 2}]]
 } else {
   puts $out "top leaves"

@@ -23,3 +23,8 @@ SCAN_NOT_LAST := \.meta\$$
 
 # PLACEMENT
 PLACE_DENSITY := 0.60
+
+# ROUTING
+# Detailed routing of the top took 3 h 47 min on 8 threads, with the channels' logic the slowest part; it
+# runs alone and gets 12, a fixed count as for the other levels.
+ROUTE_THREADS := 12

@@ -43,3 +43,27 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$top.lef
 }
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib
+
+# CLOCK INSERTION
+# Measured after the model is written: timing queried before write_timing_model moved some of its
+# clock-to-output arcs by 18 ps.
+if {$corner eq "slow"} {
+  # From the clock pin to the registers and SRAMs, for the top's own leaves to be matched to.
+  set clock_arrival [get_property [sta::find_pin clk] arrival_max_rise]
+  set arrivals {}
+  foreach pin [get_pins [all_registers -clock_pins]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals [expr {$arrival - $clock_arrival}]
+    }
+  }
+  if {$arrivals eq {}} {
+    error "views: no register clock pin has an arrival"
+  }
+  set out [open $build/${top}_insertion.txt w]
+  puts $out "# $top: clk to register and SRAM clock pins, slow corner, late rising arrival from $source (flow/views.tcl)"
+  puts $out [format "registers %d\nmean_ps %.1f\nmin_ps %.1f\nmax_ps %.1f" [llength $arrivals] \
+    [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $out
+}

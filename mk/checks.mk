@@ -38,8 +38,8 @@ SIGNOFF_LEVELS := coder_part rate_part matane_lane
 .PHONY: signoff layouts
 
 layouts:
-	$(MAKE) --no-print-directory LEVEL=coder_part final views routed-views
-	$(MAKE) --no-print-directory LEVEL=rate_part final views routed-views
+	$(MAKE) --no-print-directory LEVEL=coder_part final routed-views
+	$(MAKE) --no-print-directory LEVEL=rate_part final routed-views
 	$(MAKE) --no-print-directory LEVEL=matane_lane final
 
 signoff: layouts

@@ -81,12 +81,14 @@ from = ["u_core_config.sts_*"]
 modes = ["func", "shift"]
 reason = "status words held from before the request toggles until the acknowledge returns; the register domain loads them through a clock gate enabled by the synchronised request"
 
-# In scan shift the tester drives both resets in step with their clocks.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the resets are timed inputs on their own clocks, and the synchronisers shift like any other flop"
+# In scan shift the tester drives both resets in step with their clocks: the shift SDC gives them input
+# delays on clk and reg_clk, so they are no crossing there and need no entry for that mode.
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register block decodes word addresses from reg_addr[7:2]; the two low bits are the byte offset within a 32-bit register and select nothing"
 
 # SCAN
 [[inserted]]

@@ -83,11 +83,14 @@ a four-state simulation in Icarus and a scan shift simulation through every chai
 
 Every level passes through an ECO stage after detailed routing (`flow/eco.tcl`). On the routed layout's
 own extraction it delays the clock gates whose registers run early of the level's mean
-(`flow/clock_balance.tcl`), repairs setup by sizing and by pin and flavour swaps, repairs hold in the
-functional and shift modes, and reroutes only the nets that it changed. Rebuffering is left out, since
-it builds its trees from the global routes and stopped there on both partitions. The top is built on the
-partitions' post-tree views, while its ECO, its final report and its sign-off read the views of their
-routed layouts (`make LEVEL=NAME routed-views`).
+(`flow/clock_balance.tcl`), gives clock nets whose far pins exceed 50 ps of slew a second driver
+(`flow/clock_slew.tcl`), repairs slew, repairs setup by sizing and by pin and flavour swaps, repairs hold
+in the functional and shift modes, and reroutes only the nets that it changed and those in a violation
+that detailed routing left. Rebuffering is left out, since it builds its trees from the global routes and
+stopped there on both partitions. A route that stops on a pin without access point (DRT-1231) is run
+again with that pin's net rerouted. The top is built, from its floorplan on, on the views of the routed
+partitions (`make LEVEL=NAME routed-views`): abstract, timing models written one corner a session, and
+the clock insertion that the H-tree stage matches the top's own leaves to.
 
 The outlines follow from a routed pass by `scripts/derive_outlines.py`, which gives each partition's
 area growth over its synthesised netlist, its die at its utilization target and the lane's die around
