@@ -27,12 +27,14 @@ foreach port_object [get_ports {scan_en test_mode scan_in*}] {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${name}_port_buffer \
     -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
 }
-# Repair skips nets under case analysis, so it runs with the test controls free.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Repair skips nets under case analysis, so it runs with the test controls and scan inputs free: the
+# scan inputs' buffers stand at the south edge and drove the top's first chain flops, up to 270 um away,
+# at 0.67 ns of slew while they were held.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 
 # TIMING REPAIR
 # The H-tree and the local trees stand already; only the logic is repaired here.
@@ -52,12 +54,12 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(SDC)
-# Hold cells on the register clock's long scan hops drove them at up to 0.64 ns of slew at global route,
-# so slew is repaired once more after hold, again with the test controls free.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# Slew is repaired once more after hold, again with the test controls and scan inputs free, for the
+# hold cells on scan paths.
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
