@@ -189,12 +189,20 @@ $(B)/6_3_route.odb: $(B)/6_3_route.md5
 
 # ECO
 # Timing repair on the routed wires' own extraction, and detailed routing of the nets that it changed.
-$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/eco_route.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 
 $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
 	$(OPENROAD) -log $(LOGS)/6_4_eco_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_4_eco_extract.log; exit 1; }
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/eco.tcl > $(LOGS)/6_4_eco.out 2>&1 || { tail -5 $(LOGS)/6_4_eco.out; exit 1; }
+	@rm -f $(B)/6_4_eco_pins.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "eco route, session $$attempt"; \
+	  $(OPENROAD) -log $(LOGS)/6_4_eco_route_$$attempt.log flow/eco_route.tcl > $(LOGS)/6_4_eco_route_$$attempt.out 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ]; then break; fi; \
+	  if [ $$code -ne 3 ] || [ $$attempt -eq 4 ]; then tail -5 $(LOGS)/6_4_eco_route_$$attempt.out; exit 1; fi; \
+	done
 	@cat $(B)/reports/6_4_eco_before.txt
 
 # FILL, EXTRACTION AND STREAM
