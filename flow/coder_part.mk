@@ -25,3 +25,8 @@ SCAN_DOMAINS := clk
 
 # PLACEMENT
 PLACE_DENSITY := 0.62
+
+# ROUTING
+# The partition's detailed route and the ECO's route sessions took most of its run on 8 threads; with the
+# rate partition routed well before it, it gets 12, a fixed count as for the other levels.
+ROUTE_THREADS := 12
