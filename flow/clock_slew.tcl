@@ -7,6 +7,12 @@
 #
 # clock_slew_pins is called while the extracted parasitics are in force, and clock_slew_split once the
 # incremental global route has started.
+#
+# SRAM clock pins are left out. Each has a net of its own whose driver the tree already put at the
+# macro's edge, and a buffer asked for at the pin lands no nearer: on the coder partition of the third
+# pass the pin of g_buffer[1] sits at the macro's top corner, on the die's edge, and legalisation put its
+# buffer 41 um away along the top row. The pin then read 243 ps of slew at FF and its clock came 155 ps
+# after the registers that feed it, a hold miss of 101 ps at FF on its data inputs.
 set clock_slew_limit 50.0
 
 proc clock_slew_pins {} {
@@ -17,7 +23,12 @@ proc clock_slew_pins {} {
       continue
     }
     set name [get_full_name $pin]
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      puts "clock slew: $name is an SRAM clock pin at $slew ps, left to its own driver"
+      continue
+    }
+    set net [$iterm getNet]
     dict lappend found [$net getName] $name
   }
   dict for {net pins} $found {

@@ -38,8 +38,8 @@ testbench's workload run at two coders.
      - 3.18 (model)
 
 One coder never sustains 2 samples per cycle, so it is not a candidate (design
-review R2). Of two and three, two is nearer the planned 22,000 cells, and we set
-``CODERS_PER_PARTITION`` to 2.
+review R2). Of two and three, two is nearer the planned 22,000 cells, so
+``CODERS_PER_PARTITION`` is 2.
 
 Every coder costs about 35,800 cells, against the 13,400 the plan assumed. Two
 estimators take about 18,600 of the partition's 72,255. The locked limit plans

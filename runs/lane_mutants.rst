@@ -55,8 +55,8 @@ at the partitions' own configurations, and gate-level simulation.
 Sharper cases for the survivors
 -------------------------------
 
-We ran the mutant check once more at both levels to get the survivors of the
-current RTL, then added cases for those that change a packet. The lane figure
+The mutant check ran once more at both levels to list the survivors of the
+current RTL, and cases were added for those that change a packet. The lane figure
 is from ``signoff/matane_lane.toml`` and the rate partition's from
 ``signoff/rate_part.toml``, whose bench is the same lane bench.
 
