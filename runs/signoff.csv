@@ -2,18 +2,18 @@ name,figure,value
 coder_part,bench_mq_decisions_per_sample,3.529
 coder_part,bench_samples_per_cycle,2.147
 coder_part,bench_truncation_latency_cycles,35
-coder_part,cell_area_um2,8112.85
+coder_part,cell_area_um2,8170.33
 coder_part,core_area_um2,22527.9
 coder_part,die_area_um2,22861.4
 coder_part,excepted_endpoints,0
 coder_part,exceptions,5
-coder_part,hold_slack_ns,-0.050252
+coder_part,hold_slack_ns,-0.101046
 coder_part,period_ns,1.111
-coder_part,power_mw,59.6181
-coder_part,setup_slack_ns,-0.043507
+coder_part,power_mw,59.8196
+coder_part,setup_slack_ns,-0.060126
 coder_part,synth_cells,51232
 coder_part,timed_endpoints,34504
-coder_part,wire_length_um,396416
+coder_part,wire_length_um,401119
 matane_lane,bench_mq_decisions_per_sample,3.529
 matane_lane,bench_samples_per_cycle,2.147
 matane_lane,bench_truncation_latency_cycles,35

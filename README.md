@@ -13,11 +13,13 @@ the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 ![The lane's top level after placement: the four coder partitions in the quadrants, the rate partition
 across the middle, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
 
-The design is not signed off yet. In the second pass (`runs/second_pass.rst`) every level was rebuilt on
-the derived outlines and run through `signoff`. The rate partition passes whole after its ECO stage. The
-coder partition fails on slack, clock slew and data slew, since its ECO stage stopped in detailed routing
-and it went to fill without it. The top was judged without its DRC deck, coverage and mutants, and fails
-on structure, crossings, electrical, slack, macros, routing and lvs (two shorts) and levels. `signoff/pending` lists every miss with its figure.
+The design is not signed off yet. In the third pass (`runs/third_pass.rst`) the partitions were
+rebuilt from an empty build folder. The rate partition passes whole. The coder partition fails on
+routing, lvs and ir, with slack and electrical open: its ECO stage routed in three sessions but left 31
+violations at two SRAMs, and its clock-slew split put an SRAM's clock buffer 41 um from its pin, which
+`flow/clock_slew.tcl` no longer does. The top was last judged in the second pass (`runs/second_pass.rst`),
+without its DRC deck, and fails on structure, crossings, electrical, slack, macros, routing, lvs and
+levels. `signoff/pending` lists every miss with its figure.
 
 ## Targets
 
@@ -26,7 +28,7 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +10.2 ps setup and +14.7 ps hold; coder partition SIGNOFF FAIL at -43.5 ps setup and -50.3 ps shift hold; top SIGNOFF FAIL at +12.6 ps setup and -33.9 ps shift hold (second pass, `runs/second_pass.rst`) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +13.3 ps setup and +15.0 ps hold (third pass); coder partition SIGNOFF FAIL at -60.1 ps setup and -101.1 ps hold at FF (third pass, `runs/third_pass.rst`); top SIGNOFF FAIL at +12.6 ps setup and -33.9 ps shift hold (second pass, `runs/second_pass.rst`) |
 | setup and hold, flat across both levels | no negative slack at SS and FF | setup -43.4 ps at SS (inside the coder partitions), hold -3.9 ps at FF; inter-partition hold at least 46.4 ps (`scripts/flat_timing.py`, second pass) |
 | SLVT cells | at most 35% | 11.14% of the lane's cells on the final databases (second pass) |
 | insertion delay, clock pin to any flop | at most 595 ps | 630.3 ps at SS (`scripts/clock_targets.py`, second pass) |
