@@ -10,33 +10,27 @@ set_propagated_clock [all_clocks]
 # wires that this session writes back.
 read_spef -corner slow $::env(BUILD_DIR)/6_4_eco_input.spef
 read_spef -corner fast $::env(BUILD_DIR)/6_4_eco_input.spef
+# PORT BUDGETS
+# The SDC was read before the extracted wires, and its reference register for the port budgets was then
+# picked on unloaded clock nets. Sign-off picks it on the extracted wires: on the coder partition of the
+# third pass the input tp_passes[0] read -38.0 ps in the flow's final report and -60.1 ps in sign-off.
+# The SDC is read again here, and once more after the clock changes below.
+read_sdc $::env(SDC)
 report_worst_slack -max -digits 1 > $reports/6_4_eco_before.txt
 report_worst_slack -min -digits 1 >> $reports/6_4_eco_before.txt
 source flow/clock_slew.tcl
 set slow_clock_pins [clock_slew_pins]
 
-# STATE BEFORE REPAIR
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-  dict set pins [$net getName] [llength [$net getITerms]]
-}
-
 # REPAIR
-# New and changed nets are timed on placement estimates. Incremental global routing alone would time
-# them on its routes, and on the coder partition it found a net whose routes reach only one of its three
-# pins (RSZ-0074), so the estimate source is set to placement after it starts. Rebuffering and buffer
-# removal still build their trees from the global routes, and stopped there (RSZ-0074 on the coder
-# partition, a crash in buffer removal on the rate partition), so setup is repaired by sizing and by pin
-# and flavour swaps only. On the rate partition a repair to +10.7 ps came out at +4.4 ps once rerouted and
-# extracted, and at -1.0 ps in sign-off, so setup is repaired to 20 ps.
-global_route -start_incremental -congestion_iterations 10
+# New and changed nets are timed on placement estimates, the others on the extracted wires. Rebuffering and
+# buffer removal build their trees from global routes, which stopped them on the coder partition (RSZ-0074)
+# and crashed buffer removal on the rate partition, so setup is repaired by sizing and by pin and flavour
+# swaps only. On the rate partition a repair to +10.7 ps came out at +4.4 ps once rerouted and extracted,
+# and at -1.0 ps in sign-off, so setup is repaired to 20 ps.
 est::set_parasitics_src placement
 source flow/clock_balance.tcl
 clock_slew_split $slow_clock_pins
+read_sdc $::env(SDC)
 # Slew on data pins: on the top, the register clock's scan hops reached 0.78 ns at SS against 0.32, and
 # on the coder partition seven pins came out at up to 0.336 ns. The margin covers the distance between
 # the placement estimate and the extracted wires.
@@ -57,59 +51,42 @@ read_sdc $::env(SDC)
 detailed_placement
 check_placement -verbose
 
-# ROUTES OF CHANGED NETS
-# A net keeps its wires only if none of its cells was added, resized or moved and it has the same pins.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $state} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# ROUTE AGAIN
+# Every signal wire is taken off and the level is routed again from a full global route. On the coder
+# partition of the third pass only the changed nets were routed again, by incremental global routing:
+# buffers that repair had put on straight lines over g_coder[0]'s ring SRAM were legalised beside it, the
+# incremental route left their nets' guides across the SRAM, whose M2 and M4 blockage leaves no
+# horizontal track on the partition's layers, and the detailed router kept 30 shorts there (and three sessions on DRT-1231, pins of
+# untouched nets without access points). A full route computes every pin's access and routes round the
+# SRAMs, as detailed routing did with no violation on the same layout.
+set destroyed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]])} {
-    dict set touched $name $net
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-# Nets named in a violation that detailed routing left behind are routed again too: on the top one H-tree
-# net kept an M6 short to a VDD strap after the router's last iteration. Incremental global routing takes
-# up a net whose cells did not change only once one of its pins is connected again.
-set route_drc $reports/6_3_route_drc.rpt
-if {[file exists $route_drc]} {
-  set file [open $route_drc]
-  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
-      puts "eco: $name is in a violation that detailed routing left"
-      dict set touched $name $net
-      set iterm [lindex [$net getITerms] 0]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-  }
-  close $file
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-# As at global route, the gcells at the coder partition's SRAM pins keep a few overflows that no
-# iteration removes, and without a bound the incremental route searched on for more than half an hour.
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+puts "eco: wires of $destroyed nets taken off"
+set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/6_4_eco_congestion.rpt
+
+# SLEW ON ROUTED ESTIMATES
+# Nets that must run round an SRAM are longer than their placement estimate: on the coder partition of the
+# third pass, nets between the two sides of g_coder[0]'s ring SRAM, whose cells repair had resized, came
+# out at up to 0.457 ns of slew. Slew is repaired once more on the global routes, and any new buffer's net
+# routed incrementally. (An incremental route's congestion report goes to a file with a garbled name, so
+# none is asked for.)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/6_4_eco_groute.txt
+report_worst_slack -min -digits 1 >> $reports/6_4_eco_groute.txt
+report_check_types -max_slew -max_capacitance -violators >> $reports/6_4_eco_groute.txt
 
 # The detailed route runs in sessions of its own (flow/eco_route.tcl), from this database.
 write_db $::env(BUILD_DIR)/6_4_eco_groute.odb

@@ -31,6 +31,8 @@ write_spef $build/6_final.spef
 # The extraction serves one corner; read back for each, the fast corner's hold equals sign-off's.
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+# The port budgets' reference register is picked again on the extracted wires, as sign-off picks it.
+read_sdc $::env(SDC)
 set timing $reports/6_final_timing.txt
 report_wns -digits 1 > $timing
 report_tns -digits 1 >> $timing
