@@ -65,11 +65,16 @@ set spread [arrivals $all_registers]
 puts [format "clock balance: %d registers, mean %.1f ps, %.1f to %.1f ps" [llength $all_registers] $level_mean \
   [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
+# Gates on the top's register clock (reg_clk) lie outside that cone and are left alone.
+set level_registers [dict create]
+foreach pin $all_registers {
+  dict set level_registers $pin 1
+}
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set cone [clock_cone [[$inst findITerm GCLK] getNet]]
-    if {$cone ne {}} {
+    if {$cone ne {} && [dict exists $level_registers [lindex $cone 0]]} {
       lappend gates [list $inst [llength $cone] $cone]
     }
   }

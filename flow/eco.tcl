@@ -21,6 +21,16 @@ report_worst_slack -min -digits 1 >> $reports/6_4_eco_before.txt
 source flow/clock_slew.tcl
 set slow_clock_pins [clock_slew_pins]
 
+# STATE BEFORE REPAIR
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+  dict set pins [$net getName] [llength [$net getITerms]]
+}
+
 # REPAIR
 # New and changed nets are timed on placement estimates, the others on the extracted wires. Rebuffering and
 # buffer removal build their trees from global routes, which stopped them on the coder partition (RSZ-0074)
@@ -56,17 +66,41 @@ check_placement -verbose
 # partition of the third pass only the changed nets were routed again, by incremental global routing:
 # buffers that repair had put on straight lines over g_coder[0]'s ring SRAM were legalised beside it, the
 # incremental route left their nets' guides across the SRAM, whose M2 and M4 blockage leaves no
-# horizontal track on the partition's layers, and the detailed router kept 30 shorts there (and three sessions on DRT-1231, pins of
-# untouched nets without access points). A full route computes every pin's access and routes round the
-# SRAMs, as detailed routing did with no violation on the same layout.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# horizontal track on the partition's layers, and the detailed router kept 30 shorts there (and three
+# sessions on DRT-1231, pins of untouched nets without access points). A full route computes every pin's
+# access and routes round the SRAMs, as detailed routing did with no violation on the same layout.
+#
+# Clock nets whose cells and pins did not change keep their wires, since the balance and the repairs
+# above were made on them. Routed again too, one leaf net of the coder partition ran round the ring SRAM
+# and reached its registers 65 ps late at FF, with 195 ps of slew (-28.9 ps hold, -38.9 ps setup).
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set changed [[$iterm getNet] getName] 1
+    }
   }
 }
-puts "eco: wires of $destroyed nets taken off"
+set destroyed 0
+set kept 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed $name] && [dict exists $pins $name]
+      && [dict get $pins $name] == [llength [$net getITerms]]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco: wires of $destroyed nets taken off, $kept clock nets kept"
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/6_4_eco_congestion.rpt
@@ -74,15 +108,15 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
 # SLEW ON ROUTED ESTIMATES
 # Nets that must run round an SRAM are longer than their placement estimate: on the coder partition of the
 # third pass, nets between the two sides of g_coder[0]'s ring SRAM, whose cells repair had resized, came
-# out at up to 0.457 ns of slew. Slew is repaired once more on the global routes, and any new buffer's net
-# routed incrementally. (An incremental route's congestion report goes to a file with a garbled name, so
-# none is asked for.)
+# out at up to 0.457 ns of slew. Slew is repaired once more on the global routes, and the level is routed
+# globally once more from scratch. Routed incrementally, one net of a new buffer again ran across the
+# ring SRAM (6 shorts).
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_iterations 10
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $reports/6_4_eco_congestion_2.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/6_4_eco_groute.txt
 report_worst_slack -min -digits 1 >> $reports/6_4_eco_groute.txt

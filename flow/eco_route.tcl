@@ -4,8 +4,9 @@
 # When only changed nets were routed again, the router stopped on the coder partition in its first
 # iteration on DRT-1231, a pin without access point, on a net that the repair had not changed. Routed
 # again in the same session after that stop, the partition kept over 6,000 violations through 36
-# iterations, so each attempt is a session of its own: a stop on DRT-1231 adds the pin to a list and ends the session with code 3, and the next
-# session takes the nets of every listed pin off their wires before it routes. make runs up to four.
+# iterations, so each attempt is a session of its own: a stop on DRT-1231 adds the pin to a list and
+# ends the session with code 3, and the next session takes the nets of every listed pin off their wires
+# before it routes. make runs up to four.
 # The router names the pin as the database does, brackets escaped; its message reaches Tcl only as the
 # code, so the route's output is copied to a file and read back.
 set_thread_count $::env(ROUTE_THREADS)
