@@ -17,3 +17,7 @@ rate_part_route_3,rate_part,RTL a9e29de; flow with SRAM drivers at global route;
 rate_part_route_3_eco,rate_part,as rate_part_route_3 with the ECO stage at a 20 ps setup margin; signoff PASS,final,+12.7,0.0,+12.7,0,0,,3577.6,36.68,,rate_part_route.rst
 coder_part_route_4,coder_part,RTL a9e29de rebuilt from synthesis; ECO stage stopped (RSZ-0074),route,-34.7,not read,+7.0,40 at global route,0,,8174.2 at global route,55.56 at global route,,coder_part_route.rst
 matane_lane_route_1,matane_lane,top RTL on this pass's post-tree partition views; detailed routing unfinished,grt,-29.8,-39.4,+6.1,0,not run,,,,,matane_lane_route.rst
+rate_part_route_4,rate_part,RTL a9e29de; ECO routed again from a full global route (flow 2873465); signoff PASS,final,+10.4,0.0,+11.4,0,0,,3593.3,,,fourth_pass.rst
+coder_part_route_5a,coder_part,RTL a9e29de; ECO routed again with clock wires taken off (flow 2873465),final,-38.9,-1763.3,-28.9,0,6,,,,,fourth_pass.rst
+coder_part_route_5,coder_part,RTL a9e29de; ECO routed again with unchanged clock wires kept; signoff FAIL (one open net),final,-16.7,-193.8,+2.7,0,0,,8176.0,,,fourth_pass.rst
+matane_lane_route_2,matane_lane,top on coder_part_route_5a and rate_part_route_4 views; ECO unfinished,route,+8.3 at grt,0.0,+1.0 at grt,0,1,,,,,fourth_pass.rst

@@ -13,13 +13,14 @@ the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 ![The lane's top level after placement: the four coder partitions in the quadrants, the rate partition
 across the middle, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
 
-The design is not signed off yet. In the third pass (`runs/third_pass.rst`) the partitions were
-rebuilt from an empty build folder. The rate partition passes whole. The coder partition fails on
-routing, lvs and ir, with slack and electrical open: its ECO stage routed in three sessions but left 31
-violations at two SRAMs, and its clock-slew split put an SRAM's clock buffer 41 um from its pin, which
-`flow/clock_slew.tcl` no longer does. The top was last judged in the second pass (`runs/second_pass.rst`),
-without its DRC deck, and fails on structure, crossings, electrical, slack, macros, routing, lvs and
-levels. `signoff/pending` lists every miss with its figure.
+The design is not signed off yet. In the fourth pass (`runs/fourth_pass.rst`) the ECO stage routes a
+partition again from a full global route, keeping only its unchanged clock wires. The rate partition
+passes whole. The coder partition routes with no violation but fails on routing, lvs and parasitics,
+all on one clock net whose kept wire no longer reaches a dummy load, with setup (-16.7 ps) and slew
+open. The top was built on the partitions' routed views as far as its ECO route; it was last judged in
+the second pass (`runs/second_pass.rst`). `signoff/pending` lists every miss with its figure.
+
+![The coder partition after routing in the fourth pass](runs/coder_part_final.png)
 
 ## Targets
 
@@ -28,7 +29,7 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +13.3 ps setup and +15.0 ps hold (third pass); coder partition SIGNOFF FAIL at -60.1 ps setup and -101.1 ps hold at FF (third pass, `runs/third_pass.rst`); top SIGNOFF FAIL at +12.6 ps setup and -33.9 ps shift hold (second pass, `runs/second_pass.rst`) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +10.3 ps setup and +11.4 ps hold; coder partition SIGNOFF FAIL at -16.7 ps setup and -42.6 ps shift-mode hold (fourth pass, `runs/fourth_pass.rst`); top SIGNOFF FAIL at +12.6 ps setup and -33.9 ps shift hold (second pass, `runs/second_pass.rst`) |
 | setup and hold, flat across both levels | no negative slack at SS and FF | setup -43.4 ps at SS (inside the coder partitions), hold -3.9 ps at FF; inter-partition hold at least 46.4 ps (`scripts/flat_timing.py`, second pass) |
 | SLVT cells | at most 35% | 11.14% of the lane's cells on the final databases (second pass) |
 | insertion delay, clock pin to any flop | at most 595 ps | 630.3 ps at SS (`scripts/clock_targets.py`, second pass) |
@@ -37,7 +38,7 @@ typical-only views are estimates.
 | hold buffers | under 10% of cell area | 7.27% of the lane's cell area on the final databases (second pass) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit c6b9655) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit c6b9655) |
-| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS; coder 0.469%, rate within its share (`scripts/ir_sum.py`, second pass) |
+| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS (`scripts/ir_sum.py`, second pass); in the fourth pass's sign-off the coder partition 0.469% on VDD and 0.433% on VSS, the rate partition 0.178% and 0.215% |
 | utilization | 54% coder partition, 52% rate partition | coder 54.00%, rate 36.29% (second pass); the rate partition's miss is listed in `signoff/pending` |
 
 ## RTL freeze
@@ -87,10 +88,11 @@ Every level passes through an ECO stage after detailed routing (`flow/eco.tcl`).
 own extraction it delays the clock gates whose registers run early of the level's mean
 (`flow/clock_balance.tcl`), gives clock nets whose far pins exceed 50 ps of slew a second driver
 (`flow/clock_slew.tcl`), repairs slew, repairs setup by sizing and by pin and flavour swaps, repairs hold
-in the functional and shift modes, and reroutes only the nets that it changed and those in a violation
-that detailed routing left. Rebuffering is left out, since it builds its trees from the global routes and
-stopped there on both partitions. A route that stops on a pin without access point (DRT-1231) is run
-again with that pin's net rerouted. The top is built, from its floorplan on, on the views of the routed
+in the functional and shift modes. It then takes every signal wire off, keeping the wires of the clock
+nets that it did not change, routes globally from scratch, repairs slew once more on those routes and
+routes the level again. Routing only the changed nets left guides across SRAMs and stopped on pins
+without access point (DRT-1231). Rebuffering is left out, since it builds its trees from the global
+routes and stopped there on both partitions. The top is built, from its floorplan on, on the views of the routed
 partitions (`make LEVEL=NAME routed-views`): abstract, timing models written one corner a session, and
 the clock insertion that the H-tree stage matches the top's own leaves to.
 
