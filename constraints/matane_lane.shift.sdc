@@ -47,7 +47,14 @@ set register_port [at_mean_arrival reg_clk]
 
 # The register block's chains, the package's last TOP_REG_CHAINS, are on reg_clk. Every other chain
 # is on clk.
-set package [open [file join [file dirname [file normalize [info script]]] .. rtl matane_pkg.sv]]
+# The flow's shift mode reads a copy of this file written in the level's build folder (flow/shift_mode.tcl),
+# from which the package is not beside the file: it is then found from the working directory, the
+# repository's root.
+set package_file [file join [file dirname [file normalize [info script]]] .. rtl matane_pkg.sv]
+if {![file exists $package_file]} {
+    set package_file [file join [pwd] rtl matane_pkg.sv]
+}
+set package [open $package_file]
 regexp {TOP_REG_CHAINS\s*=\s*(\d+)} [read $package] -> register_chain_count
 close $package
 set chains [llength [get_ports scan_in*]]
