@@ -160,7 +160,7 @@ $(B)/5_place.odb: $(B)/5_place.md5
 CTS_SCRIPT := flow/cts$(if $(BLACK_BOXES),_top).tcl
 CTS_INPUT := $(if $(BLACK_BOXES),6_1_htree,5_place)
 
-$(B)/6_1_htree.md5: $(B)/5_place.odb $(SDC) flow/open.tcl flow/htree.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) $(BLOCK_INSERTION) FORCE
+$(B)/6_1_htree.md5: $(B)/5_place.odb $(SDC) flow/open.tcl flow/htree.tcl flow/clock_pins.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) $(BLOCK_INSERTION) FORCE
 	$(call stamp,)
 
 $(B)/6_1_htree.odb: $(B)/6_1_htree.md5

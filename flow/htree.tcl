@@ -428,9 +428,21 @@ if {$corner eq "SS"} {
     lappend gated_nets [$net getName]
   }
   set local_nets [lmap area [array names members] {string cat clk_local_ $area}]
+  # Every pin on a local tree's net now, checked again after the builder (flow/clock_pins.tcl).
+  set local_sinks {}
+  foreach net_name $local_nets {
+    set area [string range $net_name [string length clk_local_] end]
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend local_sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $area]
+      }
+    }
+  }
   # The names go as one plain string, because a Tcl list escapes their brackets once more.
   clock_tree_synthesis -clk_nets [join [concat $local_nets $gated_nets reg_clk]] \
     -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -dont_use_dummy_load
+  source flow/clock_pins.tcl
+  reconnect_dropped_clock_pins $block $local_sinks
 
   # STRAY TREE BUFFERS
   # The builder moves buffers off the partitions into the east column, up to 150 um from the registers
