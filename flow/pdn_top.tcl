@@ -15,7 +15,11 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+# The M6 pairs stand where no partition's clk pin lies below them (see PARTITION CLOCK PINS below): at an
+# offset of 1.35 the VDD strap covered the rate partition's pin, an M5 shape at y 185.63 to 186.11 um
+# under a strap from 185.73 to 186.02, and detailed routing left an M6 short between VDD and
+# clk_tap_rate there in every top run. At 0.35 the pairs lie 0.6 um or more from the five pins.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 \
   -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
@@ -44,5 +48,42 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# PARTITION CLOCK PINS
+# The H-tree reaches each partition's clk pin on M5 from M6, so no M6 strap may lie over a pin or within
+# 0.2 um of it. The stage stops otherwise.
+set block [ord::get_db_block]
+set clearance [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend straps [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+if {$straps eq {}} {
+  error "pdn: no M6 strap found"
+}
+set covered {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {coder_part rate_part}} {
+    continue
+  }
+  set pin [[$inst findITerm clk] getBBox]
+  foreach strap $straps {
+    lassign $strap net_name x0 y0 x1 y1
+    if {$x0 < [$pin xMax] + $clearance && $x1 > [$pin xMin] - $clearance &&
+        $y0 < [$pin yMax] + $clearance && $y1 > [$pin yMin] - $clearance} {
+      lappend covered "[$inst getName]/clk under $net_name"
+    }
+  }
+}
+if {$covered ne {}} {
+  error "pdn: M6 straps over partition clock pins: $covered"
+}
+puts "pdn: no M6 strap within 0.2 um of a partition's clk pin"
 
 write_db $::env(BUILD_DIR)/4_pdn.odb
