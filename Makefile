@@ -10,9 +10,11 @@ THREADS := 4
 # may set its own: the coder partition and the top take 12. The rate partition takes 3, so that it routes
 # beside the coder partition's 12 within the machine's 15 cores.
 ROUTE_THREADS := $(if $(filter rate_part,$(LEVEL)),3,8)
-# The routed database that fill and stream start from: detailed routing's, or the ECO's where the level needs one.
+# The routed database that fill and stream start from: detailed routing's, the ECO's where the level needs
+# one, or the closure round's (closure/6_4_eco) where the ECO's own route leaves misses.
 ECO_LEVELS := rate_part coder_part matane_lane
-FINAL_INPUT = $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route)
+CLOSURE_LEVELS := coder_part
+FINAL_INPUT = $(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route))
 CLOCK_PERIOD_PS := 1111
 PICTURE_PIXELS ?= 600
 PICTURE_STAGE ?= 5_place
@@ -76,7 +78,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 
-.PHONY: FORCE views routed-views synth floorplan tapcell pdn place global_place cts grt route eco final ci-place place-checks check early clean-level picture
+.PHONY: FORCE views routed-views synth floorplan tapcell pdn place global_place cts grt route eco closure final ci-place place-checks check early clean-level picture
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -206,6 +208,30 @@ $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
 	  if [ $$code -ne 3 ] || [ $$attempt -eq 4 ]; then tail -5 $(LOGS)/6_4_eco_route_$$attempt.out; exit 1; fi; \
 	done
 	@cat $(B)/reports/6_4_eco_before.txt
+
+# CLOSURE ECO
+# A second ECO round on the ECO's routed database that keeps the wires of the nets it leaves alone. It runs
+# in the folder closure/, where 6_3_route.odb is the ECO's routed database, so that the ECO's extraction
+# and route scripts serve it unchanged; only its repair (flow/eco_close.tcl) is its own.
+closure: $(B)/closure/6_4_eco.odb
+
+$(B)/closure/6_4_eco.md5: $(B)/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_close.tcl flow/shift_mode.tcl flow/eco_route.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+	@mkdir -p $(B)/closure/reports
+	$(call stamp,$(ROUTE_THREADS))
+
+$(B)/closure/6_4_eco.odb: $(B)/closure/6_4_eco.md5
+	ln -sfn ../6_4_eco.odb $(B)/closure/6_3_route.odb
+	BUILD_DIR=$(B)/closure $(OPENROAD) -log $(LOGS)/6_5_closure_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_5_closure_extract.log; exit 1; }
+	BUILD_DIR=$(B)/closure $(OPENROAD) -log $(LOGS)/6_5_closure.log flow/eco_close.tcl > $(LOGS)/6_5_closure.out 2>&1 || { tail -5 $(LOGS)/6_5_closure.out; exit 1; }
+	@rm -f $(B)/closure/6_4_eco_pins.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "closure route, session $$attempt"; \
+	  BUILD_DIR=$(B)/closure $(OPENROAD) -log $(LOGS)/6_5_closure_route_$$attempt.log flow/eco_route.tcl > $(LOGS)/6_5_closure_route_$$attempt.out 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ]; then break; fi; \
+	  if [ $$code -ne 3 ] || [ $$attempt -eq 4 ]; then tail -5 $(LOGS)/6_5_closure_route_$$attempt.out; exit 1; fi; \
+	done
+	@cat $(B)/closure/reports/6_5_close.txt
 
 # FILL, EXTRACTION AND STREAM
 $(B)/6_final.md5: $(B)/$(FINAL_INPUT).odb $(SDC) flow/open_corners.tcl flow/final.tcl flow/shift_mode.tcl flow/wires.py flow/gds.py $(BACKEND_SETTINGS) $(BLOCK_GDS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE

@@ -98,7 +98,16 @@ Routing only the changed nets left guides across SRAMs and stopped on pins witho
 (DRT-1231), and kept clock wires came out open twice. Rebuffering is left out, since it builds its trees
 from global routes and stopped there on both partitions. In the flow's shift mode `scan_en` is left
 free (`flow/shift_mode.tcl`): an ICG whose SE is held at 1 passes no clock edge in OpenROAD's timer, so
-the gated registers' scan inputs would go untimed; sign-off holds it at 1 and times them. The top is built, from its floorplan on, on the views of the routed
+the gated registers' scan inputs would go untimed; sign-off holds it at 1 and times them.
+
+The coder partition then takes a closure round on the ECO's routed database (`make LEVEL=coder_part
+closure`, `flow/eco_close.tcl`), since the ECO's full reroute leaves a few misses that its global-route
+estimates did not show. Timed on the routed layout's own extraction, it repairs slew (a net whose route
+runs round an SRAM gets a repeater on the far side of its detour, where repair_design, which buffers along
+the placement tree, leaves a miss), setup by sizing and hold in both modes with small margins, legalises the new and resized cells with every other cell held,
+and takes off only the wires of the nets on those cells, so that the rest of the layout, the clock nets
+included, keeps its wires; the ECO's extraction and route scripts serve it in a folder of its own
+(`closure/`). The top is built, from its floorplan on, on the views of the routed
 partitions (`make LEVEL=NAME routed-views`): abstract, timing models written one corner a session, and
 the clock insertion that the H-tree stage matches the top's own leaves to.
 
