@@ -61,8 +61,10 @@ set before [cell_state]
 # placement estimates, the others on the extracted wires.
 global_route -start_incremental -congestion_iterations 10
 # The margins are small, since the untouched nets are timed on their extraction, which sign-off equals at
-# both corners: 10% of slew, 5 ps of setup and 8 ps of hold, the hold margin covering part of the 4 to
-# 6 ps by which hold inside a block reads worse in flat timing.
+# both corners: 10% of slew, 15 ps of setup and 8 ps of hold, the hold margin covering part of the 4 to
+# 6 ps by which hold inside a block reads worse in flat timing. The new cells land on wires of nets that
+# the round does not change, and the detailed route moves those too: on the coder partition a round at
+# 5 ps of setup margin read +5.9 ps on its estimates and -0.5 ps once routed and extracted.
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -143,7 +145,7 @@ foreach {net_name loads} $misses {
 set out [open $report a]
 puts $out "== detours\n$repeaters repeaters on nets whose slew misses repair_design left: [dict keys $misses]"
 close $out
-repair_timing -setup -setup_margin 5 -max_iterations 200 -sequence sizeup,swap,vt_swap -verbose
+repair_timing -setup -setup_margin 15 -max_iterations 200 -sequence sizeup,swap,vt_swap -verbose
 proc repair_hold {} {
   repair_timing -hold -hold_margin 8 -verbose
   read_mode shift
