@@ -66,6 +66,37 @@ global_route -start_incremental -congestion_iterations 10
 # the round does not change, and the detailed route moves those too: on the coder partition a round at
 # 5 ps of setup margin read +5.9 ps on its estimates and -0.5 ps once routed and extracted.
 est::set_parasitics_src placement
+
+# CLOCK SLEW
+# A clock net that the ECO's full reroute sent round an SRAM reaches its far registers slowly: on the coder
+# partition's closure round at 15 ps of setup margin, sign-off read 137 ps of clock slew at TT (limit 60)
+# on 32 pins of g_coder[0]'s u_write registers. Such nets get a second driver at their slow pins, as in
+# the ECO stage (flow/clock_slew.tcl, whose measure serves here), under names of this round's own, since
+# the ECO's clock_slew_N cells are in the database already.
+source flow/clock_slew.tcl
+set clock_splits 0
+dict for {name pins} [clock_slew_pins] {
+  set net [$block findNet $name]
+  set master ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set master [[[$iterm getInst] getMaster] getName] }
+  }
+  if {$master eq ""} { error "closure: clock net $name has no driving cell" }
+  set boxes [lmap pin $pins {[sta::sta_to_db_pin [get_pins $pin]] getBBox}]
+  set x [expr {[tcl::mathop::+ {*}[lmap box $boxes {$box xCenter}]] / [llength $boxes]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap box $boxes {$box yCenter}]] / [llength $boxes]}]
+  insert_buffer -buffer_cell $master -load_pins [get_pins $pins] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name close_clock_slew_$clock_splits -net_name close_clock_slew_net_$clock_splits
+  puts "closure: clock net $name, [llength $pins] pins moved to close_clock_slew_$clock_splits ($master)"
+  incr clock_splits
+}
+set out [open $report a]
+puts $out "== clock slew\n$clock_splits clock nets split for pins over $clock_slew_limit ps"
+close $out
+# Clock arrivals moved: the port budgets' reference register is picked again.
+read_sdc $::env(SDC)
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # DETOURS

@@ -102,7 +102,8 @@ the gated registers' scan inputs would go untimed; sign-off holds it at 1 and ti
 
 The coder partition then takes a closure round on the ECO's routed database (`make LEVEL=coder_part
 closure`, `flow/eco_close.tcl`), since the ECO's full reroute leaves a few misses that its global-route
-estimates did not show. Timed on the routed layout's own extraction, it repairs slew (a net whose route
+estimates did not show. Timed on the routed layout's own extraction, it gives clock nets whose far
+registers exceed 50 ps of slew a second driver, repairs slew (a net whose route
 runs round an SRAM gets a repeater on the far side of its detour, where repair_design, which buffers along
 the placement tree, leaves a miss), setup by sizing and hold in both modes with small margins, legalises the new and resized cells with every other cell held,
 and takes off only the wires of the nets on those cells, so that the rest of the layout, the clock nets
