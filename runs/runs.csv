@@ -25,3 +25,5 @@ rate_part_route_5a,rate_part,RTL a9e29de; ECO keeps clock wires and repairs agai
 rate_part_route_5,rate_part,RTL a9e29de; ECO routes every wire again (flow 2621ef0); signoff PASS,final,+0.7,0.0,+12.4,0,0,,3598.1,,,fifth_pass.rst
 coder_part_route_6a,coder_part,RTL a9e29de; ECO keeps clock wires with useful skew on misses (flow f65116c); signoff FAIL (open clk net; setup; shift hold),final,-5.3,-37.1,+9.5,0,0,,8193.5,,,fifth_pass.rst
 coder_part_route_6,coder_part,RTL a9e29de; ECO routes every wire again with shift mode timed and useful skew under the margin (flow 91140cf); not judged whole,final,-7.2,-7.2,-11.4,0,0,,,,,fifth_pass.rst
+matane_lane_route_6,matane_lane,RTL a9e29de; built on the coder partition's fifth-pass views (flow 6455589); signoff FAIL (dropped clock-gate pin; M6 short; shift hold; slew),final,+25.4,0.0,-16.3,0,1,,4663.5,,,sixth_pass.rst
+coder_part_route_7,coder_part,RTL a9e29de; ECO routes every wire again then a closure round keeping untouched wires (clock split; detour repeater; setup 15 ps; hold 8 ps); signoff PASS,final,+4.8,0.0,+8.3,0,0,,8249.1,,,sixth_pass.rst

@@ -2,34 +2,33 @@ name,figure,value
 coder_part,bench_mq_decisions_per_sample,3.529
 coder_part,bench_samples_per_cycle,2.147
 coder_part,bench_truncation_latency_cycles,35
-coder_part,cell_area_um2,8193.54
+coder_part,cell_area_um2,8249.06
 coder_part,core_area_um2,22527.9
 coder_part,die_area_um2,22861.4
 coder_part,excepted_endpoints,0
 coder_part,exceptions,5
-coder_part,hold_slack_ns,-0.04076
+coder_part,hold_slack_ns,0.008322
 coder_part,period_ns,1.111
-coder_part,power_mw,59.7957
-coder_part,setup_slack_ns,-0.00527
+coder_part,power_mw,59.9428
+coder_part,setup_slack_ns,0.004825
 coder_part,synth_cells,51232
 coder_part,timed_endpoints,34504
-coder_part,wire_length_um,396153
+coder_part,wire_length_um,408982
 matane_lane,bench_mq_decisions_per_sample,3.529
 matane_lane,bench_samples_per_cycle,2.147
 matane_lane,bench_truncation_latency_cycles,35
-matane_lane,cell_area_um2,4559.95
+matane_lane,cell_area_um2,4663.47
 matane_lane,core_area_um2,136504
 matane_lane,die_area_um2,137304
 matane_lane,excepted_endpoints,2984
 matane_lane,exceptions,23
-matane_lane,hold_slack_ns,-0.033943
+matane_lane,hold_slack_ns,-0.016346
 matane_lane,max_delays_ns,1.111
 matane_lane,period_ns,1.111
-matane_lane,power_mw,38.0664
-matane_lane,setup_slack_ns,0.012634
+matane_lane,setup_slack_ns,0.02538
 matane_lane,synth_cells,21896
-matane_lane,timed_endpoints,29523
-matane_lane,wire_length_um,329512
+matane_lane,timed_endpoints,29383
+matane_lane,wire_length_um,333537
 rate_part,bench_mq_decisions_per_sample,3.529
 rate_part,bench_samples_per_cycle,2.147
 rate_part,bench_truncation_latency_cycles,35

@@ -13,16 +13,16 @@ the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 ![The lane's top level after placement: the four coder partitions in the quadrants, the rate partition
 across the middle, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
 
-The design is not signed off yet. In the fifth pass (`runs/fifth_pass.rst`) both partitions were built
-again from synthesis. The rate partition passes whole (setup +0.9 ps, hold +12.4 ps). The coder
-partition's first run of the pass failed on one open clock net whose kept wire no longer reached its
-buffer, on setup (-5.3 ps) and on shift-mode hold (-39.1 ps), which the flow had left untimed behind clock
-gates. The ECO now routes clock nets again and times shift mode as sign-off does. The run with those
-fixes has no open net (sign-off's routing check) but reads -7.2 ps setup, -11.4 ps hold at FF and 11
-slew misses in the flow's final report; it was not judged whole. The top was last judged in the second pass (`runs/second_pass.rst`).
+The design is not signed off yet. In the sixth pass (`runs/sixth_pass.rst`) the coder partition got a
+closure round after its ECO (below) and was judged on it: SIGNOFF PASS, setup +4.8 ps, hold +8.3 ps, 59.94 mW, IR drop 0.47%. The rate partition passes whole
+on its fifth-pass build (setup +0.9 ps, hold +12.4 ps). The top was built to GDS on the fifth-pass
+partition views and judged whole, drc included: SIGNOFF FAIL. Most of its misses come from one clock-gate
+pin that the tree builder left on no net (25 unclocked registers in the dispatcher's FIFO), and one from
+an M6 strap over the rate partition's clock pin; the tree stage and the grid now prevent both, and the
+top is not yet built again with them.
 `signoff/pending` lists every miss with its figure.
 
-![The coder partition after routing in the fifth pass, second run](runs/coder_part_final.png)
+![The coder partition after its closure round in the sixth pass](runs/coder_part_final.png)
 
 ## Targets
 
@@ -31,17 +31,17 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +0.9 ps setup and +12.4 ps hold; coder partition SIGNOFF FAIL at -5.3 ps setup and -40.8 ps shift-mode hold (fifth pass, first coder run, `runs/fifth_pass.rst`); top SIGNOFF FAIL at +12.6 ps setup and -33.9 ps shift hold (second pass, `runs/second_pass.rst`) |
-| setup and hold, flat across both levels | no negative slack at SS and FF | setup -43.4 ps at SS (inside the coder partitions), hold -3.9 ps at FF; inter-partition hold at least 46.4 ps (`scripts/flat_timing.py`, second pass) |
-| SLVT cells | at most 35% | 11.14% of the lane's cells on the final databases (second pass) |
-| insertion delay, clock pin to any flop | at most 595 ps | 630.3 ps at SS (`scripts/clock_targets.py`, second pass) |
-| clock skew across the lane | at most 100 ps | 240.1 ps at SS and 144.3 ps at FF (second pass); the coder partition's registers alone spread 103.2 ps in its sign-off |
-| arrival spread across the five H-tree taps | at most 15 ps | 19.9 ps at SS and 17.0 ps at FF on the routed top, 3.4 and 3.3 ps on the placed top (second pass) |
-| hold buffers | under 10% of cell area | 7.27% of the lane's cell area on the final databases (second pass) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF FAIL at +25.4 ps setup and -16.3 ps shift-mode hold (sixth pass, `runs/sixth_pass.rst`) |
+| setup and hold, flat across both levels | no negative slack at SS and FF | setup -36.1 ps at SS, hold -11.4 ps at FF (inside the coder partitions' fifth-pass build that the top holds); inter-partition hold at least 55.6 ps (`scripts/flat_timing.py`, sixth pass) |
+| SLVT cells | at most 35% | 12.39% of the lane's cells (`scripts/cell_targets.py`, sixth pass) |
+| insertion delay, clock pin to any flop | at most 595 ps | not judged in the sixth pass (25 unclocked pins); 630.3 ps at SS in the second pass (`scripts/clock_targets.py`) |
+| clock skew across the lane | at most 100 ps | not judged in the sixth pass; 240.1 ps at SS and 144.3 ps at FF in the second pass |
+| arrival spread across the five H-tree taps | at most 15 ps | 3.0 ps at SS and 2.8 ps at FF on the placed top (sixth pass, tree stage); 19.9 ps at SS and 17.0 ps at FF on the routed top of the second pass |
+| hold buffers | under 10% of cell area | 8.03% of the lane's cell area (sixth pass) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit c6b9655) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit c6b9655) |
-| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS (`scripts/ir_sum.py`, second pass); in the fifth pass's sign-off runs the coder partition 0.47% on VDD and 0.43% on VSS (first coder run), the rate partition 0.18% and 0.21% |
-| utilization | 54% coder partition, 52% rate partition | coder 54.00%, rate 36.29% (second pass); the rate partition's miss is listed in `signoff/pending` |
+| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS (`scripts/ir_sum.py`, second pass; not run in the sixth, whose top had no workload); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
+| utilization | 54% coder partition, 52% rate partition | coder 54.58% (fifth-pass build), rate 36.31% (sixth pass); the rate partition's miss is listed in `signoff/pending` |
 
 ## RTL freeze
 
@@ -108,7 +108,7 @@ runs round an SRAM gets a repeater on the far side of its detour, where repair_d
 the placement tree, leaves a miss), setup by sizing and hold in both modes with small margins, legalises the new and resized cells with every other cell held,
 and takes off only the wires of the nets on those cells, so that the rest of the layout, the clock nets
 included, keeps its wires; the ECO's extraction and route scripts serve it in a folder of its own
-(`closure/`). The top is built, from its floorplan on, on the views of the routed
+(`closure/`). The top's tree stage checks after the tree builder that every pin of its local trees is still on a net (`flow/clock_pins.tcl`), and its grid stage that no M6 strap lies over a partition's clock pin. The top is built, from its floorplan on, on the views of the routed
 partitions (`make LEVEL=NAME routed-views`): abstract, timing models written one corner a session, and
 the clock insertion that the H-tree stage matches the top's own leaves to.
 
