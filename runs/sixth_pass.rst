@@ -109,7 +109,7 @@ the rate partition's signed-off run:
 - ``scripts/scan_shift_sim.py``: FAIL, the top's chain 45 (785 flops) gives x at cycle 784, through the
   unclocked FIFO entry; the partitions' 15 chains shift clean.
 - ``scripts/xprop_sim.py``: PASS, no control output unknown in 20,741 cycles.
-- ``scripts/ir_sum.py``: not run, since the top's ir errored.
+- ``scripts/ir_sum.py``: FAIL, the top's ir check was not judged (no workload); no sum.
 
 Weaknesses
 ----------

@@ -40,7 +40,7 @@ typical-only views are estimates.
 | hold buffers | under 10% of cell area | 8.03% of the lane's cell area (sixth pass) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit c6b9655) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit c6b9655) |
-| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS (`scripts/ir_sum.py`, second pass; not run in the sixth, whose top had no workload); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
+| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS (`scripts/ir_sum.py`, second pass; in the sixth it fails, since the top's ir had no workload); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
 | utilization | 54% coder partition, 52% rate partition | coder 54.58% (fifth-pass build), rate 36.31% (sixth pass); the rate partition's miss is listed in `signoff/pending` |
 
 ## RTL freeze
