@@ -94,6 +94,12 @@ set_output_delay {*}$register_port -min 0 [get_ports $register_chains]
 # RESETS
 # Both resets are asynchronous at the pins and reach only their synchronisers. The pin to first stage
 # path is bounded to one clk period, and its hold check is dropped because no clock launches it.
+# Each reset is given an input delay of 0 at its clock's mean arrival, so that the bound counts from
+# there. The flow reads one mode's SDC over the other's in a session (flow/shift_mode.tcl), and a port
+# without a delay of its own kept the other mode's: the top's ECO read the shift SDC's 4,000 ps on rst_n
+# under this file's 1,111 ps bound, -3,650 ps, and its setup repair on global routes spent itself there.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
