@@ -108,6 +108,10 @@ puts "FIGURE setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max]]"
 puts "FIGURE setup_tns_${corner}_ps [format %.1f [sta::total_negative_slack -max]]"
 puts "FIGURE hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min]]"
 puts "FIGURE hold_tns_${corner}_ps [format %.1f [sta::total_negative_slack -min]]"
+# The worst endpoints of each check, for reading the figures above.
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -digits 1
 
 # REGISTER GROUPS
 # Registers and SRAMs are grouped by the partition copy that holds them, and every other one is the top's.
