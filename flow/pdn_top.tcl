@@ -32,9 +32,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-# Their M5 strap pins are joined from the M6 straps that cross them.
+# Their M5 strap pins are joined from the M6 straps that cross them. The top's own M5 straps stop at the
+# halo, 0.54 um from a partition's edge, where the rows stop too: with no halo an M6 VSS strap that
+# crossed the channel 0.17 um below the rate partition's south edge took an M5 strap's via up to the edge,
+# on the tracks of the partition's M5 signal pins, and detailed routing kept nine M5 spacing violations
+# between VSS and those pins' nets (est_data[113] and eight more).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {coder_part rate_part} \
-  -orient {R0 MX MY R180} -halo {0 0 0 0}
+  -orient {R0 MX MY R180} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partitions -layers {M5 M6}
 
 # OUTPUT BUFFER
@@ -85,5 +89,52 @@ if {$covered ne {}} {
   error "pdn: M6 straps over partition clock pins: $covered"
 }
 puts "pdn: no M6 strap within 0.2 um of a partition's clk pin"
+
+# PARTITION EDGES
+# Partition pins lie on M5 at the partitions' edges and are reached from the channels. No M5 shape of the
+# top's grid, wire or via, may lie outside a partition and within 0.5 um of its edge. The stage stops
+# otherwise.
+proc on_m5 {box} {
+  if {![$box isVia]} {
+    return [expr {[[$box getTechLayer] getName] eq "M5"}]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [expr {"M5" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+}
+set edge_clearance [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {coder_part rate_part}} {
+    lappend partitions [list [$inst getName] [[$inst getBBox] xMin] [[$inst getBBox] yMin] \
+      [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+  }
+}
+set near {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![on_m5 $box]} {
+        continue
+      }
+      foreach partition $partitions {
+        lassign $partition name x0 y0 x1 y1
+        set inside [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+        set close [expr {[$box xMin] < $x1 + $edge_clearance && [$box xMax] > $x0 - $edge_clearance &&
+                         [$box yMin] < $y1 + $edge_clearance && [$box yMax] > $y0 - $edge_clearance}]
+        if {$close && !$inside} {
+          lappend near [format "%s %s at (%.3f %.3f) near %s" $net_name \
+            [expr {[$box isVia] ? "via" : "M5"}] [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}] $name]
+        }
+      }
+    }
+  }
+}
+if {$near ne {}} {
+  error "pdn: [llength $near] M5 grid shapes within 0.5 um of a partition's edge, first [lrange $near 0 4]"
+}
+puts "pdn: no M5 grid shape within 0.5 um of a partition's edge"
 
 write_db $::env(BUILD_DIR)/4_pdn.odb
