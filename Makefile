@@ -12,8 +12,10 @@ THREADS := 4
 ROUTE_THREADS := $(if $(filter rate_part,$(LEVEL)),3,8)
 # The routed database that fill and stream start from: detailed routing's, the ECO's where the level needs
 # one, or the closure round's (closure/6_4_eco) where the ECO's own route leaves misses.
+# The top takes one too: its ECO ends on a last global route and slew repair after its hold repair, and
+# the seventh pass read -19.4 ps of hold at FF and three slew misses on its routed result.
 ECO_LEVELS := rate_part coder_part matane_lane
-CLOSURE_LEVELS := coder_part
+CLOSURE_LEVELS := coder_part matane_lane
 FINAL_INPUT = $(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route))
 CLOCK_PERIOD_PS := 1111
 PICTURE_PIXELS ?= 600
