@@ -27,3 +27,4 @@ coder_part_route_6a,coder_part,RTL a9e29de; ECO keeps clock wires with useful sk
 coder_part_route_6,coder_part,RTL a9e29de; ECO routes every wire again with shift mode timed and useful skew under the margin (flow 91140cf); not judged whole,final,-7.2,-7.2,-11.4,0,0,,,,,fifth_pass.rst
 matane_lane_route_6,matane_lane,RTL a9e29de; built on the coder partition's fifth-pass views (flow 6455589); signoff FAIL (dropped clock-gate pin; M6 short; shift hold; slew),final,+25.4,0.0,-16.3,0,1,,4663.5,,,sixth_pass.rst
 coder_part_route_7,coder_part,RTL a9e29de; ECO routes every wire again then a closure round keeping untouched wires (clock split; detour repeater; setup 15 ps; hold 8 ps); signoff PASS,final,+4.8,0.0,+8.3,0,0,,8249.1,,,sixth_pass.rst
+matane_lane_route_7,matane_lane,RTL a9e29de; built on the signed-off partition views; grid halo; modes read alone (flow 2ea13fd); signoff FAIL (hold FF; 3 slew pins; ir lumped),final,+17.7,0.0,-19.4,0,0,,,,,seventh_pass.rst

@@ -13,13 +13,12 @@ the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 ![The lane's top level after placement: the four coder partitions in the quadrants, the rate partition
 across the middle, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
 
-The design is not signed off yet. In the sixth pass (`runs/sixth_pass.rst`) the coder partition got a
-closure round after its ECO (below) and was judged on it: SIGNOFF PASS, setup +4.8 ps, hold +8.3 ps, 59.94 mW, IR drop 0.47%. The rate partition passes whole
-on its fifth-pass build (setup +0.9 ps, hold +12.4 ps). The top was built to GDS on the fifth-pass
-partition views and judged whole, drc included: SIGNOFF FAIL. Most of its misses come from one clock-gate
-pin that the tree builder left on no net (25 unclocked registers in the dispatcher's FIFO), and one from
-an M6 strap over the rate partition's clock pin; the tree stage and the grid now prevent both, and the
-top is not yet built again with them.
+The design is not signed off yet. In the seventh pass (`runs/seventh_pass.rst`) the top was built again on the
+signed-off partitions (coder partition +4.8 ps setup, +8.3 ps hold; rate partition +0.9 ps, +12.4 ps) and
+judged whole: SIGNOFF FAIL with 26 items passed, drc, lvs, routing, gatesim and equiv among them. Open are
+hold at FF (-19.4 ps, 19 endpoints), 3 slew pins (0.423 ns) and the ir check, whose solver lumps each
+partition at one node (a 'tool:' row; the top's own cells read at most 1.52%). A closure round for the top
+is in the flow and not yet judged.
 `signoff/pending` lists every miss with its figure.
 
 ![The coder partition after its closure round in the sixth pass](runs/coder_part_final.png)
@@ -31,13 +30,13 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF FAIL at +25.4 ps setup and -16.3 ps shift-mode hold (sixth pass, `runs/sixth_pass.rst`) |
-| setup and hold, flat across both levels | no negative slack at SS and FF | setup -36.1 ps at SS, hold -11.4 ps at FF (inside the coder partitions' fifth-pass build that the top holds); inter-partition hold at least 55.6 ps (`scripts/flat_timing.py`, sixth pass) |
-| SLVT cells | at most 35% | 12.39% of the lane's cells (`scripts/cell_targets.py`, sixth pass) |
-| insertion delay, clock pin to any flop | at most 595 ps | not judged in the sixth pass (25 unclocked pins); 630.3 ps at SS in the second pass (`scripts/clock_targets.py`) |
-| clock skew across the lane | at most 100 ps | not judged in the sixth pass; 240.1 ps at SS and 144.3 ps at FF in the second pass |
-| arrival spread across the five H-tree taps | at most 15 ps | 3.0 ps at SS and 2.8 ps at FF on the placed top (sixth pass, tree stage); 19.9 ps at SS and 17.0 ps at FF on the routed top of the second pass |
-| hold buffers | under 10% of cell area | 8.03% of the lane's cell area (sixth pass) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF FAIL at +17.7 ps setup and -19.4 ps hold at FF (seventh pass, `runs/seventh_pass.rst`) |
+| setup and hold, flat across both levels | no negative slack at SS and FF | setup -77.1 ps at SS (scan_out ports in the functional mode), hold -19.4 ps at FF (the top's own miss); inter-partition hold at least 57.3 ps (`scripts/flat_timing.py`, seventh pass) |
+| SLVT cells | at most 35% | 12.38% of the lane's cells (`scripts/cell_targets.py`, seventh pass) |
+| insertion delay, clock pin to any flop | at most 595 ps | 646.3 ps at SS (`scripts/clock_targets.py`, seventh pass) |
+| clock skew across the lane | at most 100 ps | 218.0 ps at SS and 127.1 ps at FF (seventh pass) |
+| arrival spread across the five H-tree taps | at most 15 ps | 3.1 ps at SS and 3.0 ps at FF on the placed top (tree stage); 20.2 ps at SS and 20.7 ps at FF on the routed top (seventh pass) |
+| hold buffers | under 10% of cell area | 8.09% of the lane's cell area (seventh pass) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit c6b9655) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit c6b9655) |
 | static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS (`scripts/ir_sum.py`, second pass; in the sixth it fails, since the top's ir had no workload); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
