@@ -67,6 +67,17 @@ global_route -start_incremental -congestion_iterations 10
 # 5 ps of setup margin read +5.9 ps on its estimates and -0.5 ps once routed and extracted.
 est::set_parasitics_src placement
 
+# PARTITION OUTPUTS
+# At a top, partition outputs whose top net is far over the partitions' output load budget get a buffer
+# at the pin (flow/partition_loads.tcl).
+if {$::env(BLACK_BOXES) ne ""} {
+  source flow/partition_loads.tcl
+  set partition_buffers [partition_load_buffers]
+  set out [open $report a]
+  puts $out "== partition outputs\n$partition_buffers buffers at partition outputs over $partition_load_limit_ff fF"
+  close $out
+}
+
 # CLOCK SLEW
 # A clock net that the ECO's full reroute sent round an SRAM reaches its far registers slowly: on the coder
 # partition's closure round at 15 ps of setup margin, sign-off read 137 ps of clock slew at TT (limit 60)
