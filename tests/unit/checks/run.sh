@@ -100,11 +100,17 @@ run cells_missing_database fail "matane_lane: no database at $work/missing.odb" 
 # IR DROP
 ir=$cases/ir
 ir_partitions=(--report "coder_part=$ir/coder_part.json" --report "rate_part=$ir/rate_part.json")
-run ir_good pass "" "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane.json"
-run ir_over fail "VSS 3.050% against at most 3% per rail" \
-  "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane_over.json"
+run ir_good pass "" "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane.json" \
+  --top-voltages "$ir/top"
+run ir_top_over fail "top VDD 2.557% against at most 2.5% at the top" \
+  "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane.json" --top-voltages "$ir/top_over"
+run ir_sum_over fail "VSS 3.049% against" \
+  "$python" scripts/ir_sum.py --report "coder_part=$ir/coder_part_over.json" --report "rate_part=$ir/rate_part.json" \
+  --report "matane_lane=$ir/matane_lane.json" --top-voltages "$ir/sum_over"
+run ir_unread_voltage fail "VDD.voltage.csv line 3: cannot read" \
+  "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane.json" --top-voltages "$ir/unread"
 run ir_missing_check fail "$ir/matane_lane_no_ir.json has no ir check" \
-  "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane_no_ir.json"
+  "$python" scripts/ir_sum.py "${ir_partitions[@]}" --report "matane_lane=$ir/matane_lane_no_ir.json" --top-voltages "$ir/top"
 
 # UNKNOWN OUTPUTS
 run xprop_good pass "" "$python" scripts/xprop_sim.py "$cases/xprop/lane.json" --out "$work/xprop_good"
