@@ -16,7 +16,10 @@ ROUTE_THREADS := $(if $(filter rate_part,$(LEVEL)),3,8)
 # the seventh pass read -19.4 ps of hold at FF and three slew misses on its routed result.
 ECO_LEVELS := rate_part coder_part matane_lane
 CLOSURE_LEVELS := coder_part matane_lane
-FINAL_INPUT = $(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route))
+# The top's closure round read +16.4 ps of setup on its estimates and -8.3 ps routed (eighth pass): a
+# threshold swap on the routed database (swap/6_4_eco) follows it.
+SWAP_LEVELS := matane_lane
+FINAL_INPUT = $(if $(filter $(LEVEL),$(SWAP_LEVELS)),swap/6_4_eco,$(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route)))
 CLOCK_PERIOD_PS := 1111
 PICTURE_PIXELS ?= 600
 PICTURE_STAGE ?= 5_place
@@ -80,7 +83,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 
-.PHONY: FORCE views routed-views synth floorplan tapcell pdn place global_place cts grt route eco closure final ci-place place-checks check early clean-level picture
+.PHONY: FORCE views routed-views synth floorplan tapcell pdn place global_place cts grt route eco closure swap final ci-place place-checks check early clean-level picture
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -234,6 +237,21 @@ $(B)/closure/6_4_eco.odb: $(B)/closure/6_4_eco.md5
 	  if [ $$code -ne 3 ] || [ $$attempt -eq 4 ]; then tail -5 $(LOGS)/6_5_closure_route_$$attempt.out; exit 1; fi; \
 	done
 	@cat $(B)/closure/reports/6_5_close.txt
+
+# THRESHOLD SWAP
+# Cells of the paths under the setup margin take a faster flavour on the closure round's routed database
+# (flow/eco_swap.tcl); no wire changes. It runs in the folder swap/, where 6_3_route.odb is that database.
+swap: $(B)/swap/6_4_eco.odb
+
+$(B)/swap/6_4_eco.md5: $(B)/closure/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_swap.tcl flow/shift_mode.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+	@mkdir -p $(B)/swap/reports
+	$(call stamp,)
+
+$(B)/swap/6_4_eco.odb: $(B)/swap/6_4_eco.md5
+	ln -sfn ../closure/6_4_eco.odb $(B)/swap/6_3_route.odb
+	BUILD_DIR=$(B)/swap $(OPENROAD) -log $(LOGS)/6_6_swap_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_6_swap_extract.log; exit 1; }
+	BUILD_DIR=$(B)/swap $(OPENROAD) -log $(LOGS)/6_6_swap.log flow/eco_swap.tcl > $(LOGS)/6_6_swap.out 2>&1 || { tail -5 $(LOGS)/6_6_swap.out; exit 1; }
+	@cat $(B)/swap/reports/6_6_swap.txt
 
 # FILL, EXTRACTION AND STREAM
 $(B)/6_final.md5: $(B)/$(FINAL_INPUT).odb $(SDC) flow/open_corners.tcl flow/final.tcl flow/shift_mode.tcl flow/wires.py flow/gds.py $(BACKEND_SETTINGS) $(BLOCK_GDS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE

@@ -1,0 +1,145 @@
+# THRESHOLD SWAP
+# The last ECO on the routed database: setup misses that the closure round's route leaves are repaired by
+# swapping cells to a faster threshold flavour only. The flavours share footprint and pins, so no wire
+# changes. On the top's eighth pass the closure round read +16.4 ps on its estimates and -8.3 ps once
+# routed, on scan_out[29] behind a new partition output buffer.
+#
+# It runs in the folder swap/, where 6_3_route.odb is the closure round's routed database and
+# 6_4_eco_input.spef its extraction by flow/eco_extract.tcl.
+set db_in 6_3_route.odb
+set clock_tree_built 1
+source flow/open_corners.tcl
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(BUILD_DIR)/6_4_eco_input.spef
+read_spef -corner fast $::env(BUILD_DIR)/6_4_eco_input.spef
+read_sdc $::env(SDC)
+source flow/shift_mode.tcl
+
+# REPORTS
+proc hold_misses {} {
+  set count 0
+  foreach mode {func shift} {
+    read_mode $mode
+    foreach corner {slow fast} {
+      incr count [llength [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 0]]
+    }
+  }
+  read_mode func
+  return $count
+}
+proc report_state {title} {
+  set out [open $::reports/6_6_swap.txt a]
+  puts $out [format "%s: setup worst %.1f ps, %d hold endpoints under 0, %d slew misses" $title \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [hold_misses] [sta::max_slew_violation_count]]
+  close $out
+}
+file delete $reports/6_6_swap.txt
+report_state "routed, before the swap"
+set hold_before [hold_misses]
+
+# CELL STATE
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# SWAP
+# repair_timing's threshold swap crashed on the routed database (SIGSEGV in the global router's callback,
+# which has no routes loaded), so the cells of each path under the margin take the next faster flavour
+# (R to L, L to SL) by swapMaster, path by path, until none is under it or no cell is left to swap.
+# Registers and clock cells are left alone. A 5 ps margin covers part of the 4 to 6 ps by which flat timing reads paths inside
+# a partition worse.
+set swap_margin 5e-12
+proc faster_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] - base flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq {}} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_$next
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} {
+      return ""
+    }
+  }
+  set faster [[ord::get_db] findMaster $name]
+  return [expr {$faster eq "NULL" ? "" : $faster}]
+}
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $swap_margin]
+  set changes 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        continue
+      }
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {$clock} {
+        continue
+      }
+      set faster [faster_master [$inst getMaster]]
+      if {$faster ne ""} {
+        $inst swapMaster $faster
+        incr changes
+      }
+    }
+  }
+  puts [format "swap: round %d, %d paths under the margin, %d swaps, setup worst %.1f ps" $round \
+    [llength $paths] $changes [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {$changes == 0} {
+    break
+  }
+}
+
+# CHECKS
+# Only masters of another flavour, same place and same size; no cell added or removed; no new hold miss.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "swap: $name was added"
+  }
+  lassign [dict get $before $name] master location orient
+  set now [$inst getMaster]
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    error "swap: $name moved"
+  }
+  if {[$now getName] ne $master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+    regsub {_ASAP7_75t_(L|R|SL)$} [$now getName] {} base_now
+    set old [[ord::get_db] findMaster $master]
+    if {$base ne $base_now || [$old getWidth] != [$now getWidth] || [$old getHeight] != [$now getHeight]} {
+      error "swap: $name went from $master to [$now getName], not a flavour of the same cell"
+    }
+    puts "swap: $name $master -> [$now getName]"
+    incr swapped
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "swap: [expr {[dict size $before] - [llength [$block getInsts]]}] cells removed"
+}
+set out [open $reports/6_6_swap.txt a]
+puts $out "$swapped cells swapped to another threshold flavour"
+close $out
+report_state "after the swap, extracted wires"
+if {[hold_misses] > $hold_before} {
+  error "swap: hold misses rose from $hold_before to [hold_misses]"
+}
+write_db $::env(BUILD_DIR)/6_4_eco.odb
