@@ -48,11 +48,22 @@ foreach inst [$block getInsts] {
 
 # SWAP
 # repair_timing's threshold swap crashed on the routed database (SIGSEGV in the global router's callback,
-# which has no routes loaded), so the cells of each path under the margin take the next faster flavour
+# which has no routes loaded), so the cells of each path under its margin take the next faster flavour
 # (R to L, L to SL) by swapMaster, path by path, until none is under it or no cell is left to swap.
-# Registers and clock cells are left alone. A 5 ps margin covers part of the 4 to 6 ps by which flat timing reads paths inside
-# a partition worse.
-set swap_margin 5e-12
+# Registers and clock cells are left alone. Margins are in the SDC's unit (ps). A path inside the top
+# keeps 5 ps, part of the 4 to 6 ps by which flat timing reads paths inside a partition worse. A path
+# that starts at a partition output keeps 50 ps: on the eighth pass flat timing read the paths from the
+# coder partitions' scan outputs to the top's scan_out ports 28 to 45 ps worse than the top did, since
+# the partition's view takes the partition's own wire to its pin as a lumped load.
+set swap_margin 5.0
+set boundary_margin 50.0
+proc from_partition {path} {
+  set start [get_property $path startpoint]
+  if {[string first / [get_full_name $start]] < 0} {
+    return 0
+  }
+  return [[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]
+}
 proc faster_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] - base flavour]} {
     return ""
@@ -71,8 +82,13 @@ proc faster_master {master} {
   return [expr {$faster eq "NULL" ? "" : $faster}]
 }
 for {set round 0} {$round < 20} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $swap_margin]
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $boundary_margin] {
+    if {[get_property $path slack] < $swap_margin || [from_partition $path]} {
+      lappend paths $path
+    }
+  }
   set changes 0
   foreach path $paths {
     foreach point [get_property $path points] {
@@ -101,7 +117,7 @@ for {set round 0} {$round < 20} {incr round} {
       }
     }
   }
-  puts [format "swap: round %d, %d paths under the margin, %d swaps, setup worst %.1f ps" $round \
+  puts [format "swap: round %d, %d paths under their margin, %d swaps, setup worst %.1f ps" $round \
     [llength $paths] $changes [expr {[sta::worst_slack_cmd max] * 1e12}]]
   if {$changes == 0} {
     break
