@@ -73,7 +73,10 @@ Sign-off is the machine's `signoff` command, configured in `signoff/` for each l
     signoff run signoff/matane_lane.toml
 
 The specification's limits stand in the locked `signoff/NAME.limits.toml`. What is not met yet is
-listed in `signoff/pending`. The constraints, by level and mode, are in `constraints/`.
+listed in `signoff/pending`. One row there is the command's own: at the top, its IR solver puts each
+partition's whole current on one M1 node at the partition's centre, where the top has no wire, so its
+worst node is always such a node. `scripts/ir_sum.py` stands in: it reads the top's drop at its own cells
+in the same run's voltage files, against the top's 2.5%, and adds the worse partition's own run. The constraints, by level and mode, are in `constraints/`.
 
 Every level is built from the repository by make, each stage saving its database and rerunning only
 when the content of its inputs changes (`make LEVEL=NAME final` for the GDS). One command rebuilds every
@@ -99,7 +102,7 @@ from global routes and stopped there on both partitions. In the flow's shift mod
 free (`flow/shift_mode.tcl`): an ICG whose SE is held at 1 passes no clock edge in OpenROAD's timer, so
 the gated registers' scan inputs would go untimed; sign-off holds it at 1 and times them.
 
-The coder partition then takes a closure round on the ECO's routed database (`make LEVEL=coder_part
+The coder partition and the top then take a closure round on the ECO's routed database (`make LEVEL=NAME
 closure`, `flow/eco_close.tcl`), since the ECO's full reroute leaves a few misses that its global-route
 estimates did not show. Timed on the routed layout's own extraction, it gives clock nets whose far
 registers exceed 50 ps of slew a second driver, repairs slew (a net whose route
@@ -107,7 +110,11 @@ runs round an SRAM gets a repeater on the far side of its detour, where repair_d
 the placement tree, leaves a miss), setup by sizing and hold in both modes with small margins, legalises the new and resized cells with every other cell held,
 and takes off only the wires of the nets on those cells, so that the rest of the layout, the clock nets
 included, keeps its wires; the ECO's extraction and route scripts serve it in a folder of its own
-(`closure/`). The top's tree stage checks after the tree builder that every pin of its local trees is still on a net (`flow/clock_pins.tcl`), and its grid stage that no M6 strap lies over a partition's clock pin. The top is built, from its floorplan on, on the views of the routed
+(`closure/`). At the top the round first buffers each partition output whose top net carries more than
+15 fF, three times the partitions' output budget (`flow/partition_loads.tcl`), and a last stage on the
+routed database gives the cells of paths under their margin a faster threshold flavour, which changes no
+wire (`make LEVEL=matane_lane swap`, `flow/eco_swap.tcl`): 5 ps, and 50 ps on paths from a partition
+output, which flat timing reads up to 45 ps worse than the top does on the partition's view. The top's tree stage checks after the tree builder that every pin of its local trees is still on a net (`flow/clock_pins.tcl`), and its grid stage that no M6 strap lies over a partition's clock pin. The top is built, from its floorplan on, on the views of the routed
 partitions (`make LEVEL=NAME routed-views`): abstract, timing models written one corner a session, and
 the clock insertion that the H-tree stage matches the top's own leaves to.
 
