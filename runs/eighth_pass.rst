@@ -68,8 +68,8 @@ rest 5 ps.
      - +5.0 ps
    * - buffers and swap at 5 and 50 ps
      - +17.0 ps
-     - RESULT_FLAT_SETUP
-     - RESULT_FLAT_HOLD
+     - +4.9 ps
+     - +5.0 ps
 
 The third row's build was judged in part before it was replaced (every item up to mutants passed, ir
 open; drc had not ended).
@@ -77,12 +77,35 @@ open; drc had not ended).
 Sign-off
 --------
 
-RESULT_SIGNOFF
+``signoff run signoff/matane_lane.toml -j 8 --record`` on the final build (buffers and the swap at 5
+and 50 ps): SIGNOFF OPEN, 28 items passed, drc among them (3,513 s), lvs, routing, slack, electrical,
+gatesim, equiv, crossings, clocks and levels. Setup +16.2 ps, hold +5.0 ps at FF, 277.93 mW. The only
+open item is ir, on the pending list as a 'tool:' row: 3.648% on VDD and 3.467% on VSS at the one M1
+node that the solver gives ``u_coder_nw``, the same as on the seventh pass.
+
+The partitions were not judged again; their whole runs of the sixth (coder, SIGNOFF PASS) and fifth
+(rate, SIGNOFF PASS) passes stand.
 
 Own checks
 ----------
 
-RESULT_OWN
+On the final top and the signed-off partitions. Flat timing read the netlist and parasitics that
+``signoff run --only parasitics`` exported from the same build; the other scripts ran on their defaults.
+
+- ``scripts/flat_timing.py``: PASS. Setup WNS +4.9 ps at SS (inside the coder partitions,
+  ``u_fetch.select_from[6]``) and +193.5 ps at FF; hold +22.6 ps at SS and +5.0 ps at FF;
+  inter-partition hold at least 86.8 ps at SS and 56.9 ps at FF over 18 pairs.
+- ``scripts/clock_targets.py``: FAIL. Insertion 646.5 ps at SS (at most 595), skew 222.3 ps at SS and
+  130.8 ps at FF (at most 100), tap spread 19.9 ps at SS and 20.6 ps at FF (at most 15), tap-to-leaf
+  window 283.6 to 436.5 ps at SS and 177.7 to 269.3 ps at FF (at most 50 wide).
+- ``scripts/cell_targets.py``: FAIL on the rate partition's utilization, 36.31%. SLVT 12.38% of the
+  lane's cells, hold buffers 8.11% of its cell area.
+- ``scripts/scan_shift_sim.py``: PASS, 69 chains of 54,692 flops over the three levels.
+- ``scripts/xprop_sim.py``: PASS, no control output unknown in 20,741 cycles (run on the RTL, which is
+  unchanged).
+- ``scripts/ir_sum.py``: PASS, now that it stands in for the top's figure with the top's own cells (VDD
+  1.394%, VSS 1.519%, in the channel beside ``u_coder_nw``): 1.864% on VDD and 1.952% on VSS with the
+  coder partition's own run.
 
 Clock targets
 -------------

@@ -28,3 +28,5 @@ coder_part_route_6,coder_part,RTL a9e29de; ECO routes every wire again with shif
 matane_lane_route_6,matane_lane,RTL a9e29de; built on the coder partition's fifth-pass views (flow 6455589); signoff FAIL (dropped clock-gate pin; M6 short; shift hold; slew),final,+25.4,0.0,-16.3,0,1,,4663.5,,,sixth_pass.rst
 coder_part_route_7,coder_part,RTL a9e29de; ECO routes every wire again then a closure round keeping untouched wires (clock split; detour repeater; setup 15 ps; hold 8 ps); signoff PASS,final,+4.8,0.0,+8.3,0,0,,8249.1,,,sixth_pass.rst
 matane_lane_route_7,matane_lane,RTL a9e29de; built on the signed-off partition views; grid halo; modes read alone (flow 2ea13fd); signoff FAIL (hold FF; 3 slew pins; ir lumped),final,+17.7,0.0,-19.4,0,0,,,,,seventh_pass.rst
+matane_lane_route_8a,matane_lane,RTL a9e29de; seventh pass's ECO database and its closure round (flow bae8857); signoff OPEN (ir lumped); flat setup -75.2 ps,final,+16.2,0.0,+5.0,0,0,,,,,eighth_pass.rst
+matane_lane_route_8,matane_lane,RTL a9e29de; closure round with 30 partition output buffers; threshold swap at 5 and 50 ps (flow 4f52478); signoff OPEN (ir lumped); flat PASS,final,+16.2,0.0,+5.0,0,0,,4703.2,,,eighth_pass.rst

@@ -13,12 +13,13 @@ the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 ![The lane's top level after placement: the four coder partitions in the quadrants, the rate partition
 across the middle, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
 
-The design is not signed off yet. In the seventh pass (`runs/seventh_pass.rst`) the top was built again on the
-signed-off partitions (coder partition +4.8 ps setup, +8.3 ps hold; rate partition +0.9 ps, +12.4 ps) and
-judged whole: SIGNOFF FAIL with 26 items passed, drc, lvs, routing, gatesim and equiv among them. Open are
-hold at FF (-19.4 ps, 19 endpoints), 3 slew pins (0.423 ns) and the ir check, whose solver lumps each
-partition at one node (a 'tool:' row; the top's own cells read at most 1.52%). A closure round for the top
-is in the flow and not yet judged.
+The design is not signed off yet. In the eighth pass (`runs/eighth_pass.rst`) the top took a closure round
+that buffers the partition outputs with long top nets, and a threshold swap on its routed database. Judged
+whole, it reads SIGNOFF OPEN with 28 items passed (setup +16.2 ps, hold +5.0 ps at FF); the one open item is
+ir, whose solver lumps each partition at one node (a 'tool:' row; the stand-in passes). Both partitions are
+signed off (coder partition +4.8 ps setup, +8.3 ps hold; rate partition +0.9 ps, +12.4 ps), and flat timing
+passes at SS and FF. The clock targets are missed, inside the coder partition's tree, and the rate
+partition's utilization is below its target.
 `signoff/pending` lists every miss with its figure.
 
 ![The coder partition after its closure round in the sixth pass](runs/coder_part_final.png)
@@ -30,16 +31,16 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF FAIL at +17.7 ps setup and -19.4 ps hold at FF (seventh pass, `runs/seventh_pass.rst`) |
-| setup and hold, flat across both levels | no negative slack at SS and FF | setup -77.1 ps at SS (scan_out ports in the functional mode), hold -19.4 ps at FF (the top's own miss); inter-partition hold at least 57.3 ps (`scripts/flat_timing.py`, seventh pass) |
-| SLVT cells | at most 35% | 12.38% of the lane's cells (`scripts/cell_targets.py`, seventh pass) |
-| insertion delay, clock pin to any flop | at most 595 ps | 646.3 ps at SS (`scripts/clock_targets.py`, seventh pass) |
-| clock skew across the lane | at most 100 ps | 218.0 ps at SS and 127.1 ps at FF (seventh pass) |
-| arrival spread across the five H-tree taps | at most 15 ps | 3.1 ps at SS and 3.0 ps at FF on the placed top (tree stage); 20.2 ps at SS and 20.7 ps at FF on the routed top (seventh pass) |
-| hold buffers | under 10% of cell area | 8.09% of the lane's cell area (seventh pass) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF OPEN at +16.2 ps setup and +5.0 ps hold at FF, ir open on a 'tool:' row (eighth pass, `runs/eighth_pass.rst`) |
+| setup and hold, flat across both levels | no negative slack at SS and FF | setup +4.9 ps at SS and +193.5 ps at FF, hold +22.6 ps at SS and +5.0 ps at FF; inter-partition hold at least 56.9 ps (`scripts/flat_timing.py`, eighth pass) |
+| SLVT cells | at most 35% | 12.38% of the lane's cells (`scripts/cell_targets.py`, eighth pass) |
+| insertion delay, clock pin to any flop | at most 595 ps | 646.5 ps at SS (`scripts/clock_targets.py`, eighth pass) |
+| clock skew across the lane | at most 100 ps | 222.3 ps at SS and 130.8 ps at FF (eighth pass) |
+| arrival spread across the five H-tree taps | at most 15 ps | 3.1 ps at SS and 3.0 ps at FF on the placed top (tree stage); 19.9 ps at SS and 20.6 ps at FF on the routed top (eighth pass) |
+| hold buffers | under 10% of cell area | 8.11% of the lane's cell area (eighth pass) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit c6b9655) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit c6b9655) |
-| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.094% on VDD and 1.134% on VSS (`scripts/ir_sum.py`, second pass; in the sixth it fails, since the top's ir had no workload); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
+| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.864% on VDD and 1.952% on VSS, the top read at its own cells, 1.394% and 1.519% (`scripts/ir_sum.py`, eighth pass); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
 | utilization | 54% coder partition, 52% rate partition | coder 54.58% (fifth-pass build), rate 36.31% (sixth pass); the rate partition's miss is listed in `signoff/pending` |
 
 ## RTL freeze
