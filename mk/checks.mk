@@ -34,19 +34,41 @@ check-scan:
 
 # FULL SIGN-OFF
 # Every level to GDS from a clean checkout, then signoff whole on each and the own checks. Hours long.
+# The two partitions are built side by side once the coder outline exists, and each is judged while the
+# top is built. The top is judged last, since its levels check reads the partitions' verdicts. Each
+# level's make runs its stages one at a time, as when it is called alone.
 SIGNOFF_LEVELS := coder_part rate_part matane_lane
-.PHONY: signoff layouts
+PARTITION_SIGNOFF_JOBS := 2
+.PHONY: signoff layouts signoff-levels layout-outline $(addprefix layout-,$(SIGNOFF_LEVELS)) $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
-layouts:
-	$(MAKE) --no-print-directory LEVEL=coder_part final routed-views
-	$(MAKE) --no-print-directory LEVEL=rate_part final routed-views
-	$(MAKE) --no-print-directory LEVEL=matane_lane final
+layouts: layout-matane_lane
 
-signoff: layouts
+layout-outline:
+	$(MAKE) -j1 --no-print-directory LEVEL=coder_part floorplan
+
+layout-coder_part layout-rate_part: layout-%: layout-outline
+	$(MAKE) -j1 --no-print-directory LEVEL=$* final routed-views
+
+layout-matane_lane: layout-coder_part layout-rate_part
+	$(MAKE) -j1 --no-print-directory LEVEL=matane_lane final
+
+# A level that fails leaves its status for the summary and lets the other levels go on.
+signoff-coder_part signoff-rate_part: signoff-%: layout-%
+	signoff run signoff/$*.toml -j $(PARTITION_SIGNOFF_JOBS) > build/signoff_$*.log 2>&1; echo $$? > build/signoff_$*.status
+
+signoff-matane_lane: layout-matane_lane signoff-coder_part signoff-rate_part
+	signoff run signoff/matane_lane.toml > build/signoff_matane_lane.log 2>&1; echo $$? > build/signoff_matane_lane.status
+
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff:
+	@mkdir -p build
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/signoff_$(level).status)
+	$(MAKE) -j3 --no-print-directory signoff-levels
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml > build/signoff_$$level.log 2>&1 || failed=1; \
-	  tail -n 1 build/signoff_$$level.log; \
+	  echo "$$level: $$(tail -n 1 build/signoff_$$level.log)"; \
+	  [ "$$(cat build/signoff_$$level.status)" = 0 ] || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
