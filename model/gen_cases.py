@@ -34,6 +34,7 @@ EVENT_COLUMN = 100
 WRITE_COLUMN = 1
 STALE_BIN = 176
 STALE_CAP = 420
+CORNER_PLANES = (9, 7, 11, 6, 10, 8, 5, 12)
 CODERS = 8
 SEED = 20260101
 
@@ -582,6 +583,43 @@ def steep_pass_striped(case, pool):
     case.meta["striped"] = blocks
 
 
+def corner_block(rng, plane, x, y):
+    """A sample in plane plane at (x, y), ringed by samples whose top bit is in
+    the plane below, so that the ring is coded in the next significance pass."""
+    samples = blank()
+    for dy in (-1, 0, 1):
+        for dx in (-1, 0, 1):
+            top = plane if dx == dy == 0 else plane - 1
+            samples[y + dy][x + dx] = signed(rng, rng.randrange(1 << top, 1 << (top + 1)))
+    return samples
+
+
+def sparse_halves(case, pool):
+    """A second phase that starts with every coder idle, eight blocks at a time.
+
+    First, 12x16 edge blocks whose only content is a ring around a sample in
+    the block's last state word (stripe 3, columns 8 to 11), so that the ring's
+    significance pass follows right on the cleanup pass that ends in that word.
+    Then realistic blocks, one a coder, and behind each an all-zero block,
+    which loads into the other half of the ping-pong buffer while the realistic
+    block is coded.
+    """
+    case.phases = 2
+    rng = random.Random(SEED + 47)
+    frames = Frames()
+    case.config.append((1, EDGE + 4 * 7, edge_word(low_width=12, low_height=16)))
+    corners = [(9, 13), (8, 13), (10, 14), (9, 12), (8, 12), (10, 13), (9, 14), (10, 12)]
+    for n, (plane, (x, y)) in enumerate(zip(CORNER_PLANES, corners)):
+        block = pool.add(corner_block(rng, plane, x, y))
+        case.entries.append(Entry(frames.tag(n == 0, 0, 7, 0, True, True), block, phase=1))
+        case.meta["shapes"].append((12, 16))
+    zero = pool.add(blank())
+    for block in realistic(rng, pool, 8, scales=(1.5,)) + [zero] * 8:
+        case.entries.append(Entry(frames.tag(False, 1, 0, 0), block, phase=1))
+        case.meta["shapes"].append((32, 32))
+    case.meta["halves"] = zero
+
+
 def sparse(pool, rng):
     case = Case("sparse")
     frames = Frames()
@@ -746,7 +784,7 @@ RUNS = (workload, reset_core, reset_reg, backpressure, frame_boundary, ecc, part
 
 # Blocks added to a run after all the runs above have their blocks, so that the
 # pool numbers of the other runs stay as they were.
-EXTENSIONS = {"steep_pass": steep_pass_striped, "first_frame": first_frame_thresholds}
+EXTENSIONS = {"steep_pass": steep_pass_striped, "first_frame": first_frame_thresholds, "sparse": sparse_halves}
 
 
 # PURPOSE OF EACH RUN
