@@ -251,7 +251,7 @@ Runs
        the last frame's budget, which must read as zero.
      - R16
    * - ``sparse``
-     - 24
+     - 48
      - Sparse blocks, three for each coder: chains of two to four samples,
        each a plane below the one before, that start at a corner of a state
        word and cross into the next word or stripe in all eight directions (a
@@ -259,6 +259,13 @@ Runs
        neighbour in another word, or left to the cleanup pass when the chain
        runs against the scan order), lone samples and 3x3 patches at word
        corners, and the same chains in edge blocks whose real edge cuts them.
+       The input then drains, and a second phase sends blocks in groups of
+       eight, as many as the lane has coders: 12x16 edge blocks whose only content is a
+       sample ringed by samples one plane lower, inside or around the block's
+       last state word, so that the ring's significance pass follows right
+       on the cleanup pass that ends in that word, then realistic blocks,
+       each followed by an all-zero block that loads into the other half of
+       its coder's ping-pong buffer while the first is coded.
        ``coef_valid`` has gaps and ``cs_tready`` is random.
      - R1, R3
 
@@ -344,7 +351,9 @@ Results
 The bench was run through ``signoff`` (Verilator) at commit c6b9655, with the
 kit's SRAM models corrected to overwrite on a write, and every run passed. The
 ``first_frame`` row is from the run at 4bcd016 (``signoff run
-signoff/rate_part.toml --only bench``), in which the other runs gave the same
+signoff/rate_part.toml --only bench``), and the ``sparse`` row from the run
+at 186e09f (``signoff run signoff/matane_lane.toml --only bench,coverage``,
+folder ``build/signoff/bench_2``), in which the other runs gave the same
 figures:
 
 .. list-table::
@@ -383,9 +392,9 @@ figures:
      - 7,053
      - 29
    * - ``sparse``
-     - 24
-     - 13,177
-     - 33
+     - 48
+     - 24,275
+     - 36
    * - ``first_frame``
      - 28
      - 33,348
@@ -472,6 +481,16 @@ The latest counts, with signoff 1.6d:
      - 27 of 30
      - 15 of 20
      - CI on a clean clone
+   * - lane
+     - aaa8015
+     - 27 of 30
+     - 15 of 20
+     - ``build/signoff/mutants_1``
+   * - lane
+     - 186e09f
+     - 27 of 30
+     - 17 of 20
+     - ``build/signoff/mutants_2``
 
 The mutants of the rate partition's own draw that survive are these. Four of
 them change no output, by the argument given, although the command cannot

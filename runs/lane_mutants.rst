@@ -286,3 +286,105 @@ at 4e2dbaf, the latter beside the other CI steps in a lane of their own.
 
 Not run: the coder partition's own mutant configuration, and gate-level
 simulation.
+
+Coder survivors of the lane's draw
+----------------------------------
+
+We ran ``signoff run signoff/matane_lane.toml --only mutants -j 2`` at
+aaa8015 (folder ``build/signoff/mutants_1``) and again with the new cases at
+186e09f (``build/signoff/mutants_2``), with signoff 1.6d on two cores at a
+machine load of about 15. The draw is the same in both runs, and every
+survivor lies in one coder instance of the eight, so a case must reach that
+instance whatever the dispatcher's choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all modules
+     - control logic
+     - survivors
+     - mutants step
+   * - aaa8015
+     - 27 of 30
+     - 15 of 20 (1 equivalent)
+     - 8
+     - 1,863 s
+   * - 186e09f
+     - 27 of 30
+     - 17 of 20 (1 equivalent)
+     - 6
+     - 1,619 s
+
+Two survivors changed a packet, and both now fail ``sparse``. Its second
+phase starts once every coder is idle and sends blocks eight at a time, as
+many as the lane has coders, so each coder gets one block of every group from
+the plan's round-robin dispatch:
+
+- ``bpc_fetch.sv:100``, the in-flight term of word 26 losing the words of the
+  previous pass at 17 to 19, 25 and 26. Word 26 (stripe 3, columns 8 to 11) is
+  the last word of a 12x16 block, so the cleanup pass ends there and the next
+  significance pass starts while it is still in flight. Eight such blocks
+  (``EDGE[7]`` at 12x16) each hold one sample ringed by eight whose top bit is
+  one plane lower, at different places in and around that word. By the coding
+  rules the ring is coded in the significance pass of the next plane. With the
+  mutant the word is skipped there and the ring is left to the cleanup pass::
+
+      sparse: packet frame 2 tag 9cc800 (entry 24): segment length (beat 1 byte 5) is 14, expected 13
+
+- ``coder_load.sv:166``, the empty flag of load half 1 never set. An all-zero
+  block then leaves with 14 zero bit-planes and not 15. Eight realistic
+  blocks, one a coder, are each followed by an all-zero block, which loads
+  into the other half of the ping-pong buffer while the realistic block is
+  coded::
+
+      sparse: packet frame 2 tag 200381 (entry 47): zero bit-planes (beat 1 byte 3) is 0e, expected 0f
+
+Each mutant was also written by hand into a scratch copy of the RTL (in every
+coder, word 26's sum cleared after ``previous[26]``, half 1's flag held at 0),
+and the bench built from it failed ``sparse`` on the same first lines (for the
+empty flag, on entries 40 to 42 first, since every coder was mutated). Both
+runs passed with the mutants off, and signoff's own mutated bench for
+mutants 96 and 108 failed the new ``sparse`` with the lines above before the
+second run.
+
+Three survivors change no output:
+
+- ``bpc_flags.sv:55``, ``refine_left`` written at every retire and not only
+  at a significance retire. The flag is read only in a refinement pass and
+  only for a word whose ``live`` bit is set, which only that word's
+  significance retire in the same plane does, and that retire writes the flag
+  again. Words retire in order and once a pass, so the extra writes are
+  always overwritten before they are read.
+- ``bpc_flags.sv:34``, word 26 taken as inside a block of at most 12 rows
+  that is at least 9 columns wide. The word holds no existing sample, and the
+  engine takes sample existence from the block's width and height on its own,
+  so the word is visited once with no decision and is then marked all
+  significant. It costs a cycle and changes no byte.
+- ``bpc_fetch.sv:109``, word 9 always taken as in flight, which makes words
+  10, 16, 17 and 18 candidates in every significance pass while they hold an
+  insignificant sample. A visit codes only the samples that the coding rules
+  select, and any such sample already makes its word a candidate through the
+  flags, so the extra visits cost cycles and code nothing.
+
+The last two change when a packet leaves, by a few cycles, which the
+interface specification leaves free, so no bench can fail on them without
+timing its own model of the coder.
+
+Three survivors remain, with the reasons already given above: the ring room
+constant (``coder_ring.sv:283``), the pass-length entry's gate on the other
+edge (``clock_gate.sv:9``, which changes no port in a simulation without
+delays) and bit 36 of the next word's slot (``coder_pkg.sv:72``). None of them
+was reached in this round.
+
+``sparse`` grew from 24 to 48 blocks and from 13,177 to 24,275 cycles, and
+its largest truncation latency from 33 to 36 cycles. In the mutant bench it
+took 3.7 s against 1.9 s. ``signoff run signoff/matane_lane.toml --only
+bench,coverage -j 2`` (``build/signoff/bench_2``) passed every run in 125 s
+for the bench, build included, with 26.7 s in the twelve runs, and 147 s for
+coverage (99.24% of lines and 98.20% of branches). The mutants step was
+shorter after the change, because two mutants that ran all twelve runs now
+stop at ``sparse``. The whole CI step of the lane was not timed as one, and
+on a clean clone with four cores it was not run. Not run either: the coder
+partition's own mutant configuration, the bench on netlists, and the other
+levels' bench steps, which take the same bench.
