@@ -64,6 +64,14 @@ proc driver_location {macro_box pin_box width} {
   return [list $new_x $new_y]
 }
 
+# Clock wires are estimated as the tree stage laid them out. With the platform's default clock RC
+# (51 ohm/um against 19 on M5) a long driver net read about 45 ps slow, so the coder partition's west-band
+# SRAM was hung on the tree's first level and came 41.5 ps before the registers' mean once routed.
+if {$::env(BLACK_BOXES) eq ""} {
+  set_wire_rc -clock -layer M5
+} else {
+  set_wire_rc -clock -layers {M6 M7}
+}
 estimate_parasitics -placement
 set target [register_mean]
 puts [format "register clock arrival: mean %.1f ps" $target]
