@@ -100,10 +100,17 @@ def buffered_loads(net, pin):
     return found
 
 
+def sinks(net):
+    return [it for it in net.getITerms() if it.isInputSignal()] + list(net.getBTerms())
+
+
 def port_end(bterm):
-    # The first cell's input that the scan-out port sees, or the port itself, and the flop behind them.
+    # The pin nearest the flop from which the path to the scan-out port drives nothing else, and the flop.
+    # A repair buffer on the last flop's output can feed logic as well as the port: the chain is cut after
+    # it, never at its input, since moving that input would move its logic to another flop.
     net = bterm.getNet()
     end = bterm
+    exclusive = True
     for _ in range(16):
         driver = next((it for it in net.getITerms() if it.isOutputSignal()), None)
         if driver is None:
@@ -111,9 +118,63 @@ def port_end(bterm):
         inst = driver.getInst()
         if inst.getMaster().getName().startswith("SDFH"):
             return end, inst
-        end = inst.findITerm("A")
-        net = end.getNet()
+        exclusive = exclusive and len(sinks(net)) == 1
+        if exclusive:
+            end = inst.findITerm("A")
+        net = inst.findITerm("A").getNet()
     raise SystemExit(f"{bterm.getName()} is not driven by a flop within 16 buffers")
+
+
+def is_buffer(inst):
+    return re.match(r"(BUF|HB)", inst.getMaster().getName()) is not None
+
+
+def root_driver(net):
+    # The first driver behind the buffers on a net.
+    for _ in range(32):
+        source = next((it for it in net.getITerms() if it.isOutputSignal()), None)
+        if source is None:
+            return None
+        if not is_buffer(source.getInst()):
+            return (source.getInst().getName(), source.getMTerm().getName())
+        net = source.getInst().findITerm("A").getNet()
+        if net is None:
+            return None
+    return None
+
+
+def feeds_only_ports(inst):
+    # A buffer whose output reaches, through buffers, nothing but scan-out ports.
+    pending = [inst]
+    while pending:
+        net = next(it for it in pending.pop().getITerms() if it.isOutputSignal()).getNet()
+        if net is None:
+            continue
+        if any(not b.getName().startswith("scan_out") for b in net.getBTerms()):
+            return False
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            if not is_buffer(iterm.getInst()):
+                return False
+            pending.append(iterm.getInst())
+    return True
+
+
+def functional_drivers():
+    # Every input pin other than a scan input, with the driver behind the buffers on its net.
+    drivers = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        source = root_driver(net)
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal() or iterm.getMTerm().getName() == "SI":
+                continue
+            if is_buffer(iterm.getInst()) and feeds_only_ports(iterm.getInst()):
+                continue
+            drivers[(iterm.getInst().getName(), iterm.getMTerm().getName())] = source
+    return drivers
 
 
 if step == "tail":
@@ -121,6 +182,7 @@ if step == "tail":
     first = int(env.get("SCAN_FIRST_CHAIN") or 0)
     report = []
     moved = 0
+    drivers_before = functional_drivers()
     for scan_in in sorted(block.getBTerms(), key=lambda b: b.getName()):
         match = re.match(r"scan_in(\[(\d+)\])?$", scan_in.getName())
         if not match or int(match.group(2) or 0) < first:
@@ -180,6 +242,14 @@ if step == "tail":
     for net in list(block.getNets()):
         if not net.isSpecial() and not net.getITerms() and not net.getBTerms():
             odb.dbNet_destroy(net)
+
+    # FUNCTION KEPT
+    # Only scan inputs and buffers that feed nothing but scan-out ports may see another flop.
+    drivers_after = functional_drivers()
+    moved_logic = [pin for pin, source in drivers_before.items()
+                   if pin in drivers_after and drivers_after[pin] != source]
+    if moved_logic:
+        raise SystemExit(f"tail: {len(moved_logic)} logic inputs changed driver: {moved_logic[:5]}")
     with open(f"{build}/reports/scan_tails.txt", "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
