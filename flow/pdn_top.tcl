@@ -59,6 +59,26 @@ if {$m6_room < 0.5 || $m7_room < 0.5} {
   error "pdn: no strap offset leaves 0.5 um around every clock pin"
 }
 
+# M5 PAIRS BESIDE THE PARTITIONS
+# The top's M5 pairs run upright in the channels, beside the partitions' east and west edges, where the
+# partitions' M5 signal pins are. The halo keeps them off a partition only where they cross it, so the
+# offset is taken from those edges as placed: with the fixed offset of 1.5 um and the coder partition
+# 141.144 um wide, a VDD strap ran 0.13 um east of u_coder_ne and u_coder_se over their full height.
+set vertical_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {coder_part rate_part}} {
+    foreach x [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] {
+      lappend vertical_edges [list [expr {$x / double($dbu)}] [expr {$x / double($dbu)}]]
+    }
+  }
+}
+set m5_pair [expr {2 * 0.12 + 0.072}]
+lassign [strap_offset 5.4 $m5_pair [expr {[$core xMin] / double($dbu)}] $vertical_edges] m5_offset m5_room
+puts [format "pdn: M5 pairs at offset %.2f um, %.2f um from the nearest partition edge" $m5_offset $m5_room]
+if {$m5_room < 0.5} {
+  error "pdn: no M5 strap offset leaves 0.5 um beside every partition edge"
+}
+
 # TOP GRID
 # Cell rails and M5 straps in the top's own areas, M6 and M7 straps over everything, and the M8 and M9
 # mesh that the bumps feed. The M5 straps stop at the partitions, whose own M5 is theirs. The cut
@@ -66,7 +86,7 @@ if {$m6_room < 0.5 || $m7_room < 0.5} {
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
