@@ -181,7 +181,7 @@ $(B)/6_1_htree.odb: $(B)/6_1_htree.md5
 	HTREE_CORNER=FF BLOCK_LIBS="$(BLOCK_FAST_LIBS)" $(OPENROAD) -log $(LOGS)/6_1_htree_ff.log flow/htree.tcl > $(LOGS)/6_1_htree_ff.out 2>&1 || { tail -5 $(LOGS)/6_1_htree_ff.out; exit 1; }
 	@grep -E "corner|spread" $(B)/reports/6_1_htree.txt
 
-$(B)/6_1_cts.md5: $(B)/$(CTS_INPUT).odb $(SDC) flow/open_corners.tcl $(CTS_SCRIPT) $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/6_1_cts.md5: $(B)/$(CTS_INPUT).odb $(SDC) flow/open_corners.tcl $(CTS_SCRIPT) $(if $(BLACK_BOXES),flow/htree_parasitics.tcl) $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	$(call stamp,)
 
 $(B)/6_1_cts.odb: $(B)/6_1_cts.md5
@@ -189,7 +189,7 @@ $(B)/6_1_cts.odb: $(B)/6_1_cts.md5
 	@cat $(B)/reports/6_1_cts_timing.txt
 
 # ROUTING
-$(B)/6_2_grt.md5: $(B)/6_1_cts.odb $(SDC) flow/open_corners.tcl flow/global_route.tcl $(BACKEND_SETTINGS) FORCE
+$(B)/6_2_grt.md5: $(B)/6_1_cts.odb $(SDC) flow/open_corners.tcl flow/global_route.tcl flow/htree_parasitics.tcl $(BACKEND_SETTINGS) FORCE
 	$(call stamp,)
 
 $(B)/6_2_grt.odb: $(B)/6_2_grt.md5

@@ -7,14 +7,9 @@ set_propagated_clock [all_clocks]
 
 # Clock wires are estimated as in the H-tree stage, which balanced the leaves on M6 and M7. The platform's
 # estimate is four times as resistive and put the east column's leaves 200 ps after the channels'. The
-# H-tree's own nets are routed already and take their extracted wires.
+# H-tree's own nets are routed already and take their extracted wires (flow/htree_parasitics.tcl).
 set_wire_rc -clock -layers {M6 M7}
-proc update_parasitics {} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/6_1_htree.spef
-  }
-}
+source flow/htree_parasitics.tcl
 
 # PORT BUFFERS
 # Sign-off wants a buffer between each port and the logic behind it. buffer_ports skips the clocks and
@@ -38,14 +33,14 @@ foreach port_object [get_ports {scan_en test_mode scan_in*}] {
 # scan inputs' buffers stand at the south edge and drove the top's first chain flops, up to 270 um away,
 # at 0.67 ns of slew while they were held.
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-update_parasitics
+update_parasitics -placement
 repair_design
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 
 # TIMING REPAIR
 # The H-tree and the local trees stand already; only the logic is repaired here.
-update_parasitics
+update_parasitics -placement
 report_clock_skew -digits 1 > $reports/6_1_cts_skew.txt
 repair_timing -setup -setup_margin 10 -verbose
 # The top's margin is 10 ps, not the partitions' 15: scan hops between registers on one leaf have 10 to
@@ -57,22 +52,22 @@ repair_timing -hold -hold_margin 10 -verbose
 # pass, and the functional one is read back after it.
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 read_sdc [string map {.func. .shift.} $::env(SDC)]
-update_parasitics
+update_parasitics -placement
 repair_timing -hold -hold_margin 10 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(SDC)
 # Slew is repaired once more after hold, again with the test controls and scan inputs free, for the
 # hold cells on scan paths.
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
-update_parasitics
+update_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
-update_parasitics
+update_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
-update_parasitics
+update_parasitics -placement
 
 # REPORTS
 set timing $reports/6_1_cts_timing.txt

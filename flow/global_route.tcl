@@ -179,13 +179,13 @@ if {[dict size $fixed_before] > 0} {
   file delete {*}[glob -nocomplain $reports/6_2_congestion*.rpt]
 }
 
-# The routers leave the H-tree's nets without a global route, so they take the tree stage's extraction.
-proc update_parasitics {source} {
-  estimate_parasitics $source
-  if {[dict size $::fixed_before] > 0} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(BUILD_DIR)/6_1_htree.spef
-    }
+# The routers leave the H-tree's nets without a global route, so they take the tree stage's extraction
+# (flow/htree_parasitics.tcl).
+if {[dict size $fixed_before] > 0} {
+  source flow/htree_parasitics.tcl
+} else {
+  proc update_parasitics {source} {
+    estimate_parasitics $source
   }
 }
 
