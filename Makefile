@@ -204,7 +204,7 @@ $(B)/6_3_route.odb: $(B)/6_3_route.md5
 
 # ECO
 # Timing repair on the routed wires' own extraction, and detailed routing of the nets that it changed.
-$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/eco_route.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 
 $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
@@ -226,7 +226,7 @@ $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
 # and route scripts serve it unchanged; only its repair (flow/eco_close.tcl) is its own.
 closure: $(B)/closure/6_4_eco.odb
 
-$(B)/closure/6_4_eco.md5: $(B)/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_close.tcl flow/partition_loads.tcl flow/shift_mode.tcl flow/eco_route.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/closure/6_4_eco.md5: $(B)/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_close.tcl flow/partition_loads.tcl flow/shift_mode.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	@mkdir -p $(B)/closure/reports
 	$(call stamp,$(ROUTE_THREADS))
 

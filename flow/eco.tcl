@@ -4,6 +4,8 @@ source flow/open_corners.tcl
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source flow/fixed_wires.tcl
+set fixed_before [fixed_wire_signatures $block]
 
 # EXTRACTED PARASITICS
 # The routed wires' extraction comes from a session of its own, since extract_parasitics re-encodes the
@@ -173,6 +175,10 @@ puts $out "shift mode"
 close $out
 report_worst_slack -min -digits 1 >> $reports/6_4_eco_groute.txt
 read_mode func
+
+# The H-tree's FIXED wires are dont-touch, so the wires above were taken off every net but theirs, and
+# the global router passes a net with wires by.
+check_fixed_wires $block $fixed_before eco
 
 # The detailed route runs in sessions of its own (flow/eco_route.tcl), from this database.
 write_db $::env(BUILD_DIR)/6_4_eco_groute.odb

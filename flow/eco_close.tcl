@@ -16,6 +16,8 @@ source flow/open_corners.tcl
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source flow/fixed_wires.tcl
+set fixed_before [fixed_wire_signatures $block]
 read_spef -corner slow $::env(BUILD_DIR)/6_4_eco_input.spef
 read_spef -corner fast $::env(BUILD_DIR)/6_4_eco_input.spef
 # The port budgets' reference register is picked on the extracted wires, as in sign-off.
@@ -244,4 +246,5 @@ close $out
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/6_5_close_congestion.rpt
 report_state $report "legalised, changed nets on placement estimates"
+check_fixed_wires $block $fixed_before closure
 write_db $::env(BUILD_DIR)/6_4_eco_groute.odb

@@ -14,6 +14,9 @@ read_db $::env(BUILD_DIR)/6_4_eco_groute.odb
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 set pin_list $::env(BUILD_DIR)/6_4_eco_pins.txt
+# The detailed router keeps a FIXED wire as it is; the stage stops if one changes.
+source flow/fixed_wires.tcl
+set fixed_before [fixed_wire_signatures $block]
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 proc pin_net {name} {
   set slash [string last / $name]
@@ -34,6 +37,9 @@ if {$pins ne {}} {
   foreach pin $pins {
     set iterm [pin_net $pin]
     set net [$iterm getNet]
+    if {[dict exists $fixed_before [$net getName]]} {
+      error "eco: $pin stopped an earlier route, and its net [$net getName] has a FIXED wire"
+    }
     puts "eco: $pin stopped an earlier route; net [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     $iterm disconnect
@@ -93,6 +99,7 @@ if {$unwired ne {}} {
     error "eco: [llength $unwired] nets still without wires: [lrange [lmap net $unwired {$net getName}] 0 9]"
   }
 }
+check_fixed_wires $block $fixed_before "eco route"
 global_connect
 
 write_db $::env(BUILD_DIR)/6_4_eco.odb

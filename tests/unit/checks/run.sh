@@ -200,6 +200,18 @@ run handoff_empty_netlist fail "rate_part: rate_part.v is empty" handoff_check e
 run handoff_missing_database fail "rate_part: no database at $work/missing.odb" \
   handoff_check good "$work/missing.odb"
 
+# FIXED WIRES
+# The reference signatures come from tree.def, in a session of their own.
+fixed_check() {
+  FIXED_CASE_MODE=reference FIXED_CASE_DEF=$cases/fixed_wires/tree.def FIXED_CASE_SIGNATURES=$work/fixed.signatures \
+    openroad -no_splash -exit -threads 1 "$here/fixed_wires.tcl" > "$work/fixed_reference.log" 2>&1 || return 1
+  FIXED_CASE_MODE=case FIXED_CASE_DEF=$cases/fixed_wires/$1.def FIXED_CASE_SIGNATURES=$work/fixed.signatures \
+    openroad -no_splash -exit -threads 1 "$here/fixed_wires.tcl"
+}
+run fixed_wires_kept pass "" fixed_check tree
+run fixed_wires_moved fail "case: FIXED wires changed: clk_tap" fixed_check moved
+run fixed_wires_routed fail "case: FIXED wires changed: clk_tap" fixed_check routed
+
 # VERDICT
 wait
 misses=0
