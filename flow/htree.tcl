@@ -636,10 +636,19 @@ if {$corner eq "SS"} {
     # slope that the placement estimate gives for a 10 um move, and the three nets they stand on are
     # routed again. A third detailed route in one session crashed in the router's access point update
     # (signal 11 in odb::dbITerm::setAccessPoint), so there is no second correction.
-    set coders [mean [lmap tap {u_coder_sw u_coder_se u_coder_nw u_coder_ne} {arrival $tap/clk}]]
+    set coder_arrivals [lmap tap {u_coder_sw u_coder_se u_coder_nw u_coder_ne} {arrival $tap/clk}]
+    set coders [mean $coder_arrivals]
     set rate_error [expr {[arrival u_rate/clk] - $coders}]
     puts [format "htree: pass %d, rate tap %.1f ps from the coder taps' mean" $pass $rate_error]
-    if {$pass == 2 || abs($rate_error) < 1.0} {
+    # The leg is left as it is while the five taps lie within a third of the 15 ps limit. A second route
+    # in the session is a risk of its own: on the routed partitions' views (rate tap 3.5 ps early, the
+    # coder taps together) it stopped once in pin access (DRT-0300, a moved tap buffer) and once in the
+    # following extraction (signal 6 in odb::orderWires), and in the previous run it took the east
+    # coder taps from 0.3 to 9.3 ps after the west ones.
+    set all_taps [concat $coder_arrivals [arrival u_rate/clk]]
+    set spread [expr {[tcl::mathfunc::max {*}$all_taps] - [tcl::mathfunc::min {*}$all_taps]}]
+    puts [format "htree: pass %d, tap spread %.1f ps" $pass $spread]
+    if {$pass == 2 || abs($rate_error) < 1.0 || $spread <= 5.0} {
       break
     }
     set movers [lmap name {htree_tap_rate htree_local_vertical_east} {$block findInst $name}]
@@ -896,6 +905,42 @@ if {$corner eq "SS"} {
   }
   set tap_mean [mean [lmap tap $taps {arrival $tap/clk}]]
   set target [expr {$tap_mean + $partition_insertion_ps}]
+
+  # LATE GATED GROUPS
+  # The builder hangs a gate among its area's registers, several buffers below the head, and a gate of a
+  # few hundred registers adds its own tree of about 160 ps. In the east column's north part, whose head
+  # is fed through two repeaters and gets its clock about 55 ps after the taps, the gates of 288 to 500
+  # registers got their clock 126 ps after the head, and their registers came 497 to 527 ps from the pin
+  # against a target of 476 ps, which no delay can mend. A gate whose registers come after the target
+  # takes its clock straight from its area's head instead, and its group is then padded like the others.
+  set moved_gates {}
+  foreach root $roots {
+    set driver [[$block findNet $root] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set late [expr {[mean [lmap pin [register_clock_pins [$block findNet $root]] {arrival $pin}]] - $target}]
+    if {$late <= 0} {
+      continue
+    }
+    set gate [$driver getInst]
+    set area [root_area [$block findNet $root]]
+    if {$area eq ""} {
+      error "htree: the gate [$gate getName] hangs on no local tree"
+    }
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[[$block findInst htree_local_$area] findITerm Y] getNet]
+    lappend moved_gates [list [$gate getName] $area $late]
+  }
+  if {$moved_gates ne {}} {
+    update_parasitics
+  }
+  foreach entry $moved_gates {
+    lassign $entry name area late
+    puts [format "htree: gate %s in %s was %.1f ps after the target; clocked from the head now" $name $area $late]
+  }
+
   set step ""
   foreach root $roots {
     set pins($root) [register_clock_pins [$block findNet $root]]
@@ -934,16 +979,49 @@ if {$corner eq "SS"} {
     }
     update_parasitics
 
-    # The step differs a little from root to root, so the chains are first built short of the target and
-    # then completed.
+    # The chains are first built short of the target and then completed one buffer a round. A buffer's
+    # step depends on where it stands: the first one on a gate's net relieves the gate of its wire and
+    # moved its registers only 5 to 11 ps in the east channel, and the next ones 16 to 18 ps. Completing
+    # with one step for every root left a 40-register group there 23 ps early on one buffer, and
+    # completing with each root's first step (7.5 ps) gave one group eight buffers and its latest
+    # register 78 ps after the target. Each round gives one more buffer
+    # to every root that is still more than half a step early, the step being the median that the last
+    # round's buffers moved their roots.
     foreach root $roots {
       set gap($root) [expr {$target - [mean [lmap pin $pins($root) {arrival $pin}]]}]
-      add_delay $root [expr {int(floor($gap($root) / $step))}]
+      set added($root) 0
+      if {$gap($root) > $delay_step_guess / 2} {
+        set added($root) [expr {max(1, int(floor($gap($root) / $step)))}]
+        add_delay $root $added($root)
+      }
     }
     update_parasitics
+    set half_step [expr {$delay_step_guess / 2}]
+    for {set round 1} {$round <= 4} {incr round} {
+      set moved {}
+      foreach root $roots {
+        set gap($root) [expr {$target - [mean [lmap pin $pins($root) {arrival $pin}]]}]
+        if {$gap($root) > $half_step} {
+          add_delay $root 1
+          incr added($root)
+          lappend moved $root
+        }
+      }
+      if {$moved eq {}} {
+        break
+      }
+      update_parasitics
+      set steps [lsort -real [lmap root $moved {
+        expr {$gap($root) - ($target - [mean [lmap pin $pins($root) {arrival $pin}]])}
+      }]]
+      set half_step [expr {max(2.0, [lindex $steps [expr {[llength $steps] / 2}]] / 2)}]
+      puts [format "htree: completion round %d, %d roots one buffer more, median step %.1f ps" $round \
+        [llength $moved] [expr {2 * $half_step}]]
+    }
+    puts [format "htree: delay step %.1f ps on the first root" $step]
     foreach root $roots {
       set gap($root) [expr {$target - [mean [lmap pin $pins($root) {arrival $pin}]]}]
-      add_delay $root [expr {round($gap($root) / $step)}]
+      puts [format "htree: root %s %d buffers, %.1f ps from the target" $root $added($root) [expr {-$gap($root)}]]
     }
   }
   # The north-east channel half is nearly full, and the tree's buffers there land up to 40 um away.
@@ -1029,6 +1107,10 @@ if {$corner eq "SS"} {
   set names [lmap inst [$block getInsts] {$inst getName}]
   puts $out "local tree buffers from the tree builder: [llength [lsearch -all $names clkbuf*]]"
   puts $out "clock gates cloned by area: $clones"
+  puts $out "clock gates clocked from their area's head, late before: [llength $moved_gates]"
+  foreach entry $moved_gates {
+    puts $out [format "  %-50s %-14s %6.1f ps" {*}$entry]
+  }
   foreach iterm $sram_pins {
     puts $out "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
   }
