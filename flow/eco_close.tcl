@@ -70,13 +70,13 @@ global_route -start_incremental -congestion_iterations 10
 est::set_parasitics_src placement
 
 # PARTITION OUTPUTS
-# At a top, partition outputs whose top net is far over the partitions' output load budget get a buffer
-# at the pin (flow/partition_loads.tcl).
+# At a top, partition outputs whose top net is over its group's load budget get a buffer at the pin
+# (flow/partition_loads.tcl).
 if {$::env(BLACK_BOXES) ne ""} {
   source flow/partition_loads.tcl
   set partition_buffers [partition_load_buffers]
   set out [open $report a]
-  puts $out "== partition outputs\n$partition_buffers buffers at partition outputs over $partition_load_limit_ff fF"
+  puts $out "== partition outputs\n$partition_buffers buffers at partition outputs over their budgets"
   close $out
 }
 

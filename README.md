@@ -126,7 +126,7 @@ the placement tree, leaves a miss), setup by sizing and hold in both modes with 
 and takes off only the wires of the nets on those cells, so that the rest of the layout, the clock nets
 included, keeps its wires; the ECO's extraction and route scripts serve it in a folder of its own
 (`closure/`). At the top the round first buffers each partition output whose top net carries more than
-15 fF, three times the partitions' output budget (`flow/partition_loads.tcl`), and a last stage on the
+its group's budget, the load in the partition's SDC (`flow/partition_loads.tcl`), and a last stage on the
 routed database gives the cells of paths under their margin a faster threshold flavour, which changes no
 wire (`make LEVEL=matane_lane swap`, `flow/eco_swap.tcl`): 5 ps, and 50 ps on paths from a partition
 output, which flat timing reads up to 45 ps worse than the top does on the partition's view. The top's tree stage checks after the tree builder that every pin of its local trees is still on a net (`flow/clock_pins.tcl`), and its grid stage that no M6 strap lies over a partition's clock pin. From the tree stage to global routing the H-tree's nets are timed on their own extraction and every other net on its estimate, merged into one SPEF for each corner (`flow/htree_parasitics.tcl`), because a SPEF read for one corner drops the estimates of every other net. The global-route, detailed-route, ECO and closure stages stop if one of the H-tree's FIXED wires changes (`flow/fixed_wires.tcl`). The top is built, from its floorplan on, on the views of the routed
