@@ -39,3 +39,4 @@ coder_part_cts_9b,coder_part,RTL a9e29de; revised floorplan; tree stage second a
 coder_part_grt_9,coder_part,RTL a9e29de; revised floorplan; tree stage second attempt; global route legalisation at the tree stage's reach,grt,-38.2,-2648.3,+9.6,0,not run,58719,,,,ninth_pass.rst
 rate_part_route_9b,rate_part,RTL a9e29de; revised floorplan; tree stage second attempt (window 41.5 ps SS 28.2 ps FF),final,+18.8,0.0,+10.3,0,0,,,,,ninth_pass.rst
 coder_part_cts_9d,coder_part,RTL a9e29de; revised floorplan; tree stage third attempt (branches balanced to the leaves; SRAM taps); window 27.8 ps SS 27.0 ps FF,cts,+6.9,0.0,+10.7,not run,not run,,,,,coder_part_cts_4.rst
+matane_lane_htree_4,matane_lane,revised top on the rate partition's routed views and coder stand-in views from its global route; taps 4.2 ps SS and FF; top leaves 448.7 to 492.9 ps SS in the window; stage stopped on first-route overflow near the H-tree,grt (stopped),-94.8 (repair),not kept,+10.0 (repair),485 (first route),not run,,,,,matane_lane_htree_4.rst
