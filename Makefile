@@ -189,14 +189,14 @@ $(B)/6_1_cts.odb: $(B)/6_1_cts.md5
 	@cat $(B)/reports/6_1_cts_timing.txt
 
 # ROUTING
-$(B)/6_2_grt.md5: $(B)/6_1_cts.odb $(SDC) flow/open_corners.tcl flow/global_route.tcl flow/htree_parasitics.tcl $(BACKEND_SETTINGS) FORCE
+$(B)/6_2_grt.md5: $(B)/6_1_cts.odb $(SDC) flow/open_corners.tcl flow/global_route.tcl flow/htree_parasitics.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) FORCE
 	$(call stamp,)
 
 $(B)/6_2_grt.odb: $(B)/6_2_grt.md5
 	$(OPENROAD) -log $(LOGS)/6_2_grt.log flow/global_route.tcl > $(LOGS)/6_2_grt.out 2>&1 || { tail -5 $(LOGS)/6_2_grt.out; exit 1; }
 	@cat $(B)/reports/6_2_grt_timing.txt
 
-$(B)/6_3_route.md5: $(B)/6_2_grt.odb flow/route.tcl $(BACKEND_SETTINGS) FORCE
+$(B)/6_3_route.md5: $(B)/6_2_grt.odb flow/route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 
 $(B)/6_3_route.odb: $(B)/6_3_route.md5

@@ -153,27 +153,7 @@ foreach entry $drivers {
 # At the top the H-tree's nets carry FIXED wires from the tree stage. The global router passes a net with
 # wires by and counts its shapes as blockage, and repair leaves dont-touch nets alone, so each wire must
 # come out of this stage op for op as it went in.
-proc fixed_wire_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    $decoder next
-    if {[$decoder getWireType] ne "FIXED"} {
-      continue
-    }
-    set wire [$net getWire]
-    set signature {}
-    for {set index 0} {$index < [$wire length]} {incr index} {
-      lappend signature [$wire getOpcode $index] [$wire getData $index]
-    }
-    dict set signatures [$net getName] $signature
-  }
-  return $signatures
-}
+source flow/fixed_wires.tcl
 set fixed_before [fixed_wire_signatures $block]
 if {[dict size $fixed_before] > 0} {
   file delete {*}[glob -nocomplain $reports/6_2_congestion*.rpt]
