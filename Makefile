@@ -181,7 +181,7 @@ $(B)/6_1_htree.odb: $(B)/6_1_htree.md5
 	HTREE_CORNER=FF BLOCK_LIBS="$(BLOCK_FAST_LIBS)" $(OPENROAD) -log $(LOGS)/6_1_htree_ff.log flow/htree.tcl > $(LOGS)/6_1_htree_ff.out 2>&1 || { tail -5 $(LOGS)/6_1_htree_ff.out; exit 1; }
 	@grep -E "corner|spread" $(B)/reports/6_1_htree.txt
 
-$(B)/6_1_cts.md5: $(B)/$(CTS_INPUT).odb $(SDC) flow/open_corners.tcl $(CTS_SCRIPT) $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/6_1_cts.md5: $(B)/$(CTS_INPUT).odb $(SDC) flow/open_corners.tcl $(CTS_SCRIPT) $(if $(BLACK_BOXES),flow/htree_parasitics.tcl) $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	$(call stamp,)
 
 $(B)/6_1_cts.odb: $(B)/6_1_cts.md5
@@ -189,14 +189,14 @@ $(B)/6_1_cts.odb: $(B)/6_1_cts.md5
 	@cat $(B)/reports/6_1_cts_timing.txt
 
 # ROUTING
-$(B)/6_2_grt.md5: $(B)/6_1_cts.odb $(SDC) flow/open_corners.tcl flow/global_route.tcl $(BACKEND_SETTINGS) FORCE
+$(B)/6_2_grt.md5: $(B)/6_1_cts.odb $(SDC) flow/open_corners.tcl flow/global_route.tcl flow/htree_parasitics.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) FORCE
 	$(call stamp,)
 
 $(B)/6_2_grt.odb: $(B)/6_2_grt.md5
 	$(OPENROAD) -log $(LOGS)/6_2_grt.log flow/global_route.tcl > $(LOGS)/6_2_grt.out 2>&1 || { tail -5 $(LOGS)/6_2_grt.out; exit 1; }
 	@cat $(B)/reports/6_2_grt_timing.txt
 
-$(B)/6_3_route.md5: $(B)/6_2_grt.odb flow/route.tcl $(BACKEND_SETTINGS) FORCE
+$(B)/6_3_route.md5: $(B)/6_2_grt.odb flow/route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 
 $(B)/6_3_route.odb: $(B)/6_3_route.md5
@@ -204,7 +204,7 @@ $(B)/6_3_route.odb: $(B)/6_3_route.md5
 
 # ECO
 # Timing repair on the routed wires' own extraction, and detailed routing of the nets that it changed.
-$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/eco_route.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco.tcl flow/shift_mode.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	$(call stamp,$(ROUTE_THREADS))
 
 $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
@@ -226,7 +226,7 @@ $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
 # and route scripts serve it unchanged; only its repair (flow/eco_close.tcl) is its own.
 closure: $(B)/closure/6_4_eco.odb
 
-$(B)/closure/6_4_eco.md5: $(B)/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_close.tcl flow/partition_loads.tcl flow/shift_mode.tcl flow/eco_route.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/closure/6_4_eco.md5: $(B)/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_close.tcl flow/partition_loads.tcl flow/shift_mode.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	@mkdir -p $(B)/closure/reports
 	$(call stamp,$(ROUTE_THREADS))
 

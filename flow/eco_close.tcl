@@ -16,6 +16,8 @@ source flow/open_corners.tcl
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source flow/fixed_wires.tcl
+set fixed_before [fixed_wire_signatures $block]
 read_spef -corner slow $::env(BUILD_DIR)/6_4_eco_input.spef
 read_spef -corner fast $::env(BUILD_DIR)/6_4_eco_input.spef
 # The port budgets' reference register is picked on the extracted wires, as in sign-off.
@@ -68,13 +70,13 @@ global_route -start_incremental -congestion_iterations 10
 est::set_parasitics_src placement
 
 # PARTITION OUTPUTS
-# At a top, partition outputs whose top net is far over the partitions' output load budget get a buffer
-# at the pin (flow/partition_loads.tcl).
+# At a top, partition outputs whose top net is over its group's load budget get a buffer at the pin
+# (flow/partition_loads.tcl).
 if {$::env(BLACK_BOXES) ne ""} {
   source flow/partition_loads.tcl
   set partition_buffers [partition_load_buffers]
   set out [open $report a]
-  puts $out "== partition outputs\n$partition_buffers buffers at partition outputs over $partition_load_limit_ff fF"
+  puts $out "== partition outputs\n$partition_buffers buffers at partition outputs over their budgets"
   close $out
 }
 
@@ -244,4 +246,5 @@ close $out
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/6_5_close_congestion.rpt
 report_state $report "legalised, changed nets on placement estimates"
+check_fixed_wires $block $fixed_before closure
 write_db $::env(BUILD_DIR)/6_4_eco_groute.odb
