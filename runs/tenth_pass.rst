@@ -1,0 +1,91 @@
+Tenth pass: the partitions routed on the revised floorplan, and the closing run started
+======================================================================================
+
+The RTL is unchanged since the freeze at a9e29de. This pass took both partitions through detailed
+routing, ECO and sign-off on the revised floorplan with the third tree attempt, found two faults in the
+flow on the coder partition, and took the top to detailed routing on the routed partitions' views. The
+closing run (``make signoff`` in a clean clone with an empty build folder) was started at 305c6c4 once
+both faults were fixed.
+
+Rate partition
+--------------
+
+The rate partition was rebuilt from its tree stage with the third attempt (``flow/cts.tcl`` at aaa8015)
+and judged whole with ``--record`` at 0a7855f, whose change touches only ``mk/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ninth pass (second attempt)
+     - tenth pass (third attempt)
+   * - verdict
+     - SIGNOFF PASS, 28 items
+     - SIGNOFF PASS, 28 items
+   * - setup at SS
+     - +18.8 ps
+     - +5.6 ps
+   * - hold at FF
+     - +10.3 ps
+     - +10.6 ps
+   * - power
+     - 17.10 mW
+     - 17.21 mW
+   * - cell area
+     - 3,601.2 um2
+     - 3,618.7 um2
+   * - utilization (``scripts/cell_targets.py``)
+     - 52.54%
+     - 52.72%
+   * - register and SRAM clock pins, routed, SS
+     - not measured
+     - 273.3 to 305.7 ps (32.4 ps)
+
+The routed window is read from the partition's own view session (``flow/views.tcl``, late rising
+arrivals from the clock pin at SS on the final SPEF).
+
+Coder partition, first routed build
+-----------------------------------
+
+The coder partition went from its global route (setup -7.1 ps, hold +6.7 ps at FF, no overflow) through
+detailed routing (24 min on 12 threads, 0 violations), the ECO round (setup -7.9 ps on the routed
+extraction, every hold group met) and the closure round (21 cells changed) to its final stage, which
+read setup +0.2 ps and hold +9.6 ps at FF. Sign-off failed it on three counts.
+
+Function. ``equiv`` found ten registers of ``g_coder[1].u_coder.u_ring`` (``held`` and ``held_words``)
+whose next states differ from the synthesised netlist, ``gatesim`` hung in every test (no column
+accepted for 30,000 cycles), and ``power`` and ``ir`` could not run their workload. The equivalence
+check on each stage's database put the fault in the scan tail stage::
+
+    5_2_global_place   PASS  equiv  6 of 6 items passed
+    5_3_scan_tail      FAIL  equiv  5 of 6 items passed
+    5_place            FAIL  equiv  5 of 6 items passed
+
+The stage cuts each chain at the pin that leads to the scan-out port and moves that pin to the flop
+nearest the port. It walked back from the port through every buffer, and on one chain the last of them
+(``place5966``, a repair buffer on the old last flop's output) also fed three gates of the ring. Moving
+its input moved that logic to another register. The stage now cuts a chain only where the path to the
+port drives nothing else, and stops if any logic input sees another flop behind its buffers. The old cut
+fails that test::
+
+    tail: 3 logic inputs changed driver: [('place5966', 'A'), ('_88727_', 'B'), ('_80350_', 'A2')]
+
+and the fixed stage's database passes ``equiv``. The rate partition's tail had cut no shared buffer,
+and its equivalence passed.
+
+Layout. ``drc`` and ``lvs`` compared the database with a GDS from the sixth pass, since the build was
+made with ``make routed-views`` alone, which writes the views but not the GDS. ``make layouts`` and
+``make signoff`` build ``final`` as well.
+
+Clock window. On the routed extraction the registers span 267.8 to 315.7 ps at SS (47.9 ps), but two
+SRAM clock pins came early, at 240.4 ps (``g_coder[1]`` load buffer 1, the macro in the west band) and
+261.1 ps (``g_coder[0]`` load buffer 1), so the window was 75.3 ps. The tree stage had hung the first
+on its own tap. The global-route stage moved its driver's input up to the tree's first level, since on
+the platform's default clock-wire RC (51 ohm/um against 19 on M5) that net looked 45 ps slower than it
+is. The stage now estimates clock wires on M5 at a partition and on M6 and M7 at the top, as the tree
+stages do.
+
+Other figures of that build, for comparison with the closing run: 8,162 register and SRAM clock pins,
+utilization 53.45%, SLVT 12.62% of cells, hold buffers 6.26% of cell area, setup +0.2 ps and hold
++9.6 ps at FF in sign-off's slack check (the ``slack``, ``clocks``, ``routing`` and ``electrical``
+groups passed).
