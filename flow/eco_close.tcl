@@ -243,8 +243,7 @@ set out [open $report a]
 puts $out "== changes"
 puts $out "[llength $changed] cells new, resized or moved; wires of [dict size $nets] nets taken off, [llength $clock_nets] of them clock nets: [lrange $clock_nets 0 9]"
 close $out
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-  -congestion_report_file $reports/6_5_close_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 10
 report_state $report "legalised, changed nets on placement estimates"
 check_fixed_wires $block $fixed_before closure
 write_db $::env(BUILD_DIR)/6_4_eco_groute.odb

@@ -45,8 +45,7 @@ if {$pins ne {}} {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $reports/6_4_eco_congestion_pins.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
 }
 set copy $reports/6_4_eco_route_[llength $pins].txt
 utl::teeFileBegin $copy
@@ -91,8 +90,7 @@ if {$unwired ne {}} {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-    -congestion_report_file $reports/6_4_eco_congestion_2.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
   detailed_route -verbose 1 -output_drc $reports/6_4_eco_drc_2.rpt
   set unwired [unwired_nets]
   if {$unwired ne {}} {

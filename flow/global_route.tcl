@@ -185,12 +185,14 @@ report_worst_slack -max -digits 1 > $reports/6_2_grt_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/6_2_grt_before_repair.txt
 
 # REPAIR ON ROUTED WIRES
+# An incremental route takes no congestion report file: where overflow remains it writes the report under
+# a garbled name in the working folder, or stops when that name cannot be opened (ODB-0269 at the top).
 # Legalisation reaches as far as the tree stage's: at the default reach a repair buffer of the coder
 # partition's revised floorplan (wire13367) found no site and the stage stopped (DPL-0036).
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_2_congestion_design.rpt
+global_route -end_incremental -allow_congestion
 update_parasitics -global_routing
 # Repair here is slow (1,268 passes on the coder partition), and detailed routing gains 20 to 45 ps over
 # these estimates, so it stops after 400 passes with what it has.
@@ -198,7 +200,7 @@ repair_timing -setup -setup_margin 5 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_2_congestion_timing.rpt
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 global_connect
 update_parasitics -global_routing
