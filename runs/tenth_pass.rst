@@ -89,3 +89,48 @@ Other figures of that build, for comparison with the closing run: 8,162 register
 utilization 53.45%, SLVT 12.62% of cells, hold buffers 6.26% of cell area, setup +0.2 ps and hold
 +9.6 ps at FF in sign-off's slack check (the ``slack``, ``clocks``, ``routing`` and ``electrical``
 groups passed).
+
+Top on the routed partitions' views
+-----------------------------------
+
+The top was built again in a folder of its own from its floorplan, on the coder partition's views from
+its first routed build (timing and abstract are sound, its function fault lies inside the partition) and
+the rate partition's routed views. The partitions' make was held off with ``-o`` on the eight view files,
+and detailed routing was given 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - stand-in views (``matane_lane_htree_4.rst``)
+     - routed views
+   * - placement, ideal clocks
+     - setup
+     - -129.1 ps
+     - -50.2 ps
+   * - H-tree stage
+     - tap spread at SS and FF
+     - 4.2 and 4.2 ps
+     - 4.2 and 4.2 ps
+   * - clock-tree stage
+     - setup, hold at FF
+     - not kept
+     - -7.4 ps, +4.2 ps
+   * - global route, after repair
+     - hold buffers, overflow of the last route
+     - 783, not judged
+     - 711, 85 gcells
+
+Two faults of the global-route stage showed at the top, where overflow stays after repair. An incremental
+route given a congestion report file writes it under a garbled name in the working folder, or stops when
+that name cannot be opened::
+
+    [ERROR ODB-0269] Unable to open -slack_margin is deprecated. Use -setup_margin/-hold_margin to write markers
+
+Incremental routes now take no report file, and the H-tree's congestion check judges one full route
+after repair, whose report is written where asked. That route left 85 gcells over capacity (5, 2 and 85
+in the router's three columns), most of them in the west edge's input pin field (x 19.4 to 20.5 um), and
+four within 2 um of the H-tree, where nets of the load bus (``ld_data[52]``, ``ld_data[60]``,
+``ld_data[62]``) cross the rate partition on M6 beside the tree's arms, with an overflow of 1 or 2 each.
+The check stops the stage there.

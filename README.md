@@ -99,6 +99,9 @@ level to GDS and runs `signoff` on each and the project's own checks; it takes h
 
     make signoff
 
+It builds the two partitions side by side, judges each while the top is built on their views, and judges
+the top last, since its levels check reads the partitions' verdicts.
+
 The own checks (`make own-checks`, scripts under `scripts/`) cover what `signoff` does not judge: flat
 timing across both levels, the clock targets of the lane, cell shares and utilization, the summed IR drop,
 a four-state simulation in Icarus and a scan shift simulation through every chain.
