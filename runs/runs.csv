@@ -40,3 +40,6 @@ coder_part_grt_9,coder_part,RTL a9e29de; revised floorplan; tree stage second at
 rate_part_route_9b,rate_part,RTL a9e29de; revised floorplan; tree stage second attempt (window 41.5 ps SS 28.2 ps FF),final,+18.8,0.0,+10.3,0,0,,,,,ninth_pass.rst
 coder_part_cts_9d,coder_part,RTL a9e29de; revised floorplan; tree stage third attempt (branches balanced to the leaves; SRAM taps); window 27.8 ps SS 27.0 ps FF,cts,+6.9,0.0,+10.7,not run,not run,,,,,coder_part_cts_4.rst
 matane_lane_htree_4,matane_lane,revised top on the rate partition's routed views and coder stand-in views from its global route; taps 4.2 ps SS and FF; top leaves 448.7 to 492.9 ps SS in the window; stage stopped on first-route overflow near the H-tree,grt (stopped),-94.8 (repair),not kept,+10.0 (repair),485 (first route),not run,,,,,matane_lane_htree_4.rst
+rate_part_final_10,rate_part,RTL a9e29de; revised floorplan; tree stage third attempt; closing run folder at d3e45e5 (same figures as the 0a7855f build),final,+5.6,0.0,+10.6,0,0,,3618.7,52.72,8.12,tenth_pass.rst
+coder_part_final_10a,coder_part,RTL a9e29de; revised floorplan; tree stage third attempt; scan tail fault (function) and SRAM driver on the tree's first level (window 75.3 ps SS); sign-off FAIL,final,+0.2,0.0,+9.6,0,not run,,7998.3,53.45,12.62,tenth_pass.rst
+matane_lane_grt_10,matane_lane,revised top on the routed partition views; taps 4.2 ps SS and FF; overflow beside the H-tree listed,grt,-80.7,-108.1,-2.1,70 (12 beside the H-tree),not run,,,,,tenth_pass.rst

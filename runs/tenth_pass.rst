@@ -134,3 +134,45 @@ in the router's three columns), most of them in the west edge's input pin field 
 four within 2 um of the H-tree, where nets of the load bus (``ld_data[52]``, ``ld_data[60]``,
 ``ld_data[62]``) cross the rate partition on M6 beside the tree's arms, with an overflow of 1 or 2 each.
 The check stops the stage there.
+
+With overflow beside the tree listed rather than stopping the stage, the top's global route came out
+at 70 overflow gcells in its last route, 12 of them within 2 um of the H-tree, all on M6 where the load
+bus crosses the rate partition (y 157.89 um). Every FIXED wire was kept op for op. Setup reads -80.7 ps
+on three paths, from the coder partitions' scan outputs to the lane's ``scan_out`` ports in the
+functional mode, the paths that the closure round's partition output buffers and the swap stage's 50 ps
+margin are there for; hold reads +13.8 ps at SS and -2.1 ps at FF. Detailed routing of the top started at
+09:13 and had not ended when this record was written, so the top has no routed, ECO or sign-off figures
+in this pass.
+
+Closing run
+-----------
+
+``make signoff`` was started in a clean clone with an empty build folder at 305c6c4. The partitions went
+from synthesis through their tree stages in about 25 minutes. Two flow faults then showed at the top in
+the trial above, both in ``flow/global_route.tcl``, which the partitions share, so the run was stopped,
+brought to the fixing commit and started again in the same folder, once at cd3aaca and once at d3e45e5.
+Every stage whose inputs were unchanged was kept, which make decides by content; the rest ran again. At
+d3e45e5 both partitions' global-route databases came out byte for byte as before, since the changed
+lines run only at the top, so their detailed routes were kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage reached
+     - result
+   * - rate_part
+     - sign-off
+     - SIGNOFF PASS, 28 items, with every figure of the record equal (setup +5.6 ps, hold +10.6 ps,
+       17.21 mW, 3,618.7 um2); lock not applicable in the clone's folder
+   * - coder_part
+     - ECO round, started at 09:02
+     - its tree stage and global route on the fixed flow: every SRAM driver on its own tap, within 0.2
+       to 13.8 ps of the registers' mean on estimates
+   * - matane_lane
+     - not started
+     - waits on the coder partition's views
+
+Not run in this pass: the coder partition's sign-off on the fixed flow, the top's detailed route, ECO,
+closure, swap and sign-off, flat timing, the clock targets on the routed lane, the IR stand-in, the
+hand-off views, and the ten worst boundary paths of the top against flat timing.
