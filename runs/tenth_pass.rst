@@ -113,6 +113,10 @@ and detailed routing was given 8 threads.
      - tap spread at SS and FF
      - 4.2 and 4.2 ps
      - 4.2 and 4.2 ps
+   * - H-tree stage
+     - top leaves at SS, against the window given to the top
+     - 448.7 to 492.9 ps, against 446.9 to 496.9
+     - 433.9 to 492.6 ps, against 439.3 to 469.3 (taps' mean + 282.3 +/- 15)
    * - clock-tree stage
      - setup, hold at FF
      - not kept
@@ -121,6 +125,13 @@ and detailed routing was given 8 threads.
      - hold buffers, overflow of the last route
      - 783, not judged
      - 711, 85 gcells
+
+On the routed views the H-tree stage takes the partitions' routed insertion (282.3 ps after the taps)
+as its target and gives the top's own leaves a 30 ps window around it. They miss it by 5.4 ps early
+(``column_north``) and 23.3 ps late (``column_middle``, ``column_north``, ``east``). With the coder
+partition's registers at 267.8 to 315.7 ps behind taps of 169 to 174 ps, the lane's clock pins would
+span about 434 to 493 ps at SS, within the 100 ps skew and 595 ps insertion targets; this is an estimate
+from the tree stage, not the routed lane's measurement.
 
 Two faults of the global-route stage showed at the top, where overflow stays after repair. An incremental
 route given a congestion report file writes it under a garbled name in the working folder, or stops when
