@@ -177,13 +177,21 @@ lines run only at the top, so their detailed routes were kept.
      - SIGNOFF PASS, 28 items, with every figure of the record equal (setup +5.6 ps, hold +10.6 ps,
        17.21 mW, 3,618.7 um2); lock not applicable in the clone's folder
    * - coder_part
-     - ECO round, started at 09:02
-     - its tree stage and global route on the fixed flow: every SRAM driver on its own tap, within 0.2
-       to 13.8 ps of the registers' mean on estimates
+     - final, sign-off under way
+     - every SRAM driver on its own tap; ECO round +13.1 ps on the routed extraction; final setup
+       +15.7 ps and hold +10.9 ps at FF; register and SRAM clock pins 266.2 to 299.2 ps at SS (33.0 ps,
+       against 82.3 on the second attempt's estimates and 75.3 on the first routed build); utilization
+       53.41%, SLVT 12.41% of cells, hold buffers 6.16% of cell area (6,286 inserted at the tree stage);
+       at 11:10 every item judged so far passed (equiv, gatesim, rtl, lvs, drc, power, ir, slack,
+       clocks and the rest), with mutants and record still running
    * - matane_lane
-     - not started
-     - waits on the coder partition's views
+     - global route, started about 10:40
+     - built on the closing run's own partition views
 
-Not run in this pass: the coder partition's sign-off on the fixed flow, the top's detailed route, ECO,
+The record item compares with ``runs/signoff.csv``, whose coder figures are still the eighth pass's
+(cell area 8,249.1 um2, wire 408,982 um, 59.94 mW), so it is expected to fail on the revised floorplan
+until the closing run's figures are recorded.
+
+Not run in this pass: the top's detailed route, ECO,
 closure, swap and sign-off, flat timing, the clock targets on the routed lane, the IR stand-in, the
 hand-off views, and the ten worst boundary paths of the top against flat timing.
