@@ -243,12 +243,18 @@ module bpc_fetch
           issue_right <= 1'b0;
         end
       end
+      // Words retire in the order they were picked, so a word in flight in
+      // both passes retires first from the pass before: a retire clears only
+      // the bit of the pass it belongs to.
       for (int w = 0; w < 64; w++) begin
-        if (retire_valid && retire_word == 6'(w)) begin
-          current[w] <= 1'b0;
+        if (retire_valid && retire_word == 6'(w) && previous[w]) begin
           previous[w] <= 1'b0;
         end else if (advance) begin
-          previous[w] <= previous[w] | current[w];
+          previous[w] <= previous[w] | (current[w] && !(retire_valid && retire_word == 6'(w)));
+        end
+        if (retire_valid && retire_word == 6'(w) && !previous[w]) begin
+          current[w] <= 1'b0;
+        end else if (advance) begin
           current[w] <= 1'b0;
         end else if (pick_ready && pick_word == 6'(w)) begin
           current[w] <= 1'b1;

@@ -82,6 +82,8 @@ module coder_control
   logic [10:0] kept_length;
 
   logic [5:0] target;                  // passes to retain, once the point is known
+  logic [5:0] finish_target;           // the target when the block finished, as the
+                                       // half is released then and takes the next point
 
   assign target = (point > passes) ? passes : point;
   assign pass_limit = (state == CODE) ? (point_valid ? target : 6'(passes != 6'd0)) : 6'd0;
@@ -102,9 +104,11 @@ module coder_control
   logic finished;
 
   assign accept = term_valid && !too_long && term_length <= 11'(SEG_MAX)
-                  && kept < (point_valid ? target : 6'd1);
+                  && kept < ((state == ABORT) ? finish_target : (point_valid ? target : 6'd1));
+  // Before its point a block may keep pass 0, so a point below the kept
+  // count also ends it, and the kept count is cut back to the point.
   assign finished = (state == CODE)
-                    && (empty || (point_valid && (kept == target || too_long || overflow)));
+                    && (empty || (point_valid && (kept >= target || too_long || overflow)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,6 +125,7 @@ module coder_control
       overflow <= 1'b0;
       settle <= '0;
       marked <= 1'b0;
+      finish_target <= '0;
       release_half <= 1'b0;
       flush <= 1'b0;
       hold <= 1'b0;
@@ -133,6 +138,8 @@ module coder_control
       done <= 1'b0;
       if ((state == CODE || state == ABORT) && accept) begin
         kept <= kept + 6'd1;
+      end else if (finished && kept > target) begin
+        kept <= target;
       end
       case (state)
         IDLE: begin
@@ -169,6 +176,7 @@ module coder_control
             state <= ABORT;
             settle <= 2'd3;
             release_half <= 1'b1;
+            finish_target <= target;
           end
         end
         // Pass ends already past the MQ coder are still evaluated.
@@ -243,7 +251,7 @@ module coder_control
   logic       limit_flag;
 
   assign zero_planes = empty ? 4'd15 : 4'd14 - top_plane;
-  assign limit_flag = kept < target;
+  assign limit_flag = kept < finish_target;
   assign info = {limit_flag, flush_length, kept, zero_planes};
 
 endmodule
