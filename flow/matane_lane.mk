@@ -19,7 +19,7 @@ PDN_STRAP_OFFSET := 2.7
 SCAN_CHAINS := $(call package_value,TOP_CLK_CHAINS) $(call package_value,TOP_REG_CHAINS)
 SCAN_DOMAINS := clk reg_clk
 SCAN_FIRST_CHAIN := $(shell expr 4 \* $(call package_value,CODER_SCAN_CHAINS) + $(call package_value,RATE_SCAN_CHAINS))
-SCAN_NOT_LAST := \.meta\$$
+SCAN_NOT_LAST := \.meta$$
 
 # PLACEMENT
 PLACE_DENSITY := 0.60

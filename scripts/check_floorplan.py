@@ -337,7 +337,11 @@ for bterm in block.getBTerms():
             break
         seen.add(flop.getName())
         length += 1
+        last = flop
         net = flop.findITerm("QN").getNet()
+    # A synchroniser's first stage at a chain's end would drive the scan-out port in functional operation.
+    if length and re.search(r"[./]meta$", last.getName()):
+        fail(f"chain from {bterm.getName()} ends on {last.getName()}, a synchroniser's first stage")
     if out_name not in ends:
         fail(f"chain from {bterm.getName()} ends after {length} flops, not at {out_name}")
     if length > max_chain:

@@ -154,6 +154,28 @@ for gap in 12 13; do
   fi
 done
 
+# CHAIN ENDS
+# A chain that ends on a synchroniser's first stage fails, one with that stage inside it does not.
+for end in meta_last meta_inside; do
+  names+=("scan_end_$end")
+  log=$work/scan_end_$end.log
+  if ! $openroad_python "$here/floorplan_database.py" "$cases/scan_end/$end.txt" "$work/$end.odb" > "$log" 2>&1; then
+    echo "MISS scan_end_$end: cannot build $end.odb" > "$work/scan_end_$end.result"
+    continue
+  fi
+  "$python" scripts/check_floorplan.py matane_lane "$work/$end.odb" >> "$log" 2>&1
+  found=$(grep -E '^FAIL chain from scan_in\[45\] ends on' "$log" | head -n 1)
+  if ! grep -q '^chain scan_in\[45\]: 2 flops' "$log"; then
+    echo "MISS scan_end_$end: the check did not walk the chain" > "$work/scan_end_$end.result"
+  elif [ $end = meta_last ] && [[ "$found" == *"ends on u_reset.u_core.meta, a synchroniser's first stage" ]]; then
+    echo "ok   scan_end_$end: $found" > "$work/scan_end_$end.result"
+  elif [ $end = meta_inside ] && [ -z "$found" ]; then
+    echo "ok   scan_end_$end: a first stage inside the chain passes" > "$work/scan_end_$end.result"
+  else
+    echo "MISS scan_end_$end: got '${found:-no chain-end line}'" > "$work/scan_end_$end.result"
+  fi
+done
+
 # UNKNOWN OUTPUTS
 run xprop_good pass "" "$python" scripts/xprop_sim.py "$cases/xprop/lane.json" --out "$work/xprop_good"
 run xprop_tlast_unreset fail "unknown samples on the control outputs after reset" \
