@@ -355,15 +355,17 @@ clocks running, and may assert either alone at any time.
   the core in one transfer, and ``coef_ready`` stays low until it has landed.
   The wavelet block must therefore wait for ``coef_ready`` after every reset of
   either domain.
-- A core reset empties the lane and holds ``coef_ready`` and ``cs_tvalid`` low
-  from the ninth ``clk`` edge after ``rst_n`` falls. Transfers in the cycles
-  before are lost with the rest of the lane's contents. The register domain
-  keeps its values.
+- A core reset empties the lane. ``coef_ready`` and ``cs_tvalid`` are low as
+  sampled at the ninth ``clk`` edge after ``rst_n`` falls and at every later
+  edge while ``rst_n`` is low. Transfers in the cycles before are lost with the
+  rest of the lane's contents. The register domain keeps its values.
 - A register-domain reset alone restores the configuration's reset values and
   sends them to the core, which goes on coding. Rate settings then take effect
   at the next frame start.
 - The sender on ``coef_`` need not stop for a core reset. After it, the lane
-  drops columns until one with ``coef_first`` and counts a block cut short.
+  drops columns until one with ``coef_first`` and counts nothing for them. A
+  block cut short later by an early ``coef_first`` counts in
+  ``BLOCKS_DROPPED``.
 
 The frame DMA's stream port must be reset with ``rst_n``. A core reset abandons
 an open ``cs_`` packet without ``cs_tlast``, and a DMA that kept its state
@@ -372,14 +374,17 @@ would join those beats to the next packet.
 Register access after reset
 ---------------------------
 
-While ``reg_rst_n`` is low, and in the cycle it rises, ``reg_ack`` stays low and
-requests are ignored. A request held across the end of the reset is served once
-the reset has ended, so the chip may raise ``reg_req`` at any time. Every access
-completes in the register domain, also while the core is in reset, and a read of
-``STATUS`` shows whether the core is in reset and whether a configuration
-transfer is pending. Writes made before ``coef_ready`` rises are carried by a
-transfer that follows. The registers, their reset values and the access
-protocol are in Matane-T1 interface, sections Register port and Registers.
+The register domain enters and leaves reset on the third ``reg_clk`` edge after
+``reg_rst_n`` falls and rises. A request sampled before it enters reset is
+served, and a write so served is undone by the reset. Requests sampled from then
+until it leaves reset are ignored, and a request held across the end of the
+reset is acknowledged at most seven ``reg_clk`` cycles after the rise, so the
+chip may raise ``reg_req`` at any time. Every access completes in the register
+domain, also while the core is in reset, and a read of ``STATUS`` shows whether
+the core is in reset and whether a configuration transfer is pending. Writes
+made before ``coef_ready`` rises are carried by a transfer that follows. The
+registers, their reset values and the access protocol are in Matane-T1
+interface, sections Register port and Registers.
 
 Scan
 ----

@@ -26,16 +26,17 @@ Clocks and resets
        sampled and driven on its rising edge
    * - ``rst_n``
      - core reset, active low, asynchronous at the pin and synchronised inside
-       (two ``clk`` edges)
+       (three ``clk`` edges)
    * - ``reg_clk``
      - register port clock, 100 MHz, asynchronous to ``clk``
    * - ``reg_rst_n``
      - register port reset, active low, asynchronous at the pin and
-       synchronised inside (two ``reg_clk`` edges)
+       synchronised inside (three ``reg_clk`` edges)
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``reg_rst_n`` for
-at least 4 ``reg_clk`` cycles. Both clocks run during reset. From the ninth
-``clk`` edge after ``rst_n`` falls, ``coef_ready`` and ``cs_tvalid`` are low.
+at least 4 ``reg_clk`` cycles. Both clocks run during reset. ``coef_ready`` and
+``cs_tvalid`` are low as sampled at the ninth ``clk`` edge after ``rst_n`` falls
+and at every later edge while ``rst_n`` is low.
 
 Ports
 -----
@@ -311,15 +312,18 @@ the next request. Every access completes in the register domain, whatever the
 state of the core. Writes to read-only or unmapped addresses are acknowledged and
 ignored. Reads of unmapped addresses return 0.
 
-While ``reg_rst_n`` is low, and in the cycle it rises, ``reg_ack`` stays low and
-requests are ignored. A request held across the end of the reset is served once
-the reset has ended.
+The register domain enters and leaves reset on the third ``reg_clk`` edge after
+``reg_rst_n`` falls and rises. A request sampled before it enters reset is
+served, and a write so served is undone by the reset. Requests sampled from then
+until it leaves reset are ignored, and a request held across the end of the
+reset is acknowledged at most seven ``reg_clk`` cycles after the rise.
 
 Registers
 ---------
 
 Configuration registers are read-write. Every write to one starts a transfer of
-the whole configuration to the core (see Configuration transfer).
+the whole configuration to the core (see Configuration transfer). Bits outside
+the fields read 0 and ignore writes.
 
 .. list-table:: Configuration
    :header-rows: 1
@@ -355,8 +359,12 @@ the whole configuration to the core (see Configuration transfer).
      - 5:0 ``BIT_A``, 6 ``EN_A``, 13:8 ``BIT_B``, 14 ``EN_B``, 16 ``HALF``,
        17 ``TARGET``
      - 0
-     - bits to flip (0 to 38) in the stored half-word (``HALF`` 0 low, 1 high);
-       ``TARGET`` 0 hits header word 1, 1 hits the first segment word
+     - bits to flip (0 to 38) in the stored half-word (``HALF`` 0 low, 1
+       high). With ``EN_A`` and ``EN_B`` set and ``BIT_A`` equal to ``BIT_B``,
+       that bit is flipped once. ``TARGET`` 0 hits header word 1, 1 hits the
+       first segment word. The first segment word is stored whole, so ``HALF``
+       1 is hit even when the segment has 4 bytes or fewer. A packet with an
+       empty segment has no word for ``TARGET`` 1 and is not hit.
    * - 0x20 + 4n
      - ``BAND_WEIGHT[n]``
      - 7:0 LL, 15:8 HL, 23:16 LH, 31:24 HH
@@ -378,8 +386,9 @@ the whole configuration to the core (see Configuration transfer).
 ``COMP_WEIGHT`` are rate settings. They take effect at the first block with
 ``frame_start`` whose ``coef_first`` column is accepted after the transfer has
 landed. The top latches them when it accepts that column, and the block and all
-that follow use them. After a core reset, blocks ahead of the first frame start
-use the settings of the configuration transfer that follows the reset. ``EDGE`` takes effect at the
+that follow use them. A frame-start block that is cut short latches nothing.
+After a core reset, blocks ahead of the first frame start use the settings of
+the configuration transfer that follows the reset. ``EDGE`` takes effect at the
 first block whose ``coef_first`` column is accepted after the transfer has
 landed. ``CTRL`` and ``INJECT`` take effect when the transfer lands.
 
@@ -416,7 +425,7 @@ landed. ``CTRL`` and ``INJECT`` take effect when the transfer lands.
      - largest truncation latency since the core reset, in ``clk`` cycles
    * - 0xA0
      - ``FRAME_COUNT``
-     - the frame count of the last block accepted
+     - the frame count of the last block accepted whole
    * - 0xFC
      - ``ID``
      - 0x4D543101
@@ -568,8 +577,8 @@ tag, so an order that is free never fails a run.
        the defaults have landed.
      - ``reset_reg`` (reset at column 100 of a block)
    * - a request held across the end of ``reg_rst_n``
-     - Ignored while the reset is low and in the cycle it rises, then served
-       once.
+     - As in Register port: ignored until the register domain leaves reset,
+       then served once.
      - ``reset_reg`` (a read of ``CTRL``, which returns its default); a write
        held across it is not tried
    * - both resets together
