@@ -24,6 +24,8 @@ whole. It follows these rules from the interface specification:
   core reset, itself included, so blocks ahead of the first frame start carry 0.
 - ``EDGE`` is read when a block's first column is accepted. Band and component
   weights are latched at each frame-start block and serve the blocks that follow.
+  After a core reset, blocks ahead of the first frame start use the weights of
+  the configuration transfer that follows the reset.
 - The rate model receives each block's estimate beats and, once the block is
   coded, its actual segment length with the low two bits of its frame count.
   Register writes reach it as the ``cfg_`` values, which it latches at frame
@@ -33,12 +35,6 @@ whole. It follows these rules from the interface specification:
   written while ``CTRL.INJECT_ENABLE`` is set. A single flip leaves the data
   unchanged and counts once in ``SEC_CORRECTED``; two flips leave their data bits
   flipped and count once in ``DED_DETECTED``.
-
-The interface specification does not say which weights serve blocks that
-arrive after a core reset and before the next frame start. The model takes the
-weights landed at the first such block, and the cases give those blocks a
-level and component whose weights are zero, so the answer cannot change a
-packet.
 
 Cases
 -----
@@ -311,10 +307,8 @@ Not covered
 - Scan shift is checked by the scan script, not here.
 - The status snapshot's age is only bounded by waiting (100 ``clk`` and 6
   ``reg_clk`` cycles) before each read, not measured.
-- After a core reset, blocks ahead of the first frame start use the settings
-  of the configuration transfer that follows the reset. The model does the
-  same, but the cases give those blocks zero weight, so a nonzero weight there
-  is not tried.
+- The cases give blocks ahead of the first frame start after a core reset zero
+  weight, so a nonzero weight there is not tried.
 
 Physical checks
 ---------------

@@ -324,10 +324,10 @@ class Lane:
         fields = Tag.parse(block.tag)
         self.counters.blocks_in += 1
         if fields.frame_start or self.weights is None:
-            # Weights are latched at each frame start. The specification does not
-            # say which weights serve blocks ahead of the first frame start after a
-            # core reset; the model takes those landed at the first block, and
-            # the cases give such blocks zero weight either way.
+            # Weights are latched at each frame start. Blocks ahead of the first
+            # frame start after a core reset use those of the transfer that
+            # follows the reset, which are the ones held at the first block as
+            # long as no write lands in between.
             self.weights = {a: self.registers[a] for a in WEIGHTS}
         if fields.frame_start:
             self.frame_count = (self.frame_count + 1) % FRAME_WRAP
