@@ -191,7 +191,7 @@ def inject(words, segment_word, setting):
     if setting >> 14 & 1:
         bits.append(setting >> 8 & 0x3F)
     if len(bits) == 2 and bits[0] == bits[1]:
-        bits = []
+        bits = bits[:1]
     bits = [b for b in bits if b <= 38]
     target = segment_word if setting >> 17 & 1 else 1
     if not bits or target is None or target >= len(words):

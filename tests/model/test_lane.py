@@ -140,6 +140,7 @@ def test_single_error_is_corrected():
     words = [1, 2, 3, 4]
     assert inject(words, 2, 1 << 6 | 5) == (words, 1, 0)
     assert inject(words, None, 1 << 17 | 1 << 6 | 5) == (words, 0, 0)
+    assert inject(words, 2, 1 << 14 | 5 << 8 | 1 << 6 | 5) == (words, 1, 0)
 
 
 def test_double_error_leaves_data_bits():
