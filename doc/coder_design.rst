@@ -511,7 +511,13 @@ given with ``--work``) and exits non-zero on any mismatch:
   streams of 22 blocks, every output byte and every pass end's length and
   closing bytes, with random stalls
 - ``bpc``: the bit-plane coder's (context, decision) pairs and pass-end marks
-  against ``model/bpc.py``, all passes of 21 blocks, with random stalls
+  against ``model/bpc.py``, all passes of 21 blocks, with random stalls. A
+  second set of 47 edge blocks of 1 to 32 samples a side, most of them a few
+  words a stripe, keeps words in flight in two passes at once. It checks the
+  rule of Tier-1 coder, Contexts, that a neighbour made significant earlier in
+  the same pass counts, also across stripes. Its first block is 4x5 HH, where
+  (3,3) becomes significant by a run in the plane-1 cleanup pass, so (2,4) and
+  (3,4) must be coded in contexts 3 and 1.
 - ``coder``: the partition through its ports, 49 blocks (dense, a 4x4 patch, a
   lone sample, 32x24, 32x14, 32x3, 7x32 and 5x7 edge blocks with noise in the
   padding, all-zero blocks, every truncation point of one block, segments
@@ -519,6 +525,14 @@ given with ``--work``) and exits non-zero on any mismatch:
   information word against ``model/coder.py``, every estimate beat and its
   coder number against ``model/estimator.py``, the read latency, with gaps on
   the load bus, reads held back and loads cut short, and with a whole block of
-  idle load bus between blocks as the dispatcher guarantees
+  idle load bus between blocks as the dispatcher guarantees. Two more sets
+  follow. In the first, 31 small blocks (three 2x2 LL blocks and edge blocks up
+  to 27x25), most at truncation point 0, finish pass 0 before their point
+  arrives. Each must still leave, with no pass and an empty segment when its
+  point is 0 (Matane-T1 interface, Output port). In the second, 24 dense blocks
+  come in pairs and every finished block is read 2,500 cycles late, so a coder
+  finishes a block at point 0 while its previous block is still held, and the
+  next block in the same half receives its own point first. Header flag bit 0
+  must then stay clear (Tier-1 coder, Pass lengths and the segment limit).
 - ``icarus``: the partition's RTL compiles in Icarus (``iverilog -g2012``),
   which the lane's four-state check uses

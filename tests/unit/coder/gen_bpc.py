@@ -6,7 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from model.bpc import top_plane  # noqa: E402
 from model.coder import decision_pairs  # noqa: E402
-from blocks import test_blocks  # noqa: E402
+from blocks import small_blocks, test_blocks  # noqa: E402
 
 
 def columns(samples):
@@ -23,18 +23,20 @@ def columns(samples):
     return words
 
 
-def main(out_dir):
+def main(out_dir, kind="test"):
     out = Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
     stim = []
     expect = []
-    for name, samples, width, height, band in test_blocks():
+    coded = 0
+    for name, samples, width, height, band in small_blocks() if kind == "small" else test_blocks():
         top = top_plane(samples, width, height)
         passes = decision_pairs(samples, width, height, band)
         if not passes:
             continue
         stim.append((1 << 63) | ((width - 1) << 16) | ((height - 1) << 8) | (band << 6)
                     | (top << 1))
+        coded += 1
         stim.append(len(passes))
         stim.extend(columns(samples))
         for pairs in passes:
@@ -43,8 +45,8 @@ def main(out_dir):
     stim.append((1 << 62) | len(expect))
     (out / "bpc_stim.hex").write_text("".join(f"{w:016x}\n" for w in stim))
     (out / "bpc_expect.hex").write_text("".join(f"{w:03x}\n" for w in expect))
-    print(f"bpc: {len(expect)} tokens")
+    print(f"bpc: {coded} {kind} blocks, {len(expect)} tokens")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    main(*sys.argv[1:3])

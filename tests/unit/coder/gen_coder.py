@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from model.coder import SEG_MAX, code_all_passes, code_block  # noqa: E402
 from model.estimator import estimate  # noqa: E402
-from blocks import test_blocks  # noqa: E402
+from blocks import small_blocks, test_blocks  # noqa: E402
 from model.cycles import laplacian_block  # noqa: E402
 from gen_bpc import columns  # noqa: E402
 
@@ -48,14 +48,54 @@ def cases(seed=11):
     return result
 
 
-def main(out_dir):
+def tiny_ll_block():
+    samples = [[0] * 32 for _ in range(32)]
+    for x, y, value in ((0, 0, 2), (1, 0, -126), (0, 1, 24), (1, 1, -52)):
+        samples[y][x] = value
+    return samples
+
+
+def small_cases(seed=17):
+    """Small blocks, which keep pass 0 before their point arrives, mostly at point 0."""
+    rng = random.Random(seed)
+    result = [(f"ll2x2_{n}", tiny_ll_block(), 2, 2, 0, 0) for n in range(3)]
+    for name, samples, width, height, band in small_blocks(seed, 28):
+        pass_count = code_all_passes(samples, width, height, band).pass_count
+        point = rng.choice((0, 0, 1, rng.randint(0, pass_count + 2)))
+        result.append((name, samples, width, height, band, point))
+    return result
+
+
+def held_cases(seed=19):
+    """Dense blocks in pairs, so that each of the two coders takes a long block, then one at point 0
+    or 3 or at the segment limit, which it may finish while the long one is still held."""
+    rng = random.Random(seed)
+    dense = [entry for entry in test_blocks() if entry[0].startswith("dense")]
+    limit = near_limit_blocks(rng, wanted=2)
+    result = []
+    for n in range(6):
+        for k in range(2):
+            name, samples, width, height, band = dense[(2 * n + k) % len(dense)]
+            passes = code_all_passes(samples, width, height, band).pass_count
+            result.append((f"{name}_long{n}", samples, width, height, band, rng.randint(passes - 4, passes)))
+        for k in range(2):
+            name, samples, width, height, band = dense[(2 * n + k + 5) % len(dense)]
+            point = 3 * (n % 3)
+            result.append(limit[k] if point == 6 else (f"{name}_point{point}", samples, width, height, band, point))
+    return result
+
+
+CASES = {"test": cases, "small": small_cases, "held": held_cases}
+
+
+def main(out_dir, kind="test"):
     out = Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
     stim = []
     expect = []
     beats = []
     rng = random.Random(5)
-    blocks = cases()
+    blocks = CASES[kind]()
     for name, samples, width, height, band, point in blocks:
         code = code_block(samples, width, height, band, point)
         weight = rng.randrange(-512, 512)
@@ -81,8 +121,8 @@ def main(out_dir):
     (out / "coder_stim.hex").write_text("".join(f"{w:016x}\n" for w in stim))
     (out / "coder_expect.hex").write_text("".join(f"{w:08x}\n" for w in expect))
     (out / "coder_estimate.hex").write_text("".join(f"{w:014x}\n" for w in beats))
-    print(f"coder: {len(blocks)} blocks, {len(expect)} expected words, {len(beats) - len(blocks)} estimate beats")
+    print(f"coder: {len(blocks)} {kind} blocks, {len(expect)} expected words, {len(beats) - len(blocks)} estimate beats")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1])
+    main(*sys.argv[1:3])

@@ -60,24 +60,34 @@ def test_mq():
 
 def test_bpc():
     data = BUILD / "bpc"
-    if run([sys.executable, HERE / "gen_bpc.py", data]).returncode:
+    small = BUILD / "bpc_small"
+    if (run([sys.executable, HERE / "gen_bpc.py", data]).returncode
+            or run([sys.executable, HERE / "gen_bpc.py", small, "small"]).returncode):
         return False
     binary = build("tb_bpc", BPC_FILES + GATE_FILES)
     passed = True
     for go, seed in ((100, 1), (60, 2), (25, 3)):
         passed &= simulate(binary, [f"+dir={data}", f"+go={go}", f"+seed={seed}"])
+    # Blocks of a few words a stripe keep one word in flight in two passes.
+    for go, seed in ((100, 4), (80, 5), (40, 6)):
+        passed &= simulate(binary, [f"+dir={small}", f"+go={go}", f"+seed={seed}"])
     return passed
 
 
 def test_coder():
-    data = BUILD / "coder"
-    if run([sys.executable, HERE / "gen_coder.py", data]).returncode:
-        return False
+    data = {kind: BUILD / f"coder_{kind}" for kind in ("test", "small", "held")}
+    for kind, folder in data.items():
+        if run([sys.executable, HERE / "gen_coder.py", folder, kind]).returncode:
+            return False
     binary = build("tb_coder", PART_FILES)
     passed = True
-    for plusargs in (["+seed=1"], ["+gap=20", "+cut=20", "+seed=2"], ["+hold=50", "+seed=3"],
-                     ["+gap=40", "+hold=30", "+cut=30", "+seed=4"]):
-        passed &= simulate(binary, [f"+dir={data}"] + plusargs)
+    for kind, plusargs in (("test", ["+seed=1"]), ("test", ["+gap=20", "+cut=20", "+seed=2"]),
+                           ("test", ["+hold=50", "+seed=3"]),
+                           ("test", ["+gap=40", "+hold=30", "+cut=30", "+seed=4"]),
+                           ("small", ["+seed=5"]), ("small", ["+gap=30", "+hold=40", "+cut=20", "+seed=6"]),
+                           # a coder finishes its next block while the packer still holds one
+                           ("held", ["+wait=2500", "+seed=7"])):
+        passed &= simulate(binary, [f"+dir={data[kind]}"] + plusargs)
     return passed
 
 

@@ -62,6 +62,7 @@ module tb_coder;
   int          gap_percent = 0;
   int          hold_percent = 0;
   int          cut_percent = 0;
+  int          wait_cycles = 0;           // before each done block is read
   string       dir;
 
   // The dispatcher leaves at least a whole block of other traffic between two
@@ -127,6 +128,7 @@ module tb_coder;
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("hold=%d", hold_percent));
     void'($value$plusargs("cut=%d", cut_percent));
+    void'($value$plusargs("wait=%d", wait_cycles));
     void'($urandom(seed));
     $readmemh({dir, "/coder_stim.hex"}, stim);
     $readmemh({dir, "/coder_expect.hex"}, expect_word);
@@ -322,6 +324,7 @@ module tb_coder;
         first = block_start[block];
         words = int'(expect_word[first]);
         passes = int'(expect_word[first + 1][9:4]);
+        repeat (wait_cycles) @(negedge clk);
         while ($urandom_range(99) < hold_percent) begin
           repeat (20) @(negedge clk);
         end
