@@ -202,10 +202,18 @@ Runs
        ``cs_tready`` is random.
      - R9
    * - ``partial``
-     - 12
+     - 16
      - Edge blocks through ``EDGE`` and the tag's ``last_col`` and
        ``last_row``: 32x24, 32x14, 32x3, 7x32, 7x3, 5x3, 1x1, 13x32, 2x6 and
        13x14, over all four bands, so every field of ``EDGE`` is used.
+       Two phases at level 7 follow. A 4x5 HH block keeps all 7 passes, and
+       in its plane-1 cleanup pass (3,3) becomes significant by a run, so
+       (2,4) and (3,4) in the next stripe must see it (Tier-1 coder,
+       Contexts). Then three one-block frames of a 2x2 LL block under a
+       ``FRAME_CAP`` of 0, whose coders finish pass 0 before the point of 0
+       arrives. Each must leave as a packet with no pass and an empty segment
+       (Matane-T1 interface, Output port), and the third frame start must
+       pass the frame hold.
        ``coef_valid`` has gaps and ``cs_tready`` is random.
      - R3
    * - ``first_frame``
@@ -411,6 +419,11 @@ figures:
      - 25
      - 18,267
      - 26
+
+With the level-7 phases added, ``partial`` gives 16 packets in 10,776 cycles
+and a ``TRUNC_LATENCY_MAX`` of 29 (``signoff run signoff/matane_lane.toml
+--only design,bench`` on the RTL of e9243d7), and the other runs give the
+figures above.
 
 The twelve runs took 42 s together under ``signoff run --only bench`` on a
 machine at a load of about 12, over the 40 s allowed; the same binaries took

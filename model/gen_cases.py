@@ -531,6 +531,37 @@ def partial(pool, rng):
     return case
 
 
+def placed(values):
+    samples = blank()
+    for x, y, value in values:
+        samples[y][x] = value
+    return samples
+
+
+def partial_small(case, pool):
+    """Two more phases of level-7 edge blocks, after the others have drained.
+
+    A 4x5 HH block with every pass kept, in which (3,3) becomes significant by
+    a run in the plane-1 cleanup pass, so that (2,4) and (3,4) below it in the
+    next stripe are coded in contexts 3 and 1. Then three one-block frames of a
+    2x2 LL block under a frame cap of 0, so each keeps no pass although its
+    coder finishes pass 0 before the point arrives.
+    """
+    case.phases = 3
+    frames = Frames()
+    case.config.append((1, EDGE + 4 * 7, edge_word(low_width=2, high_width=4, low_height=2, high_height=5)))
+    case.config += rate_config(1, 6_000, 12, 0, weights({7: (127, 127, 127, 127)}, 0x7F7F7F7F))
+    hh = pool.add(placed(((3, 0, 1), (0, 1, 6), (3, 3, 3), (2, 4, -1), (3, 4, 1))))
+    case.entries.append(Entry(frames.tag(True, 3, 7, 0, True, True), hh, phase=1))
+    case.meta["shapes"].append((4, 5))
+    case.config += rate_config(2, 0, 12, 0, weights({7: (127, 127, 127, 127)}, 0x7F7F7F7F))
+    ll = pool.add(placed(((0, 0, 2), (1, 0, -126), (0, 1, 24), (1, 1, -52))))
+    for n in range(3):
+        case.entries.append(Entry(frames.tag(True, 0, 7, 2, True, True), ll, phase=2))
+        case.meta["shapes"].append((2, 2))
+    case.meta["small"] = (hh, ll)
+
+
 def first_frame(pool, rng):
     case = Case("first_frame", phases=2)
     contents = realistic(rng, pool, 8)
@@ -784,7 +815,8 @@ RUNS = (workload, reset_core, reset_reg, backpressure, frame_boundary, ecc, part
 
 # Blocks added to a run after all the runs above have their blocks, so that the
 # pool numbers of the other runs stay as they were.
-EXTENSIONS = {"steep_pass": steep_pass_striped, "first_frame": first_frame_thresholds, "sparse": sparse_halves}
+EXTENSIONS = {"steep_pass": steep_pass_striped, "first_frame": first_frame_thresholds, "sparse": sparse_halves,
+              "partial": partial_small}
 
 
 # PURPOSE OF EACH RUN
@@ -837,6 +869,10 @@ def check(case, pool):
                 "injection counts")
     elif case.name in ("partial", "sparse"):
         require([(p.width, p.height) for p in packets] == case.meta["shapes"], case, "block sizes")
+    if case.name == "partial":
+        hh, ll = case.meta["small"]
+        small = [p for n, p in case.packets if case.entries[n].block in (hh, ll)]
+        require([p.passes for p in small] == [7, 0, 0, 0], case, "the 4x5 block keeps every pass, the 2x2 blocks none")
     elif case.name == "first_frame":
         totals = frame_totals(case)
         require(totals[2] == 0 and totals[1] > 0 and totals[3] > 0, case, "frame contents")
