@@ -41,7 +41,8 @@ the others gave, and fails if any failed. Each also has its own target.
      - Matane-T1 plan, section Power
    * - ``xprop_sim.py`` with ``tb/xprop_tb.sv`` (``check-xprop``)
      - unknown values on ``coef_ready``, ``cs_tvalid``, ``cs_tlast``,
-       ``cs_tkeep`` and ``reg_ack`` after reset
+       ``cs_tkeep`` and ``reg_ack`` after reset, and in the data of status
+       reads from the first cycle after reset
      - none
      - Matane-T1 interface, section Resets
    * - ``scan_shift_sim.py`` (``check-scan``)
@@ -202,9 +203,12 @@ The bench holds each reset for four cycles of its clock, the specification's
 minimum, and starts checking ten cycles after both have ended. It runs 400
 idle cycles, sends one 32x32 block (tag with ``frame_start`` set) and runs on
 until a packet ends or 20,000 cycles have passed. Every control output is
-sampled mid-cycle in its own clock domain. The check fails when any sample is
-unknown, when the lane does not take all 256 columns, or when Icarus cannot
-compile the sources, in which case the errors are listed.
+sampled mid-cycle in its own clock domain. Meanwhile it reads ``STATUS`` and
+every counter once, the first read raised during the resets and held across
+their end, and checks ``reg_rdata`` with each acknowledge. The check fails when
+any sample or read is unknown, when a read goes unanswered, when the lane does
+not take all 256 columns, or when Icarus cannot compile the sources, in which
+case the errors are listed.
 
 Scan shift
 ----------

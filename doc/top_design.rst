@@ -262,7 +262,10 @@ Both crossings are toggle handshakes with the data held still.
 - Status. The core loads a snapshot of its counters whenever the previous one
   has been acknowledged and toggles its request a cycle later; the register
   side copies it. A read returns a snapshot at most about 6 ``clk`` and 6
-  ``reg_clk`` cycles old (67 ns), inside the interface's bound.
+  ``reg_clk`` cycles old (67 ns), inside the interface's bound. While the
+  register side is in reset the handshake stops, so right after a register
+  reset in mid-traffic the copy is older by the reset's length, which can pass
+  that bound.
 
 Resets. The core side of both handshakes is cleared only by the register
 domain's reset (its synchronised reset state), never by ``rst_n``, so a core
@@ -276,6 +279,14 @@ reset state, the core's handshake; the core keeps its configuration until the
 defaults land. A capture during a reset carries a snapshot the registers held,
 so it is never false; the unit test checks every capture against the values
 written.
+
+The status copy has no reset of its own, so a read after a register reset
+alone returns the last snapshot that crossed before it. During a register reset
+the copy is cleared only while the core reports every status source zero
+(``status_clear``, a level through a synchroniser), as after a core reset. That
+is what gives the copy a value at power-up, before the first snapshot crosses.
+The synchroniser of the core's running level has no reset either, so
+``STATUS.0`` never shows a core reset that is not there.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -300,7 +311,8 @@ written.
      - reg_clk
      - clk
      - held data, captured by a clock gate enabled from ``cfg_req``
-   * - ``cfg_ack``, ``needs_config``, ``east_rst_n``, ``sts_req``
+   * - ``cfg_ack``, ``needs_config``, ``status_clear``, ``east_rst_n``,
+       ``sts_req``
      - clk
      - reg_clk
      - ``sync_bit`` (``u_registers.u_sync_*``)
@@ -464,7 +476,9 @@ non-zero when one fails.
        alone (short, during a write, and long with an access in the first
        ``reg_clk`` cycle after it), register reset alone during a transfer and
        idle with a request held across its end, both together; every capture
-       against the values written, no transfer while idle
+       against the values written, no transfer while idle; a read of each
+       status register held across a register reset's end returns a value that
+       a snapshot held
    * - ``dispatch_tb``
      - core reset at column 100 with the sender running on, a block cut at
        column 50 and one of a single column; every coder load whole and in

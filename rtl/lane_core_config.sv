@@ -19,6 +19,7 @@ module lane_core_config (
   input  logic [159:0] snap_edge,
   output logic         sts_req,
   input  logic         sts_ack,
+  output logic         status_clear,        // every status source is zero
 
   // CONFIGURATION AS LANDED
   output logic         cfg_landed,
@@ -152,6 +153,15 @@ module lane_core_config (
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
+
+  // STATUS CLEAR
+  // A level that the register domain reads only during its own reset, to give
+  // its status copy a value at power-up. It needs no handshake.
+  always_ff @(posedge clk) begin
+    status_clear <= blocks_in == '0 && blocks_dropped == '0 && packets_out == '0 && bytes_out == '0
+                 && sec_corrected == '0 && ded_detected == '0 && trunc_latency_max == '0 && frame_count == '0
+                 && !ded_seen;
+  end
 
   always_ff @(posedge status_clk) begin
     sts_blocks_in         <= blocks_in;

@@ -17,6 +17,7 @@ module lane_registers (
   input  logic         cfg_ack,              // core toggle, asynchronous
   input  logic         core_needs_config,    // core level, asynchronous
   input  logic         core_running,         // core level, asynchronous
+  input  logic         core_status_clear,    // core level, asynchronous
   output logic [1:0]   snap_ctrl,
   output logic [23:0]  snap_frame_cap,
   output logic [13:0]  snap_blocks_per_frame,
@@ -179,6 +180,7 @@ module lane_registers (
   logic cfg_ack_sync;
   logic needs_config_sync;
   logic core_running_sync;
+  logic status_clear_sync;
   logic sts_req_sync;
 
   sync_bit u_sync_cfg_ack (
@@ -195,11 +197,20 @@ module lane_registers (
     .q     (needs_config_sync)
   );
 
+  // The next two follow the core through a register reset, so that STATUS.0 and
+  // the status copy go on showing the core as it is.
   sync_bit u_sync_core_running (
     .clk   (reg_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_running),
     .q     (core_running_sync)
+  );
+
+  sync_bit u_sync_status_clear (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (core_status_clear),
+    .q     (status_clear_sync)
   );
 
   sync_bit u_sync_sts_req (
@@ -279,7 +290,12 @@ module lane_registers (
   end
 
   // STATUS MIRROR
+  // A register reset leaves the copy with the last snapshot that crossed,
+  // because the core's counters go on. During the reset the copy is cleared
+  // only while the core reports every status source zero, as after a core
+  // reset. That gives it a value at power-up, before any snapshot has crossed.
   logic         status_load;
+  logic         status_zero;
   logic         status_clk;
   logic [31:0]  blocks_in;
   logic [31:0]  blocks_dropped;
@@ -291,7 +307,8 @@ module lane_registers (
   logic [15:0]  frame_count;
   logic         ded_seen;
 
-  assign status_load = sts_req_sync != sts_ack;
+  assign status_load = rst_n && sts_req_sync != sts_ack;
+  assign status_zero = !rst_n && status_clear_sync;
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
@@ -303,13 +320,13 @@ module lane_registers (
 
   clock_gate u_gate_status (
     .clk         (reg_clk),
-    .enable      (status_load || !rst_n),
+    .enable      (status_load || status_zero),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );
 
   always_ff @(posedge status_clk) begin
-    if (!rst_n) begin
+    if (status_zero) begin
       blocks_in         <= '0;
       blocks_dropped    <= '0;
       packets_out       <= '0;

@@ -64,6 +64,7 @@ module matane_lane
   logic         needs_config;
   logic         sts_req;
   logic         sts_ack;
+  logic         status_clear;
   logic [1:0]   snap_ctrl;
   logic [23:0]  snap_frame_cap;
   logic [13:0]  snap_blocks_per_frame;
@@ -96,6 +97,7 @@ module matane_lane
     .cfg_ack               (cfg_ack),
     .core_needs_config     (needs_config),
     .core_running          (east_rst_n),
+    .core_status_clear     (status_clear),
     .snap_ctrl             (snap_ctrl),
     .snap_frame_cap        (snap_frame_cap),
     .snap_blocks_per_frame (snap_blocks_per_frame),
@@ -156,6 +158,7 @@ module matane_lane
     .snap_edge             (snap_edge),
     .sts_req               (sts_req),
     .sts_ack               (sts_ack),
+    .status_clear          (status_clear),
     .cfg_landed            (cfg_landed),
     .ctrl_enable           (ctrl_enable),
     .inject_enable         (inject_enable),

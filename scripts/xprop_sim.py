@@ -106,7 +106,8 @@ if "XPROP DONE" not in output:
     fail(f"the simulation stopped early ({OUT / 'sim.log'})")
 
 figures = {name: int(value) for name, value in re.findall(r"^FIGURE (\w+) (\d+)$", output, re.M)}
-for name in ("xprop_block_columns", "xprop_packets", "xprop_unknown_samples", "xprop_core_samples"):
+for name in ("xprop_block_columns", "xprop_packets", "xprop_unknown_samples", "xprop_core_samples",
+             "xprop_status_reads"):
     if name not in figures:
         fail(f"the simulation printed no {name}")
 for name, value in figures.items():
@@ -116,6 +117,8 @@ for line in re.findall(r"^XPROP unknown .*$", output, re.M):
 
 if figures["xprop_block_columns"] != 256:
     fail(f"the lane took {figures['xprop_block_columns']} of the block's 256 columns")
+if figures["xprop_status_reads"] != 9:
+    fail(f"{figures['xprop_status_reads']} of the 9 status reads were answered")
 if figures["xprop_unknown_samples"] > 0:
     fail(f"{figures['xprop_unknown_samples']} unknown samples on the control outputs after reset")
 print(f"XPROP PASS: no control output unknown in {figures['xprop_core_samples']} cycles after reset, "

@@ -65,9 +65,10 @@ reason = "configuration request and status acknowledge toggles, and the register
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_config.cfg_ack", "u_core_config.sts_req", "u_core_config.needs_config", "u_reset.east_rst_n"]
+from = ["u_core_config.cfg_ack", "u_core_config.sts_req", "u_core_config.needs_config", "u_core_config.status_clear",
+        "u_reset.east_rst_n"]
 modes = ["func", "shift"]
-reason = "configuration acknowledge and status request toggles, and the core's need and running levels, into reg_clk"
+reason = "configuration acknowledge and status request toggles, and the core's need, status-clear and running levels, into reg_clk"
 
 [[crossing]]
 scheme = "qualified"

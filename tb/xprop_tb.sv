@@ -104,6 +104,26 @@ module xprop_tb;
     end
   end
 
+  // STATUS READS
+  // STATUS and every counter, the first read raised during the resets and held
+  // across their end, so that it is served in the first cycle the port allows.
+  int status_reads = 0;
+
+  initial begin
+    for (int n = 0; n < 9; n++) begin
+      reg_req <= 1'b1;
+      reg_addr <= 8'h80 + 8'(4 * n);
+      do
+        @(posedge reg_clk);
+      while (reg_ack !== 1'b1);
+      if ($isunknown(reg_rdata))
+        report_unknown($sformatf("reg_rdata of register %02h", reg_addr), 64'(reg_rdata));
+      status_reads++;
+      reg_req <= 1'b0;
+      @(posedge reg_clk);
+    end
+  end
+
   // SAMPLES
   // Small magnitudes with mixed signs, so that the block has several bit-planes to code.
   function automatic logic [15:0] sample(input int column, input int row);
@@ -163,6 +183,7 @@ module xprop_tb;
     $display("FIGURE xprop_packets %0d", packets);
     $display("FIGURE xprop_core_samples %0d", core_samples);
     $display("FIGURE xprop_register_samples %0d", register_samples);
+    $display("FIGURE xprop_status_reads %0d", status_reads);
     $display("FIGURE xprop_unknown_samples %0d", unknown_samples);
     $display("XPROP DONE");
     $finish;

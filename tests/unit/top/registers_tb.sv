@@ -35,6 +35,7 @@ module registers_tb;
   logic         needs_config;
   logic         sts_req;
   logic         sts_ack;
+  logic         status_clear;
   logic [1:0]   snap_ctrl;
   logic [23:0]  snap_frame_cap;
   logic [13:0]  snap_blocks_per_frame;
@@ -90,6 +91,7 @@ module registers_tb;
     .cfg_ack               (cfg_ack),
     .core_needs_config     (needs_config),
     .core_running          (east_rst_n),
+    .core_status_clear     (status_clear),
     .snap_ctrl             (snap_ctrl),
     .snap_frame_cap        (snap_frame_cap),
     .snap_blocks_per_frame (snap_blocks_per_frame),
@@ -129,6 +131,7 @@ module registers_tb;
     .snap_edge             (snap_edge),
     .sts_req               (sts_req),
     .sts_ack               (sts_ack),
+    .status_clear          (status_clear),
     .cfg_landed            (cfg_landed),
     .ctrl_enable           (ctrl_enable),
     .inject_enable         (inject_enable),
@@ -165,6 +168,13 @@ module registers_tb;
       core_cycles <= '0;
     else
       core_cycles <= core_cycles + 32'd1;
+  end
+
+  // Every BLOCKS_IN value that a status snapshot has held
+  bit held_blocks [logic [31:0]];
+
+  always @(posedge clk) begin
+    held_blocks[sts_blocks_in] = 1'b1;
   end
 
   // CHECKS
@@ -265,10 +275,50 @@ module registers_tb;
     @(posedge reg_clk);
   endtask
 
+  // A read raised during a register reset and held across its end returns a
+  // value that a snapshot of the core's status held, and a core that runs
+  task automatic status_across_reset(input logic [7:0] address, input int reset_cycles);
+    int waited;
+    logic [31:0] value;
+    logic        held;
+    reg_rst_n <= 1'b0;
+    repeat (2) @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr  <= address;
+    repeat (reset_cycles - 2) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 40);
+    value = reg_rdata;
+    reg_req <= 1'b0;
+    @(posedge reg_clk);
+    case (address)
+      8'h80: held = value[2] === 1'b1 && value[0] === 1'b0;
+      8'h84: held = held_blocks.exists(value);
+      8'h88: held = held_blocks.exists(~value);
+      8'h8C: held = value === 32'd5;
+      8'h90: held = value === 32'd6;
+      8'h94: held = value === 32'd7;
+      8'h98: held = value === 32'd8;
+      8'h9C: held = value === 32'd9;
+      default: held = value === 32'd10;
+    endcase
+    if (!reg_ack && waited >= 40)
+      fail($sformatf("read %02h held across a register reset was not served", address));
+    else if (!held)
+      fail($sformatf("read %02h held across a register reset gave %08h, which no status snapshot held", address,
+                     value));
+  endtask
+
   initial begin
     logic [31:0] value;
     logic [31:0] age;
     int idle_start;
+    logic [7:0] status_addresses [9] = '{8'h80, 8'h84, 8'h88, 8'h8C, 8'h90, 8'h94, 8'h98, 8'h9C, 8'hA0};
 
     // BOTH RESETS
     repeat (6) @(posedge reg_clk);
@@ -390,6 +440,13 @@ module registers_tb;
     access_at_reset_end(8'h04, 32'd1_300_000);
     wait_landed();
     expect_core(24'd1_300_000, 32'd0, "after an idle register reset");
+
+    // REGISTER RESETS ALONE, STATUS READ ACROSS THEIR END
+    foreach (status_addresses[i]) begin
+      repeat (30) @(posedge reg_clk);
+      status_across_reset(status_addresses[i], 4 + i % 3);
+    end
+    wait_landed();
 
     // BOTH TOGETHER
     cap_before = 24'd1_300_000;
