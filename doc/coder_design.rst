@@ -153,11 +153,10 @@ flops with ``est_coder`` added. The coder number is latched at every first
 column, so it always belongs to the block being counted.
 
 No double buffering is needed because the dispatcher never sends two blocks in
-a row to one partition. Between two blocks into a partition there is at least
-one whole block of 256 columns for another partition, while the estimator's
-stream ends about 30 cycles after a block's last column. A load cut short has
-no last column, so it gives no stream, and the next first column restarts the
-counts, for the same coder or another one.
+a row to one partition, and sends no first column to a partition until its
+estimator's stream has ended, at most 27 cycles after a whole block's last
+column. A load cut short has no last column, so it gives no stream, and the
+next first column restarts the counts, for the same coder or another one.
 
 Load
 ----

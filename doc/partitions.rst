@@ -192,10 +192,12 @@ Top
 The top holds the input stage, the dispatcher with its credit counters and the
 per-coder tag table, the packer with the output buffer, the register block, the
 reset synchronisers and the reset distribution. The dispatcher never gives two
-consecutive blocks to the same coder partition, so the partition's one
-estimator, shared by its coders, has emitted its previous block before a new one
-loads. Its round robin takes the partitions in turn (nw, ne, sw, se, then the
-second coder of each), so the rule costs nothing while coders are free.
+consecutive blocks to the same coder partition, and gives none a first column
+within 33 cycles of the last column of a whole block that went there, so the
+partition's one estimator, shared by its coders, has emitted its previous block
+before a new one loads, even when blocks cut short come between. Its round
+robin takes the partitions in turn (nw, ne, sw, se, then the second coder of
+each), so the rule costs nothing while coders are free.
 
 Port budgets
 ------------

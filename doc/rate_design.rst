@@ -98,9 +98,9 @@ plane, weight and frame flag, which hold until the next block loads.
 
 The counts, the top plane and the block settings are held until the stream is
 out, 26 cycles after ``in_last``. The next block of the same estimator must
-therefore start at least 26 cycles after the last column, which the
-dispatcher's rule of never sending two blocks in a row to one partition gives
-with a wide margin.
+therefore start at least 26 cycles after the last column. The dispatcher
+keeps a whole block's partition from a first column until 33 cycles after its
+last column, also when blocks cut short come between.
 
 Rate partition
 --------------

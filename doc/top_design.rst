@@ -139,7 +139,16 @@ holds for the packer (at most 3, returned by the packer's free). The choice is
 round robin over slots that take the partitions in turn (slot ``s`` is coder
 ``s/4`` of partition ``s mod 4``), from the slot after the last one chosen. No
 coder of the last block's partition is a candidate, because the partition's one
-estimator is still emitting that block. It is computed every cycle
+estimator is counting or emitting that block. A block cut short leaves no
+stream, so the partition of the last whole block is also kept out for 31 cycles
+after that block's last column leaves the FIFO (``stream_wait``). The
+estimator's stream ends at most 27 cycles after the partition samples the last
+column, two cycles after it leaves here, so a first column that follows a
+whole block into the same partition leaves at least 33 cycles after it and
+reaches the estimator after the stream has gone. The estimator's coder number
+and block settings, and so every truncation point, therefore stay with the
+block they belong to. Without blocks cut short, blocks are 256 columns apart and
+the wait never binds. The choice is computed every cycle
 from registered state and registered itself; the cycle after a block starts it
 is stale and the next first column waits one cycle. Columns other than the
 first never wait.
@@ -481,8 +490,10 @@ non-zero when one fails.
        a snapshot held
    * - ``dispatch_tb``
      - core reset at column 100 with the sender running on, a block cut at
-       column 50 and one of a single column; every coder load whole and in
-       order, no coder twice in a row, halves and held blocks within bounds,
+       column 50, one of a single column, and two runs of four single-column
+       blocks after a whole block; every coder load whole and in order, no
+       partition twice in a row, none given a first column within 27 cycles of
+       a whole block's last column, halves and held blocks within bounds,
        credits all returned, tags and frame counts, sizes and weights, rate
        settings latched at a frame start's acceptance, frame hold, load latency,
        ``TRUNC_LATENCY_MAX`` against points returned 30 to 36 cycles after

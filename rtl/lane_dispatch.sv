@@ -220,12 +220,41 @@ module lane_dispatch
     end
   end
 
+  // ESTIMATE STREAMS
+  // A partition's one estimator sends a whole block's estimates until 27
+  // cycles after the partition samples the block's last column, which is two
+  // cycles after the column leaves here. A new first column would restart it,
+  // so that partition takes none for STREAM_WAIT cycles. With the registered
+  // choice its next first column leaves 33 cycles after the last one, and
+  // reaches the estimator once the stream has gone. A block cut short sends no
+  // stream, so the block after it may go anywhere else.
+  localparam logic [4:0] STREAM_WAIT = 5'd31;
+
+  logic [4:0]         stream_wait;
+  logic [1:0]         stream_part;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_wait <= '0;
+    end else if (dispatch && head_last) begin
+      stream_wait <= STREAM_WAIT;
+    end else if (stream_wait != '0) begin
+      stream_wait <= stream_wait - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch && head_last)
+      stream_part <= 2'(last_slot % PARTITIONS);
+  end
+
   // CODER CHOICE
   // Round robin over slots that take the partitions in turn (slot s is coder
   // s/4 of partition s mod 4), from the slot after the last one chosen. No coder
-  // of the last block's partition is a candidate, because a partition has one
-  // estimator and it is still emitting that block. The choice is registered, so
-  // it is stale for one cycle after a block starts.
+  // of the last block's partition is a candidate, because its load is open or
+  // its estimates are still going out, nor one of a partition whose stream is
+  // still owed. The choice is registered, so it is stale for one cycle after a
+  // block starts.
   logic [CODERS-1:0]  eligible;
   logic [CODERS-1:0]  above;
   logic [CODERS-1:0]  below;
@@ -237,7 +266,8 @@ module lane_dispatch
     for (int s = 0; s < CODERS; s++) begin
       int c;
       c           = (s % PARTITIONS) * C + s / PARTITIONS;
-      eligible[s] = credit[c] != 2'd0 && held[c] != HELD_MAX && (s % PARTITIONS) != (last_slot % PARTITIONS);
+      eligible[s] = credit[c] != 2'd0 && held[c] != HELD_MAX && (s % PARTITIONS) != (last_slot % PARTITIONS)
+                  && !(stream_wait != '0 && 2'(s % PARTITIONS) == stream_part);
       above[s]    = eligible[s] && LANE_CW'(s) > last_slot;
       below[s]    = eligible[s] && LANE_CW'(s) < last_slot;
     end

@@ -1,16 +1,24 @@
-// Dispatcher block alignment across a core reset at column 100 and an early coef_first.
+// Dispatcher block alignment and coder choice across a core reset and blocks cut short.
 `timescale 1ps/1ps
 module dispatch_tb
   import matane_pkg::*;
 ;
 
   localparam int CLK_PS = 1111;
-  localparam int BLOCKS = 40;
+  localparam int BLOCKS = 48;
   localparam int RESET_BLOCK = 6;            // core reset at its column 100
-  localparam int CUT_BLOCK = 14;             // cut short at column 50
-  localparam int CUT_COLUMN = 50;
-  localparam int SHORT_BLOCK = 20;           // a block of one column
   localparam int RELEASE_DELAY = 4500;       // long enough to run every coder out of halves
+  localparam int STREAM_CYCLES = 27;         // est_last at most this long after the partition samples ld_last
+
+  // Columns sent of a block cut short by the next one, 0 for a whole block.
+  // Blocks 31 to 34 and 41 to 44 follow a whole block one column apart.
+  function automatic int cut_at(input int b);
+    if (b == 14)
+      return 50;
+    if (b == 20 || (b >= 31 && b <= 34) || (b >= 41 && b <= 44))
+      return 1;
+    return 0;
+  endfunction
 
   logic clk = 1'b0;
   logic rst_pin_n = 1'b0;
@@ -229,7 +237,7 @@ module dispatch_tb
 
   always_ff @(posedge clk) begin
     if (coef_valid && coef_ready) begin
-      if ((block == CUT_BLOCK && column == CUT_COLUMN - 1) || (block == SHORT_BLOCK && column == 0)) begin
+      if (cut_at(block) != 0 && column == cut_at(block) - 1) begin
         block  <= block + 1;
         column <= 0;
       end else if (column == 255) begin
@@ -300,6 +308,7 @@ module dispatch_tb
   int   errors = 0;
   int   whole_seen = 0;
   int   frames_seen = 0;
+  int   whole_end [PARTITIONS];              // cycle of the last whole block's ld_last
   logic block_done [BLOCKS];
 
   task automatic fail(input string message);
@@ -324,6 +333,8 @@ module dispatch_tb
       end
       for (int f = 0; f < 4; f++)
         out_by_frame[f] = 0;
+      for (int p = 0; p < PARTITIONS; p++)
+        whole_end[p] = -1000;
       tb_last_frame = 0;
       free_at.delete();
       free_id.delete();
@@ -343,6 +354,9 @@ module dispatch_tb
                              out_by_frame[(tb_last_frame + 3) % 4]));
             if (previous_coder >= 0 && p == previous_coder / CODERS_PER_PARTITION)
               fail($sformatf("partition %0d got two blocks in a row (coder %0d)", p, c));
+            if (cycle_count - whole_end[p] <= STREAM_CYCLES)
+              fail($sformatf("block %0d reached partition %0d %0d cycles after a whole block's last column, while its estimates are still going out",
+                             b, p, cycle_count - whole_end[p]));
             previous_coder = c;
             if (loading_block[c] < 0) begin
               halves_used[c]++;
@@ -380,6 +394,7 @@ module dispatch_tb
             point_coder.push_back(c);
             point_block.push_back(b);
             loading_block[c] = -1;
+            whole_end[p] = cycle_count;
             whole_seen++;
             block_done[b] = 1'b1;
             release_at[c].push_back(int'(cycle) + RELEASE_DELAY + 37 * (c % 5));
@@ -421,7 +436,7 @@ module dispatch_tb
       b = int'(commit_tag[13:7]);
       if (commit_tag != tag_of(b))
         fail($sformatf("commit tag %06h", commit_tag));
-      if (b == RESET_BLOCK || b == CUT_BLOCK || b == SHORT_BLOCK)
+      if (b == RESET_BLOCK || cut_at(b) != 0)
         fail($sformatf("block %0d committed", b));
       if (commit_tag[23])
         expected_frame++;
@@ -440,6 +455,9 @@ module dispatch_tb
   end
 
   // STIMULUS
+  int expected_in = 0;
+  int expected_dropped = 0;
+
   initial begin
     repeat (5) @(posedge clk);
     rst_pin_n <= 1'b1;
@@ -460,13 +478,17 @@ module dispatch_tb
     repeat (RELEASE_DELAY + 600) @(posedge clk);
 
     for (int b = 0; b < BLOCKS; b++) begin
-      if (b != RESET_BLOCK && b != CUT_BLOCK && b != SHORT_BLOCK && !block_done[b])
+      if (b != RESET_BLOCK && cut_at(b) == 0 && !block_done[b])
         fail($sformatf("block %0d never loaded whole", b));
+      if (b > RESET_BLOCK && cut_at(b) == 0)
+        expected_in++;
+      if (b > RESET_BLOCK && cut_at(b) != 0)
+        expected_dropped++;
     end
-    if (blocks_in != 32'(BLOCKS - RESET_BLOCK - 3))
-      fail($sformatf("BLOCKS_IN %0d", blocks_in));
-    if (blocks_dropped != 32'd2)
-      fail($sformatf("BLOCKS_DROPPED %0d", blocks_dropped));
+    if (blocks_in != 32'(expected_in))
+      fail($sformatf("BLOCKS_IN %0d, expected %0d", blocks_in, expected_in));
+    if (blocks_dropped != 32'(expected_dropped))
+      fail($sformatf("BLOCKS_DROPPED %0d, expected %0d", blocks_dropped, expected_dropped));
 
     // Every credit and tag-table slot has come back, cut blocks' too
     for (int c = 0; c < CODERS; c++) begin
