@@ -378,7 +378,8 @@ the whole configuration to the core (see Configuration transfer).
 ``COMP_WEIGHT`` are rate settings. They take effect at the first block with
 ``frame_start`` whose ``coef_first`` column is accepted after the transfer has
 landed. The top latches them when it accepts that column, and the block and all
-that follow use them. After a core reset, blocks ahead of the first frame start
+that follow use them. A frame-start block that is cut short latches nothing.
+After a core reset, blocks ahead of the first frame start
 use the settings of the configuration transfer that follows the reset. ``EDGE`` takes effect at the
 first block whose ``coef_first`` column is accepted after the transfer has
 landed. ``CTRL`` and ``INJECT`` take effect when the transfer lands.

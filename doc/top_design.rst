@@ -101,17 +101,22 @@ height less one (a field of 0 gives 31 through the 5-bit decrement). The rate
 settings (``FRAME_CAP``, ``BLOCKS_PER_FRAME``, ``START_THRESHOLD``,
 ``BAND_WEIGHT``, ``COMP_WEIGHT``) are latched in the same cycle as the pick
 when the tag has ``frame_start``, and once after a core reset when the
-first configuration lands. The dispatcher takes them over when that column
-leaves the FIFO, so a block and those behind it use the settings of the last
-frame start accepted before them. Two frame-start columns can sit in the FIFO
-together only when the first block is shorter than 8 columns, and that block is
-dropped anyway.
+first configuration lands. The dispatcher takes them over only when the
+frame-start block's last column is pushed into the FIFO (``rate_confirm``), so
+a frame-start block that is cut short latches nothing and the blocks behind it
+keep the settings of the last frame start accepted whole. A later frame start
+can be accepted in that cycle at the earliest, so the input stage still holds
+the right settings then.
 
-The weights go out on the load bus from that copy. The cap, block count and
-start threshold reach the rate partition's ``cfg_`` ports one step later, when
-the frame-start block's last column leaves. The rate partition latches them at
-that block's first estimate beat, so even with one-block frames it always sees
-the values of its own frame-start block.
+The weights go out on the load bus from the dispatcher's copy. The frame-start
+block's own first column, which leaves before the copy is taken over, selects
+its weight from the input stage's settings instead. Only the first column's
+weight is used, since the estimator latches it there. The cap, block count and
+start threshold reach the rate partition's ``cfg_`` ports in the same cycle as
+the weights. The rate partition latches them at the frame-start block's first
+estimate beat, which comes after that block's last column, while the previous
+frame start's beat went out at least 256 cycles before, so even one-block
+frames see their own values.
 
 Dispatcher
 ----------
@@ -490,12 +495,15 @@ non-zero when one fails.
        a snapshot held
    * - ``dispatch_tb``
      - core reset at column 100 with the sender running on, a block cut at
-       column 50, one of a single column, and two runs of four single-column
-       blocks after a whole block; every coder load whole and in order, no
-       partition twice in a row, none given a first column within 27 cycles of
-       a whole block's last column, halves and held blocks within bounds,
+       column 50, one of a single column, two frame-start blocks cut after 12
+       columns (ahead of the first frame start after the reset and inside a
+       frame), and two runs of four single-column blocks after a whole block;
+       every coder load whole and in order, no partition twice in a row, none
+       given a first column within 27 cycles of a whole block's last column,
+       halves and held blocks within bounds,
        credits all returned, tags and frame counts, sizes and weights, rate
-       settings latched at a frame start's acceptance, frame hold, load latency,
+       settings latched at a frame start's acceptance and served from a whole
+       frame start only, frame hold, load latency,
        ``TRUNC_LATENCY_MAX`` against points returned 30 to 36 cycles after
        ``ld_last``
    * - ``packer_tb``

@@ -20,6 +20,7 @@ module lane_dispatch
 
   // RATE SETTINGS FROM THE INPUT STAGE
   input  logic                           rate_valid,
+  input  logic                           rate_confirm,
   input  logic [23:0]                    rate_frame_cap,
   input  logic [13:0]                    rate_blocks_per_frame,
   input  logic [7:0]                     rate_start_threshold,
@@ -301,15 +302,19 @@ module lane_dispatch
 
   // ACTIVE RATE SETTINGS
   // A frame-start block and all that follow use the settings latched when its
-  // first column was accepted. They load here as that column leaves the FIFO,
-  // and stage B selects the weight from them a cycle later.
+  // first column was accepted, once the block has been accepted whole. They
+  // load here as its last column enters the FIFO, while the input stage still
+  // holds them, so a frame-start block cut short latches nothing. Its own first
+  // column takes its weight from the input stage. The rate partition latches
+  // cfg_ at the frame-start block's first estimate beat, which comes later,
+  // and the previous frame start's beat went out long before.
   logic         active_valid;
   logic         active_load;
   logic         active_clk;
   logic [255:0] active_band_weight;
   logic [31:0]  active_comp_weight;
 
-  assign active_load = (start && head_tag[23]) || (rate_valid && !active_valid);
+  assign active_load = rate_confirm || (rate_valid && !active_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,47 +331,12 @@ module lane_dispatch
     .gated_clk   (active_clk)
   );
 
-  logic [23:0]  held_frame_cap;
-  logic [13:0]  held_blocks_per_frame;
-  logic [7:0]   held_start_threshold;
-
   always_ff @(posedge active_clk) begin
-    held_frame_cap        <= rate_frame_cap;
-    held_blocks_per_frame <= rate_blocks_per_frame;
-    held_start_threshold  <= rate_start_threshold;
-    active_band_weight    <= rate_band_weight;
-    active_comp_weight    <= rate_comp_weight;
-  end
-
-  // RATE PARTITION SETTINGS
-  // The rate partition latches cfg_ at the frame-start block's first estimate
-  // beat, after the block's last column. They move only when the last column of
-  // a frame-start block leaves, so even one-block frames see their own values.
-  logic         open_frame_start;
-  logic         forward_load;
-  logic         forward_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      open_frame_start <= 1'b0;
-    end else if (start) begin
-      open_frame_start <= head_tag[23];
-    end
-  end
-
-  assign forward_load = (dispatch && head_last && open_frame_start) || (rate_valid && !active_valid);
-
-  clock_gate u_gate_forward (
-    .clk         (clk),
-    .enable      (forward_load),
-    .test_enable (scan_en),
-    .gated_clk   (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    cfg_frame_cap        <= (active_valid) ? held_frame_cap : rate_frame_cap;
-    cfg_blocks_per_frame <= (active_valid) ? held_blocks_per_frame : rate_blocks_per_frame;
-    cfg_start_threshold  <= (active_valid) ? held_start_threshold : rate_start_threshold;
+    cfg_frame_cap        <= rate_frame_cap;
+    cfg_blocks_per_frame <= rate_blocks_per_frame;
+    cfg_start_threshold  <= rate_start_threshold;
+    active_band_weight   <= rate_band_weight;
+    active_comp_weight   <= rate_comp_weight;
   end
 
   // LOAD BUS STAGE A
@@ -380,6 +350,7 @@ module lane_dispatch
   logic [4:0]                a_height_m1;
   logic [1:0]                a_band;
   logic                      a_frame_start;
+  logic                      a_own_settings;    // first column of a frame-start block
   logic [4:0]                a_band_index;      // level and band
   logic [1:0]                a_component;
   logic [1:0]                target_part;
@@ -405,25 +376,28 @@ module lane_dispatch
   end
 
   always_ff @(posedge clk) begin
-    a_part        <= target_part;
-    a_local       <= target_local;
-    a_first       <= head_first;
-    a_last        <= head_last;
-    a_data        <= head_data;
-    a_width_m1    <= head_width_m1;
-    a_height_m1   <= head_height_m1;
-    a_band        <= head_tag[22:21];
-    a_frame_start <= head_tag[23];
-    a_band_index  <= {head_tag[20:18], head_tag[22:21]};
-    a_component   <= head_tag[17:16];
+    a_part         <= target_part;
+    a_local        <= target_local;
+    a_first        <= head_first;
+    a_last         <= head_last;
+    a_data         <= head_data;
+    a_width_m1     <= head_width_m1;
+    a_height_m1    <= head_height_m1;
+    a_band         <= head_tag[22:21];
+    a_frame_start  <= head_tag[23];
+    a_own_settings <= head_first && head_tag[23];
+    a_band_index   <= {head_tag[20:18], head_tag[22:21]};
+    a_component    <= head_tag[17:16];
   end
 
   // LOAD BUS STAGE B
   logic [7:0] band_weight_selected;
   logic [7:0] comp_weight_selected;
 
-  assign band_weight_selected = active_band_weight[a_band_index*8 +: 8];
-  assign comp_weight_selected = active_comp_weight[a_component*8 +: 8];
+  assign band_weight_selected = a_own_settings ? rate_band_weight[a_band_index*8 +: 8]
+                                               : active_band_weight[a_band_index*8 +: 8];
+  assign comp_weight_selected = a_own_settings ? rate_comp_weight[a_component*8 +: 8]
+                                               : active_comp_weight[a_component*8 +: 8];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin

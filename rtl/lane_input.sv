@@ -23,6 +23,7 @@ module lane_input (
 
   // RATE SETTINGS AS OF THE LAST FRAME START ACCEPTED
   output logic         rate_valid,
+  output logic         rate_confirm,         // that frame-start block's last column is pushed
   output logic [23:0]  rate_frame_cap,
   output logic [13:0]  rate_blocks_per_frame,
   output logic [7:0]   rate_start_threshold,
@@ -91,7 +92,9 @@ module lane_input (
   // RATE SETTINGS
   // Latched as a frame-start block's first column is accepted, and once the
   // first configuration after a core reset has landed. The dispatcher takes
-  // them over when that column leaves the FIFO.
+  // them over with rate_confirm, as the block's last column is pushed. A later
+  // frame start is accepted in that cycle at the earliest, and its settings
+  // replace these only at the edge that ends it.
   logic block_start;
   logic rate_load;
   logic rate_clk;
@@ -182,6 +185,7 @@ module lane_input (
   assign col_cut      = col_start && open;
   assign col_push     = col_start || col_continue;
   assign col_last     = col_continue && column_end;
+  assign rate_confirm = col_last && open_frame_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

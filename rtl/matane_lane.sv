@@ -202,6 +202,7 @@ module matane_lane
   logic [15:0] col_stamp;
   logic [15:0]  cycle;
   logic         rate_valid;
+  logic         rate_confirm;
   logic [23:0]  rate_frame_cap;
   logic [13:0]  rate_blocks_per_frame;
   logic [7:0]   rate_start_threshold;
@@ -229,6 +230,7 @@ module matane_lane
     .band_weight            (band_weight),
     .comp_weight            (comp_weight),
     .rate_valid             (rate_valid),
+    .rate_confirm           (rate_confirm),
     .rate_frame_cap         (rate_frame_cap),
     .rate_blocks_per_frame  (rate_blocks_per_frame),
     .rate_start_threshold   (rate_start_threshold),
@@ -288,6 +290,7 @@ module matane_lane
     .col_stamp             (col_stamp),
     .fifo_count            (fifo_count),
     .rate_valid            (rate_valid),
+    .rate_confirm          (rate_confirm),
     .rate_frame_cap        (rate_frame_cap),
     .rate_blocks_per_frame (rate_blocks_per_frame),
     .rate_start_threshold  (rate_start_threshold),

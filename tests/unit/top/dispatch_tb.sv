@@ -1,4 +1,4 @@
-// Dispatcher block alignment and coder choice across a core reset and blocks cut short.
+// Dispatcher block alignment, coder choice and rate settings across a core reset and blocks cut short.
 `timescale 1ps/1ps
 module dispatch_tb
   import matane_pkg::*;
@@ -11,10 +11,14 @@ module dispatch_tb
   localparam int STREAM_CYCLES = 27;         // est_last at most this long after the partition samples ld_last
 
   // Columns sent of a block cut short by the next one, 0 for a whole block.
-  // Blocks 31 to 34 and 41 to 44 follow a whole block one column apart.
+  // Blocks 8 and 27 carry frame_start and are cut, one ahead of the first
+  // frame start after the reset and one in the middle of a frame. Blocks 31
+  // to 34 and 41 to 44 follow a whole block one column apart.
   function automatic int cut_at(input int b);
     if (b == 14)
       return 50;
+    if (b == 8 || b == 27)
+      return 12;
     if (b == 20 || (b >= 31 && b <= 34) || (b >= 41 && b <= 44))
       return 1;
     return 0;
@@ -54,8 +58,10 @@ module dispatch_tb
   logic [255:0]             band_weight;
   logic [31:0]              comp_weight;
   logic [23:0]              frame_cap;
+  logic [7:0]               start_threshold;
   logic [159:0]             edge_size;
   logic                     rate_valid;
+  logic                     rate_confirm;
   logic [23:0]              rate_frame_cap;
   logic [13:0]              rate_blocks_per_frame;
   logic [7:0]               rate_start_threshold;
@@ -100,10 +106,11 @@ module dispatch_tb
     .edge_size        (edge_size),
     .frame_cap        (frame_cap),
     .blocks_per_frame (14'd100),
-    .start_threshold  (8'd128),
+    .start_threshold  (start_threshold),
     .band_weight      (band_weight),
     .comp_weight      (comp_weight),
     .rate_valid            (rate_valid),
+    .rate_confirm          (rate_confirm),
     .rate_frame_cap        (rate_frame_cap),
     .rate_blocks_per_frame (rate_blocks_per_frame),
     .rate_start_threshold  (rate_start_threshold),
@@ -140,6 +147,7 @@ module dispatch_tb
     .col_stamp      (col_stamp),
     .fifo_count     (fifo_count),
     .rate_valid            (rate_valid),
+    .rate_confirm          (rate_confirm),
     .rate_frame_cap        (rate_frame_cap),
     .rate_blocks_per_frame (rate_blocks_per_frame),
     .rate_start_threshold  (rate_start_threshold),
@@ -193,13 +201,16 @@ module dispatch_tb
 
   // CONFIGURATION
   // Band weight of level l and band b is 4*l + b - 20 + 40*e, component weight
-  // 3*c - 4, frame cap 1000 + e, for configuration e. Edge blocks of level l
-  // are 3 + l wide (low pass) and 7 + l high (high pass). The configuration
-  // passes through a flop, as it does in the lane, because gated flops latch it.
-  // Configuration 1 lands in the cycle after frame-start block 25's first column
-  // is accepted, so block 25 keeps configuration 0 and block 30 takes the new one.
+  // 3*c - 4, frame cap 1000 + e and start threshold 100 + 10*e, for
+  // configuration e. Edge blocks of level l are 3 + l wide (low pass) and 7 + l
+  // high (high pass). The configuration passes through a flop, as it does in the
+  // lane, because gated flops latch it. Blocks ahead of the first frame start
+  // after the reset keep configuration 0, which lands with the reset's end.
+  // Configuration 1 lands before the cut frame-start block 8, so it serves from
+  // block 10. Configuration 2 lands in the cycle after frame-start block 25's
+  // first column is accepted, so block 25 keeps configuration 1 and block 30
+  // takes the new one.
   localparam int CHANGE_BLOCK = 25;
-  localparam int NEW_FRAME_BLOCK = 30;
 
   int epoch = 0;
 
@@ -212,16 +223,19 @@ module dispatch_tb
     for (int c = 0; c < 4; c++)
       comp_weight[c*8 +: 8] <= 8'(3*c - 4);
     frame_cap <= 24'(1000 + epoch);
+    start_threshold <= 8'(100 + 10*epoch);
   end
 
   function automatic int epoch_of(input int b);
-    return b >= NEW_FRAME_BLOCK ? 1 : 0;
+    return b >= 30 ? 2 : b >= 10 ? 1 : 0;
   endfunction
 
   function automatic logic [23:0] tag_of(input int block);
     logic [2:0] level;
-    level = 3'(block % 8);
-    return {block % 5 == 0, 2'(block % 4), level, 2'(block % 3), block % 7 == 3, 1'b0, 7'(block), 7'(block / 3)};
+    logic       frame_start;
+    level       = 3'(block % 8);
+    frame_start = block % 5 == 0 || block == 8 || block == 27;
+    return {frame_start, 2'(block % 4), level, 2'(block % 3), block % 7 == 3, 1'b0, 7'(block), 7'(block / 3)};
   endfunction
 
   // SENDER
@@ -374,10 +388,11 @@ module dispatch_tb
               fail($sformatf("block %0d width %0d", b, ld_width));
             if (ld_height != 5'd31)
               fail($sformatf("block %0d height %0d", b, ld_height));
-            if (ld_band != 2'(b % 4) || ld_frame_start != (b % 5 == 0))
+            if (ld_band != 2'(b % 4) || ld_frame_start != tag_of(b)[23])
               fail($sformatf("block %0d band or frame start", b));
-            if (ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 40*epoch_of(b) + 3*(b % 3) - 4))
-              fail($sformatf("block %0d weight %0d", b, $signed(ld_weight)));
+            if (cut_at(b) == 0 && ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 40*epoch_of(b) + 3*(b % 3) - 4))
+              fail($sformatf("block %0d weight %0d, expected that of configuration %0d", b, $signed(ld_weight),
+                             epoch_of(b)));
           end
           if (loading_block[c] != b || loading_column[c] != col)
             fail($sformatf("coder %0d got block %0d column %0d, expected block %0d column %0d",
@@ -386,8 +401,9 @@ module dispatch_tb
           if (ld_last != (col == 255))
             fail($sformatf("ld_last on column %0d", col));
           if (ld_last) begin
-            if (b % 5 == 0 && cfg_frame_cap != 24'(1000 + epoch_of(b)))
-              fail($sformatf("frame-start block %0d with frame cap %0d at its last column", b, cfg_frame_cap));
+            if (cfg_frame_cap != 24'(1000 + epoch_of(b)) || cfg_start_threshold != 8'(100 + 10*epoch_of(b)))
+              fail($sformatf("block %0d with frame cap %0d and start threshold %0d at its last column", b,
+                             cfg_frame_cap, cfg_start_threshold));
             if (cycle_count - accept_cycle[b] < load_latency_min)
               load_latency_min = cycle_count - accept_cycle[b];
             point_at.push_back(cycle_count + 30 + b % 7);
@@ -470,9 +486,14 @@ module dispatch_tb
     repeat (6) @(posedge clk);
     rst_pin_n <= 1'b1;
 
+    // Configuration 1 lands once the reset's own has been latched
+    wait (rst_n && u_input.rate_valid);
+    @(posedge clk);
+    epoch = 1;
+
     // A configuration change lands just after a frame-start column is accepted
     wait (u_input.block_start && u_input.in_tag == tag_of(CHANGE_BLOCK));
-    epoch = 1;
+    epoch = 2;
 
     wait (block == BLOCKS);
     repeat (RELEASE_DELAY + 600) @(posedge clk);
