@@ -228,25 +228,25 @@ module lane_dispatch
   // so that partition takes none for STREAM_WAIT cycles. With the registered
   // choice its next first column leaves 33 cycles after the last one, and
   // reaches the estimator once the stream has gone. A block cut short sends no
-  // stream, so the block after it may go anywhere else.
+  // stream, so the block after it may go anywhere else. The partition is held
+  // one-hot in flops, so the choice reads it without a compare.
   localparam logic [4:0] STREAM_WAIT = 5'd31;
 
-  logic [4:0]         stream_wait;
-  logic [1:0]         stream_part;
+  logic [4:0]            stream_wait;
+  logic [PARTITIONS-1:0] stream_busy;   // partition whose stream is still owed
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_wait <= '0;
+      stream_busy <= '0;
     end else if (dispatch && head_last) begin
       stream_wait <= STREAM_WAIT;
+      stream_busy <= PARTITIONS'(1) << (last_slot % PARTITIONS);
     end else if (stream_wait != '0) begin
       stream_wait <= stream_wait - 5'd1;
+      if (stream_wait == 5'd1)
+        stream_busy <= '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (dispatch && head_last)
-      stream_part <= 2'(last_slot % PARTITIONS);
   end
 
   // CODER CHOICE
@@ -268,7 +268,7 @@ module lane_dispatch
       int c;
       c           = (s % PARTITIONS) * C + s / PARTITIONS;
       eligible[s] = credit[c] != 2'd0 && held[c] != HELD_MAX && (s % PARTITIONS) != (last_slot % PARTITIONS)
-                  && !(stream_wait != '0 && 2'(s % PARTITIONS) == stream_part);
+                  && !stream_busy[s % PARTITIONS];
       above[s]    = eligible[s] && LANE_CW'(s) > last_slot;
       below[s]    = eligible[s] && LANE_CW'(s) < last_slot;
     end
