@@ -101,17 +101,22 @@ height less one (a field of 0 gives 31 through the 5-bit decrement). The rate
 settings (``FRAME_CAP``, ``BLOCKS_PER_FRAME``, ``START_THRESHOLD``,
 ``BAND_WEIGHT``, ``COMP_WEIGHT``) are latched in the same cycle as the pick
 when the tag has ``frame_start``, and once after a core reset when the
-first configuration lands. The dispatcher takes them over when that column
-leaves the FIFO, so a block and those behind it use the settings of the last
-frame start accepted before them. Two frame-start columns can sit in the FIFO
-together only when the first block is shorter than 8 columns, and that block is
-dropped anyway.
+first configuration lands. The dispatcher takes them over only when the
+frame-start block's last column is pushed into the FIFO (``rate_confirm``), so
+a frame-start block that is cut short latches nothing and the blocks behind it
+keep the settings of the last frame start accepted whole. A later frame start
+can be accepted in that cycle at the earliest, so the input stage still holds
+the right settings then.
 
-The weights go out on the load bus from that copy. The cap, block count and
-start threshold reach the rate partition's ``cfg_`` ports one step later, when
-the frame-start block's last column leaves. The rate partition latches them at
-that block's first estimate beat, so even with one-block frames it always sees
-the values of its own frame-start block.
+The weights go out on the load bus from the dispatcher's copy. The frame-start
+block's own first column, which leaves before the copy is taken over, selects
+its weight from the input stage's settings instead. Only the first column's
+weight is used, since the estimator latches it there. The cap, block count and
+start threshold reach the rate partition's ``cfg_`` ports in the same cycle as
+the weights. The rate partition latches them at the frame-start block's first
+estimate beat, which comes after that block's last column, while the previous
+frame start's beat went out at least 256 cycles before, so even one-block
+frames see their own values.
 
 Dispatcher
 ----------
@@ -139,7 +144,16 @@ holds for the packer (at most 3, returned by the packer's free). The choice is
 round robin over slots that take the partitions in turn (slot ``s`` is coder
 ``s/4`` of partition ``s mod 4``), from the slot after the last one chosen. No
 coder of the last block's partition is a candidate, because the partition's one
-estimator is still emitting that block. It is computed every cycle
+estimator is counting or emitting that block. A block cut short leaves no
+stream, so the partition of the last whole block is also kept out for 31 cycles
+after that block's last column leaves the FIFO (``stream_wait``). The
+estimator's stream ends at most 27 cycles after the partition samples the last
+column, two cycles after it leaves here, so a first column that follows a
+whole block into the same partition leaves at least 33 cycles after it and
+reaches the estimator after the stream has gone. The estimator's coder number
+and block settings, and so every truncation point, therefore stay with the
+block they belong to. Without blocks cut short, blocks are 256 columns apart and
+the wait never binds. The choice is computed every cycle
 from registered state and registered itself; the cycle after a block starts it
 is stale and the next first column waits one cycle. Columns other than the
 first never wait.
@@ -262,7 +276,10 @@ Both crossings are toggle handshakes with the data held still.
 - Status. The core loads a snapshot of its counters whenever the previous one
   has been acknowledged and toggles its request a cycle later; the register
   side copies it. A read returns a snapshot at most about 6 ``clk`` and 6
-  ``reg_clk`` cycles old (67 ns), inside the interface's bound.
+  ``reg_clk`` cycles old (67 ns), inside the interface's bound. While the
+  register side is in reset the handshake stops, so right after a register
+  reset in mid-traffic the copy is older by the reset's length, which can pass
+  that bound.
 
 Resets. The core side of both handshakes is cleared only by the register
 domain's reset (its synchronised reset state), never by ``rst_n``, so a core
@@ -276,6 +293,14 @@ reset state, the core's handshake; the core keeps its configuration until the
 defaults land. A capture during a reset carries a snapshot the registers held,
 so it is never false; the unit test checks every capture against the values
 written.
+
+The status copy has no reset of its own, so a read after a register reset
+alone returns the last snapshot that crossed before it. During a register reset
+the copy is cleared only while the core reports every status source zero
+(``status_clear``, a level through a synchroniser), as after a core reset. That
+is what gives the copy a value at power-up, before the first snapshot crosses.
+The synchroniser of the core's running level has no reset either, so
+``STATUS.0`` never shows a core reset that is not there.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -300,7 +325,8 @@ written.
      - reg_clk
      - clk
      - held data, captured by a clock gate enabled from ``cfg_req``
-   * - ``cfg_ack``, ``needs_config``, ``east_rst_n``, ``sts_req``
+   * - ``cfg_ack``, ``needs_config``, ``status_clear``, ``east_rst_n``,
+       ``sts_req``
      - clk
      - reg_clk
      - ``sync_bit`` (``u_registers.u_sync_*``)
@@ -464,13 +490,20 @@ non-zero when one fails.
        alone (short, during a write, and long with an access in the first
        ``reg_clk`` cycle after it), register reset alone during a transfer and
        idle with a request held across its end, both together; every capture
-       against the values written, no transfer while idle
+       against the values written, no transfer while idle; a read of each
+       status register held across a register reset's end returns a value that
+       a snapshot held
    * - ``dispatch_tb``
      - core reset at column 100 with the sender running on, a block cut at
-       column 50 and one of a single column; every coder load whole and in
-       order, no coder twice in a row, halves and held blocks within bounds,
+       column 50, one of a single column, two frame-start blocks cut after 12
+       columns (ahead of the first frame start after the reset and inside a
+       frame), and two runs of four single-column blocks after a whole block;
+       every coder load whole and in order, no partition twice in a row, none
+       given a first column within 27 cycles of a whole block's last column,
+       halves and held blocks within bounds,
        credits all returned, tags and frame counts, sizes and weights, rate
-       settings latched at a frame start's acceptance, frame hold, load latency,
+       settings latched at a frame start's acceptance and served from a whole
+       frame start only, frame hold, load latency,
        ``TRUNC_LATENCY_MAX`` against points returned 30 to 36 cycles after
        ``ld_last``
    * - ``packer_tb``

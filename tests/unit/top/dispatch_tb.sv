@@ -1,16 +1,28 @@
-// Dispatcher block alignment across a core reset at column 100 and an early coef_first.
+// Dispatcher block alignment, coder choice and rate settings across a core reset and blocks cut short.
 `timescale 1ps/1ps
 module dispatch_tb
   import matane_pkg::*;
 ;
 
   localparam int CLK_PS = 1111;
-  localparam int BLOCKS = 40;
+  localparam int BLOCKS = 48;
   localparam int RESET_BLOCK = 6;            // core reset at its column 100
-  localparam int CUT_BLOCK = 14;             // cut short at column 50
-  localparam int CUT_COLUMN = 50;
-  localparam int SHORT_BLOCK = 20;           // a block of one column
   localparam int RELEASE_DELAY = 4500;       // long enough to run every coder out of halves
+  localparam int STREAM_CYCLES = 27;         // est_last at most this long after the partition samples ld_last
+
+  // Columns sent of a block cut short by the next one, 0 for a whole block.
+  // Blocks 8 and 27 carry frame_start and are cut, one ahead of the first
+  // frame start after the reset and one in the middle of a frame. Blocks 31
+  // to 34 and 41 to 44 follow a whole block one column apart.
+  function automatic int cut_at(input int b);
+    if (b == 14)
+      return 50;
+    if (b == 8 || b == 27)
+      return 12;
+    if (b == 20 || (b >= 31 && b <= 34) || (b >= 41 && b <= 44))
+      return 1;
+    return 0;
+  endfunction
 
   logic clk = 1'b0;
   logic rst_pin_n = 1'b0;
@@ -46,8 +58,10 @@ module dispatch_tb
   logic [255:0]             band_weight;
   logic [31:0]              comp_weight;
   logic [23:0]              frame_cap;
+  logic [7:0]               start_threshold;
   logic [159:0]             edge_size;
   logic                     rate_valid;
+  logic                     rate_confirm;
   logic [23:0]              rate_frame_cap;
   logic [13:0]              rate_blocks_per_frame;
   logic [7:0]               rate_start_threshold;
@@ -92,10 +106,11 @@ module dispatch_tb
     .edge_size        (edge_size),
     .frame_cap        (frame_cap),
     .blocks_per_frame (14'd100),
-    .start_threshold  (8'd128),
+    .start_threshold  (start_threshold),
     .band_weight      (band_weight),
     .comp_weight      (comp_weight),
     .rate_valid            (rate_valid),
+    .rate_confirm          (rate_confirm),
     .rate_frame_cap        (rate_frame_cap),
     .rate_blocks_per_frame (rate_blocks_per_frame),
     .rate_start_threshold  (rate_start_threshold),
@@ -132,6 +147,7 @@ module dispatch_tb
     .col_stamp      (col_stamp),
     .fifo_count     (fifo_count),
     .rate_valid            (rate_valid),
+    .rate_confirm          (rate_confirm),
     .rate_frame_cap        (rate_frame_cap),
     .rate_blocks_per_frame (rate_blocks_per_frame),
     .rate_start_threshold  (rate_start_threshold),
@@ -185,13 +201,16 @@ module dispatch_tb
 
   // CONFIGURATION
   // Band weight of level l and band b is 4*l + b - 20 + 40*e, component weight
-  // 3*c - 4, frame cap 1000 + e, for configuration e. Edge blocks of level l
-  // are 3 + l wide (low pass) and 7 + l high (high pass). The configuration
-  // passes through a flop, as it does in the lane, because gated flops latch it.
-  // Configuration 1 lands in the cycle after frame-start block 25's first column
-  // is accepted, so block 25 keeps configuration 0 and block 30 takes the new one.
+  // 3*c - 4, frame cap 1000 + e and start threshold 100 + 10*e, for
+  // configuration e. Edge blocks of level l are 3 + l wide (low pass) and 7 + l
+  // high (high pass). The configuration passes through a flop, as it does in the
+  // lane, because gated flops latch it. Blocks ahead of the first frame start
+  // after the reset keep configuration 0, which lands with the reset's end.
+  // Configuration 1 lands before the cut frame-start block 8, so it serves from
+  // block 10. Configuration 2 lands in the cycle after frame-start block 25's
+  // first column is accepted, so block 25 keeps configuration 1 and block 30
+  // takes the new one.
   localparam int CHANGE_BLOCK = 25;
-  localparam int NEW_FRAME_BLOCK = 30;
 
   int epoch = 0;
 
@@ -204,16 +223,19 @@ module dispatch_tb
     for (int c = 0; c < 4; c++)
       comp_weight[c*8 +: 8] <= 8'(3*c - 4);
     frame_cap <= 24'(1000 + epoch);
+    start_threshold <= 8'(100 + 10*epoch);
   end
 
   function automatic int epoch_of(input int b);
-    return b >= NEW_FRAME_BLOCK ? 1 : 0;
+    return b >= 30 ? 2 : b >= 10 ? 1 : 0;
   endfunction
 
   function automatic logic [23:0] tag_of(input int block);
     logic [2:0] level;
-    level = 3'(block % 8);
-    return {block % 5 == 0, 2'(block % 4), level, 2'(block % 3), block % 7 == 3, 1'b0, 7'(block), 7'(block / 3)};
+    logic       frame_start;
+    level       = 3'(block % 8);
+    frame_start = block % 5 == 0 || block == 8 || block == 27;
+    return {frame_start, 2'(block % 4), level, 2'(block % 3), block % 7 == 3, 1'b0, 7'(block), 7'(block / 3)};
   endfunction
 
   // SENDER
@@ -229,7 +251,7 @@ module dispatch_tb
 
   always_ff @(posedge clk) begin
     if (coef_valid && coef_ready) begin
-      if ((block == CUT_BLOCK && column == CUT_COLUMN - 1) || (block == SHORT_BLOCK && column == 0)) begin
+      if (cut_at(block) != 0 && column == cut_at(block) - 1) begin
         block  <= block + 1;
         column <= 0;
       end else if (column == 255) begin
@@ -300,6 +322,7 @@ module dispatch_tb
   int   errors = 0;
   int   whole_seen = 0;
   int   frames_seen = 0;
+  int   whole_end [PARTITIONS];              // cycle of the last whole block's ld_last
   logic block_done [BLOCKS];
 
   task automatic fail(input string message);
@@ -324,6 +347,8 @@ module dispatch_tb
       end
       for (int f = 0; f < 4; f++)
         out_by_frame[f] = 0;
+      for (int p = 0; p < PARTITIONS; p++)
+        whole_end[p] = -1000;
       tb_last_frame = 0;
       free_at.delete();
       free_id.delete();
@@ -343,6 +368,9 @@ module dispatch_tb
                              out_by_frame[(tb_last_frame + 3) % 4]));
             if (previous_coder >= 0 && p == previous_coder / CODERS_PER_PARTITION)
               fail($sformatf("partition %0d got two blocks in a row (coder %0d)", p, c));
+            if (cycle_count - whole_end[p] <= STREAM_CYCLES)
+              fail($sformatf("block %0d reached partition %0d %0d cycles after a whole block's last column, while its estimates are still going out",
+                             b, p, cycle_count - whole_end[p]));
             previous_coder = c;
             if (loading_block[c] < 0) begin
               halves_used[c]++;
@@ -360,10 +388,11 @@ module dispatch_tb
               fail($sformatf("block %0d width %0d", b, ld_width));
             if (ld_height != 5'd31)
               fail($sformatf("block %0d height %0d", b, ld_height));
-            if (ld_band != 2'(b % 4) || ld_frame_start != (b % 5 == 0))
+            if (ld_band != 2'(b % 4) || ld_frame_start != tag_of(b)[23])
               fail($sformatf("block %0d band or frame start", b));
-            if (ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 40*epoch_of(b) + 3*(b % 3) - 4))
-              fail($sformatf("block %0d weight %0d", b, $signed(ld_weight)));
+            if (cut_at(b) == 0 && ld_weight != 10'(4*(b % 8) + (b % 4) - 20 + 40*epoch_of(b) + 3*(b % 3) - 4))
+              fail($sformatf("block %0d weight %0d, expected that of configuration %0d", b, $signed(ld_weight),
+                             epoch_of(b)));
           end
           if (loading_block[c] != b || loading_column[c] != col)
             fail($sformatf("coder %0d got block %0d column %0d, expected block %0d column %0d",
@@ -372,14 +401,16 @@ module dispatch_tb
           if (ld_last != (col == 255))
             fail($sformatf("ld_last on column %0d", col));
           if (ld_last) begin
-            if (b % 5 == 0 && cfg_frame_cap != 24'(1000 + epoch_of(b)))
-              fail($sformatf("frame-start block %0d with frame cap %0d at its last column", b, cfg_frame_cap));
+            if (cfg_frame_cap != 24'(1000 + epoch_of(b)) || cfg_start_threshold != 8'(100 + 10*epoch_of(b)))
+              fail($sformatf("block %0d with frame cap %0d and start threshold %0d at its last column", b,
+                             cfg_frame_cap, cfg_start_threshold));
             if (cycle_count - accept_cycle[b] < load_latency_min)
               load_latency_min = cycle_count - accept_cycle[b];
             point_at.push_back(cycle_count + 30 + b % 7);
             point_coder.push_back(c);
             point_block.push_back(b);
             loading_block[c] = -1;
+            whole_end[p] = cycle_count;
             whole_seen++;
             block_done[b] = 1'b1;
             release_at[c].push_back(int'(cycle) + RELEASE_DELAY + 37 * (c % 5));
@@ -421,7 +452,7 @@ module dispatch_tb
       b = int'(commit_tag[13:7]);
       if (commit_tag != tag_of(b))
         fail($sformatf("commit tag %06h", commit_tag));
-      if (b == RESET_BLOCK || b == CUT_BLOCK || b == SHORT_BLOCK)
+      if (b == RESET_BLOCK || cut_at(b) != 0)
         fail($sformatf("block %0d committed", b));
       if (commit_tag[23])
         expected_frame++;
@@ -440,6 +471,9 @@ module dispatch_tb
   end
 
   // STIMULUS
+  int expected_in = 0;
+  int expected_dropped = 0;
+
   initial begin
     repeat (5) @(posedge clk);
     rst_pin_n <= 1'b1;
@@ -452,21 +486,30 @@ module dispatch_tb
     repeat (6) @(posedge clk);
     rst_pin_n <= 1'b1;
 
+    // Configuration 1 lands once the reset's own has been latched
+    wait (rst_n && u_input.rate_valid);
+    @(posedge clk);
+    epoch = 1;
+
     // A configuration change lands just after a frame-start column is accepted
     wait (u_input.block_start && u_input.in_tag == tag_of(CHANGE_BLOCK));
-    epoch = 1;
+    epoch = 2;
 
     wait (block == BLOCKS);
     repeat (RELEASE_DELAY + 600) @(posedge clk);
 
     for (int b = 0; b < BLOCKS; b++) begin
-      if (b != RESET_BLOCK && b != CUT_BLOCK && b != SHORT_BLOCK && !block_done[b])
+      if (b != RESET_BLOCK && cut_at(b) == 0 && !block_done[b])
         fail($sformatf("block %0d never loaded whole", b));
+      if (b > RESET_BLOCK && cut_at(b) == 0)
+        expected_in++;
+      if (b > RESET_BLOCK && cut_at(b) != 0)
+        expected_dropped++;
     end
-    if (blocks_in != 32'(BLOCKS - RESET_BLOCK - 3))
-      fail($sformatf("BLOCKS_IN %0d", blocks_in));
-    if (blocks_dropped != 32'd2)
-      fail($sformatf("BLOCKS_DROPPED %0d", blocks_dropped));
+    if (blocks_in != 32'(expected_in))
+      fail($sformatf("BLOCKS_IN %0d, expected %0d", blocks_in, expected_in));
+    if (blocks_dropped != 32'(expected_dropped))
+      fail($sformatf("BLOCKS_DROPPED %0d, expected %0d", blocks_dropped, expected_dropped));
 
     // Every credit and tag-table slot has come back, cut blocks' too
     for (int c = 0; c < CODERS; c++) begin
