@@ -33,6 +33,35 @@ proc cell_state {} {
   return $cells
 }
 
+# SIGNAL WIRES OFF
+# Every signal wire is taken off ahead of the repairs, and the level is routed again from a full global
+# route after them. The extracted parasitics stay in force. With the detailed routes still in the
+# database, repair_timing's first cell swap on the rate partition stopped the session (SIGSEGV in the
+# global router's callback, GlobalRouter::addDirtyNet); with the wires off it repaired as before. On the coder
+# partition of the third pass only the changed nets were routed again, by incremental global routing:
+# buffers that repair had put on straight lines over g_coder[0]'s ring SRAM were legalised beside it, the
+# incremental route left their nets' guides across the SRAM, whose M2 and M4 blockage leaves no
+# horizontal track on the partition's layers, and the detailed router kept 30 shorts there (and three
+# sessions on DRT-1231, pins of untouched nets without access points). A full route computes every pin's
+# access and routes round the SRAMs, as detailed routing did with no violation on the same layout.
+#
+# Clock nets are routed again too. Kept wires of unchanged clock nets came out open twice: in the fourth
+# pass the coder partition's clknet_leaf_19_clk_regs no longer reached its dummy load clkload75/A, and in
+# this pass's first coder run the port net clk no longer reached clkbuf_0_clk/A (RCX-0114 in the final
+# extraction, an open in sign-off's routing, lvs and parasitics), with no violation from detailed routing.
+# Routed again with the rest, one leaf net of the coder partition ran round the ring SRAM in the fourth
+# pass and reached its registers 65 ps late at FF (-28.9 ps hold); the repairs on the global routes below
+# now see such a detour.
+# The top's H-tree keeps its fixed wires; its nets are held dont-touch.
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets taken off"
+
 # REPAIR
 # New and changed nets are timed on placement estimates, the others on the extracted wires. Rebuffering and
 # buffer removal build their trees from global routes, which stopped them on the coder partition (RSZ-0074)
@@ -66,30 +95,6 @@ detailed_placement
 check_placement -verbose
 
 # ROUTE AGAIN
-# Every signal wire is taken off and the level is routed again from a full global route. On the coder
-# partition of the third pass only the changed nets were routed again, by incremental global routing:
-# buffers that repair had put on straight lines over g_coder[0]'s ring SRAM were legalised beside it, the
-# incremental route left their nets' guides across the SRAM, whose M2 and M4 blockage leaves no
-# horizontal track on the partition's layers, and the detailed router kept 30 shorts there (and three
-# sessions on DRT-1231, pins of untouched nets without access points). A full route computes every pin's
-# access and routes round the SRAMs, as detailed routing did with no violation on the same layout.
-#
-# Clock nets are routed again too. Kept wires of unchanged clock nets came out open twice: in the fourth
-# pass the coder partition's clknet_leaf_19_clk_regs no longer reached its dummy load clkload75/A, and in
-# this pass's first coder run the port net clk no longer reached clkbuf_0_clk/A (RCX-0114 in the final
-# extraction, an open in sign-off's routing, lvs and parasitics), with no violation from detailed routing.
-# Routed again with the rest, one leaf net of the coder partition ran round the ring SRAM in the fourth
-# pass and reached its registers 65 ps late at FF (-28.9 ps hold); the repairs on the global routes below
-# now see such a detour.
-# The top's H-tree keeps its fixed wires; its nets are held dont-touch.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: wires of $destroyed nets taken off"
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/6_4_eco_congestion.rpt
