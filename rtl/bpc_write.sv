@@ -151,8 +151,13 @@ module bpc_write
     return found;
   endfunction
 
-  assign pending_pick = pending_at(check_pick);
-  assign pending_side = pending_at(check_side);
+  // The function reads the write state beyond its argument, so it is called
+  // from always_comb: a continuous assignment is re-evaluated only when the
+  // argument changes in some simulators, and there it kept an unknown.
+  always_comb begin
+    pending_pick = pending_at(check_pick);
+    pending_side = pending_at(check_side);
+  end
 
   assign empty = !wr_en && copy_count == 3'd0;
 
