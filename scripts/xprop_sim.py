@@ -121,5 +121,9 @@ if figures["xprop_status_reads"] != 9:
     fail(f"{figures['xprop_status_reads']} of the 9 status reads were answered")
 if figures["xprop_unknown_samples"] > 0:
     fail(f"{figures['xprop_unknown_samples']} unknown samples on the control outputs after reset")
+
+# A run in which the block never leaves has not shown the coder and output path free of unknowns.
+if figures["xprop_packets"] == 0:
+    fail("the lane took the block but sent no packet")
 print(f"XPROP PASS: no control output unknown in {figures['xprop_core_samples']} cycles after reset, "
-      f"idle and with one block ({figures['xprop_packets']} packet out)")
+      f"idle and with one block in and its packet out")

@@ -180,6 +180,8 @@ done
 run xprop_good pass "" "$python" scripts/xprop_sim.py "$cases/xprop/lane.json" --out "$work/xprop_good"
 run xprop_tlast_unreset fail "unknown samples on the control outputs after reset" \
   "$python" scripts/xprop_sim.py "$cases/xprop/lane_tlast_unreset.json" --out "$work/xprop_tlast_unreset"
+run xprop_no_packet fail "the lane took the block but sent no packet" \
+  "$python" scripts/xprop_sim.py "$cases/xprop/lane_no_packet.json" --out "$work/xprop_no_packet"
 
 # SCAN SHIFT
 scan=$cases/scan
