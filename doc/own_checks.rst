@@ -42,7 +42,8 @@ the others gave, and fails if any failed. Each also has its own target.
    * - ``xprop_sim.py`` with ``tb/xprop_tb.sv`` (``check-xprop``)
      - unknown values on ``coef_ready``, ``cs_tvalid``, ``cs_tlast``,
        ``cs_tkeep`` and ``reg_ack`` after reset, and in the data of status
-       reads from the first cycle after reset
+       reads from the first cycle after reset, with one block in and its
+       packet out
      - none
      - Matane-T1 interface, section Resets
    * - ``scan_shift_sim.py`` (``check-scan``)
@@ -64,8 +65,9 @@ once as it is and once with its VSS strap cut off from M9 (a PSM connectivity
 error), and with a missing database. It also judges made-up results that put
 the top at 2.557% or the VSS sum at 3.05%, a result with a short line, and a
 partition report without its ``ir`` check. The unknown-output check gets a
-stand-in lane that leaves ``cs_tlast`` out of reset, and the scan check a rate
-partition netlist with one chain link cut. The flat timing, IR, unknown-output
+stand-in lane that leaves ``cs_tlast`` out of reset and one that takes the
+block and sends no packet, and the scan check a rate partition netlist with
+one chain link cut. The flat timing, IR, unknown-output
 and scan scripts take their output folder from ``--out``, which the test
 points at a temporary one.
 
@@ -207,8 +209,20 @@ sampled mid-cycle in its own clock domain. Meanwhile it reads ``STATUS`` and
 every counter once, the first read raised during the resets and held across
 their end, and checks ``reg_rdata`` with each acknowledge. The check fails when
 any sample or read is unknown, when a read goes unanswered, when the lane does
-not take all 256 columns, or when Icarus cannot compile the sources, in which
-case the errors are listed.
+not take all 256 columns, when no packet leaves, or when Icarus cannot compile
+the sources, in which case the errors are listed. A run in which the block
+never comes out has not taken the coding, the packer or the output buffer
+through any work, so it is not a pass.
+
+On the present RTL the check fails. The lane takes the block, and its estimates
+and truncation point come back within 30 cycles of the last column, but the
+bit-plane coder never picks a word, so no packet leaves in the 20,000 cycles.
+``pending_pick`` in ``bpc_write.sv`` stays unknown, because Icarus evaluates
+its continuous assignment from a function only when the function's argument
+changes (Verification, section Four-state simulation). With that assignment
+written as ``always_comb`` in a scratch copy, the packet's last beat leaves
+about 4,100 cycles after the last column and no output is unknown. The miss
+is listed in ``signoff/pending`` until ``bpc_write.sv`` is changed.
 
 Scan shift
 ----------

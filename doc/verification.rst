@@ -546,9 +546,9 @@ Four-state simulation
 ---------------------
 
 The four-state check (``scripts/xprop_sim.py`` with ``tb/xprop_tb.sv``)
-passes, but the lane sends no packet in Icarus: at e76ede4 the block was taken
-whole, its estimate and truncation point came back, and the coder never coded
-a word in the 20,000 cycles that the bench waits.
+fails, because the lane sends no packet in Icarus: the block is taken whole,
+its estimate and truncation point come back, and the coder never codes a word
+in the 20,000 cycles that the bench waits.
 The cause is an RTL construct that the simulators read differently.
 ``bpc_write.sv`` drives ``pending_pick`` and ``pending_side`` by continuous
 assignments from the function ``pending_at``, which reads the write register
@@ -566,7 +566,7 @@ no unknown sample, so the run is long enough and nothing else stops the
 coder. The other functions used in continuous assignments of the RTL read only their
 arguments. The RTL is frozen, so the bench cannot be mended on its side. The
 fix is the same change in ``bpc_write.sv`` at the next RTL change, with this
-check as its reason. Note also that the check counts packets but
-does not require one, so until then it covers reset, idle and the load,
-estimate and rate path of one block, and not its coding.
+check as its reason. The check used to count packets without requiring one,
+and so passed on this run. It now fails when no packet leaves, and the miss
+stands in ``signoff/pending``.
 
