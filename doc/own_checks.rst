@@ -214,16 +214,6 @@ the sources, in which case the errors are listed. A run in which the block
 never comes out has not taken the coding, the packer or the output buffer
 through any work, so it is not a pass.
 
-On the present RTL the check fails. The lane takes the block, and its estimates
-and truncation point come back within 30 cycles of the last column, but the
-bit-plane coder never picks a word, so no packet leaves in the 20,000 cycles.
-``pending_pick`` in ``bpc_write.sv`` stays unknown, because Icarus evaluates
-its continuous assignment from a function only when the function's argument
-changes (Verification, section Four-state simulation). With that assignment
-written as ``always_comb`` in a scratch copy, the packet's last beat leaves
-about 4,100 cycles after the last column and no output is unknown. The miss
-is listed in ``signoff/pending`` until ``bpc_write.sv`` is changed.
-
 Scan shift
 ----------
 

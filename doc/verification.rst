@@ -546,27 +546,15 @@ Four-state simulation
 ---------------------
 
 The four-state check (``scripts/xprop_sim.py`` with ``tb/xprop_tb.sv``)
-fails, because the lane sends no packet in Icarus: the block is taken whole,
-its estimate and truncation point come back, and the coder never codes a word
-in the 20,000 cycles that the bench waits.
-The cause is an RTL construct that the simulators read differently.
-``bpc_write.sv`` drives ``pending_pick`` and ``pending_side`` by continuous
-assignments from the function ``pending_at``, which reads the write register
-and copy queue of the module besides its argument. Icarus evaluates such an
-assignment only when the argument changes (Icarus Verilog's report
-"Continuous assignment from functions"), so ``pending_pick`` keeps the unknown
-value of time 0, ``pick_ready`` stays unknown and the fetch never picks a
-word. Verilator and
-Yosys take the assignment as combinational logic, so the bench, the mutants,
-synthesis and the netlists are not affected.
+requires the block's packet to leave. It passes with one packet after 4,861
+cycles and no unknown sample (cad0645).
 
-In a scratch copy with the two assignments written as ``always_comb``, the
-same bench gave one packet after 4,861 cycles, well inside the 20,000, and
-no unknown sample, so the run is long enough and nothing else stops the
-coder. The other functions used in continuous assignments of the RTL read only their
-arguments. The RTL is frozen, so the bench cannot be mended on its side. The
-fix is the same change in ``bpc_write.sv`` at the next RTL change, with this
-check as its reason. The check used to count packets without requiring one,
-and so passed on this run. It now fails when no packet leaves, and the miss
-stands in ``signoff/pending``.
+``bpc_write.sv`` computes ``pending_pick`` and ``pending_side`` in
+``always_comb`` from the function ``pending_at``, which reads the write
+register and copy queue besides its argument. As continuous assignments, they
+were evaluated in Icarus only when the argument changed (Icarus Verilog's
+report "Continuous assignment from functions"), so ``pending_pick`` kept the
+unknown value of time 0 and the fetch never picked a word. Verilator and Yosys
+read both forms as the same combinational logic. The other functions of the
+RTL read only their arguments.
 

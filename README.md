@@ -55,9 +55,13 @@ typical-only views are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit a9e29de, the last change to `rtl/`, made for the coder partition's clock
-tree. A later RTL change needs a reason from a timing or sign-off report, a design-review finding or a
-failing test, and its commit message names that reason.
+The RTL is frozen at commit cad0645. The last changes mended six faults of the lane's function found by
+driving it at its ports (contexts in blocks of a few words per stripe, lost small blocks at truncation
+point 0, a truncation point reaching another block, status reads after a register reset, the header's
+limit flag, and rate settings latched by a frame-start block cut short), and wrote the coder's write
+hazards in `always_comb`, which the four-state simulation needed. Each has a test that failed before it
+(`doc/verification.rst`). A later RTL change needs a reason from a timing or sign-off report, a
+design-review finding or a failing test, and its commit message names that reason.
 
 ## Tests
 
