@@ -1,0 +1,96 @@
+Eleventh pass: six function faults mended, and the closing run at the new RTL
+=============================================================================
+
+Driving the lane at its ports and comparing every packet with the rules of *Tier-1 coder*, *Rate
+control* and *Matane-T1 interface* showed six faults of its function and one of the scan flow. We
+mended each at its cause and gave each a test that fails on the RTL before the mend. A seventh RTL
+change came from the four-state check, which had never seen a packet leave. The RTL freeze moved to
+cad0645, so every level was built again from synthesis in a clean clone.
+
+Faults and tests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause and mend
+     - test, and what it gave before the mend
+   * - contexts in blocks of a few words per stripe (data wrong)
+     - ``bpc_fetch.sv``: a retiring word cleared its in-flight bit in both passes, so a word in flight
+       in two passes was freed for the newer pass too early and a word of the next stripe was read
+       before a neighbour's significance reached it. A retire now clears only the older pass's bit
+       (e9243d7).
+     - coder unit test ``bpc``, 47 small random edge blocks led by the 4x5 HH block: all three runs
+       failed (context 0 for 1 at token 35, then hangs). Lane bench ``partial``: segment
+       ``0f 76 ae 59 8f`` for ``0f 76 af 1b 3f``.
+   * - small block at truncation point 0 never sent, lane stops
+     - ``coder_control.sv``: a block that kept pass 0 before its point could never reach a point of 0.
+       It now finishes when its kept count reaches or passes the point, cut back to it (e9243d7).
+     - coder unit test set ``small`` (the 2x2 LL block three times, mostly at point 0): both runs
+       timed out with no block done. Lane bench ``partial``: the watchdog stopped the run at 13 of 16
+       packets.
+   * - a packet carries another block's truncation point
+     - ``lane_dispatch.sv``: the partition of the last whole block could take a new first column while
+       its estimator still owed that block's stream. It now takes none for 31 cycles after that
+       block's last column leaves the FIFO (7641067, 7b3ac70).
+     - ``dispatch_tb`` (top unit tests): blocks 34 and 44 reached that partition 7 cycles later.
+   * - status reads 0 right after a register reset
+     - ``lane_registers.sv``: the status copy was reset with ``reg_rst_n``. It is now kept, and cleared
+       only while the core's status is all zero (f176197).
+     - ``registers_tb``: 8 of 9 reads held across a register reset failed (``STATUS`` read
+       ``00000003``, six counters 0). The four-state bench now reads every status register from the
+       first cycle after reset.
+   * - header limit flag from a later block's point
+     - ``coder_control.sv``: the flag compared the kept count with the point of the next block loaded
+       into the released half. The target is now latched when the block finishes (e9243d7).
+     - coder unit test set ``held`` (pairs read 2,500 cycles late): blocks 2, 3 and 15 had flag bit 0
+       set.
+   * - a frame-start block cut short mixes rate settings
+     - ``lane_input.sv``, ``lane_dispatch.sv``: the weights were taken at the first column of every
+       frame-start block. The dispatcher now takes weights and rate settings together once the block's
+       last column is in the FIFO, so a block cut short latches nothing (a90b9b7).
+     - ``dispatch_tb``: blocks 9, 28 and 29 took the cut block's weights.
+   * - a synchroniser's first stage may end a scan chain
+     - ``flow/matane_lane.mk`` passed ``\.meta\$`` to the scan steps, which matched no name. It now
+       passes ``\.meta$``, and the floorplan check fails a chain that ends on a ``.meta`` flop (b0d5533).
+     - checks unit case ``scan_end_meta_last`` fails, ``scan_end_meta_inside`` passes.
+   * - the four-state run sends no packet
+     - ``bpc_write.sv``: ``pending_pick`` was a continuous assignment from a function that reads module
+       state, which Icarus evaluates only when the argument changes. It is now computed in
+       ``always_comb`` (cad0645).
+     - ``xprop_sim.py`` now requires the packet (case ``xprop_no_packet``). Before: 0 packets in 20,000
+       cycles, reported as a pass. After: one packet at 4,861 cycles, no unknown sample.
+
+The bench figures are unchanged by the mends: 2.147 samples per cycle at 3.529 MQ decisions per sample
+on the workload, and a truncation latency of 35 cycles there and 39 at most over the runs (bench runs
+on 65af8ed).
+
+Weaknesses found on the way and left as they are:
+
+- Fault 3's mend waits a fixed 31 cycles, which rests on the estimator's stream ending at most 27
+  cycles after the partition samples a block's last column. A longer estimator pipeline needs a longer
+  wait. The lane bench does not show fault 3 (the wrong partition was picked after the first estimate
+  beat), so only the unit test covers it.
+- The status handshake stops during a register reset, so right after one in mid-traffic the copy can be
+  older than the interface's bound of 64 ``clk`` plus 4 ``reg_clk`` cycles until the next snapshot
+  crosses.
+- A register reset alone at power-up, without ``rst_n``, leaves the status copy unknown until the first
+  snapshot crosses.
+
+Flow fault: ECO on a routed database
+------------------------------------
+
+The rate partition's ECO stopped at its first repair, deterministically::
+
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+A swap by odb in the same session, ahead of the repair or after it, did not stop, and neither did the
+repair with the signal wires taken off first. The extracted parasitics stay in force when the wires go
+(worst setup 15.5 ps before and after), and the same repair then ended at +24.5 ps. The stage already
+took every signal wire off before its full global route, so it now does so ahead of the repairs
+(5b85b30).
