@@ -33,15 +33,15 @@ matane_lane,wire_length_um,333345
 rate_part,bench_mq_decisions_per_sample,3.529
 rate_part,bench_samples_per_cycle,2.147
 rate_part,bench_truncation_latency_cycles,35
-rate_part,cell_area_um2,3618.7
-rate_part,core_area_um2,9690.45
-rate_part,die_area_um2,10088.8
+rate_part,cell_area_um2,3604.31
+rate_part,core_area_um2,9701.97
+rate_part,die_area_um2,10104.1
 rate_part,excepted_endpoints,0
 rate_part,exceptions,5
-rate_part,hold_slack_ns,0.010569
+rate_part,hold_slack_ns,0.005208
 rate_part,period_ns,1.111
-rate_part,power_mw,17.209
-rate_part,setup_slack_ns,0.005561
+rate_part,power_mw,17.2443
+rate_part,setup_slack_ns,0.005209
 rate_part,synth_cells,24499
 rate_part,timed_endpoints,14545
-rate_part,wire_length_um,198684
+rate_part,wire_length_um,189586
