@@ -72,11 +72,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The pitch is the largest up to 5.4 um, in steps of 0.048 um, at which an offset leaves 0.5 um: the
+# partitions' edges follow their derived outlines, and with the coder partition 142.344 um wide no
+# offset at 5.4 um left more than 0.46 um.
 set m5_pair [expr {2 * 0.12 + 0.072}]
-lassign [strap_offset 5.4 $m5_pair [expr {[$core xMin] / double($dbu)}] $vertical_edges] m5_offset m5_room
-puts [format "pdn: M5 pairs at offset %.2f um, %.2f um from the nearest partition edge" $m5_offset $m5_room]
+for {set step 0} {$step <= 8} {incr step} {
+  set m5_pitch [expr {5.4 - 0.048 * $step}]
+  lassign [strap_offset $m5_pitch $m5_pair [expr {[$core xMin] / double($dbu)}] $vertical_edges] m5_offset m5_room
+  if {$m5_room >= 0.5} {
+    break
+  }
+}
+puts [format "pdn: M5 pairs at pitch %.3f um, offset %.2f um, %.2f um from the nearest partition edge" \
+  $m5_pitch $m5_offset $m5_room]
 if {$m5_room < 0.5} {
-  error "pdn: no M5 strap offset leaves 0.5 um beside every partition edge"
+  error "pdn: no M5 strap pitch and offset leave 0.5 um beside every partition edge"
 }
 
 # TOP GRID
@@ -86,7 +96,7 @@ if {$m5_room < 0.5} {
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
