@@ -94,3 +94,59 @@ repair with the signal wires taken off first. The extracted parasitics stay in f
 (worst setup 15.5 ps before and after), and the same repair then ended at +24.5 ps. The stage already
 took every signal wire off before its full global route, so it now does so ahead of the repairs
 (5b85b30).
+
+Flow fault: the top's M5 straps
+-------------------------------
+
+The partitions' outlines follow their synthesised area, and the coder partition came out 142.344 um wide
+at the new RTL (22,872 um2). The top's grid stage then stopped::
+
+    pdn: M5 pairs at offset 4.66 um, 0.46 um from the nearest partition edge
+
+since the top's M5 strap pairs must keep 0.5 um from every partition edge, where the partitions' M5 pins
+are reached, and no offset at their 5.4 um pitch did. The pairs now take the largest pitch up to 5.4 um,
+in 0.048 um steps, at which an offset keeps that room: 5.352 um here, with 0.73 um (22c9824). The
+stage stops as before if no pitch does.
+
+Closing run
+-----------
+
+``make signoff`` was started in a clean clone with an empty build folder at 65af8ed, after the RTL
+freeze and the ECO fix. The later commits pulled into that folder while it ran touched only documents,
+``signoff/pending`` and, before the top's grid stage first ran, ``flow/pdn_top.tcl``. The run was
+not left to itself:
+
+- The top's grid stage stopped (above), which ended ``make signoff`` while the partitions' sign-off
+  was starting. The top was then started again by hand from that stage
+  (``make LEVEL=matane_lane final``) at 22c9824.
+- Each partition's figures moved from those in ``runs/signoff.csv``, so each was judged with
+  ``--record`` in its own default folder, by hand: the rate partition after its ``make signoff`` run
+  had passed every item but ``record`` (its wire length, 189,586 um against 198,684), and the coder
+  partition in place of its ``make signoff`` run, which was stopped at its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage reached
+     - figures
+   * - rate_part
+     - SIGNOFF PASS, 27 items, recorded
+     - setup +5.2 ps, hold +5.2 ps at FF, 17.24 mW, die 10,104 um2, cell area 3,604.3 um2,
+       utilization 52.50%, SLVT 8.20%, hold buffers 5.58% of cell area
+   * - coder_part
+     - final stage and views; sign-off under way
+     - final setup +18.6 ps, hold +8.2 ps at FF (closure round: 2 cells changed), register and SRAM
+       clock pins 266.6 to 295.9 ps at SS (29.3 ps, mean 280.6) from its routed views, utilization
+       54.02%, SLVT 10.77%, hold buffers 6.14%, die 22,872 um2
+   * - matane_lane
+     - placement, then the later stages
+     - not judged in this record
+
+The rate partition's hold at FF, +5.2 ps, is half of the tenth pass's. Flat timing has read hold inside
+a block 4 to 6 ps worse than the block alone, so the rate partition's hold in flat timing is the first
+figure to read once the top is routed.
+
+Not run in this pass: the top's detailed route, ECO, closure, swap and sign-off, flat timing, the clock
+targets on the routed lane, the IR sum, the scan shift simulation and the ten worst boundary paths. The
+``matane_lane:ir`` row ('tool:') is to be tried again in the top's sign-off.

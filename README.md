@@ -14,24 +14,21 @@ the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 pass): the four coder partitions in the quadrants, the rate partition as the vertical strip between the coder
 columns, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
 
-The design is not signed off yet. The floorplan was revised after the first full pass: the rate partition
-is now a vertical strip between the west and east coder columns, which brings it to its 52% utilization,
-and the coder partitions are taller (ninth pass, `runs/ninth_pass.rst`). In the tenth pass
-(`runs/tenth_pass.rst`) the rate partition was signed off on it with the third clock-tree attempt
-(SIGNOFF PASS: 52.72% utilization, setup +5.6 ps, hold +10.6 ps at FF, its registers and SRAM clock pins
-within 32.4 ps at SS on the routed extraction). The coder partition's first routed build failed sign-off
-on two faults of the flow, both fixed: the scan tail stage had moved logic behind a shared repair buffer
-to another register, and the global-route stage had clocked an SRAM 41.5 ps early on a wrong clock-wire
-estimate. The top has been taken to global route on the routed partitions' views (tap spread 4.2 ps at
-SS and FF). The closing run, `make signoff` from an empty build folder, is under way; it is recorded in
-`runs/tenth_pass.rst` with the commit each part ran at. The figures below are the eighth pass's, on the
-old floorplan, unless marked: there the top read SIGNOFF OPEN with 28 items passed (setup +16.2 ps, hold
-+5.0 ps at FF; the one open item ir, whose solver lumps each partition at one node, a 'tool:' row), both
-partitions were signed off, flat timing passed at SS and FF, and the clock targets were missed inside the
-coder partition's tree.
+The design is not signed off yet. Six faults of the lane's function were mended in the eleventh pass
+(`runs/eleventh_pass.rst`), each with a test that failed before, so every level is being built again from
+synthesis in the closing run (`make signoff` in a clean clone). In it the rate partition is signed off
+(SIGNOFF PASS, 27 items: setup +5.2 ps, hold +5.2 ps at FF, 52.50% utilization), and the coder partition
+reached its final stage at setup +18.6 ps, hold +8.2 ps at FF and 54.02% utilization, with its register
+and SRAM clock pins within 29.3 ps at SS; its sign-off and the top's layout were under way when the
+record was written. The floorplan is the revised one of the ninth pass (`runs/ninth_pass.rst`), with the
+rate partition as a vertical strip between the coder columns. The top's figures below are the eighth
+pass's, on the old floorplan, unless marked: there the top read SIGNOFF OPEN with 28 items passed (setup
++16.2 ps, hold +5.0 ps at FF; the one open item ir, whose solver lumps each partition at one node, a
+'tool:' row), flat timing passed at SS and FF, and the clock targets were missed inside the coder
+partition's tree.
 `signoff/pending` lists every miss with its figure.
 
-![The rate partition on the revised floorplan after its final stage (ninth pass): a strip of 30 x 336 um with its histogram SRAMs at the two ends](runs/rate_part_final.png)
+![The rate partition on the revised floorplan after its final stage (closing run, eleventh pass): a strip of 30 x 336 um with its histogram SRAMs at the two ends](runs/rate_part_final.png)
 
 ## Targets
 
@@ -40,18 +37,18 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | rate partition signed off on the revised floorplan at +5.6 ps setup and +10.6 ps hold at FF (tenth pass, commit 0a7855f); on the old floorplan rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF OPEN at +16.2 ps setup and +5.0 ps hold at FF, ir open on a 'tool:' row (eighth pass, `runs/eighth_pass.rst`) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | closing run at cad0645: rate partition signed off at +5.2 ps setup and +5.2 ps hold at FF, coder partition's final stage at +18.6 ps and +8.2 ps (eleventh pass); before the RTL mends, rate partition signed off on the revised floorplan at +5.6 ps setup and +10.6 ps hold at FF (tenth pass, commit 0a7855f); on the old floorplan rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF OPEN at +16.2 ps setup and +5.0 ps hold at FF, ir open on a 'tool:' row (eighth pass, `runs/eighth_pass.rst`) |
 | setup and hold, flat across both levels | no negative slack at SS and FF | setup +4.9 ps at SS and +193.5 ps at FF, hold +22.6 ps at SS and +5.0 ps at FF; inter-partition hold at least 56.9 ps (`scripts/flat_timing.py`, eighth pass) |
-| SLVT cells | at most 35% | 12.38% of the lane's cells (`scripts/cell_targets.py`, eighth pass) |
+| SLVT cells | at most 35% | 10.51% of the partitions' cells in the closing run (eleventh pass); 12.38% of the lane's cells (`scripts/cell_targets.py`, eighth pass) |
 | insertion delay, clock pin to any flop | at most 595 ps | 646.5 ps at SS (`scripts/clock_targets.py`, eighth pass) |
 | clock skew across the lane | at most 100 ps | 222.3 ps at SS and 130.8 ps at FF (eighth pass) |
 | arrival spread across the five H-tree taps | at most 15 ps | 3.1 ps at SS and 3.0 ps at FF on the placed top (tree stage); 19.9 ps at SS and 20.6 ps at FF on the routed top (eighth pass) |
-| hold buffers | under 10% of cell area | 8.11% of the lane's cell area (eighth pass) |
-| throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit c6b9655) |
-| truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit c6b9655) |
+| hold buffers | under 10% of cell area | 6.08% of the partitions' cell area in the closing run (eleventh pass); 8.11% of the lane's cell area (eighth pass) |
+| throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit cad0645) |
+| truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit cad0645) |
 | static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.864% on VDD and 1.952% on VSS, the top read at its own cells, 1.394% and 1.519% (`scripts/ir_sum.py`, eighth pass); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
-| utilization | 54% coder partition, 52% rate partition | revised floorplan, tenth pass: rate partition 52.72% on its signed-off build, coder partition 53.45% on its first routed build, which failed sign-off on a flow fault since fixed (`scripts/cell_targets.py`); on the old floorplan the signed-off builds read coder 54.58% and rate 36.31% |
-| die area | coder partition at most 22,900 um2, rate partition 10,300, lane 135,000 | revised floorplan: coder 22,869 um2 (141.144 x 162.024 um), rate 10,089 um2 (30.024 x 336.024 um) (ninth pass) |
+| utilization | 54% coder partition, 52% rate partition | closing run at cad0645 (`scripts/cell_targets.py`, eleventh pass): coder partition 54.02%, rate partition 52.50% on its signed-off build; on the old floorplan the signed-off builds read coder 54.58% and rate 36.31% |
+| die area | coder partition at most 22,900 um2, rate partition 10,300, lane 135,000 | closing run at cad0645: coder 22,872 um2 (142.344 x 160.68 um), rate 10,104 um2 (eleventh pass) |
 
 ## RTL freeze
 
