@@ -140,8 +140,20 @@ not left to itself:
        clock pins 266.6 to 295.9 ps at SS (29.3 ps, mean 280.6) from its routed views, utilization
        54.02%, SLVT 10.77%, hold buffers 6.14%, die 22,872 um2
    * - matane_lane
-     - placement, then the later stages
-     - not judged in this record
+     - tree stage done, global route under way
+     - placement (ideal clocks) setup -158.2 ps; tree stage setup -10.2 ps, hold -0.6 ps at FF; taps
+       within 4.0 ps at SS (153.7 to 157.7 ps); top leaves 426.4 to 471.2 ps at SS against the window of
+       423.3 to 453.3 ps (taps' mean + 281.6 +/- 15), 17.9 ps late at most (``east``)
+
+The top's worst paths at placement run into ``u_dispatch.ld_weight`` (-158.2 ps) and to the coder
+partitions' scan outputs in the functional mode (-63.5 ps at most). The first starts at a flop named
+``u_dispatch.commit_stamp[2]``: the commit registers and the load bus stage take the same tag bits every
+cycle, synthesis merged them, and the merged flops sit by the commit logic, far from the weight mux. The
+tree stage's repair brought the worst path to -10.2 ps. Loading the commit registers only at a commit
+keeps them apart; in a scratch build of the top on this run's partition views that change read -48.4 ps
+into ``ld_weight`` and -56.8 ps worst at placement (scan_out[44]), with the top unit tests and the lane
+bench unchanged. It is not in this run, whose partitions were judged on the lane's RTL at cad0645; it is
+to be judged at global route in the next.
 
 The rate partition's hold at FF, +5.2 ps, is half of the tenth pass's. Flat timing has read hold inside
 a block 4 to 6 ps worse than the block alone, so the rate partition's hold in flat timing is the first

@@ -19,8 +19,9 @@ The design is not signed off yet. Six faults of the lane's function were mended 
 synthesis in the closing run (`make signoff` in a clean clone). In it the rate partition is signed off
 (SIGNOFF PASS, 27 items: setup +5.2 ps, hold +5.2 ps at FF, 52.50% utilization), and the coder partition
 reached its final stage at setup +18.6 ps, hold +8.2 ps at FF and 54.02% utilization, with its register
-and SRAM clock pins within 29.3 ps at SS; its sign-off and the top's layout were under way when the
-record was written. The floorplan is the revised one of the ninth pass (`runs/ninth_pass.rst`), with the
+and SRAM clock pins within 29.3 ps at SS. The top passed its tree stage at setup -10.2 ps and hold -0.6 ps
+at FF, with the five H-tree taps within 4.0 ps at SS. The coder partition's sign-off and the top's later
+stages were under way when the record was written. The floorplan is the revised one of the ninth pass (`runs/ninth_pass.rst`), with the
 rate partition as a vertical strip between the coder columns. The top's figures below are the eighth
 pass's, on the old floorplan, unless marked: there the top read SIGNOFF OPEN with 28 items passed (setup
 +16.2 ps, hold +5.0 ps at FF; the one open item ir, whose solver lumps each partition at one node, a
@@ -66,8 +67,9 @@ CI runs `bash .ci/run`, which installs what the tests need and then calls the te
 
     make ci
 
-On a clean clone with an empty HOME it took 13.5 minutes in the tenth pass, at commit 0819b5e, with partition builds running beside it (the lane's mutants set the
-pace; the coder partition's flow through global placement runs beside them).
+On a clean clone with an empty HOME it took about 24 minutes in the eleventh pass, at commit 599f3cb,
+with the closing run's top and the coder partition's sign-off running beside it (the coder partition's
+flow through global placement sets the pace).
 
 It checks that `designs/*.json` match the sources, runs the testbench through `signoff` on every
 level, its mutants and its line and branch coverage on the lane, runs the model's tests (`tests/model`) and every unit test
