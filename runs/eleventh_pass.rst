@@ -135,7 +135,7 @@ not left to itself:
      - setup +5.2 ps, hold +5.2 ps at FF, 17.24 mW, die 10,104 um2, cell area 3,604.3 um2,
        utilization 52.50%, SLVT 8.20%, hold buffers 5.58% of cell area
    * - coder_part
-     - final stage and views; sign-off under way
+     - SIGNOFF FAIL, 26 items passed, recorded; mutants 25 of 30 caught (83.3%, at least 85)
      - final setup +18.6 ps, hold +8.2 ps at FF (closure round: 2 cells changed), register and SRAM
        clock pins 266.6 to 295.9 ps at SS (29.3 ps, mean 280.6) from its routed views, utilization
        54.02%, SLVT 10.77%, hold buffers 6.14%, die 22,872 um2
@@ -154,6 +154,13 @@ keeps them apart; in a scratch build of the top on this run's partition views th
 into ``ld_weight`` and -56.8 ps worst at placement (scan_out[44]), with the top unit tests and the lane
 bench unchanged. It is not in this run, whose partitions were judged on the lane's RTL at cad0645; it is
 to be judged at global route in the next.
+
+The coder partition's sign-off (``--record``, 4,282 s) passed every item but ``mutants``. Its mutant
+sample changed with the RTL and 5 of 30 survive: a load-slot constant and a reset term in
+``bpc_fetch.sv``, two level codes in ``estimator_count.sv``, and ``finish_target``'s bit 5 stuck at 0 in
+its reset value, which is the reset value and so cannot be caught. Tests that kill the other four are not
+yet written, and the miss stands in ``signoff/pending``. Its recorded figures: cell area 8,128.7 um2,
+wire length 375,273 um, 59.54 mW, setup +17.6 ps and hold +8.2 ps.
 
 The rate partition's hold at FF, +5.2 ps, is half of the tenth pass's. Flat timing has read hold inside
 a block 4 to 6 ps worse than the block alone, so the rate partition's hold in flat timing is the first

@@ -2,18 +2,18 @@ name,figure,value
 coder_part,bench_mq_decisions_per_sample,3.529
 coder_part,bench_samples_per_cycle,2.147
 coder_part,bench_truncation_latency_cycles,35
-coder_part,cell_area_um2,8249.06
-coder_part,core_area_um2,22527.9
-coder_part,die_area_um2,22861.4
+coder_part,cell_area_um2,8128.73
+coder_part,core_area_um2,22541.5
+coder_part,die_area_um2,22871.8
 coder_part,excepted_endpoints,0
 coder_part,exceptions,5
-coder_part,hold_slack_ns,0.008322
+coder_part,hold_slack_ns,0.008214
 coder_part,period_ns,1.111
-coder_part,power_mw,59.9428
-coder_part,setup_slack_ns,0.004825
-coder_part,synth_cells,51232
-coder_part,timed_endpoints,34504
-coder_part,wire_length_um,408982
+coder_part,power_mw,59.5427
+coder_part,setup_slack_ns,0.017625
+coder_part,synth_cells,52771
+coder_part,timed_endpoints,34552
+coder_part,wire_length_um,375273
 matane_lane,bench_mq_decisions_per_sample,3.529
 matane_lane,bench_samples_per_cycle,2.147
 matane_lane,bench_truncation_latency_cycles,35

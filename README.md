@@ -20,8 +20,9 @@ synthesis in the closing run (`make signoff` in a clean clone). In it the rate p
 (SIGNOFF PASS, 27 items: setup +5.2 ps, hold +5.2 ps at FF, 52.50% utilization), and the coder partition
 reached its final stage at setup +18.6 ps, hold +8.2 ps at FF and 54.02% utilization, with its register
 and SRAM clock pins within 29.3 ps at SS. The top passed its tree stage at setup -10.2 ps and hold -0.6 ps
-at FF, with the five H-tree taps within 4.0 ps at SS. The coder partition's sign-off and the top's later
-stages were under way when the record was written. The floorplan is the revised one of the ninth pass (`runs/ninth_pass.rst`), with the
+at FF, with the five H-tree taps within 4.0 ps at SS. The coder partition's sign-off passed every item but
+mutants (25 of 30 caught, against 85%), and the top's global route was under way when the record was
+written. The floorplan is the revised one of the ninth pass (`runs/ninth_pass.rst`), with the
 rate partition as a vertical strip between the coder columns. The top's figures below are the eighth
 pass's, on the old floorplan, unless marked: there the top read SIGNOFF OPEN with 28 items passed (setup
 +16.2 ps, hold +5.0 ps at FF; the one open item ir, whose solver lumps each partition at one node, a
