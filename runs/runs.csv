@@ -44,5 +44,5 @@ rate_part_final_10,rate_part,RTL a9e29de; revised floorplan; tree stage third at
 coder_part_final_10a,coder_part,RTL a9e29de; revised floorplan; tree stage third attempt; scan tail fault (function) and SRAM driver on the tree's first level (window 75.3 ps SS); sign-off FAIL,final,+0.2,0.0,+9.6,0,not run,,7998.3,53.45,12.62,tenth_pass.rst
 matane_lane_grt_10,matane_lane,revised top on the routed partition views; taps 4.2 ps SS and FF; overflow beside the H-tree listed,grt,-80.7,-108.1,-2.1,70 (12 beside the H-tree),not run,,,,,tenth_pass.rst
 rate_part_final_11,rate_part,RTL cad0645; closing run; sign-off PASS recorded,final,+5.2,0.0,+5.2,0,0,,3604.3,52.50,8.20,eleventh_pass.rst
-coder_part_final_11,coder_part,RTL cad0645; closing run; closure round 2 cells; clock pins 266.6 to 295.9 ps SS,final,+18.6,0.0,+8.2,0,not run,,,54.02,10.77,eleventh_pass.rst
+coder_part_final_11,coder_part,RTL cad0645; closing run; closure round 2 cells; clock pins 266.6 to 295.9 ps SS,final,+18.6,0.0,+8.2,0,0,,8128.7,54.02,10.77,eleventh_pass.rst
 matane_lane_cts_11,matane_lane,RTL cad0645; closing run; M5 pairs at 5.352 um; taps 4.0 ps SS; top leaves 426.4 to 471.2 ps SS,cts,-10.2,-26.0,-0.6,not run,not run,,,,,eleventh_pass.rst
