@@ -330,6 +330,11 @@ NEAR_LIMIT = [(1673711575, 6, 0.4, 8, 1), (179423724, 10, 0.3, 8, 3)]
 # Seeds of striped blocks whose point in the steep_pass run lies within 64
 # estimated bits of the segment limit.
 STRIPED = [100, 109, 114, 122]
+# Weights against the threshold met that keep the plane-0 cleanup pass of the
+# flat block and the plane-12 cleanup pass of the seam block, each near the
+# middle of its window. The seam block also takes -128 as component 3.
+FLAT_MARGIN = -57
+SEAM_MARGIN = -251 + 128
 DENSE_BLOCKS = 26
 LIGHT_BLOCKS = 18
 # The threshold frames that follow first_frame.
@@ -614,6 +619,59 @@ def steep_pass_striped(case, pool):
     case.meta["striped"] = blocks
 
 
+def flat_plane(rng):
+    """A plane-1 sample in a corner and every other sample in plane 0."""
+    samples = [[signed(rng, 1) for _ in range(32)] for _ in range(32)]
+    samples[0][0] = signed(rng, 2 + rng.randrange(2))
+    return samples
+
+
+def stripe_seams(rng):
+    """Plane-12 samples on the first row of stripes 1 to 7, each with a plane-5
+    sample above and to its right, under one plane-13 sample."""
+    samples = blank()
+    samples[0][31] = signed(rng, 0x2000 + rng.randrange(0x2000))
+    for stripe in range(1, 8):
+        for x in range(31):
+            samples[4 * stripe][x] = signed(rng, 0x1000 + rng.randrange(0x1000))
+            samples[4 * stripe - 1][x + 1] = signed(rng, 32 + rng.randrange(32))
+    return samples
+
+
+def steep_pass_edges(case, pool):
+    """A second phase of three blocks at the edges of the estimator's counts.
+
+    A block whose plane-12 samples sit on the first row of stripes 1 to 7, so
+    that they are coded in the cleanup pass of plane 12, while the sample above
+    and to the right of each is in plane 5. Its weight keeps that pass and no
+    later one. A block of 9 rows, whose last stripe has a single row. A block
+    with 1,020 samples that become significant in the plane-0 cleanup pass,
+    whose distortion count of 9,180 passes 8,192, with its weight set so that
+    this pass is kept.
+    """
+    case.phases = 2
+    rng = random.Random(SEED + 53)
+    frames = Frames()
+    flat = pool.add(flat_plane(rng))
+    seams = pool.add(stripe_seams(rng))
+    short = pool.add(crop(laplacian(rng, 2.5), 32, 9))
+    zero = pool.add(blank())
+    case.config += rate_config(1, 1_300_000, 9, 96, weights({0: (32, 0, 0, 0)}, 0x80000000))
+    case.config.append((1, EDGE + 4 * 3, edge_word(low_height=9)))
+    # All coders are idle, so the blocks go round the coders in turn. Empty
+    # blocks put the three on the first partition, the short one on its first coder.
+    case.entries.append(Entry(frames.tag(True, 0, 6, 3), seams, phase=1))
+    for n in range(7):
+        block = short if n == 3 else zero
+        case.entries.append(Entry(frames.tag(False, 0, 3, 0, last_row=n == 3), block, phase=1))
+    case.entries.append(Entry(frames.tag(False, 0, 5, 0), flat, phase=1))
+    for number, offset in ((len(case.entries) - 9, SEAM_MARGIN), (len(case.entries) - 1, FLAT_MARGIN)):
+        threshold = threshold_before(case, pool, number)
+        level = Tag.parse(case.entries[number].tag).level
+        case.config.append((1, BAND_WEIGHT + 4 * level, (threshold + offset) & 0xFF))
+    case.meta["edges"] = (flat, seams, short)
+
+
 def corner_block(rng, plane, x, y):
     """A sample in plane plane at (x, y), ringed by samples whose top bit is in
     the plane below, so that the ring is coded in the next significance pass."""
@@ -815,8 +873,8 @@ RUNS = (workload, reset_core, reset_reg, backpressure, frame_boundary, ecc, part
 
 # Blocks added to a run after all the runs above have their blocks, so that the
 # pool numbers of the other runs stay as they were.
-EXTENSIONS = {"steep_pass": steep_pass_striped, "first_frame": first_frame_thresholds, "sparse": sparse_halves,
-              "partial": partial_small}
+EXTENSIONS = (("steep_pass", steep_pass_striped), ("first_frame", first_frame_thresholds), ("sparse", sparse_halves),
+              ("partial", partial_small), ("steep_pass", steep_pass_edges))
 
 
 # PURPOSE OF EACH RUN
@@ -896,6 +954,12 @@ def check(case, pool):
                 lengths = [q.length for q in estimate(samples, 32, 32, packet.weight).passes]
                 kept = sum(lengths[:packet.truncation])
                 require(7680 - 64 < kept <= 7680, case, "a striped block's point is not at the segment limit")
+        packets = {case.entries[number].block: packet for number, packet in case.packets}
+        flat, seams, short = case.meta["edges"]
+        counts = [q.count for q in estimate(columns_to_samples(pool.blocks[flat]), 32, 32).passes]
+        require(packets[flat].truncation == 4 and counts[3] >= 8192, case, "the flat block's cleanup pass is not kept")
+        require(packets[seams].truncation == 4, case, "the seam block does not stop after the plane-12 cleanup pass")
+        require(packets[short].height % 4 == 1, case, "the short block's last stripe has more than one row")
     elif case.name == "back_to_back":
         require(max(frame_totals(case)) == 11, case, "frames")
         require(write_too_early_differs(case, pool), case, "the write would change no packet if it served its own frame")
@@ -1032,7 +1096,7 @@ def build(selected=None):
     pool = Pool()
     cases = []
     made = [run(pool, random.Random(rng.getrandbits(32))) for run in RUNS]
-    for name, extend in EXTENSIONS.items():
+    for name, extend in EXTENSIONS:
         for case in made:
             if case.name == name:
                 extend(case, pool)
