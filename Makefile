@@ -12,10 +12,12 @@ THREADS := 4
 ROUTE_THREADS := $(if $(filter rate_part,$(LEVEL)),3,8)
 # The routed database that fill and stream start from: detailed routing's, the ECO's where the level needs
 # one, or the closure round's (closure/6_4_eco) where the ECO's own route leaves misses.
-# The top takes one too: its ECO ends on a last global route and slew repair after its hold repair, and
-# the seventh pass read -19.4 ps of hold at FF and three slew misses on its routed result.
-ECO_LEVELS := rate_part coder_part matane_lane
+# The top's closure round works on detailed routing's database, without the ECO stage. The ECO routes the
+# whole level again, and at the top each detailed route takes hours (3 h 47 min on 8 threads), while the
+# closure round keeps every wire that it does not change.
+ECO_LEVELS := rate_part coder_part
 CLOSURE_LEVELS := coder_part matane_lane
+CLOSURE_INPUT = $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route)
 # The top's closure round read +16.4 ps of setup on its estimates and -8.3 ps routed (eighth pass): a
 # threshold swap on the routed database (swap/6_4_eco) follows it.
 SWAP_LEVELS := matane_lane
@@ -221,17 +223,17 @@ $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
 	@cat $(B)/reports/6_4_eco_before.txt
 
 # CLOSURE ECO
-# A second ECO round on the ECO's routed database that keeps the wires of the nets it leaves alone. It runs
-# in the folder closure/, where 6_3_route.odb is the ECO's routed database, so that the ECO's extraction
-# and route scripts serve it unchanged; only its repair (flow/eco_close.tcl) is its own.
+# An ECO round that keeps the wires of the nets it leaves alone, on the ECO's routed database (at the top,
+# on detailed routing's). It runs in the folder closure/, where 6_3_route.odb is that database, so that the
+# ECO's extraction and route scripts serve it unchanged; only its repair (flow/eco_close.tcl) is its own.
 closure: $(B)/closure/6_4_eco.odb
 
-$(B)/closure/6_4_eco.md5: $(B)/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_close.tcl flow/partition_loads.tcl flow/shift_mode.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
+$(B)/closure/6_4_eco.md5: $(B)/$(CLOSURE_INPUT).odb $(SDC) flow/open_corners.tcl flow/eco_extract.tcl flow/eco_close.tcl flow/partition_loads.tcl flow/shift_mode.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
 	@mkdir -p $(B)/closure/reports
 	$(call stamp,$(ROUTE_THREADS))
 
 $(B)/closure/6_4_eco.odb: $(B)/closure/6_4_eco.md5
-	ln -sfn ../6_4_eco.odb $(B)/closure/6_3_route.odb
+	ln -sfn ../$(CLOSURE_INPUT).odb $(B)/closure/6_3_route.odb
 	BUILD_DIR=$(B)/closure $(OPENROAD) -log $(LOGS)/6_5_closure_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_5_closure_extract.log; exit 1; }
 	BUILD_DIR=$(B)/closure $(OPENROAD) -log $(LOGS)/6_5_closure.log flow/eco_close.tcl > $(LOGS)/6_5_closure.out 2>&1 || { tail -5 $(LOGS)/6_5_closure.out; exit 1; }
 	@rm -f $(B)/closure/6_4_eco_pins.txt
