@@ -113,7 +113,7 @@ The own checks (`make own-checks`, scripts under `scripts/`) cover what `signoff
 timing across both levels, the clock targets of the lane, cell shares and utilization, the summed IR drop,
 a four-state simulation in Icarus and a scan shift simulation through every chain.
 
-Every level passes through an ECO stage after detailed routing (`flow/eco.tcl`). On the routed layout's
+Each partition passes through an ECO stage after detailed routing (`flow/eco.tcl`). On the routed layout's
 own extraction it delays the clock gates whose registers run early of the level's mean, gives registers
 whose setup miss comes from an early capture clock a delay cell of their own on their clock pins
 (useful skew, `flow/clock_balance.tcl`), gives clock nets whose far pins exceed 50 ps of slew a second
@@ -127,9 +127,10 @@ from global routes and stopped there on both partitions. In the flow's shift mod
 free (`flow/shift_mode.tcl`): an ICG whose SE is held at 1 passes no clock edge in OpenROAD's timer, so
 the gated registers' scan inputs would go untimed; sign-off holds it at 1 and times them.
 
-The coder partition and the top then take a closure round on the ECO's routed database (`make LEVEL=NAME
-closure`, `flow/eco_close.tcl`), since the ECO's full reroute leaves a few misses that its global-route
-estimates did not show. Timed on the routed layout's own extraction, it gives clock nets whose far
+The coder partition then takes a closure round on the ECO's routed database (`make LEVEL=NAME closure`,
+`flow/eco_close.tcl`), since the ECO's full reroute leaves a few misses that its global-route estimates did
+not show. The top takes the closure round straight on detailed routing's database and no ECO stage,
+because a detailed route of the top takes hours and the ECO routes the whole level again. Timed on the routed layout's own extraction, it gives clock nets whose far
 registers exceed 50 ps of slew a second driver, repairs slew (a net whose route
 runs round an SRAM gets a repeater on the far side of its detour, where repair_design, which buffers along
 the placement tree, leaves a miss), setup by sizing and hold in both modes with small margins, legalises the new and resized cells with every other cell held,
