@@ -791,8 +791,12 @@ if {$corner eq "SS"} {
     }
   }
   # The names go as one plain string, because a Tcl list escapes their brackets once more.
+  # The local trees take no non-default rule. With the builder's double spacing on their upper nets (156
+  # rules), every global route of the top went on, after its ten congestion iterations, to drop one such
+  # rule at a time and iterate again (GRT-0273), about 90 s a rule, over 50 minutes for the first route.
   clock_tree_synthesis -clk_nets [join [concat $local_nets $gated_nets reg_clk]] \
-    -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -dont_use_dummy_load
+    -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -dont_use_dummy_load \
+    -apply_ndr none
   source flow/clock_pins.tcl
   reconnect_dropped_clock_pins $block $local_sinks
 
