@@ -34,7 +34,11 @@ foreach port_object [get_ports {scan_en test_mode scan_in*}] {
 # at 0.67 ns of slew while they were held.
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 update_parasitics -placement
-repair_design
+# Nets that cross the die get a repeater every 120 um. In the closing run a scan output's net ran 300 um
+# unbuffered from the north-west coder partition's corner to the south-east ports; on its global route,
+# which detoured round the congested channels, its wire alone took 300 ps (-143.0 ps in the functional
+# mode), while its placement estimate had met.
+repair_design -max_wire_length 120
 detailed_placement
 set_case_analysis 0 [get_ports {scan_en test_mode scan_in*}]
 
