@@ -237,13 +237,22 @@ Runs
        fails any frame over the cap.
      - R4
    * - ``steep_pass``
-     - 12
+     - 29
      - Blocks with a sample in plane 14 (43 passes) and several hundred samples
        that become significant only in plane 0. Without the last pass the
        search would keep 33 passes or fewer; with it, all 43. The latency figure
        of this run covers the longest estimate stream. A second frame of four
        striped blocks is truncated within 64 bits of the segment limit, which
-       checks the estimator's neighbour counts of plane 11.
+       checks the estimator's neighbour counts of plane 11. A second phase holds
+       a block whose plane-12 samples start stripes 1 to 7 under plane-5
+       samples, kept up to its plane-12 cleanup pass, a block of 9 rows, and a
+       block whose plane-0 cleanup pass has a distortion count of 9,180.
+       In a third phase, on the first partition, a block with its point at
+       pass 35 meets the segment limit in that pass through its termination
+       alone (1,016 bytes before it, 1,017 with it), so it keeps 34 passes and
+       sets the limit flag. Beside it, a row of samples that become significant
+       in turn across a state word brings the next word into the significance
+       pass, while a later word of the stripe has work of its own.
      - R13
    * - ``back_to_back``
      - 20
@@ -402,8 +411,8 @@ figures:
      - 33,348
      - 39
    * - ``steep_pass``
-     - 12
-     - 20,614
+     - 29
+     - 41,460
      - 39
    * - ``back_to_back``
      - 20
@@ -414,10 +423,11 @@ figures:
      - 18,267
      - 26
 
-With the level-7 phases added, ``partial`` gives 16 packets in 10,776 cycles
-and a ``TRUNC_LATENCY_MAX`` of 29 (``signoff run signoff/matane_lane.toml
---only design,bench`` on the RTL of e9243d7), and the other runs give the
-figures above.
+The ``steep_pass`` row is from a bench run with its second and third phases
+on the RTL of cad0645. With the level-7 phases added, ``partial`` gives 16
+packets in 10,776 cycles and a ``TRUNC_LATENCY_MAX`` of 29 (``signoff run
+signoff/matane_lane.toml --only design,bench`` on the RTL of e9243d7), and the
+other runs give the figures above.
 
 The twelve runs took 42 s together under ``signoff run --only bench`` on a
 machine at a load of about 12, over the 40 s allowed; the same binaries took
@@ -540,7 +550,49 @@ prove it because the SRAMs and the coder partitions are cut out of its proof:
        start is still running.
 
 The lane's survivors after this round are listed in ``runs/lane_mutants.rst``.
-The coder partition's own mutant configuration was not run.
+
+The coder partition's draw at cad0645 left eleven survivors. The second phase
+of ``steep_pass`` answers a load-slot constant, a beat-slot bit and a level
+code of the estimator, and its third phase answers three more: bit 5 of the
+finish target (the limit flag), the START match of ``too_long`` (the coder
+then waits for a limit that never comes), and ``current[9]`` in the fetch's
+candidate test. We checked the third phase against each of these in a copy of
+the RTL with the fault put in by hand, not with the command. A level code
+changes no output. Four others cannot be caught from the lane's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``coder_control.sv:245``, ``state == ABORT`` inverted in
+       ``length_write``
+     - Equivalent. No pass end is accepted in ABORT. A block that finishes on
+       its target has ``kept`` equal to ``finish_target``, and one that
+       finishes on ``too_long`` refuses every later pass. On an overflow the
+       state turns to ABORT three cycles after the byte count passes 1,016,
+       and a pass end that left the MQ coder before that is back within two
+       cycles, still in CODE. A later one is over the limit, because the
+       termination adds at least one byte to the count. After ABORT there are
+       no pass ends to accept.
+   * - ``bpc_fetch.sv:192``, ``current`` not cleared by ``rst_n``
+     - Hidden by the block start. The fetch selects only while the controller
+       is in CODE (``pass_limit`` is 0 otherwise), and CODE is entered only
+       through START, whose ``clear`` empties ``current``. Before that,
+       ``current`` reaches only the state read address, with the read enable
+       low.
+   * - ``coder_ring.sv:142``, ``waiting_count`` reset to 2
+     - Hidden by the block start. After a reset the ring is CLOSED, where the
+       count is read only by the room test (2 and 0 both leave room) and
+       nothing is written. Only ``block_start`` leaves CLOSED, and it sets the
+       count to 0.
+   * - ``coder_load.sv:210``, ``!older`` stuck at 1
+     - Not reachable from the lane. It differs only when half 1 is taken with
+       half 0 also queued, which needs a second block to load, 256 columns at
+       least, after the coded block has freed its half and before the coder
+       is idle again. The coder waits that long only while the packer holds
+       its previous block, and then the dispatcher already counts three
+       blocks for it (``HELD_MAX``), so it sends none.
 
 Four-state simulation
 ---------------------

@@ -8,7 +8,7 @@ from pathlib import Path
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from model.coder import SAMPLES_PER_BLOCK  # noqa: E402
+from model.coder import SAMPLES_PER_BLOCK, SEG_MAX, code_block  # noqa: E402
 from model.estimator import estimate  # noqa: E402
 from model.lane import (BAND_WEIGHT, BLOCKS_PER_FRAME, COLUMNS, COMP_WEIGHT, CTRL, EDGE, FRAME_CAP,  # noqa: E402
                         INJECT, START_THRESHOLD, DEFAULTS, Lane, Tag, columns_to_samples, make_tag,
@@ -672,6 +672,66 @@ def steep_pass_edges(case, pool):
     case.meta["edges"] = (flat, seams, short)
 
 
+def thinning(rng, start, share):
+    """Samples whose top plane falls from start with the same odds in every
+    plane, under one plane-14 sample.
+
+    Nearly every sample is coded in significance passes, share of them becoming
+    significant in each, with no link to their neighbours that the contexts could
+    learn. The MQ coder then needs more bits than the estimator's quarter bit
+    per insignificant sample and three per new one.
+    """
+    samples = blank()
+    for y in range(32):
+        for x in range(32):
+            top = start
+            while top >= 0 and rng.random() > share:
+                top -= 1
+            if top >= 0:
+                samples[y][x] = signed(rng, (1 << top) + rng.randrange(1 << top))
+    samples[0][0] = signed(rng, 0x4000 + rng.randrange(0x4000))
+    return samples
+
+
+def word_seam(rng, plane):
+    """A row of plane samples from column 4 to 8 of stripe 1, behind a plane + 1
+    sample in column 3, and a plane + 1 and a plane sample in columns 25 and 26.
+
+    In the significance pass the row becomes significant in turn, so its last
+    sample joins the pass only through the one beside it, which is in the state
+    word before and was insignificant when the pass began. The pair further right
+    gives the stripe a later word with work of its own, which the fetch must not
+    take before that sample's word.
+    """
+    samples = blank()
+    for x, top in [(3, plane + 1)] + [(x, plane) for x in range(4, 9)] + [(25, plane + 1), (26, plane)]:
+        samples[5][x] = signed(rng, (1 << top) + rng.randrange(1 << top))
+    return samples
+
+
+def steep_pass_limit(case, pool):
+    """A third phase with two blocks on the first partition.
+
+    A thinning block whose point is pass 35 and whose pass 35 passes the segment
+    limit only through its termination, so the coder keeps 34 passes and sets
+    the limit flag against a target above 31. A seam block whose row of samples
+    carries the significance pass into the next state word.
+    """
+    case.phases = 3
+    rng = random.Random(SEED + 59)
+    frames = Frames()
+    # Seed 22 leaves 1,016 bytes before the termination of pass 35 and 1,017 with it.
+    limit = pool.add(thinning(random.Random(22), 12, 0.1))
+    seam = pool.add(word_seam(rng, 9))
+    zero = pool.add(blank())
+    case.config += rate_config(2, 1_300_000, 8, 96, weights({0: (32, 0, 0, 0)}))
+    # The phase before ends on slot 4, so the two go to slots 0 and 4, the
+    # partition's first and second coders.
+    for n, block in enumerate((zero, zero, zero, limit, zero, zero, zero, seam)):
+        case.entries.append(Entry(frames.tag(n == 0, 0, 0, 0), block, phase=2))
+    case.meta["limit"] = (limit, seam)
+
+
 def corner_block(rng, plane, x, y):
     """A sample in plane plane at (x, y), ringed by samples whose top bit is in
     the plane below, so that the ring is coded in the next significance pass."""
@@ -874,7 +934,7 @@ RUNS = (workload, reset_core, reset_reg, backpressure, frame_boundary, ecc, part
 # Blocks added to a run after all the runs above have their blocks, so that the
 # pool numbers of the other runs stay as they were.
 EXTENSIONS = (("steep_pass", steep_pass_striped), ("first_frame", first_frame_thresholds), ("sparse", sparse_halves),
-              ("partial", partial_small), ("steep_pass", steep_pass_edges))
+              ("partial", partial_small), ("steep_pass", steep_pass_edges), ("steep_pass", steep_pass_limit))
 
 
 # PURPOSE OF EACH RUN
@@ -960,6 +1020,21 @@ def check(case, pool):
         require(packets[flat].truncation == 4 and counts[3] >= 8192, case, "the flat block's cleanup pass is not kept")
         require(packets[seams].truncation == 4, case, "the seam block does not stop after the plane-12 cleanup pass")
         require(packets[short].height % 4 == 1, case, "the short block's last stripe has more than one row")
+        limit, seam = case.meta["limit"]
+        packet = packets[limit]
+        require(packet.truncation >= 32 and packet.limit_flag and packet.passes == packet.truncation - 1, case,
+                "the thinning block does not meet the segment limit in the pass at its point, above 31")
+        coded = code_block(columns_to_samples(pool.blocks[limit]), 32, 32, 0, packet.truncation, segment_limit=None)
+        require(coded.records[-1].state.count <= SEG_MAX < coded.pass_lengths[-1], case,
+                "the thinning block's last pass is not over the limit through its termination alone")
+        samples = columns_to_samples(pool.blocks[seam])
+        significance = code_block(samples, 32, 32, 0, 2).records[1]
+        earlier = {y // 4 * 8 + x // 4 for y in range(32) for x in range(32)
+                   if abs(samples[y][x]) >> (significance.plane + 1)}
+        around = {10 + 8 * ds + dg for ds in (-1, 0, 1) for dg in (-1, 0, 1)}
+        require(packets[seam].truncation >= 2 and significance.words[10] > 0 and significance.words[14] > 0
+                and not earlier & around, case,
+                "state word 10 of the seam block does not join its significance pass through word 9 alone")
     elif case.name == "back_to_back":
         require(max(frame_totals(case)) == 11, case, "frames")
         require(write_too_early_differs(case, pool), case, "the write would change no packet if it served its own frame")
