@@ -237,7 +237,7 @@ Runs
        fails any frame over the cap.
      - R4
    * - ``steep_pass``
-     - 29
+     - 33
      - Blocks with a sample in plane 14 (43 passes) and several hundred samples
        that become significant only in plane 0. Without the last pass the
        search would keep 33 passes or fewer; with it, all 43. The latency figure
@@ -247,11 +247,11 @@ Runs
        a block whose plane-12 samples start stripes 1 to 7 under plane-5
        samples, kept up to its plane-12 cleanup pass, a block of 9 rows, and a
        block whose plane-0 cleanup pass has a distortion count of 9,180.
-       In a third phase, on the first partition, a block with its point at
-       pass 35 meets the segment limit in that pass through its termination
-       alone (1,016 bytes before it, 1,017 with it), so it keeps 34 passes and
-       sets the limit flag. Beside it, a row of samples that become significant
-       in turn across a state word brings the next word into the significance
+       In a third phase, on the first coder, a block with its point at pass
+       35 meets the segment limit in that pass through its termination alone
+       (1,016 bytes before it, 1,017 with it), so it keeps 34 passes and sets
+       the limit flag. After it, a row of samples that become significant in
+       turn across a state word brings the next word into the significance
        pass, while a later word of the stripe has work of its own.
      - R13
    * - ``back_to_back``
@@ -411,8 +411,8 @@ figures:
      - 33,348
      - 39
    * - ``steep_pass``
-     - 29
-     - 41,460
+     - 33
+     - 41,541
      - 39
    * - ``back_to_back``
      - 20
@@ -553,18 +553,22 @@ The lane's survivors after this round are listed in ``runs/lane_mutants.rst``.
 
 The coder partition's draw at cad0645 left eleven survivors. The second phase
 of ``steep_pass`` answers a load-slot constant, a beat-slot bit and a level
-code of the estimator, and its third phase answers three more: bit 5 of the
-finish target (the limit flag), the START match of ``too_long`` (the coder
-then waits for a limit that never comes), and ``current[9]`` in the fetch's
-candidate test. We checked the third phase against each of these in a copy of
-the RTL with the fault put in by hand, not with the command. A level code
-changes no output. Four others cannot be caught from the lane's ports:
+code of the estimator, and its third phase answers two more: bit 5 of the
+finish target (the limit flag) and ``current[9]`` in the fetch's candidate
+test. A level code changes no output, and five others cannot be caught from
+the lane's ports:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - reason
+   * - ``coder_control.sv:158``, the START case match of ``too_long``
+       inverted
+     - Equivalent. In the logic as Yosys reads it, CODE and ABORT come first,
+       so the mutant only clears ``too_long`` in IDLE, FLUSH and CLOSE and
+       holds it in START. Every block passes through IDLE before START, and
+       ``too_long`` is read only in CODE and ABORT.
    * - ``coder_control.sv:245``, ``state == ABORT`` inverted in
        ``length_write``
      - Equivalent. No pass end is accepted in ABORT. A block that finishes on

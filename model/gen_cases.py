@@ -710,7 +710,7 @@ def word_seam(rng, plane):
 
 
 def steep_pass_limit(case, pool):
-    """A third phase with two blocks on the first partition.
+    """A third phase with two blocks on the first coder.
 
     A thinning block whose point is pass 35 and whose pass 35 passes the segment
     limit only through its termination, so the coder keeps 34 passes and sets
@@ -722,12 +722,12 @@ def steep_pass_limit(case, pool):
     frames = Frames()
     # Seed 22 leaves 1,016 bytes before the termination of pass 35 and 1,017 with it.
     limit = pool.add(thinning(random.Random(22), 12, 0.1))
-    seam = pool.add(word_seam(rng, 9))
+    seam = pool.add(word_seam(rng, 3))
     zero = pool.add(blank())
-    case.config += rate_config(2, 1_300_000, 8, 96, weights({0: (32, 0, 0, 0)}))
-    # The phase before ends on slot 4, so the two go to slots 0 and 4, the
-    # partition's first and second coders.
-    for n, block in enumerate((zero, zero, zero, limit, zero, zero, zero, seam)):
+    case.config += rate_config(2, 1_300_000, 12, 96, weights({0: (32, 0, 0, 0)}))
+    # The phase before ends on slot 4, so both go to slot 0, the partition's
+    # first coder, the seam block into the other half while the first is coded.
+    for n, block in enumerate((zero, zero, zero, limit) + (zero,) * 7 + (seam,)):
         case.entries.append(Entry(frames.tag(n == 0, 0, 0, 0), block, phase=2))
     case.meta["limit"] = (limit, seam)
 
