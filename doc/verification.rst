@@ -508,6 +508,11 @@ The latest counts, with signoff 1.6d:
      - 27 of 30
      - 17 of 20
      - ``build/signoff/mutants_2``
+   * - coder partition
+     - 67d7222
+     - 29 of 30
+     - 15 of 20
+     - ``signoff run signoff/coder_part.toml --only design,bench,mutants``
 
 The mutants of the rate partition's own draw that survive are these. Four of
 them change no output, by the argument given, although the command cannot
