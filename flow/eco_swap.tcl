@@ -124,8 +124,66 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
+# SLEW
+# A driver whose output or load pin is over the slew limit takes the next faster flavour, at most twice.
+# On the closing run's top one SRAM address inverter (INVx2_R on rd_addr[1]) was 0.9 ps over at SS
+# after the closure round, whose repair_design had left it.
+proc slew_drivers {} {
+  set file $::reports/6_6_swap_slew.txt
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set drivers {}
+  foreach line $lines {
+    if {![string match "*(VIOLATED)" $line]} { continue }
+    set pin [get_pins [lindex $line 0]]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {[lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
+    }
+  }
+  return $drivers
+}
+for {set round 0} {$round < 2} {incr round} {
+  set drivers [slew_drivers]
+  set changes 0
+  foreach inst $drivers {
+    set faster [faster_master [$inst getMaster]]
+    if {$faster ne "" && ![$inst isDoNotTouch]} {
+      puts "swap: slew driver [$inst getName] [[$inst getMaster] getName] -> [$faster getName]"
+      $inst swapMaster $faster
+      incr changes
+    }
+  }
+  if {$changes == 0} {
+    break
+  }
+}
+
+# SUPPLY PINS
+# global_connect passes dont-touch cells by, so the H-tree's buffers, placed dont-touch in their own
+# stage, kept their VDD and VSS pins on no net (36 pins in the closing run's top, failing sign-off's
+# grid check). Their rails abut the rows' like every other cell's; only the netlist lacks the connection.
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} { continue }
+    set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    incr supply_pins
+  }
+}
+puts "swap: $supply_pins supply pins joined to their nets"
+
 # CHECKS
-# Only masters of another flavour, same place and same size; no cell added or removed; no new hold miss.
+# Only masters of another flavour, same place and same size; no cell added or removed; no new hold miss;
+# every supply pin on its net.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -155,6 +213,16 @@ set out [open $reports/6_6_swap.txt a]
 puts $out "$swapped cells swapped to another threshold flavour"
 close $out
 report_state "after the swap, extracted wires"
+set out [open $reports/6_6_swap.txt a]
+puts $out "$supply_pins supply pins joined to their nets"
+close $out
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "swap: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+  }
+}
 if {[hold_misses] > $hold_before} {
   error "swap: hold misses rose from $hold_before to [hold_misses]"
 }
