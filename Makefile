@@ -21,7 +21,9 @@ CLOSURE_INPUT = $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route)
 # The top's closure round read +16.4 ps of setup on its estimates and -8.3 ps routed (eighth pass): a
 # threshold swap on the routed database (swap/6_4_eco) follows it.
 SWAP_LEVELS := matane_lane
-FINAL_INPUT = $(if $(filter $(LEVEL),$(SWAP_LEVELS)),swap/6_4_eco,$(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route)))
+# At the top, nets beside the H-tree's wide FIXED wires are routed again at the wide spacing (spacing/6_4_eco).
+SPACING_LEVELS := matane_lane
+FINAL_INPUT = $(if $(filter $(LEVEL),$(SPACING_LEVELS)),spacing/6_4_eco,$(if $(filter $(LEVEL),$(SWAP_LEVELS)),swap/6_4_eco,$(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route))))
 CLOCK_PERIOD_PS := 1111
 PICTURE_PIXELS ?= 600
 PICTURE_STAGE ?= 5_place
@@ -84,7 +86,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 
-.PHONY: FORCE views routed-views synth floorplan tapcell pdn place global_place cts grt route eco closure swap final ci-place place-checks check early clean-level picture
+.PHONY: FORCE views routed-views synth floorplan tapcell pdn place global_place cts grt route eco closure swap spacing final ci-place place-checks check early clean-level picture
 FORCE:
 
 synth: $(B)/1_synth.v
@@ -260,6 +262,28 @@ $(B)/swap/6_4_eco.odb: $(B)/swap/6_4_eco.md5
 	BUILD_DIR=$(B)/swap $(OPENROAD) -log $(LOGS)/6_6_swap_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_6_swap_extract.log; exit 1; }
 	BUILD_DIR=$(B)/swap $(OPENROAD) -log $(LOGS)/6_6_swap.log flow/eco_swap.tcl > $(LOGS)/6_6_swap.out 2>&1 || { tail -5 $(LOGS)/6_6_swap.out; exit 1; }
 	@cat $(B)/swap/reports/6_6_swap.txt
+
+# H-TREE NEIGHBOURS
+# Nets with a wire beside the H-tree's FIXED wires take the wide wires' spacing and are routed again
+# (flow/htree_spacing.tcl), on the swap stage's database, in the folder spacing/.
+spacing: $(B)/spacing/6_4_eco.odb
+
+$(B)/spacing/6_4_eco.md5: $(B)/swap/6_4_eco.odb flow/htree_spacing.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) FORCE
+	@mkdir -p $(B)/spacing/reports
+	$(call stamp,$(ROUTE_THREADS))
+
+$(B)/spacing/6_4_eco.odb: $(B)/spacing/6_4_eco.md5
+	ln -sfn ../swap/6_4_eco.odb $(B)/spacing/6_3_route.odb
+	BUILD_DIR=$(B)/spacing $(OPENROAD) -log $(LOGS)/6_7_spacing.log flow/htree_spacing.tcl > $(LOGS)/6_7_spacing.out 2>&1 || { tail -5 $(LOGS)/6_7_spacing.out; exit 1; }
+	@rm -f $(B)/spacing/6_4_eco_pins.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "spacing route, session $$attempt"; \
+	  BUILD_DIR=$(B)/spacing $(OPENROAD) -log $(LOGS)/6_7_spacing_route_$$attempt.log flow/eco_route.tcl > $(LOGS)/6_7_spacing_route_$$attempt.out 2>&1; \
+	  code=$$?; \
+	  if [ $$code -eq 0 ]; then break; fi; \
+	  if [ $$code -ne 3 ] || [ $$attempt -eq 4 ]; then tail -5 $(LOGS)/6_7_spacing_route_$$attempt.out; exit 1; fi; \
+	done
+	@cat $(B)/spacing/reports/6_7_spacing.txt
 
 # FILL, EXTRACTION AND STREAM
 $(B)/6_final.md5: $(B)/$(FINAL_INPUT).odb $(SDC) flow/open_corners.tcl flow/final.tcl flow/shift_mode.tcl flow/wires.py flow/gds.py $(BACKEND_SETTINGS) $(BLOCK_GDS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
