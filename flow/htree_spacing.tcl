@@ -94,6 +94,34 @@ if {$neighbours eq {}} {
   error "spacing: no net has a wire beside the H-tree"
 }
 
+# CLOCK SLEW DRIVERS
+# The closure round gives a clock net's slow pins a second driver by insert_buffer, which puts it behind
+# the net's driver. At the top that made ten tag-table registers the lane's latest clock pins (558.6 ps at
+# SS, 154.6 ps of skew against 100). Each such buffer is fed from its net's driver's input instead, so
+# that it drives in parallel with that driver, one stage earlier. Both nets are routed again.
+set clock_moves {}
+foreach inst [$block getInsts] {
+  if {![string match close_clock_slew_* [$inst getName]]} {
+    continue
+  }
+  set input {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input $iterm }
+  }
+  set leaf [$input getNet]
+  set driver {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set driver_inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $driver_inputs] != 1} {
+    puts "spacing: [$inst getName] stays behind [$driver getName], which has [llength $driver_inputs] inputs"
+    continue
+  }
+  set parent [[lindex $driver_inputs 0] getNet]
+  lappend clock_moves [list $inst $leaf $parent]
+}
+
 # RULE AND ROUTE
 create_ndr -name htree_neighbour -width {M6 0.032 M7 0.032} -spacing {M6 0.072 M7 0.072}
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
@@ -113,8 +141,24 @@ foreach net $neighbours {
     }
   }
 }
+foreach move $clock_moves {
+  lassign $move inst leaf parent
+  foreach net [list $leaf $parent] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $parent
+    }
+  }
+  puts "spacing: [$inst getName] now fed from [$parent getName], beside the driver of [$leaf getName]"
+}
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 set out [open $reports/6_7_spacing.txt w]
+puts $out "[llength $clock_moves] clock slew drivers fed from their net's driver's input: [lmap move $clock_moves {[lindex $move 0] getName}]"
+close $out
+set out [open $reports/6_7_spacing.txt a]
 puts $out "[llength $neighbours] nets beside the H-tree's M6 and M7 wires take 0.072 um spacing and are routed again: [lrange [lmap net $neighbours {$net getName}] 0 19]"
 close $out
 check_fixed_wires $block $fixed_before spacing
