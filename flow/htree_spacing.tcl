@@ -65,6 +65,38 @@ dict for {net_name signature} $fixed_before {
   }
 }
 
+# KEEP-OUT BESIDE THE TREE
+# The router also kept nets given the wide spacing at 0.032 um from the tree wires (15 violations left
+# in sign-off after the first round of this stage), so the band from 0.032 to 0.072 um beside each tree
+# wire on M6 and M7 is taken out by a routing obstruction. A wire then keeps its 0.032 um from the band,
+# 0.104 um from the tree. The obstructions stay in the database; they are not drawn in the GDS.
+set band_in [expr {round((0.08 + 0.032) * $dbu)}]
+set band_out [expr {round((0.08 + 0.072) * $dbu)}]
+set half [expr {round(0.08 * $dbu)}]
+set obstructions 0
+dict for {net_name signature} $fixed_before {
+  dict for {layer boxes} [wire_boxes [$block findNet $net_name]] {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y0 == $y1 && $x0 != $x1} {
+        set x0 [expr {$x0 - $half}]
+        set x1 [expr {$x1 + $half}]
+        odb::dbObstruction_create $block $tech_layer $x0 [expr {$y0 + $band_in}] $x1 [expr {$y0 + $band_out}]
+        odb::dbObstruction_create $block $tech_layer $x0 [expr {$y0 - $band_out}] $x1 [expr {$y0 - $band_in}]
+        incr obstructions 2
+      } elseif {$x0 == $x1 && $y0 != $y1} {
+        set y0 [expr {$y0 - $half}]
+        set y1 [expr {$y1 + $half}]
+        odb::dbObstruction_create $block $tech_layer [expr {$x0 + $band_in}] $y0 [expr {$x0 + $band_out}] $y1
+        odb::dbObstruction_create $block $tech_layer [expr {$x0 - $band_out}] $y0 [expr {$x0 - $band_in}] $y1
+        incr obstructions 2
+      }
+    }
+  }
+}
+puts "spacing: $obstructions obstructions beside the tree's wires"
+
 # NEIGHBOURS
 set neighbours {}
 foreach net [$block getNets] {
@@ -157,6 +189,7 @@ foreach move $clock_moves {
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 set out [open $reports/6_7_spacing.txt w]
 puts $out "[llength $clock_moves] clock slew drivers fed from their net's driver's input: [lmap move $clock_moves {[lindex $move 0] getName}]"
+puts $out "$obstructions obstructions from 0.032 to 0.072 um beside the tree's M6 and M7 wires"
 close $out
 set out [open $reports/6_7_spacing.txt a]
 puts $out "[llength $neighbours] nets beside the H-tree's M6 and M7 wires take 0.072 um spacing and are routed again: [lrange [lmap net $neighbours {$net getName}] 0 19]"
