@@ -21,9 +21,9 @@ CLOSURE_INPUT = $(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route)
 # The top's closure round read +16.4 ps of setup on its estimates and -8.3 ps routed (eighth pass): a
 # threshold swap on the routed database (swap/6_4_eco) follows it.
 SWAP_LEVELS := matane_lane
-# At the top, nets beside the H-tree's wide FIXED wires are routed again at the wide spacing (spacing/6_4_eco).
+# At the top, nets beside the H-tree's wide FIXED wires are routed again at the wide spacing (spacing/6_4_eco_open).
 SPACING_LEVELS := matane_lane
-FINAL_INPUT = $(if $(filter $(LEVEL),$(SPACING_LEVELS)),spacing/6_4_eco,$(if $(filter $(LEVEL),$(SWAP_LEVELS)),swap/6_4_eco,$(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route))))
+FINAL_INPUT = $(if $(filter $(LEVEL),$(SPACING_LEVELS)),spacing/6_4_eco_open,$(if $(filter $(LEVEL),$(SWAP_LEVELS)),swap/6_4_eco,$(if $(filter $(LEVEL),$(CLOSURE_LEVELS)),closure/6_4_eco,$(if $(filter $(LEVEL),$(ECO_LEVELS)),6_4_eco,6_3_route))))
 CLOCK_PERIOD_PS := 1111
 PICTURE_PIXELS ?= 600
 PICTURE_STAGE ?= 5_place
@@ -284,6 +284,14 @@ $(B)/spacing/6_4_eco.odb: $(B)/spacing/6_4_eco.md5
 	  if [ $$code -ne 3 ] || [ $$attempt -eq 4 ]; then tail -5 $(LOGS)/6_7_spacing_route_$$attempt.out; exit 1; fi; \
 	done
 	@cat $(B)/spacing/reports/6_7_spacing.txt
+
+# Sign-off reads routing obstructions as shapes, so the spacing stage's come off in a step of their own
+# (flow/htree_unblock.tcl), which leaves the wires as routed.
+$(B)/spacing/6_4_eco_open.md5: $(B)/spacing/6_4_eco.odb flow/htree_unblock.tcl FORCE
+	$(call stamp,)
+
+$(B)/spacing/6_4_eco_open.odb: $(B)/spacing/6_4_eco_open.md5
+	BUILD_DIR=$(B)/spacing $(OPENROAD) -log $(LOGS)/6_7_unblock.log flow/htree_unblock.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_7_unblock.log; exit 1; }
 
 # FILL, EXTRACTION AND STREAM
 $(B)/6_final.md5: $(B)/$(FINAL_INPUT).odb $(SDC) flow/open_corners.tcl flow/final.tcl flow/shift_mode.tcl flow/wires.py flow/gds.py $(BACKEND_SETTINGS) $(BLOCK_GDS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) FORCE
