@@ -10,24 +10,21 @@ rate partition (`rate_part`) and the top (`matane_lane`), which holds the input 
 the packer with its output buffer and the register block. The specification is in `doc/`: start with
 the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 
-![The lane's top level on the revised floorplan after its tree stage, on stand-in partition views (ninth
-pass): the four coder partitions in the quadrants, the rate partition as the vertical strip between the coder
-columns, the output buffer SRAMs in the east column and the top's logic in the channels](runs/matane_lane_place.png)
+![The lane's top level at its final stage (closing run, twelfth pass): the four coder partitions in the
+quadrants, the rate partition as the vertical strip between the coder columns, the output buffer SRAMs in
+the east column and the top's logic in the channels](runs/matane_lane_final.png)
 
-The design is not signed off yet. Six faults of the lane's function were mended in the eleventh pass
-(`runs/eleventh_pass.rst`), each with a test that failed before, so every level is being built again from
-synthesis in the closing run (`make signoff` in a clean clone). In it the rate partition is signed off
-(SIGNOFF PASS, 27 items: setup +5.2 ps, hold +5.2 ps at FF, 52.50% utilization), and the coder partition
-reached its final stage at setup +18.6 ps, hold +8.2 ps at FF and 54.02% utilization, with its register
-and SRAM clock pins within 29.3 ps at SS. The top passed its tree stage at setup -10.2 ps and hold -0.6 ps
-at FF, with the five H-tree taps within 4.0 ps at SS. The coder partition's sign-off passed every item but
-mutants (25 of 30 caught, against 85%), and the top's global route was under way when the record was
-written. The floorplan is the revised one of the ninth pass (`runs/ninth_pass.rst`), with the
-rate partition as a vertical strip between the coder columns. The top's figures below are the eighth
-pass's, on the old floorplan, unless marked: there the top read SIGNOFF OPEN with 28 items passed (setup
-+16.2 ps, hold +5.0 ps at FF; the one open item ir, whose solver lumps each partition at one node, a
-'tool:' row), flat timing passed at SS and FF, and the clock targets were missed inside the coder
-partition's tree.
+The design is not signed off as a whole yet. The RTL of cad0645, with the six function faults of the
+eleventh pass mended, was laid out at every level in one closing folder (`runs/eleventh_pass.rst`,
+`runs/twelfth_pass.rst`). Both partitions are signed off on it: the coder partition with SIGNOFF PASS,
+27 items (setup +17.6 ps and hold +8.2 ps in sign-off, 54.02% utilization, 29 of 30 and 15 of 20 mutants
+caught), and the rate partition with SIGNOFF PASS, 27 items (+5.2 ps and +5.2 ps, 52.50%). The top
+reached its final stage at setup +26.3 ps and hold +3.4 ps at FF in the flow's report. In sign-off every
+item of the top passed but ir, which stays open on its 'tool:' row (the solver lumps each partition at
+one node), with `scripts/ir_sum.py` standing in (PASS, 2.174% on VDD and 2.528% on VSS over both
+levels). Flat timing across both levels passed at SS and FF. Of the clock targets, skew at SS is missed
+(120.1 ps against 100), set by the top's own SRAM and tag-table clock pins; insertion, tap spread and
+the tap-to-leaf window are met.
 `signoff/pending` lists every miss with its figure.
 
 ![The rate partition on the revised floorplan after its final stage (closing run, eleventh pass): a strip of 30 x 336 um with its histogram SRAMs at the two ends](runs/rate_part_final.png)
@@ -39,18 +36,18 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | closing run at cad0645: rate partition signed off at +5.2 ps setup and +5.2 ps hold at FF, coder partition's final stage at +18.6 ps and +8.2 ps (eleventh pass); before the RTL mends, rate partition signed off on the revised floorplan at +5.6 ps setup and +10.6 ps hold at FF (tenth pass, commit 0a7855f); on the old floorplan rate partition signed off at +0.9 ps setup and +12.4 ps hold (fifth pass); coder partition signed off at +4.8 ps setup and +8.3 ps hold (sixth pass, closure round); top SIGNOFF OPEN at +16.2 ps setup and +5.0 ps hold at FF, ir open on a 'tool:' row (eighth pass, `runs/eighth_pass.rst`) |
-| setup and hold, flat across both levels | no negative slack at SS and FF | setup +4.9 ps at SS and +193.5 ps at FF, hold +22.6 ps at SS and +5.0 ps at FF; inter-partition hold at least 56.9 ps (`scripts/flat_timing.py`, eighth pass) |
-| SLVT cells | at most 35% | 10.51% of the partitions' cells in the closing run (eleventh pass); 12.38% of the lane's cells (`scripts/cell_targets.py`, eighth pass) |
-| insertion delay, clock pin to any flop | at most 595 ps | 646.5 ps at SS (`scripts/clock_targets.py`, eighth pass) |
-| clock skew across the lane | at most 100 ps | 222.3 ps at SS and 130.8 ps at FF (eighth pass) |
-| arrival spread across the five H-tree taps | at most 15 ps | 3.1 ps at SS and 3.0 ps at FF on the placed top (tree stage); 19.9 ps at SS and 20.6 ps at FF on the routed top (eighth pass) |
-| hold buffers | under 10% of cell area | 6.08% of the partitions' cell area in the closing run (eleventh pass); 8.11% of the lane's cell area (eighth pass) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | closing run at cad0645 (twelfth pass): coder partition signed off at +17.6 ps setup and +8.2 ps hold at FF, rate partition at +5.2 ps and +5.2 ps, top's sign-off slack +25.5 ps setup and +3.4 ps hold at FF with every item but ir passed (`runs/twelfth_pass.rst`) |
+| setup and hold, flat across both levels | no negative slack at SS and FF | setup +5.2 ps at SS and +200.2 ps at FF, hold +14.3 ps at SS and +3.4 ps at FF; inter-partition hold at least 50.4 ps (`scripts/flat_timing.py`, twelfth pass) |
+| SLVT cells | at most 35% | 9.84% of the lane's cells (`scripts/cell_targets.py`, twelfth pass) |
+| insertion delay, clock pin to any flop | at most 595 ps | 523.9 ps at SS (`scripts/clock_targets.py`, twelfth pass) |
+| clock skew across the lane | at most 100 ps | 120.1 ps at SS and 68.0 ps at FF, missed at SS (twelfth pass) |
+| arrival spread across the five H-tree taps | at most 15 ps | 8.9 ps at SS and 8.1 ps at FF on the routed lane (twelfth pass) |
+| hold buffers | under 10% of cell area | 6.35% of the lane's cell area (twelfth pass) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit cad0645) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit cad0645) |
-| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 1.864% on VDD and 1.952% on VSS, the top read at its own cells, 1.394% and 1.519% (`scripts/ir_sum.py`, eighth pass); in sign-off the coder partition 0.47% at its worst rail (sixth pass, closure round), the rate partition 0.18% and 0.21% (fifth pass) |
-| utilization | 54% coder partition, 52% rate partition | closing run at cad0645 (`scripts/cell_targets.py`, eleventh pass): coder partition 54.02%, rate partition 52.50% on its signed-off build; on the old floorplan the signed-off builds read coder 54.58% and rate 36.31% |
-| die area | coder partition at most 22,900 um2, rate partition 10,300, lane 135,000 | closing run at cad0645: coder 22,872 um2 (142.344 x 160.68 um), rate 10,104 um2 (eleventh pass) |
+| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 2.174% on VDD and 2.528% on VSS, the top 1.710% and 2.079% (`scripts/ir_sum.py`, twelfth pass); the coder partition 0.464% and 0.448% in its own sign-off |
+| utilization | 54% coder partition, 52% rate partition | coder partition 54.02%, rate partition 52.50% on their signed-off builds (`scripts/cell_targets.py`, closing run) |
+| die area | coder partition at most 22,900 um2, rate partition 10,300, lane 135,000 | coder 22,872 um2 (142.344 x 160.68 um), rate 10,104 um2, lane 132,052 um2 (closing run) |
 
 ## RTL freeze
 
@@ -140,7 +137,17 @@ included, keeps its wires; the ECO's extraction and route scripts serve it in a 
 its group's budget, the load in the partition's SDC (`flow/partition_loads.tcl`), and a last stage on the
 routed database gives the cells of paths under their margin a faster threshold flavour, which changes no
 wire (`make LEVEL=matane_lane swap`, `flow/eco_swap.tcl`): 5 ps, and 50 ps on paths from a partition
-output, which flat timing reads up to 45 ps worse than the top does on the partition's view. The top's tree stage checks after the tree builder that every pin of its local trees is still on a net (`flow/clock_pins.tcl`), and its grid stage that no M6 strap lies over a partition's clock pin. From the tree stage to global routing the H-tree's nets are timed on their own extraction and every other net on its estimate, merged into one SPEF for each corner (`flow/htree_parasitics.tcl`), because a SPEF read for one corner drops the estimates of every other net. The global-route, detailed-route, ECO and closure stages stop if one of the H-tree's FIXED wires changes (`flow/fixed_wires.tcl`). The top is built, from its floorplan on, on the views of the routed
+output, which flat timing reads up to 45 ps worse than the top does on the partition's view. The same
+stage gives a driver over the slew limit the next faster flavour and joins to VDD or VSS every supply pin
+left on no net, since `global_connect` passes the H-tree's dont-touch buffers by. A last routed stage
+(`make LEVEL=matane_lane spacing`, `flow/htree_spacing.tcl`) gives every net with an M6 or M7 wire within
+0.072 um of an H-tree wire a rule of that spacing and routes it again: the detailed router kept such nets
+at the narrow 0.032 um from the 0.16 um tree wires, which sign-off's routing check fails. It also feeds
+each of the closure round's clock slew drivers from its net's driver's input, beside that driver, since
+`insert_buffer` put them one stage behind it. The local clock trees take no non-default rule: with the
+tree builder's rules every global route of the top dropped them one at a time after its congestion
+iterations and took over 50 minutes. The tree stage repairs with a maximum wire length of 120 um, for
+the nets that cross the die. The top's tree stage checks after the tree builder that every pin of its local trees is still on a net (`flow/clock_pins.tcl`), and its grid stage that no M6 strap lies over a partition's clock pin. From the tree stage to global routing the H-tree's nets are timed on their own extraction and every other net on its estimate, merged into one SPEF for each corner (`flow/htree_parasitics.tcl`), because a SPEF read for one corner drops the estimates of every other net. The global-route, detailed-route, ECO, closure and spacing stages stop if one of the H-tree's FIXED wires changes (`flow/fixed_wires.tcl`). The top is built, from its floorplan on, on the views of the routed
 partitions (`make LEVEL=NAME routed-views`): abstract, timing models written one corner a session, and
 the clock insertion that the H-tree stage matches the top's own leaves to.
 
