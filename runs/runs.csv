@@ -48,3 +48,4 @@ coder_part_final_11,coder_part,RTL cad0645; closing run; closure round 2 cells; 
 matane_lane_cts_11,matane_lane,RTL cad0645; closing run; M5 pairs at 5.352 um; taps 4.0 ps SS; top leaves 426.4 to 471.2 ps SS,cts,-10.2,-26.0,-0.6,not run,not run,,,,,eleventh_pass.rst
 coder_part_signoff_12,coder_part,RTL cad0645; closing run's final build (coder_part_final_11) judged with the steep_pass edge phases; 29 of 30 and 15 of 20 mutants; sign-off PASS recorded,final,+17.6,0.0,+8.2,0,0,,8128.7,54.02,10.77,twelfth_pass.rst
 matane_lane_grt_12,matane_lane,RTL cad0645; closing run; local trees without non-default rules; repeaters every 120 um at the tree stage,grt,+3.7,0.0,-2.4,99 (19 beside the H-tree),not run,,,,,twelfth_pass.rst
+matane_lane_final_12,matane_lane,RTL cad0645; closing run; closure round on the routed database; swap with slew and supply-pin repair; spacing stage beside the H-tree (flow 1446575); sign-off OPEN (ir tool row) recorded,final,+26.3,0.0,+3.4,99 (grt),0,,4721.7,,3.94,twelfth_pass.rst

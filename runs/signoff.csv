@@ -17,19 +17,19 @@ coder_part,wire_length_um,375273
 matane_lane,bench_mq_decisions_per_sample,3.529
 matane_lane,bench_samples_per_cycle,2.147
 matane_lane,bench_truncation_latency_cycles,35
-matane_lane,cell_area_um2,4703.22
-matane_lane,core_area_um2,136504
-matane_lane,die_area_um2,137304
-matane_lane,excepted_endpoints,2984
+matane_lane,cell_area_um2,4721.72
+matane_lane,core_area_um2,131266
+matane_lane,die_area_um2,132052
+matane_lane,excepted_endpoints,2988
 matane_lane,exceptions,23
-matane_lane,hold_slack_ns,0.004993
+matane_lane,hold_slack_ns,0.003386
 matane_lane,max_delays_ns,1.111
 matane_lane,period_ns,1.111
-matane_lane,power_mw,277.934
-matane_lane,setup_slack_ns,0.01617
-matane_lane,synth_cells,21896
-matane_lane,timed_endpoints,29539
-matane_lane,wire_length_um,333345
+matane_lane,power_mw,276.001
+matane_lane,setup_slack_ns,0.02607
+matane_lane,synth_cells,22112
+matane_lane,timed_endpoints,29431
+matane_lane,wire_length_um,332416
 rate_part,bench_mq_decisions_per_sample,3.529
 rate_part,bench_samples_per_cycle,2.147
 rate_part,bench_truncation_latency_cycles,35

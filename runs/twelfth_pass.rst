@@ -120,7 +120,9 @@ final stage.
      - routing failed on 261 violations, each between a tree wire and an obstruction; stopped
    * - 4
      - obstructions taken off
-     - see below
+     - SIGNOFF OPEN, 27 items passed (drc 2,545 s, lvs, routing, slack, clocks, gatesim, power,
+       levels and mutants among them), ir open on its 'tool:' row; recorded: setup +26.1 ps, hold
+       +3.4 ps, 276.0 mW, cell area 4,721.7 um2, wire 332,416 um, die 132,052 um2
 
 The first run failed three items and left one open:
 
@@ -139,7 +141,7 @@ spacing on those nets was not enough: the router kept 15 of them at 0.032 um fro
 second track from its centre. The stage therefore also puts a routing obstruction over the band from
 0.032 to 0.072 um beside every tree segment on M6 and M7 (244, fa03f02), which sign-off reads as
 shapes, so a step of its own takes them off after the route (``flow/htree_unblock.tcl``, 1446575). The
-routing check then passed::
+routing check of the fourth run then passed::
 
     PASS  routing      6 of 6 items passed, 346 s
     OPEN  ir           0 of 2 items passed, 452 s

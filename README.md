@@ -19,9 +19,9 @@ eleventh pass mended, was laid out at every level in one closing folder (`runs/e
 `runs/twelfth_pass.rst`). Both partitions are signed off on it: the coder partition with SIGNOFF PASS,
 27 items (setup +17.6 ps and hold +8.2 ps in sign-off, 54.02% utilization, 29 of 30 and 15 of 20 mutants
 caught), and the rate partition with SIGNOFF PASS, 27 items (+5.2 ps and +5.2 ps, 52.50%). The top
-reached its final stage at setup +26.3 ps and hold +3.4 ps at FF in the flow's report. In sign-off every
-item of the top passed but ir, which stays open on its 'tool:' row (the solver lumps each partition at
-one node), with `scripts/ir_sum.py` standing in (PASS, 2.174% on VDD and 2.528% on VSS over both
+reached its final stage at setup +26.3 ps and hold +3.4 ps at FF in the flow's report, and its sign-off
+reads SIGNOFF OPEN: 27 items passed (setup +26.1 ps, hold +3.4 ps, 276.0 mW, drc and lvs among them),
+and ir stays open on its 'tool:' row (the solver lumps each partition at one node), with `scripts/ir_sum.py` standing in (PASS, 2.174% on VDD and 2.528% on VSS over both
 levels). Flat timing across both levels passed at SS and FF. Of the clock targets, skew at SS is missed
 (120.1 ps against 100), set by the top's own SRAM and tag-table clock pins; insertion, tap spread and
 the tap-to-leaf window are met.
@@ -36,7 +36,7 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | closing run at cad0645 (twelfth pass): coder partition signed off at +17.6 ps setup and +8.2 ps hold at FF, rate partition at +5.2 ps and +5.2 ps, top's sign-off slack +25.5 ps setup and +3.4 ps hold at FF with every item but ir passed (`runs/twelfth_pass.rst`) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | closing run at cad0645 (twelfth pass): coder partition signed off at +17.6 ps setup and +8.2 ps hold at FF, rate partition at +5.2 ps and +5.2 ps, top SIGNOFF OPEN at +26.1 ps setup and +3.4 ps hold at FF, 27 items passed, ir open on its 'tool:' row (`runs/twelfth_pass.rst`) |
 | setup and hold, flat across both levels | no negative slack at SS and FF | setup +5.2 ps at SS and +200.2 ps at FF, hold +14.3 ps at SS and +3.4 ps at FF; inter-partition hold at least 50.4 ps (`scripts/flat_timing.py`, twelfth pass) |
 | SLVT cells | at most 35% | 9.84% of the lane's cells (`scripts/cell_targets.py`, twelfth pass) |
 | insertion delay, clock pin to any flop | at most 595 ps | 523.9 ps at SS (`scripts/clock_targets.py`, twelfth pass) |
@@ -65,9 +65,9 @@ CI runs `bash .ci/run`, which installs what the tests need and then calls the te
 
     make ci
 
-On a clean clone with an empty HOME it took about 24 minutes in the eleventh pass, at commit 599f3cb,
-with the closing run's top and the coder partition's sign-off running beside it (the coder partition's
-flow through global placement sets the pace).
+On a clean clone with an empty HOME it took about 23 minutes in the twelfth pass, at commit 42fb8af,
+with the top's sign-off running beside it (the coder partition's flow through global placement sets the
+pace).
 
 It checks that `designs/*.json` match the sources, runs the testbench through `signoff` on every
 level, its mutants and its line and branch coverage on the lane, runs the model's tests (`tests/model`) and every unit test
