@@ -432,12 +432,15 @@ landed. ``CTRL`` and ``INJECT`` take effect when the transfer lands.
 
 Counters are 32 bits wide, wrap, and clear on a core reset. Status is mirrored
 into the register domain. A read returns the last snapshot that has crossed,
-which is at most 64 ``clk`` cycles plus 4 ``reg_clk`` cycles old. Every counter
-and ``STATUS.2`` come from the snapshot whole, never half old and half new.
-``STATUS.0`` and ``STATUS.1`` are the register domain's own and are read as they
-stand. Two reads can return two snapshots, so counters read one after the other
-(``PACKETS_OUT`` and ``BYTES_OUT``, for example) agree only once traffic has
-stopped for longer than the snapshot's age.
+which is at most 64 ``clk`` cycles plus 4 ``reg_clk`` cycles old. After a
+register reset, reads return the last snapshot that crossed before it until the
+first one after it has crossed, at most 7 ``reg_clk`` cycles after ``reg_rst_n``
+rises. Such a read can be older than the bound above by the length of the
+reset. Every counter and ``STATUS.2`` come from the snapshot whole, never half
+old and half new. ``STATUS.0`` and ``STATUS.1`` are the register domain's own
+and are read as they stand. Two reads can return two snapshots, so counters read
+one after the other (``PACKETS_OUT`` and ``BYTES_OUT``, for example) agree only
+once traffic has stopped for longer than the snapshot's age.
 
 Truncation latency is counted from the cycle in which a block's last column is
 accepted on ``coef_`` to the cycle in which its truncation point reaches the

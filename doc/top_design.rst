@@ -277,9 +277,12 @@ Both crossings are toggle handshakes with the data held still.
   has been acknowledged and toggles its request a cycle later; the register
   side copies it. A read returns a snapshot at most about 6 ``clk`` and 6
   ``reg_clk`` cycles old (67 ns), inside the interface's bound. While the
-  register side is in reset the handshake stops, so right after a register
-  reset in mid-traffic the copy is older by the reset's length, which can pass
-  that bound.
+  register side is in reset the handshake stops. After it, the register domain
+  runs from the third ``reg_clk`` edge, the core sees it two ``clk`` edges later
+  and sends a snapshot within two more, and the copy loads it three ``reg_clk``
+  edges after the register domain left reset: on the sixth edge after
+  ``reg_rst_n`` rises, the seventh if the reset synchroniser misses the first
+  edge.
 
 Resets. The core side of both handshakes is cleared only by the register
 domain's reset (its synchronised reset state), never by ``rst_n``, so a core
