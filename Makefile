@@ -268,7 +268,7 @@ $(B)/swap/6_4_eco.odb: $(B)/swap/6_4_eco.md5
 # (flow/htree_spacing.tcl), on the swap stage's database, in the folder spacing/.
 spacing: $(B)/spacing/6_4_eco.odb
 
-$(B)/spacing/6_4_eco.md5: $(B)/swap/6_4_eco.odb flow/htree_spacing.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) FORCE
+$(B)/spacing/6_4_eco.md5: $(B)/swap/6_4_eco.odb $(SDC) flow/open_corners.tcl flow/shift_mode.tcl flow/htree_spacing.tcl flow/leaf_trim.tcl flow/eco_route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) $(BLOCK_INSERTION) FORCE
 	@mkdir -p $(B)/spacing/reports
 	$(call stamp,$(ROUTE_THREADS))
 

@@ -6,9 +6,20 @@
 # the same layer takes a rule of 0.072 um spacing on both layers and is routed again; the router keeps a
 # net's own rule from every shape. It runs in the folder spacing/, where 6_3_route.odb is the
 # swap stage's database; flow/eco_route.tcl then routes it.
+# The stage also moves the top's own clock leaves on the swap stage's extraction (flow/leaf_trim.tcl), so
+# it opens the database with both corners and reads that extraction; the swap stage changed no wire.
+set db_in 6_3_route.odb
+set clock_tree_built 1
+source flow/open_corners.tcl
 set_thread_count $::env(ROUTE_THREADS)
-read_db $::env(BUILD_DIR)/6_3_route.odb
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(BUILD_DIR)/../swap/6_4_eco_input.spef
+read_spef -corner fast $::env(BUILD_DIR)/../swap/6_4_eco_input.spef
+source flow/shift_mode.tcl
+source flow/leaf_trim.tcl
+set trim_report {}
+set trim_plan [leaf_trim_plan]
 set reports $::env(BUILD_DIR)/reports
 set dbu [$block getDbUnitsPerMicron]
 source flow/fixed_wires.tcl
@@ -159,6 +170,22 @@ create_ndr -name htree_neighbour -width {M6 0.032 M7 0.032} -spacing {M6 0.072 M
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(LAYER_ADJUSTMENT)
 global_route -start_incremental -congestion_iterations 10
+lassign [leaf_trim_srams $trim_target_ps] sram_nets sram_cells
+if {$sram_cells ne {}} {
+  # Only the new delay cells may move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $sram_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
 foreach net $neighbours {
   assign_ndr -ndr htree_neighbour -net [$net getName]
   if {[$net getWire] ne "NULL"} {
@@ -186,8 +213,22 @@ foreach move $clock_moves {
   }
   puts "spacing: [$inst getName] now fed from [$parent getName], beside the driver of [$leaf getName]"
 }
+set trimmed [concat [leaf_trim_apply $trim_plan] $sram_nets]
+foreach net $trimmed {
+  foreach iterm [$net getITerms] {
+    if {![[$iterm getInst] isDoNotTouch]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 set out [open $reports/6_7_spacing.txt w]
+puts $out "leaf trim: [llength $trim_plan] edits, [llength $trimmed] nets routed again"
+foreach line $trim_report {
+  puts $out "  $line"
+}
 puts $out "[llength $clock_moves] clock slew drivers fed from their net's driver's input: [lmap move $clock_moves {[lindex $move 0] getName}]"
 puts $out "$obstructions obstructions from 0.032 to 0.072 um beside the tree's M6 and M7 wires"
 close $out
