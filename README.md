@@ -145,10 +145,10 @@ left on no net, since `global_connect` passes the H-tree's dont-touch buffers by
 at the narrow 0.032 um from the 0.16 um tree wires, which sign-off's routing check fails. It also feeds
 each of the closure round's clock slew drivers from its net's driver's input, beside that driver, since
 `insert_buffer` put them one stage behind it. On the swap stage's extraction it moves the top's own clock
-leaves toward the partitions' mean insertion (`flow/leaf_trim.tcl`): an SRAM clock driver more than 20 ps
-early is fed from a tree net up to three levels lower, if hold into the SRAM at FF keeps 5 ps; a group
-behind a clock gate more than 20 ps late loses delay buffers of the H-tree stage only within its setup
-and its hold out of the group at FF. The local clock trees take no non-default rule: with the
+leaves toward the partitions' mean insertion (`flow/leaf_trim.tcl`): an SRAM clock pin more than 20 ps
+early gets delay cells in front of its own driver, one at a time and timed as each goes in, while hold
+into the SRAM at FF keeps 8 ps; a group behind a clock gate more than 20 ps late loses delay buffers of
+the H-tree stage only within its setup and its hold out of the group at FF. The local clock trees take no non-default rule: with the
 tree builder's rules every global route of the top dropped them one at a time after its congestion
 iterations and took over 50 minutes. The tree stage repairs with a maximum wire length of 120 um, for
 the nets that cross the die. The top's tree stage checks after the tree builder that every pin of its local trees is still on a net (`flow/clock_pins.tcl`), and its grid stage that no M6 strap lies over a partition's clock pin. From the tree stage to global routing the H-tree's nets are timed on their own extraction and every other net on its estimate, merged into one SPEF for each corner (`flow/htree_parasitics.tcl`), because a SPEF read for one corner drops the estimates of every other net. The global-route, detailed-route, ECO, closure and spacing stages stop if one of the H-tree's FIXED wires changes (`flow/fixed_wires.tcl`). The top is built, from its floorplan on, on the views of the routed
