@@ -255,11 +255,13 @@ proc leaf_trim_apply {plan} {
 # An SRAM clock pin more than the threshold before the target gets delay cells, one at a time, between its
 # own driver (flow/global_route.tcl) and the tree net: each is timed as it goes in, and it stays if it
 # brings the pin nearer the target while hold into the SRAM at FF keeps its margin. A new net carries no
-# extraction and reads a few ps fast, so the hold margin here is wider. Moving the driver's input one
+# extraction and reads fast: on the closing folder's top, after three cells, the trial read the SRAM's pin
+# at 451.2 ps at SS and 13.7 ps of hold into it at FF, and the routed extraction 463.6 ps and 4.0 ps, so
+# the hold margin here is 15 ps. Moving the driver's input one
 # level down the tree instead moved both pins 18.3 ps at SS and FF alike, too little for the skew, and its
 # load on that net cost 1.9 ps of hold at FF on the registers behind it. Returns the nets to route again
 # and the new cells.
-set ::trim_sram_hold_margin_ps 8.0
+set ::trim_sram_hold_margin_ps 15.0
 set ::trim_sram_cells 4
 
 proc trim_hold_into {inst} {

@@ -147,7 +147,7 @@ each of the closure round's clock slew drivers from its net's driver's input, be
 `insert_buffer` put them one stage behind it. On the swap stage's extraction it moves the top's own clock
 leaves toward the partitions' mean insertion (`flow/leaf_trim.tcl`): an SRAM clock pin more than 20 ps
 early gets delay cells in front of its own driver, one at a time and timed as each goes in, while hold
-into the SRAM at FF keeps 8 ps; a group behind a clock gate more than 20 ps late loses delay buffers of
+into the SRAM at FF keeps 15 ps on the trial's timing, which reads about 10 ps kinder than the routed extraction; a group behind a clock gate more than 20 ps late loses delay buffers of
 the H-tree stage only within its setup and its hold out of the group at FF. The local clock trees take no non-default rule: with the
 tree builder's rules every global route of the top dropped them one at a time after its congestion
 iterations and took over 50 minutes. The tree stage repairs with a maximum wire length of 120 um, for
