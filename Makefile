@@ -80,6 +80,18 @@ BACKEND_SETTINGS := $(LEVEL_SETTINGS) flow/backend.mk
 
 # CONTENT STAMPS
 # A stage reruns only when the md5 of its inputs changes: the stamp is rewritten, and its date moves, only then.
+# An incremental global route that leaves overflow writes its congestion report under a garbled name in
+# the working folder (the repository's root; flow/global_route.tcl). Such a file is moved to the stage's
+# reports after each stage that routes incrementally.
+define stray_reports
+@for file in *; do \
+  if [ -f "$$file" ] && head -n 1 -- "$$file" | grep -q '^violation type:'; then \
+    mv -- "$$file" $(2)/reports/$(1)_incremental_congestion.rpt; \
+    echo "router's congestion report '$$file' moved to $(2)/reports/$(1)_incremental_congestion.rpt"; \
+  fi; \
+done
+endef
+
 define stamp
 @mkdir -p $(B)/reports $(LOGS)
 @{ md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
@@ -198,6 +210,7 @@ $(B)/6_2_grt.md5: $(B)/6_1_cts.odb $(SDC) flow/open_corners.tcl flow/global_rout
 
 $(B)/6_2_grt.odb: $(B)/6_2_grt.md5
 	$(OPENROAD) -log $(LOGS)/6_2_grt.log flow/global_route.tcl > $(LOGS)/6_2_grt.out 2>&1 || { tail -5 $(LOGS)/6_2_grt.out; exit 1; }
+	$(call stray_reports,6_2_grt,$(B))
 	@cat $(B)/reports/6_2_grt_timing.txt
 
 $(B)/6_3_route.md5: $(B)/6_2_grt.odb flow/route.tcl flow/fixed_wires.tcl $(BACKEND_SETTINGS) FORCE
@@ -214,6 +227,7 @@ $(B)/6_4_eco.md5: $(B)/6_3_route.odb $(SDC) flow/open_corners.tcl flow/eco_extra
 $(B)/6_4_eco.odb: $(B)/6_4_eco.md5
 	$(OPENROAD) -log $(LOGS)/6_4_eco_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_4_eco_extract.log; exit 1; }
 	$(OPENROAD) -log $(LOGS)/6_4_eco.log flow/eco.tcl > $(LOGS)/6_4_eco.out 2>&1 || { tail -5 $(LOGS)/6_4_eco.out; exit 1; }
+	$(call stray_reports,6_4_eco,$(B))
 	@rm -f $(B)/6_4_eco_pins.txt
 	@for attempt in 1 2 3 4; do \
 	  echo "eco route, session $$attempt"; \
@@ -238,6 +252,7 @@ $(B)/closure/6_4_eco.odb: $(B)/closure/6_4_eco.md5
 	ln -sfn ../$(CLOSURE_INPUT).odb $(B)/closure/6_3_route.odb
 	BUILD_DIR=$(B)/closure $(OPENROAD) -log $(LOGS)/6_5_closure_extract.log flow/eco_extract.tcl > /dev/null 2>&1 || { tail -5 $(LOGS)/6_5_closure_extract.log; exit 1; }
 	BUILD_DIR=$(B)/closure $(OPENROAD) -log $(LOGS)/6_5_closure.log flow/eco_close.tcl > $(LOGS)/6_5_closure.out 2>&1 || { tail -5 $(LOGS)/6_5_closure.out; exit 1; }
+	$(call stray_reports,6_5_closure,$(B)/closure)
 	@rm -f $(B)/closure/6_4_eco_pins.txt
 	@for attempt in 1 2 3 4; do \
 	  echo "closure route, session $$attempt"; \
@@ -275,6 +290,7 @@ $(B)/spacing/6_4_eco.md5: $(B)/swap/6_4_eco.odb $(SDC) flow/open_corners.tcl flo
 $(B)/spacing/6_4_eco.odb: $(B)/spacing/6_4_eco.md5
 	ln -sfn ../swap/6_4_eco.odb $(B)/spacing/6_3_route.odb
 	BUILD_DIR=$(B)/spacing $(OPENROAD) -log $(LOGS)/6_7_spacing.log flow/htree_spacing.tcl > $(LOGS)/6_7_spacing.out 2>&1 || { tail -5 $(LOGS)/6_7_spacing.out; exit 1; }
+	$(call stray_reports,6_7_spacing,$(B)/spacing)
 	@rm -f $(B)/spacing/6_4_eco_pins.txt
 	@for attempt in 1 2 3 4; do \
 	  echo "spacing route, session $$attempt"; \
