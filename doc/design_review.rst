@@ -273,7 +273,8 @@ area, the 545 ps insertion budget, the 95 ps skew sum and the IR split.
        8 um.
      - ``scripts/check_floorplan.py`` on macro power per 42 um band, and
        ``signoff`` ir on the coder partition at 0.5%
-     - open until the closing run
+     - closed: the clean run of the thirteenth pass read 0.464% on VDD and
+       0.448% on VSS on the coder partition; the band check runs in CI
    * - F2
      - Clocking the SRAMs up to 30 ps early (R10's fallback) breaks the single
        tap-to-leaf window: registers at 275 to 325 ps and SRAM pins at 245 ps
@@ -283,7 +284,10 @@ area, the 545 ps insertion budget, the 95 ps skew sum and the IR split.
        their inputs are hold-fixed within the 10% hold-buffer limit.
      - ``scripts/clock_targets.py`` over registers and SRAM clock pins at SS
        and FF, and the hold-buffer share in ``scripts/cell_targets.py``
-     - open until the closing run
+     - closed: in the clean run of the thirteenth pass the top's SRAM pins
+       came at 442.7 and 461.6 ps at SS (partitions' registers 437.8 to
+       470.9 ps), skew 93.1 ps at SS and 66.1 ps at FF; hold into the SRAMs
+       met at FF (``runs/thirteenth_pass.rst``)
    * - F3
      - The rate partition is 30 um wide with its clock pin at the centre, so
        no top row lies within 15.5 um of the pin and no tap buffer can stand
@@ -296,7 +300,8 @@ area, the 545 ps insertion budget, the 95 ps skew sum and the IR split.
        the first split is a matched wire junction.
      - tap spread in ``scripts/clock_targets.py`` on the routed, extracted top
        at SS and FF (at most 15 ps)
-     - open until the closing run
+     - closed: 8.9 ps at SS and 8.1 ps at FF in the clean run of the
+       thirteenth pass
    * - C1
      - Found by the ninth pass's tree stage, not by the review: clock gates at
        the partition's clock pin are clocked about 250 ps before their

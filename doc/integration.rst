@@ -461,8 +461,8 @@ and frame count, and the DMA keeps their streams apart.
 Known limits
 ------------
 
-- The lane is not signed off. Its clock skew at SS is missed, and the top's
-  IR-drop check rests on the project's own script (``signoff/pending``).
+- The lane is not signed off: the top's IR-drop check rests on the project's
+  own script (``signoff/pending``).
 - The SDC files are read from a checkout of the repository. They take the
   sign-off command's port-budget helper (``/opt/signoff/sdc.tcl``), and the
   lane's read the RTL package to split the scan outputs by clock. The lane's

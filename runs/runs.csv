@@ -49,3 +49,9 @@ matane_lane_cts_11,matane_lane,RTL cad0645; closing run; M5 pairs at 5.352 um; t
 coder_part_signoff_12,coder_part,RTL cad0645; closing run's final build (coder_part_final_11) judged with the steep_pass edge phases; 29 of 30 and 15 of 20 mutants; sign-off PASS recorded,final,+17.6,0.0,+8.2,0,0,,8128.7,54.02,10.77,twelfth_pass.rst
 matane_lane_grt_12,matane_lane,RTL cad0645; closing run; local trees without non-default rules; repeaters every 120 um at the tree stage,grt,+3.7,0.0,-2.4,99 (19 beside the H-tree),not run,,,,,twelfth_pass.rst
 matane_lane_final_12,matane_lane,RTL cad0645; closing run; closure round on the routed database; swap with slew and supply-pin repair; spacing stage beside the H-tree (flow 1446575); sign-off OPEN (ir tool row) recorded,final,+26.3,0.0,+3.4,99 (grt),0,,4721.7,,3.94,twelfth_pass.rst
+matane_lane_leaf_13a,matane_lane,RTL cad0645; closing folder; spacing stage feeds the SRAM clock drivers one tree level lower; flat timing: SRAM pins 422.1 ps SS; skew 101.6 ps SS,final,+5.2 (flat),0.0,+1.5 (flat FF),99 (grt),not run,,,,,thirteenth_pass.rst
+matane_lane_leaf_13b,matane_lane,RTL cad0645; closing folder; SRAM clock delay cells by trial at 8 ps of hold margin (3 and 3); flat timing: skew 94.8 ps SS; hold into an SRAM 4.0 ps FF,final,+5.2 (flat),0.0,+1.9 (flat FF),99 (grt),not run,,,,,thirteenth_pass.rst
+matane_lane_leaf_13c,matane_lane,RTL cad0645; closing folder; SRAM clock delay cells by trial at 15 ps of hold margin (2 and 3; flow 89c3854); flat timing: skew 93.1 ps SS and 66.1 ps FF,final,+5.2 (flat),0.0,+0.8 (flat FF),99 (grt),not run,,,,,thirteenth_pass.rst
+coder_part_signoff_13,coder_part,RTL cad0645; clean run of make signoff from an empty build folder (flow 89c3854); sign-off PASS 28 items,final,+17.6,0.0,+8.2,0,0,,8128.7,54.02,10.77,thirteenth_pass.rst
+rate_part_signoff_13,rate_part,RTL cad0645; clean run of make signoff from an empty build folder (flow 89c3854); sign-off PASS 28 items,final,+5.2,0.0,+5.2,0,0,,3604.3,52.50,8.20,thirteenth_pass.rst
+matane_lane_signoff_13,matane_lane,RTL cad0645; clean run of make signoff from an empty build folder (flow 89c3854); sign-off OPEN 28 items passed (ir tool row); clock targets met,final,+25.0,0.0,+0.8,99 (grt),0,,4722.1,86.34,3.94,thirteenth_pass.rst

@@ -10,21 +10,18 @@ rate partition (`rate_part`) and the top (`matane_lane`), which holds the input 
 the packer with its output buffer and the register block. The specification is in `doc/`: start with
 the plan (*Matane-T1 plan*) and the ports and registers (*Matane-T1 interface*).
 
-![The lane's top level at its final stage (closing run, twelfth pass): the four coder partitions in the
-quadrants, the rate partition as the vertical strip between the coder columns, the output buffer SRAMs in
-the east column and the top's logic in the channels](runs/matane_lane_final.png)
+![The lane's top level at its final stage (clean sign-off run, thirteenth pass): the four coder partitions
+in the quadrants, the rate partition as the vertical strip between the coder columns, the output buffer
+SRAMs in the east column and the top's logic in the channels](runs/matane_lane_final.png)
 
-The design is not signed off as a whole yet. The RTL of cad0645, with the six function faults of the
-eleventh pass mended, was laid out at every level in one closing folder (`runs/eleventh_pass.rst`,
-`runs/twelfth_pass.rst`). Both partitions are signed off on it: the coder partition with SIGNOFF PASS,
-27 items (setup +17.6 ps and hold +8.2 ps in sign-off, 54.02% utilization, 29 of 30 and 15 of 20 mutants
-caught), and the rate partition with SIGNOFF PASS, 27 items (+5.2 ps and +5.2 ps, 52.50%). The top
-reached its final stage at setup +26.3 ps and hold +3.4 ps at FF in the flow's report, and its sign-off
-reads SIGNOFF OPEN: 27 items passed (setup +26.1 ps, hold +3.4 ps, 276.0 mW, drc and lvs among them),
-and ir stays open on its 'tool:' row (the solver lumps each partition at one node), with `scripts/ir_sum.py` standing in (PASS, 2.174% on VDD and 2.528% on VSS over both
-levels). Flat timing across both levels passed at SS and FF. Of the clock targets, skew at SS is missed
-(120.1 ps against 100), set by the top's own SRAM and tag-table clock pins; insertion, tap spread and
-the tap-to-leaf window are met.
+The design is not signed off as a whole: the top's IR-drop item stays open on its 'tool:' row. In the
+thirteenth pass `make signoff` ran once from an empty build folder at the RTL of cad0645 and the flow of
+89c3854 (`runs/thirteenth_pass.rst`). The coder partition reads SIGNOFF PASS, 28 items (setup +17.6 ps,
+hold +8.2 ps, 54.02% utilization, 29 of 30 and 15 of 20 mutants caught), and the rate partition SIGNOFF
+PASS, 28 items (+5.2 ps and +5.2 ps, 52.50%). The top reads SIGNOFF OPEN: 28 items passed (setup +25.0 ps,
+hold +0.8 ps at FF, 276.0 mW, drc and lvs among them), and ir open on its 'tool:' row (the solver lumps
+each partition at one node), with `scripts/ir_sum.py` standing in. Flat timing across both levels and
+every clock target are met at SS and FF (skew 93.1 ps at SS and 66.1 ps at FF).
 `signoff/pending` lists every miss with its figure.
 
 ![The rate partition on the revised floorplan after its final stage (closing run, eleventh pass): a strip of 30 x 336 um with its histogram SRAMs at the two ends](runs/rate_part_final.png)
@@ -36,18 +33,18 @@ typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
-| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | closing run at cad0645 (twelfth pass): coder partition signed off at +17.6 ps setup and +8.2 ps hold at FF, rate partition at +5.2 ps and +5.2 ps, top SIGNOFF OPEN at +26.1 ps setup and +3.4 ps hold at FF, 27 items passed, ir open on its 'tool:' row (`runs/twelfth_pass.rst`) |
-| setup and hold, flat across both levels | no negative slack at SS and FF | setup +5.2 ps at SS and +200.2 ps at FF, hold +14.3 ps at SS and +3.4 ps at FF; inter-partition hold at least 50.4 ps (`scripts/flat_timing.py`, twelfth pass) |
-| SLVT cells | at most 35% | 9.84% of the lane's cells (`scripts/cell_targets.py`, twelfth pass) |
-| insertion delay, clock pin to any flop | at most 595 ps | 523.9 ps at SS (`scripts/clock_targets.py`, twelfth pass) |
-| clock skew across the lane | at most 100 ps | 120.1 ps at SS and 68.0 ps at FF, missed at SS (twelfth pass) |
-| arrival spread across the five H-tree taps | at most 15 ps | 8.9 ps at SS and 8.1 ps at FF on the routed lane (twelfth pass) |
-| hold buffers | under 10% of cell area | 6.35% of the lane's cell area (twelfth pass) |
+| clock | 900 MHz (1.111 ns), setup uncertainty 33 ps, hold 10 ps | clean run at cad0645 (thirteenth pass): coder partition signed off at +17.6 ps setup and +8.2 ps hold at FF, rate partition at +5.2 ps and +5.2 ps, top SIGNOFF OPEN at +25.0 ps setup and +0.8 ps hold at FF, 28 items passed, ir open on its 'tool:' row (`runs/thirteenth_pass.rst`) |
+| setup and hold, flat across both levels | no negative slack at SS and FF | setup +5.2 ps at SS and +200.5 ps at FF, hold +14.3 ps at SS and +0.8 ps at FF; inter-partition hold at least 50.4 ps (`scripts/flat_timing.py`, thirteenth pass) |
+| SLVT cells | at most 35% | 9.84% of the lane's cells (`scripts/cell_targets.py`, thirteenth pass) |
+| insertion delay, clock pin to any flop | at most 595 ps | 525.2 ps at SS (`scripts/clock_targets.py`, thirteenth pass) |
+| clock skew across the lane | at most 100 ps | 93.1 ps at SS and 66.1 ps at FF (thirteenth pass) |
+| arrival spread across the five H-tree taps | at most 15 ps | 8.9 ps at SS and 8.1 ps at FF on the routed lane (thirteenth pass) |
+| hold buffers | under 10% of cell area | 6.35% of the lane's cell area (thirteenth pass) |
 | throughput, sustained workload | at least 2 samples per cycle | 2.147 at 3.529 MQ decisions per sample (bench `workload` run, commit cad0645) |
 | truncation point after a block's last column | at most 60 cycles | 35 on the workload, 39 at most over the bench runs (commit cad0645) |
-| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 2.174% on VDD and 2.528% on VSS, the top 1.710% and 2.079% (`scripts/ir_sum.py`, twelfth pass); the coder partition 0.464% and 0.448% in its own sign-off |
-| utilization | 54% coder partition, 52% rate partition | coder partition 54.02%, rate partition 52.50% on their signed-off builds (`scripts/cell_targets.py`, closing run) |
-| die area | coder partition at most 22,900 um2, rate partition 10,300, lane 135,000 | coder 22,872 um2 (142.344 x 160.68 um), rate 10,104 um2, lane 132,052 um2 (closing run) |
+| static IR drop per rail | at most 3% (top 2.5%, each partition 0.5%) | summed over both levels 2.174% on VDD and 2.605% on VSS, the top 1.710% and 2.156% (`scripts/ir_sum.py`, thirteenth pass); the coder partition 0.464% and 0.448% in its own sign-off |
+| utilization | 54% coder partition, 52% rate partition | coder partition 54.02%, rate partition 52.50% on their signed-off builds (`scripts/cell_targets.py`, thirteenth pass) |
+| die area | coder partition at most 22,900 um2, rate partition 10,300, lane 135,000 | coder 22,872 um2 (142.344 x 160.68 um), rate 10,104 um2, lane 132,052 um2 (thirteenth pass) |
 
 ## RTL freeze
 
