@@ -137,3 +137,40 @@ Flat timing (``scripts/flat_timing.py`` on the clone's sign-off netlists and ext
 at SS and +200.5 ps at FF, hold +14.3 ps at SS and +0.8 ps at FF, inter-partition hold at least 127.6 ps
 at SS and 50.4 ps at FF. Clock targets (``scripts/clock_targets.py``): PASS, insertion 525.2 ps at SS,
 skew 93.1 ps at SS and 66.1 ps at FF, tap spread 8.9 and 8.1 ps, tap-to-leaf window 38.6 and 28.7 ps.
+
+The own checks that ``make signoff`` runs after the sign-offs all passed, and the run ended with status 0
+at 15:41, 5 h 23 min after it started (10:18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/flat_timing.py``
+     - PASS, figures as above
+   * - ``scripts/clock_targets.py``
+     - PASS, figures as above
+   * - ``scripts/cell_targets.py``
+     - PASS: SLVT 9.84% of the lane's cells, hold buffers 6.35% of its cell area; coder partition 54.02%,
+       rate partition 52.50%
+   * - ``scripts/ir_sum.py``
+     - PASS: the top 1.710% on VDD and 2.156% on VSS (at most 2.5%), summed with the coder partition
+       2.174% and 2.605% (at most 3%)
+   * - ``scripts/xprop_sim.py``
+     - PASS: no control output unknown in 4,861 cycles
+   * - ``scripts/scan_shift_sim.py``
+     - PASS: 69 chains of 54,718 flops shift through
+
+Not done, and weaknesses
+------------------------
+
+- The top is not signed off: ir stays open on its 'tool:' row, with ``scripts/ir_sum.py`` standing in.
+- Hold at FF is +0.8 ps at the top and in flat timing, on a scan hop from ``u_tag_table.g_coder[7]``
+  to ``g_coder[2].g_entry[0]``, whose registers are the lane's latest at FF. The spacing stage reroutes
+  ``clk_local_east`` after the closure round's hold repair, and no stage repairs hold after it.
+- The tag-table groups behind clock gates stay up to 77 ps after the partitions' mean insertion at SS;
+  trimming their delay buffers would need hold repair on the paths out of each group first.
+- The SRAM clock trial times new nets without extraction, about 10 ps kind on hold; its 15 ps margin
+  rests on one measured case.
+- The ten worst boundary paths (the top's slack on the partitions' views against flat slack) were not
+  compared in this pass.

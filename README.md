@@ -21,7 +21,8 @@ hold +8.2 ps, 54.02% utilization, 29 of 30 and 15 of 20 mutants caught), and the
 PASS, 28 items (+5.2 ps and +5.2 ps, 52.50%). The top reads SIGNOFF OPEN: 28 items passed (setup +25.0 ps,
 hold +0.8 ps at FF, 276.0 mW, drc and lvs among them), and ir open on its 'tool:' row (the solver lumps
 each partition at one node), with `scripts/ir_sum.py` standing in. Flat timing across both levels and
-every clock target are met at SS and FF (skew 93.1 ps at SS and 66.1 ps at FF).
+every clock target are met at SS and FF (skew 93.1 ps at SS and 66.1 ps at FF), every own check passed,
+and the run ended with status 0 after 5 h 23 min.
 `signoff/pending` lists every miss with its figure.
 
 ![The rate partition on the revised floorplan after its final stage (closing run, eleventh pass): a strip of 30 x 336 um with its histogram SRAMs at the two ends](runs/rate_part_final.png)
