@@ -174,3 +174,8 @@ Not done, and weaknesses
   rests on one measured case.
 - The ten worst boundary paths (the top's slack on the partitions' views against flat slack) were not
   compared in this pass.
+- ``duplicates --change`` found three pieces of ``flow/leaf_trim.tcl`` and ``flow/htree_spacing.tcl`` of
+  the same shape as older code: the insertion files' parsing (``flow/htree.tcl``), a clock cone walk
+  (``flow/clock_balance.tcl``) and the lock, legalise and unlock of new cells (``flow/eco_close.tcl``).
+  They stay as they are, since a shared procedure would change the inputs of stages whose layouts are
+  signed off.
