@@ -63,9 +63,9 @@ CI runs `bash .ci/run`, which installs what the tests need and then calls the te
 
     make ci
 
-On a clean clone with an empty HOME it took about 18 minutes in the twelfth pass, at commit 9e19818, on
-an otherwise idle machine, and about 23 minutes at 42fb8af with the top's sign-off running beside it (the
-coder partition's flow through global placement sets the pace).
+On a clean clone with an empty HOME it took about 19 minutes in the thirteenth pass, at commit f42f9d1,
+with 14 steps passed, while the last own checks of the clean sign-off run went on beside it (the coder
+partition's flow through global placement sets the pace).
 
 It checks that `designs/*.json` match the sources, runs the testbench through `signoff` on every
 level, its mutants and its line and branch coverage on the lane, runs the model's tests (`tests/model`) and every unit test
